@@ -1,0 +1,373 @@
+Durian-SSC specification
+========================
+
+Durian-SSC is the servo channel demodulator of the tape drive controller. It
+takes the two servo readers of the head, each sampled by its own 10-bit ADC at
+40 MS/s, and turns the timing-based servo pattern into position records for
+the track-following and tape-speed loops of the servo controller. Each reader
+has its own channel. A channel resamples the reader waveform onto a spatial
+grid, equalizes it, detects the servo stripes, and measures the stripe timing
+into lateral position, tape velocity and longitudinal position (LPOS) words.
+Both channels share one register port and one position-record link.
+
+The block is one flat level, ``durian_ssc``, in sky130hd at an 80 MHz core
+clock, about 37,000 standard cells and six SRAM macros. The ports, registers
+and records are specified in the interface document (``doc/interface.rst``).
+This document gives the function bit for bit, so that the reference model in
+``model/`` and the RTL compute the same records from the same samples.
+
+Conventions
+-----------
+
+* Numbers are two's complement where signed. ``a >>> k`` is an arithmetic
+  shift right (rounding toward minus infinity). ``sat_N(v)`` clamps ``v`` to
+  the range of an N-bit signed number. ``a mod 2^N`` is the usual wrap.
+* Every intermediate value is wide enough never to wrap unless a width or a
+  ``mod`` is stated.
+* Grid index ``m`` counts grid samples of a channel since its core reset,
+  modulo 2^16. Input index ``n`` counts input samples that reached the timing
+  loop, modulo 2^16.
+* A "frame" is one repetition of the servo pattern, 960 grid samples when the
+  loop is locked.
+
+Servo format
+------------
+
+The servo pattern is written as stripes. On the grid, the pattern is a binary
+sequence ``b`` that is 1 at a stripe and 0 elsewhere. The reader and the
+equalizer together give the dibit response of a class-IV partial-response
+channel (PR4), so the ideal equalized sample is ``z = L * (b[m] - b[m-2])``
+for the level ``L`` (register ``EQ_LEVEL``): a stripe shows as ``+L, 0, -L``.
+
+A frame holds four bursts, A, B, C and D, of 5, 5, 4 and 4 stripes. Stripe
+positions in grid samples from the frame origin are:
+
+========  =======  ==========================================
+burst     stripes  position of stripe ``i``
+========  =======  ==========================================
+A         5        ``20*i``, stripes 1 and 3 shifted by PPM
+B         5        ``240 + 20*i + d``, stripes 1 and 3 shifted by PPM
+C         4        ``480 + 20*i``
+D         4        ``720 + 20*i + d``
+========  =======  ==========================================
+
+``d`` is the lateral offset of the reader, within +/-40 grid samples (the B
+and D stripes lean the other way from A and C). PPM encodes one bit per frame
+by shifting stripes 1 and 3 of bursts A and B by +3 grid samples for a 1 and
+-3 for a 0.
+
+The PPM bits form 36-bit LPOS words. A word starts with the sync pattern
+``1111_1110`` (first bit first) and carries 28 data bits as seven 4-bit
+symbols, none of which is ``1111``. No run of seven ones can then occur
+outside a sync pattern.
+
+Sample path
+-----------
+
+Capture and FIFO
+~~~~~~~~~~~~~~~~
+
+``adc_capture`` registers ``adcN_data`` and ``adcN_valid`` on ``clk_adc``.
+A captured sample (``adcN_valid`` high at the edge) is written into the
+8-entry asynchronous FIFO (``sample_fifo``) with a gap flag. The write side
+drops a sample when the FIFO is full, when the channel is disabled, or while
+the core side's flush level is high, and then sets the gap flag of the next
+sample it writes. The first sample after ``rst_adc_n`` also carries the gap
+flag.
+
+The read side, on ``clk_core``, delivers at most one sample every second
+core cycle. The timing loop relies on this spacing (see below). The read
+side is flushed (emptied, with the next sample flagged as a gap) when the
+channel is enabled, and while ``rst_adc_n`` is asserted as seen through its
+synchronizer.
+
+Input conditioning
+~~~~~~~~~~~~~~~~~~
+
+For each input sample ``x`` (10-bit signed) the conditioner keeps a DC
+estimate ``D`` (signed, 22 bits, 10 fractional bits, reset to 0)::
+
+    off  = dc_mode ? OFFSET : (D >>> 10)
+    v    = sat_10(x - off)
+    g    = sat_12((v * GAIN) >>> 5)            GAIN is unsigned, 1.0 = 32
+    D    = D + (((x << 10) - D) >>> DC_SHIFT)  only if DC_SHIFT != 0
+
+``off`` uses ``D`` before that sample's update. ``g`` (12-bit signed) goes to
+the timing loop with the sample's gap flag.
+
+Timing loop
+~~~~~~~~~~~
+
+The loop resamples the conditioned samples ``g[n]`` onto the grid. Its state
+is the phase ``P`` (unsigned, 32 bits, 29 fractional bits, in input samples,
+reset to 0), the integrator ``I`` (signed, 32 bits, same scale) and the kick
+``K`` (signed, 32 bits, same scale).
+
+For each input sample ``n``, with the window ``x0 = g[n-3]``, ``x1 = g[n-2]``,
+``x2 = g[n-1]``, ``x3 = g[n]`` (samples before the reset count as 0)::
+
+    emit  = P < 2^29
+    S     = clamp(STEP + I[n-4], 2^29, 2^31 - 1)
+    P     = clamp(P - 2^29 + (emit ? S : 0) + K[n-4], 0, 2^32 - 1)
+
+``I[n-4]`` and ``K[n-4]`` are the loop filter's values after input sample
+``n-4`` (0 before the reset). The NCO phase update is a single-cycle loop,
+and the filter output that reaches it is exactly four input samples old,
+which at one sample every two cycles is 8 core cycles.
+
+When ``emit`` is true, sample ``n`` produces a grid sample at the fraction
+``mu = P[28:19]`` (10 bits, before the update) between ``x1`` and ``x2``.
+Because the step is at least 1.0 there is at most one grid sample per input
+sample. The interpolator is a cubic (Catmull-Rom) Farrow structure::
+
+    C3 = -x0 + 3*x1 - 3*x2 + x3
+    C2 = 2*x0 - 5*x1 + 4*x2 - x3
+    C1 = x2 - x0
+    C0 = 2*x1
+    h1 = ((C3 * mu) >>> 10) + C2
+    h2 = ((h1 * mu) >>> 10) + C1
+    h3 = ((h2 * mu) >>> 10) + C0
+    y  = sat_12(h3 >>> 1)
+
+The grid sample carries ``y``, the time stamp ``t = {n[15:0], mu}`` (26
+bits), the gap flag (set if any input sample since the previous grid sample,
+this one included, had its gap flag) and the lock flag below.
+
+The phase detector slices each grid sample ``y[k]`` (``k`` counts grid
+samples) into ``s[k] = +1`` if ``y >= SLICE_THR``, ``-1`` if
+``y <= -SLICE_THR``, else 0, and forms the decision-directed
+(Mueller-Mueller) error::
+
+    e[k]  = y[k-1] * s[k] - y[k] * s[k-1]
+    valid = s[k] != 0 or s[k-1] != 0
+
+The loop filter then updates, for the input sample ``n`` that produced grid
+sample ``k``, if ``valid`` and ``loop_enable``::
+
+    I[n] = sat_32(I[n-1] + (e << KI))
+    K[n] = clamp(e << KP, -2^27, 2^27)
+
+and otherwise ``I[n] = I[n-1]`` and ``K[n] = 0``. Clearing ``loop_enable``
+also clears ``I``. ``KP`` and ``KI`` are shifts from ``LOOP_GAIN``.
+
+The lock detector keeps a score (0 to 63, reset 0). For each valid error, the
+score rises by 1 if ``|e| < LOCK_THR`` and falls by 4 (not below 0)
+otherwise. Lock is set when the score reaches 48 and cleared when it falls
+below 16. The lock flag of a grid sample is the lock state after that
+sample's error.
+
+Timing-loop budget. The loop from the interpolator's window to the NCO
+phase that selects the next window is 8 cycles at most. We plan 7:
+
+=====  ==============================================================
+cycle  work
+=====  ==============================================================
+1      window registered, basis sums ``C0`` to ``C3``
+2-4    the three Horner steps, one multiply-add each
+5      slicer and phase error
+6      loop filter, integral and proportional paths
+7      NCO accumulation (new ``emit`` and ``mu``)
+=====  ==============================================================
+
+Equalizer
+~~~~~~~~~
+
+The equalizer is an ``EQ_TAPS``-tap FIR on grid samples with decision-directed
+LMS adaptation. Taps ``w[i]`` are signed 16-bit with 12 fractional bits. With
+``c = (EQ_TAPS - 1) / 2`` rounded down, every tap resets to 0 except
+``w[c] = 4096``. For grid sample ``m`` with input ``y[m]``::
+
+    z[m]   = sat_16((sum over i of w[i] * y[m-i]) >>> 12)
+    a[m]   = z > (EQ_LEVEL >> 1) ? EQ_LEVEL : z < -(EQ_LEVEL >> 1) ? -EQ_LEVEL : 0
+    err[m] = sat_16(z[m] - a[m])
+
+and then, if ``adapt_enable``, every tap moves by the error of four samples
+earlier::
+
+    w[i] = sat_16(w[i] + ((err[m-4] * y[m-4-i]) >>> EQ_MU_SHIFT))
+
+so that ``z[m+1]`` uses the taps after this update. Samples and errors before
+the reset count as 0. The equalized sample ``z[m]`` keeps the lock, gap and
+time stamp of its grid sample. The taps adapt one grid sample at a time, so
+the pipeline advances with the grid-sample strobe, not every core cycle.
+
+Detector
+~~~~~~~~
+
+``ml_detector`` is a four-state Viterbi detector for the PR4 target with a
+register-exchange path memory of 16 bits. The state after sample ``m`` is
+``2*b[m] + b[m-1]``. Each state ``u`` has a metric ``M[u]`` (unsigned,
+saturating at 2^20 - 1) and a survivor ``R[u]`` (16 bits), all reset to 0.
+
+For each equalized sample ``z[m]`` and each new state ``u' = 2*b + p``, the
+two predecessors are ``u = 2*p + q`` for ``q`` in 0 and 1::
+
+    cand[q] = M[2*p + q] + |z[m] - EQ_LEVEL * (b - q)|
+    q*      = 0 if cand[0] <= cand[1] else 1
+    M'[u']  = cand[q*]
+    R'[u']  = {R[2*p + q*][14:0], b}
+
+The metrics are then normalized by subtracting their minimum. The decision
+for sample ``m-15`` is bit 15 of ``R'`` of the lowest-numbered state whose
+normalized metric is 0. A stripe is detected at index ``p`` when the decision
+for ``p`` is 1 and the decision for ``p-1`` is 0.
+
+Burst timing
+~~~~~~~~~~~~
+
+``burst_timing`` groups stripes into bursts, bursts into frames, and frames
+into records. Stripe indices are detector indices (equal to grid indices).
+
+* A burst opens at a stripe when no burst is open, and ends 40 grid samples
+  after its last stripe with no further stripe. Its size is its stripe count.
+* A burst of size 4 that ends right after another burst of size 4 marks a
+  frame boundary at the index ``j_b`` where it ends. The next frame's first
+  stored sample is ``F = j_b + 64`` (mod 2^16). The frames before the first
+  boundary produce nothing.
+* A frame's stripes are those detected after one boundary and up to the
+  next. Its format is correct when its bursts have exactly 5, 5, 4 and 4
+  stripes (A0 to A4, B0 to B4, C0 to C3, D0 to D3).
+
+A frame ``f`` runs from ``F[f]`` to ``F[f+1]``, and its sequence number is
+the count of boundaries before ``F[f]``, modulo 2^12 (the first frame is 0).
+The frame is invalid if its format is not correct, or if any of its samples
+``m`` in ``[F[f], F[f+1])`` has the lock flag clear or the gap flag set, or
+if it holds more than 1024 samples (overrun).
+
+PPM bit. From the stripe indices of a frame with correct format::
+
+    e   = (A1 - A0) + (A3 - A2) + (B1 - B0) + (B3 - B2) - 80
+    ppm = e > 0
+
+Stripe refinement. For each of the six timing stripes A0, A2, B0, B2, C0 and
+C2, at local index ``j = p - F[f]``, the frame's stored samples
+``z[j-1], z[j], z[j+1]`` give::
+
+    num = z[j+1] - z[j-1]
+    den = z[j-1] + z[j] + z[j+1]
+    frac = den <= 0 ? 0 : sign(num) * min(128, floor(|num| * 256 / den))
+
+and the refined time ``T = (j << 8) + frac``. An unrefined frame uses
+``frac = 0`` for every stripe. A frame is refined only if it is valid, the
+freeze bit is clear when its record is made, a frame buffer holds it (its tag
+equals the frame's sequence number), every timing stripe has ``1 <= j`` and
+``j + 1 < 1024``, and the rereading ends before the frame after it has ended
+(``late``).
+
+Position and velocity::
+
+    NAB      = (TB0 - TA0) + (TB2 - TA2)
+    NAC      = (TC0 - TA0) + (TC2 - TA2)
+    position = min(65535, floor(NAB * 65536 / NAC))      0 if NAB < 0 or NAC <= 0
+    period   = ((t[F[f+1]] - t[F[f]]) mod 2^26) >> 4     time stamps of those samples
+    velocity = min(65535, floor(1006632960 / period))    0 if period is 0
+
+``position`` is the ratio of the A-B to the A-C interval (0.5 at the centre
+line, 16 fractional bits). ``velocity`` is grid samples per input sample with
+14 fractional bits (960 * 2^20 / period), proportional to tape speed. An
+invalid frame reports ``ppm``, ``position`` and ``velocity`` as 0.
+
+LPOS words. Each valid frame shifts its PPM bit into a 36-bit register.
+After a sync pattern the next 28 bits complete a word, which is emitted as an
+LPOS record, and the search for the next sync starts again. An invalid frame
+aborts a word in progress and clears the register, and the next word starts
+at the next sync.
+
+The divider. One sequential divider per channel computes every quotient
+above (a 36-bit dividend by a 20-bit divisor, 16-bit saturating quotient).
+
+Frame buffer
+~~~~~~~~~~~~
+
+Each channel has two 512x32 SRAMs used as ping-pong frame stores. Equalized
+samples are packed two to a word, sample ``2w`` in bits [15:0] and ``2w+1``
+in bits [31:16] of word ``w``, and a word is written once its second sample
+arrives (at most every other cycle). At each frame start ``F`` the writer
+moves to the other SRAM and sets its tag to the new frame's sequence number.
+If the freeze bit is set at a frame start, that frame and the following ones
+are not stored, and both SRAMs keep their contents and tags. Storage resumes
+at the first frame start after freeze is cleared. A frame longer than 1024
+samples stops being stored at 1024.
+
+Port 0 of each SRAM serves, in priority order, the frame write, a register
+port read, and the rereading of ``burst_timing``. Read data arrives after the
+falling edge and is registered at the next rising edge.
+
+Records
+~~~~~~~
+
+A channel makes one frame record per frame (after the frame has ended and,
+if refined, been reread) and one LPOS record per completed word, after the
+frame record that completed it. Every record is written into the channel's
+256x32 history ring (two words a record, 128 records) and offered to the link
+queue. Formats are in the interface document.
+
+Each channel's link queue holds 4 records. When it is full, the new record is
+dropped, counted in ``LINK_DROPn``, and the next record that enters the
+queue carries the overflow flag. The link takes records from the two queues
+round-robin and holds each on ``pos_data`` until it is taken.
+
+Throughput
+----------
+
+Every unit can take a new sample in every core cycle, twice the nominal
+rate, so the FIFO stays nearly empty and no sample is dropped while the ADC
+clock is at most half the core clock. The bench measures accepted samples
+per channel per 1000 core cycles over at least 40,000 cycles (at least 499).
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  ==============================================
+clock          period    drives
+=============  ========  ==============================================
+``clk_core``   12.5 ns   both channels, register file, link
+``clk_adc``    25 ns     capture registers and FIFO write sides
+``clk_reg``    40 ns     register-port side of ``reg_bridge``
+=============  ========  ==============================================
+
+The three clocks are asynchronous. Every crossing uses a two-flop
+synchronizer (``sync_2ff``) or is qualified by one (FIFO words, register-port
+address and data), and is bounded by one core period (12.5 ns).
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. In another domain it acts as a level through a synchronizer.
+
+* ``rst_core_n`` clears both channels, the register file and the link, and
+  drops ``pos_valid``. The FIFO write sides see it as a flush and drop
+  samples. A register access is held off during the reset and carried out
+  afterwards.
+* ``rst_adc_n`` resets the capture registers and FIFO write sides. The core
+  sides empty both FIFOs and flag the next sample as a gap, which makes the
+  frames in progress invalid. The loops keep their state.
+* ``rst_reg_n`` resets ``reg_bridge``, its core side through a synchronizer.
+  A write already carried out stays done.
+
+In scan shift (mode ``shift``) every clock runs at 50 ns with ``scan_en`` and
+``test_mode`` high. There are 10 chains: 8 on ``clk_core``, one on
+``clk_adc`` and one on ``clk_reg``. ``test_mode`` bypasses the reset
+synchronizers and holds every SRAM chip select inactive.
+
+Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
+test enable on ``scan_en``. A channel's disable gates ``input_conditioner``
+to ``burst_timing``. The FIFO read side, frame buffer, history, SRAM wrappers
+and channel registers stay on the ungated clock. No flop is behind two gates.
+
+Size
+----
+
+=========================  ===============
+unit                       cells, planned
+=========================  ===============
+capture and FIFO           400
+input conditioner          900
+Farrow interpolator        2,300
+detector, filter, NCO      1,400
+LMS equalizer (8 taps)     7,000
+ML detector                1,500
+burst timing               2,500
+frame buffer               600
+history and registers      400
+channel                    17,000
+shared                     3,000
+=========================  ===============
