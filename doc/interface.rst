@@ -142,11 +142,11 @@ offset   name               access  reset         contents
 0x02     ``GAIN``           RW      32            8-bit unsigned gain, 1.0 = 32
 0x03     ``DC_SHIFT``       RW      8             4 bits, DC tracker time constant (0 holds it)
 0x04     ``STEP``           RW      0x4000_0000   nominal NCO step, 29 fractional bits (2.0)
-0x05     ``LOOP_GAIN``      RW      0x0C10        bits 4:0 KP, bits 12:8 KI
-0x06     ``SLICE_THR``      RW      256           11 bits, phase-detector slicer threshold
-0x07     ``LOCK_THR``       RW      512           13 bits, lock error threshold
-0x08     ``EQ_LEVEL``       RW      1024          15 bits, PR4 level L
-0x09     ``EQ_MU_SHIFT``    RW      20            5 bits, LMS step as a shift
+0x05     ``LOOP_GAIN``      RW      0x0811        bits 4:0 KP, bits 12:8 KI
+0x06     ``SLICE_THR``      RW      90            11 bits, phase-detector slicer threshold
+0x07     ``LOCK_THR``       RW      192           13 bits, lock error threshold
+0x08     ``EQ_LEVEL``       RW      256           15 bits, PR4 level L
+0x09     ``EQ_MU_SHIFT``    RW      10            5 bits, LMS step as a shift
 0x0A     ``CH_STATUS``      RO/W1C  0             bit 0 lock (RO), bit 1 sample gap seen (write 1 to clear)
 0x0B     ``FRAME_SEQ``      RO      0             bits 11:0 sequence number of the last frame record
 0x0C     ``HISTORY_PTR``    RO      0             bits 6:0 slot of the next record in the history

@@ -138,7 +138,7 @@ samples) into ``s[k] = +1`` if ``y >= SLICE_THR``, ``-1`` if
 ``y <= -SLICE_THR``, else 0, and forms the decision-directed
 (Mueller-Mueller) error::
 
-    e[k]  = y[k-1] * s[k] - y[k] * s[k-1]
+    e[k]  = y[k] * s[k-1] - y[k-1] * s[k]
     valid = s[k] != 0 or s[k-1] != 0
 
 The loop filter then updates, for the input sample ``n`` that produced grid
@@ -179,14 +179,17 @@ LMS adaptation. Taps ``w[i]`` are signed 16-bit with 12 fractional bits. With
 
     z[m]   = sat_16((sum over i of w[i] * y[m-i]) >>> 12)
     a[m]   = z > (EQ_LEVEL >> 1) ? EQ_LEVEL : z < -(EQ_LEVEL >> 1) ? -EQ_LEVEL : 0
-    err[m] = sat_16(z[m] - a[m])
+    err[m] = sat_16(a[m] - z[m])
 
 and then, if ``adapt_enable``, every tap moves by the error of four samples
 earlier::
 
-    w[i] = sat_16(w[i] + ((err[m-4] * y[m-4-i]) >>> EQ_MU_SHIFT))
+    w[i] = sat_16(w[i] + ((err[m-4] * y[m-4-i] + r) >>> EQ_MU_SHIFT))
 
-so that ``z[m+1]`` uses the taps after this update. Samples and errors before
+with ``r = 2^(EQ_MU_SHIFT-1)`` (0 when ``EQ_MU_SHIFT`` is 0), so that
+``z[m+1]`` uses the taps after this update. The update is rounded
+rather than truncated, because a truncated update drifts every tap downward
+by half an LSB per sample. Samples and errors before
 the reset count as 0. The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
 the pipeline advances with the grid-sample strobe, not every core cycle.
@@ -199,15 +202,21 @@ register-exchange path memory of 16 bits. The state after sample ``m`` is
 ``2*b[m] + b[m-1]``. Each state ``u`` has a metric ``M[u]`` (unsigned,
 saturating at 2^20 - 1) and a survivor ``R[u]`` (16 bits), all reset to 0.
 
-For each equalized sample ``z[m]`` and each new state ``u' = 2*b + p``, the
-two predecessors are ``u = 2*p + q`` for ``q`` in 0 and 1::
+Stripes are isolated (at least 17 grid samples apart), so the trellis
+allows ``b = 1`` only from state 0. This removes the interleaved sequences
+(``1, 0, 1, 0``) that the PR4 target cannot tell from silence in the long
+gaps between bursts. For each equalized sample ``z[m]`` and each new state
+``u' = 2*b + p``, the two predecessors are ``u = 2*p + q`` for ``q`` in 0
+and 1::
 
     cand[q] = M[2*p + q] + |z[m] - EQ_LEVEL * (b - q)|
+    cand[q] = 2^20 - 1                  if b = 1 and (p = 1 or q = 1)
     q*      = 0 if cand[0] <= cand[1] else 1
     M'[u']  = cand[q*]
     R'[u']  = {R[2*p + q*][14:0], b}
 
-The metrics are then normalized by subtracting their minimum. The decision
+Every candidate saturates at 2^20 - 1. The metrics are then normalized by
+subtracting their minimum. The decision
 for sample ``m-15`` is bit 15 of ``R'`` of the lowest-numbered state whose
 normalized metric is 0. A stripe is detected at index ``p`` when the decision
 for ``p`` is 1 and the decision for ``p-1`` is 0.
@@ -352,6 +361,55 @@ Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
 test enable on ``scan_en``. A channel's disable gates ``input_conditioner``
 to ``burst_timing``. The FIFO read side, frame buffer, history, SRAM wrappers
 and channel registers stay on the ungated clock. No flop is behind two gates.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: samples enter on the west edge, the
+SRAM rows hold the frame stores and histories, the channel logic lies east
+of them, and records leave on the east edge. Until RTL freeze the outline
+comes from the planned figures below, and it is fixed at freeze from the
+synthesized area.
+
+=======================================  ==================
+item                                     area (um2)
+=======================================  ==================
+four frame SRAMs, 416.54 x 683.1 turned  1,138,162
+two history SRAMs, 397.5 x 479.78 turned 381,426
+standard cells after scan, planned       470,000
+taps                                     30,000
+total                                    2,019,588
+core at 46% starting utilization         4,390,000
+=======================================  ==================
+
+A 3:2 die of width ``1.5 H`` with the core inset 10 um on each side gives
+``(1.5 H - 20) (H - 20) = 4.39 mm2``, so ``H = 1,727 um`` and the die is
+about 2,591 x 1,727 um (core about 2,571 x 1,707 um).
+
+Each row holds, from the west edge, frame SRAM 0 (pins east), a 120 um
+access channel, frame SRAM 1 (pins west), a 60 um channel and the history
+SRAM (pins east), ending about 1,411 um into the core. Reader 1's row lies
+along the north edge and reader 0's along the south edge as its mirror
+image. The band between the rows is 1,707 - 2 x 683.1 = 341 um high under
+the frame SRAMs and 1,707 - 2 x 479.78 = 747 um under the histories. The
+channel logic fills the region east of the rows, about 1,160 um wide, reader
+1 in the north half and reader 0 in the south half.
+
+The SRAMs are turned a quarter so that their port-0 pins form one column on
+a vertical edge. Every fifth met4 track (4.6 um apart) is reserved, and each
+macro is placed so that its pin column and the met4 stubs that reach it lie
+in a gap between two reserved tracks.
+
+Clock tree
+----------
+
+``clk_core`` enters on the north edge within 20 um of the north-east corner.
+The farthest sinks are the frame-buffer registers at the mouth of the south
+access channel, about 3.1 mm of Manhattan distance away. A trunk of
+``clkbuf_16`` repeaters about 1 mm apart, on met3 and met4 only, costs about
+0.5 ns per mm at the slow corner (1.55 ns), and a clock gate with two leaf
+levels about 1.35 ns. With the 5% late derate that is about 3.05 ns,
+against the 3.5 ns insertion limit, with a skew limit of 0.6 ns.
 
 Size
 ----

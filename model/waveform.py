@@ -1,0 +1,152 @@
+import numpy as np
+
+FRAME = 960
+BURSTS = ((0, 5, False), (240, 5, True), (480, 4, False), (720, 4, True))
+PPM_SHIFT = 3
+PW50 = 1.5
+PULSE_REACH = 16
+SPEED_RIPPLE_PERIOD = 120000
+LATERAL_RIPPLE_PERIOD = 150000
+ADC_MAX = 511
+ADC_MIN = -512
+
+READER_DEFAULTS = {
+    "step": 2.0,
+    "speed_ripple": 0.0,
+    "lateral": 0.0,
+    "lateral_ripple": 0.0,
+    "amplitude": 300.0,
+    "dc_offset": 0.0,
+    "noise": 2.0,
+    "start": 0.0,
+    "lpos_start": 0,
+    "lpos_bit": 0,
+    "dropouts": [],
+    "phase_jumps": [],
+    "valid_gaps": [],
+}
+
+
+# LPOS WORDS
+
+def lpos_word(value):
+    symbols = []
+    for _ in range(7):
+        symbols.append(value % 15)
+        value //= 15
+    word = 0xFE
+    for symbol in reversed(symbols):
+        word = (word << 4) | symbol
+    return word
+
+
+def ppm_bits(reader, frames):
+    bits = []
+    for frame in range(frames):
+        index = reader["lpos_bit"] + frame
+        word = lpos_word(reader["lpos_start"] + index // 36)
+        bits.append((word >> (35 - index % 36)) & 1)
+    return bits
+
+
+# READBACK PULSE
+
+def transition(u):
+    return 1.0 / (1.0 + (2.0 * u / PW50) ** 2)
+
+
+def dibit(u):
+    return transition(u - 0.5) - transition(u - 1.5)
+
+
+def _pulse_peak():
+    u = np.linspace(-1.0, 2.0, 30001)
+    return dibit(u).max()
+
+
+PULSE_PEAK = _pulse_peak()
+
+
+# TAPE MOTION
+
+def reader_settings(reader):
+    settings = dict(READER_DEFAULTS)
+    settings.update(reader)
+    return settings
+
+
+def tape_position(reader, cycles):
+    """Pattern position in grid samples seen by the reader at each ADC cycle."""
+    c = np.arange(cycles, dtype=np.float64)
+    speed = (1.0 + reader["speed_ripple"] * np.sin(2 * np.pi * c / SPEED_RIPPLE_PERIOD)) / reader["step"]
+    position = reader["start"] + np.concatenate(([0.0], np.cumsum(speed[:-1])))
+    for cycle, jump in reader["phase_jumps"]:
+        position[int(cycle):] += jump
+    return position
+
+
+def lateral_offset(reader, cycles):
+    c = np.arange(cycles, dtype=np.float64)
+    ripple = reader["lateral_ripple"] * np.sin(2 * np.pi * c / LATERAL_RIPPLE_PERIOD)
+    return reader["lateral"] + ripple
+
+
+def stripe_positions(reader, frames):
+    """Stripe positions of every frame, with the flag that marks the ones moved by d."""
+    bits = ppm_bits(reader, frames)
+    positions = []
+    lateral = []
+    for frame in range(-1, frames):
+        bit = bits[frame] if frame >= 0 else 0
+        for origin, count, shifted in BURSTS:
+            for i in range(count):
+                position = frame * FRAME + origin + 20 * i
+                if origin < 480 and i in (1, 3):
+                    position += PPM_SHIFT if bit else -PPM_SHIFT
+                positions.append(position)
+                lateral.append(shifted)
+    return np.array(positions, dtype=np.float64), np.array(lateral)
+
+
+# READER SIGNAL
+
+def reader_signal(reader, cycles, rng):
+    """Returns (valid, data) for one reader: 10-bit ADC codes at one sample per ADC cycle."""
+    reader = reader_settings(reader)
+    position = tape_position(reader, cycles)
+    offset = lateral_offset(reader, cycles)
+    frames = int(max(position.max(), 0) // FRAME) + 2
+    stripes, moved = stripe_positions(reader, frames)
+
+    signal = np.zeros(cycles)
+    order = np.argsort(position, kind="stable")
+    ordered = position[order]
+    for stripe, shifted in zip(stripes, moved):
+        low = np.searchsorted(ordered, stripe - PULSE_REACH - 40, side="left")
+        high = np.searchsorted(ordered, stripe + PULSE_REACH + 40, side="right")
+        if low == high:
+            continue
+        index = order[low:high]
+        u = position[index] - stripe
+        if shifted:
+            u = u - offset[index]
+        near = np.abs(u) < PULSE_REACH
+        signal[index[near]] += dibit(u[near])
+    signal *= reader["amplitude"] / PULSE_PEAK
+
+    for cycle, length in reader["dropouts"]:
+        signal[int(cycle):int(cycle) + int(length)] = 0.0
+    signal += reader["dc_offset"] + rng.normal(0.0, reader["noise"], cycles)
+    data = np.clip(np.round(signal), ADC_MIN, ADC_MAX).astype(np.int64)
+
+    valid = np.ones(cycles, dtype=bool)
+    for cycle, length in reader["valid_gaps"]:
+        valid[int(cycle):int(cycle) + int(length)] = False
+    return valid, data
+
+
+def true_ppm_words(reader, frames):
+    reader = reader_settings(reader)
+    first = reader["lpos_start"]
+    last = first + (reader["lpos_bit"] + frames) // 36 + 1
+    return {lpos_word(value): value for value in range(first, last + 1)}
