@@ -1,0 +1,173 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] reserved_tracks.tcl]
+read_layout_libraries
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/$::env(CHECK_STAGE)/$::env(CHECK_STAGE).odb"}]
+read_db $database
+source $build/rules/rules.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# OUTLINE
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($ratio - 1.5) < 0.002}] [format "die %.1f x %.1f um, ratio %.4f (3:2)" [um [$die dx]] [um [$die dy]] $ratio]
+set insets [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+check [expr {[tcl::mathfunc::min {*}$insets] >= [ord::microns_to_dbu 10.0] && [tcl::mathfunc::max {*}$insets] < [ord::microns_to_dbu 11.0]}] \
+  "core inset [lmap inset $insets {um $inset}] um (10 um)"
+
+# UTILIZATION
+# Starting utilization counts cells, taps and macros over the core.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+check [expr {abs($utilization - 46.0) <= 2.0}] [format "starting utilization %.1f%% (46%% within 2 points)" $utilization]
+
+# MACROS
+set reserved [reserved_tracks]
+set clearance [reserved_clearance]
+set halo [ord::microns_to_dbu 10.0]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+check [expr {[llength $macros] == 6}] "[llength $macros] SRAM macros (6)"
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  check [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90}}] "$name turned a quarter ([$inst getOrient])"
+  check [expr {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}] "$name flush with the south or north core edge"
+
+  # Every met4 signal pin that will be routed, widened by the layer's spacing, lies between reserved
+  # tracks. A pin whose net has no other terminal gets no wire.
+  set hits 0
+  set hit_pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach centre $reserved {
+      if {$centre + $clearance > [$pin xMin] && $centre - $clearance < [$pin xMax] \
+          && [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] eq [$tech findLayer met4]} {
+        incr hits
+        lappend hit_pins [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  check [expr {$hits == 0}] "$name: $hits met4 pins within spacing of a reserved track $hit_pins"
+
+  # No standard cell within the 10 um halo.
+  set intruders 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
+      continue
+    }
+    set cell [$other getBBox]
+    if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo \
+        && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+      incr intruders
+    }
+  }
+  check [expr {$intruders == 0}] "$name: $intruders cells inside the 10 um halo"
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+check [expr {$soft == 4}] "$soft soft blockages in the access channels (4)"
+
+# PINS
+set row_end 0
+foreach inst $macros {
+  set row_end [expr {max($row_end, [[$inst getBBox] xMax])}]
+}
+proc pin_box {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  return [[lindex [$bterm getBPins] 0] getBBox]
+}
+proc edge_of {box} {
+  global die
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return inside
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $name]
+  set edge [edge_of $box]
+  switch -glob -- $name {
+    adc* - clk_adc - rst_adc_n { set ok [expr {$edge eq "west"}] }
+    pos_* { set ok [expr {$edge eq "east"}] }
+    clk_core - rst_core_n {
+      set ok [expr {$edge eq "north" && [$die xMax] - [$box xMin] <= [ord::microns_to_dbu 20.0]}]
+    }
+    reg_* - clk_reg - rst_reg_n { set ok [expr {$edge eq "north" && [$box xMin] > $row_end}] }
+    scan_* - test_mode { set ok [expr {$edge eq "south" && [$box xMin] > $row_end}] }
+    default { set ok 0 }
+  }
+  if {!$ok} {
+    lappend misplaced "$name ($edge)"
+  }
+}
+check [expr {[llength $misplaced] == 0}] "pin sides: [llength $misplaced] misplaced [lrange $misplaced 0 9]"
+
+# RESERVED TRACKS AND LAYERS
+set obstructed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $rule_reserved_layer && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+    incr obstructed
+  }
+}
+check [expr {$obstructed == [llength $reserved]}] "$obstructed of [llength $reserved] reserved met4 tracks obstructed over the full height"
+set level_name [dict create]
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > 0} {
+    dict set level_name [$layer getRoutingLevel] [$layer getName]
+  }
+}
+set signal_layers "[dict get $level_name [$block getMinRoutingLayer]]-[dict get $level_name [$block getMaxRoutingLayer]]"
+set clock_layers "[dict get $level_name [$block getMinLayerForClock]]-[dict get $level_name [$block getMaxLayerForClock]]"
+check [expr {$signal_layers eq "met1-met4"}] "signal layers $signal_layers (met1-met4)"
+check [expr {$clock_layers eq [join $rule_clock_layers -]}] "clock layers $clock_layers ([join $rule_clock_layers -])"
+check [expr {[$block findNonDefaultRule clock_trunk] ne "NULL"}] "clock trunk rule present"
+
+puts "floorplan check: $failures failed"
+if {$failures} {
+  exit 1
+}
