@@ -28,3 +28,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after placement"
+
+# The functional ports keep their functional budgets in scan shift, where the
+# limits give budgets for the scan ports only.
+[[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "pos_ready"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "pos_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]

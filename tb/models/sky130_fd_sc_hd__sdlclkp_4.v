@@ -1,0 +1,20 @@
+// Behavioural model of the scan-enabled clock-gate cell for simulation.
+module sky130_fd_sc_hd__sdlclkp_4 (
+  output GCLK,
+  input  SCE,
+  input  GATE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  // Latch open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
