@@ -34,7 +34,7 @@ module durian_ssc (
   output logic [9:0]  scan_out
 );
 
-  localparam int EQ_TAPS = 8;
+  localparam int EQ_TAPS = 6;
 
   // RESET SYNCHRONIZERS
   logic core_rst_n;

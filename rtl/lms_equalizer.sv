@@ -50,7 +50,8 @@ module lms_equalizer #(
     .gated_clk   (gated_clk)
   );
 
-  assign tap_clock_enable = channel_enable && (tap_update || tap_write);
+  // A tap write passes while the channel is disabled, so firmware can load taps before enabling it.
+  assign tap_clock_enable = (channel_enable && tap_update) || tap_write;
 
   clock_gate u_tap_clock_gate (
     .clk         (clk),
@@ -294,7 +295,7 @@ module lms_equalizer #(
         tap[i] <= RESET_VALUE;
       end else if (tap_write && (tap_index == 4'(i))) begin
         tap[i] <= tap_wdata;
-      end else if (tap_update) begin
+      end else if (tap_update && channel_enable) begin
         tap[i] <= updated;
       end
     end

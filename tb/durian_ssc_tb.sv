@@ -17,7 +17,7 @@ module durian_ssc_tb;
   localparam int ACK_TIMEOUT   = 2000;   // clk_reg cycles
   localparam int DRAIN_TIMEOUT = 40000;  // clk_core cycles
   localparam int HISTORY_SLOTS = 128;
-  localparam int EQ_TAPS       = 8;
+  localparam int EQ_TAPS       = 6;
 
   // REGISTER MAP
   localparam logic [11:0] A_ID         = 12'h000;
@@ -44,6 +44,16 @@ module durian_ssc_tb;
   localparam int O_EQ_TAP       = 'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h0D55_C001;
+
+  typedef struct {
+    int          offset;
+    logic [31:0] reset_value;
+    int          width;
+    bit          signed_field;
+    logic [31:0] mask;
+  } field_t;
+
+  field_t channel_fields [10];    // RW fields at offsets 0x00 to 0x09
 
   function automatic logic [11:0] ch_addr(int ch, int offset);
     return 12'(('h40 * (ch + 1)) + offset);
@@ -111,6 +121,7 @@ module durian_ssc_tb;
   int          core_cycle = 0;
   int          adc_cycle = -1;          // index of the stimulus sample on the ADC inputs
   bit          stimulus_done = 0;
+  bit          samples_exact = 1;     // no event drops samples, so SAMPLE_COUNT and z are exact
   bit          clocks_on = 0;
 
   int unsigned rng_state = 32'h2545_F491;
@@ -676,6 +687,13 @@ module durian_ssc_tb;
     return -1;
   endfunction
 
+  function automatic int frame_record_class(int ch, int seq);
+    for (int i = expect_count[ch] - 1; i >= 0; i--)
+      if (expected_record(ch, i)[63:62] == 2'b01 && int'(expected_record(ch, i)[55:44]) == seq)
+        return expected_class(ch, i);
+    return -1;
+  endfunction
+
   // compares words first..last of a frame buffer with the model's samples, inside the frame only
   task automatic check_buffer(int ch, int buffer, int seq, int first, int last);
     int          frame = frame_of_seq(ch, seq);
@@ -683,6 +701,11 @@ module durian_ssc_tb;
     logic [31:0] data, expected;
     if (frame < 0) begin
       fail($sformatf("reader %0d buffer %0d tag %0d: no such frame in frames%0d.hex", ch, buffer, seq, ch));
+      return;
+    end
+    // z is exact only where the model knows every dropped sample
+    if (!samples_exact && frame_record_class(ch, seq) != 0) begin
+      $display("NOTE reader %0d frame %0d is class %0d, its buffer words are not compared", ch, seq, frame_record_class(ch, seq));
       return;
     end
     start  = int'(frame_entry(ch, frame)[31:16]);
@@ -757,7 +780,6 @@ module durian_ssc_tb;
              received[0], dropped[0], received[1], dropped[1]);
   endtask
 
-  bit check_sample_count = 1;
   bit check_tags = 1;
   int history_depth = 16;
 
@@ -778,7 +800,9 @@ module durian_ssc_tb;
       if (data[0] !== status[ch]) fail($sformatf("STATUS bit %0d is %b, CH_STATUS%0d lock is %b", ch, status[ch], ch, data[0]));
       if (last_frame_seq[ch] >= 0) expect_reg(ch_addr(ch, O_FRAME_SEQ), 32'(last_frame_seq[ch]), "FRAME_SEQ");
       if (!drop_mode) expect_reg(A_LINK_DROP0 + 12'(ch), 0, "LINK_DROP");
-      if (check_sample_count)
+      read_reg(ch_addr(ch, O_SAMPLE_COUNT), data);
+      $display("NOTE reader %0d: %0d valid samples in the stimulus, %0d taken", ch, valid_samples[ch], data);
+      if (samples_exact)
         expect_reg(ch_addr(ch, O_SAMPLE_COUNT), config_shadow[ch] ? 32'(valid_samples[ch]) : 0, "SAMPLE_COUNT (every valid sample)");
       if (check_tags && last_frame_seq[ch] >= 0) begin
         int last = last_frame_seq[ch];
@@ -1076,16 +1100,6 @@ module durian_ssc_tb;
   endtask
 
   // REGISTER MAP TEST
-  typedef struct {
-    int          offset;
-    logic [31:0] reset_value;
-    int          width;
-    bit          signed_field;
-    logic [31:0] mask;
-  } field_t;
-
-  field_t channel_fields [10];
-
   function automatic logic [31:0] field_read(field_t f, logic [31:0] written);
     logic [31:0] value = written & f.mask;
     if (f.signed_field && written[f.width - 1]) value |= ~f.mask;
@@ -1296,7 +1310,7 @@ module durian_ssc_tb;
     if (test_name == "workload") history_depth = 128;
     // only freeze and register-port resets leave every sample to be taken
     for (int i = 0; i < event_count; i++)
-      if (!(int'(event_list[i][31:24]) inside {3, 6, 7})) check_sample_count = 0;
+      if (!(int'(event_list[i][31:24]) inside {3, 6, 7})) samples_exact = 0;
     if (test_name == "freeze") check_tags = 0;
     if (test_name == "core_reset") check_tags = 0;
 
