@@ -414,18 +414,27 @@ against the 3.5 ns insertion limit, with a skew limit of 0.6 ns.
 Size
 ----
 
-=========================  ===============
-unit                       cells, planned
-=========================  ===============
-capture and FIFO           400
-input conditioner          900
-Farrow interpolator        2,300
-detector, filter, NCO      1,400
-LMS equalizer (8 taps)     7,000
-ML detector                1,500
-burst timing               2,500
-frame buffer               600
-history and registers      400
-channel                    17,000
-shared                     3,000
-=========================  ===============
+``EQ_TAPS`` is 6. The counts below come from a synthesis that keeps the
+modules (channel 0), at commit 25ca6f1. The flat synthesis of the whole
+block has 46,024 cells (7,152 flops), against 54,515 at 8 taps. No setting
+from 6 to 12 taps comes within 10% of the planned 37,000 cells, and 6 is the
+nearest.
+
+=========================  ===============  ===========
+unit                       cells, planned   synthesized
+=========================  ===============  ===========
+capture and FIFO           400              306
+input conditioner          900              657
+Farrow interpolator        2,300            2,084
+detector, filter, NCO      1,400            2,776
+LMS equalizer              7,000 (8 taps)   9,206
+ML detector                1,500            2,404
+burst timing and divider   2,500            2,659
+frame buffer               600              648
+history and registers      400              1,059
+channel                    17,000           22,100
+shared                     3,000            2,044
+=========================  ===============  ===========
+
+The equalizer's 12 full multipliers (16 x 12 bits) take about half of its
+area. The detector's metrics are 20 bits wide and normalized every sample.

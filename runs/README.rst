@@ -1,0 +1,45 @@
+Runs
+====
+
+Every layout run that decided something is listed here, newest last, with a
+short record beside this file. Slacks are at the slow corner
+(``ss_100C_1v60``) in mode ``func`` unless a record says otherwise. Until
+clock tree synthesis the clocks are ideal, and until routing the parasitics
+are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - `place-01 <place-01.rst>`_
+     - b43ab87
+     - placement
+     - +0.528
+     - 0
+     - +0.395
+     - not run
+     - not run
+     - 54,515 (``EQ_TAPS`` 8)
+     - 48.8%
+   * - `place-02 <place-02.rst>`_
+     - 25ca6f1
+     - placement
+     - +0.455
+     - 0
+     - +0.467
+     - not run
+     - not run
+     - 46,024 (``EQ_TAPS`` 6)
+     - 47.8%
+
+The model runs that fixed the loop, equalizer and detector formulas before
+any layout are recorded in `model-01 <model-01.rst>`_.
