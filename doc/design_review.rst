@@ -23,8 +23,10 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - ``pos_ready`` drives the output register's load enable and the queue
        pop through one gate level (6.55 ns available). Outputs still leave
        flip-flops.
-     - bench run ``link`` (ready held, toggled every cycle, random; every
-       record once and in order); placed timing of the ``pos_ready`` path
+     - bench runs ``link_toggle`` and ``link_random`` (ready toggled every
+       cycle and random, with stalls that fill and overflow the queues;
+       every record once and in order); placed timing of the ``pos_ready``
+       path (not yet judged with a clock tree)
    * - R2
      - A whole-channel clock gate stops the logic that answers a register
        read of a disabled reader, so ``reg_ack`` never rises, and the
@@ -52,8 +54,8 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - serious
      - A frame with any sample gap or loss of lock is invalid, is not
        reread, and aborts the LPOS word in progress.
-     - bench run ``adc_reset`` (ADC reset mid-frame) and ``lock_loss``
-       (phase jump mid-frame)
+     - bench run ``adc_reset`` (ADC reset mid-frame) and ``lpos`` (a phase
+       jump mid-frame invalidates the frame and aborts the LPOS word)
    * - R5
      - During a freeze, later frames are reread from buffers that still hold
        the frozen frame and are reported as refined.
@@ -100,8 +102,8 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - minor
      - A reset acts in another domain only as a level through a
        synchronizer, applied synchronously there.
-     - bench run ``adc_random`` (ADC resets at random phases, records against
-       the model)
+     - bench run ``adc_reset`` (three ADC resets at random phases of both
+       clocks, records against the model)
    * - R11
      - A 3:2 core with a 10 um margin is not a 3:2 die, and the taps were
        left out of the starting utilization.
