@@ -16,7 +16,8 @@ module sample_fifo (
 );
 
   localparam int DEPTH = 8;
-  localparam logic [2:0] FLUSH_HOLD = 3'd7;
+  localparam logic [2:0] STARTUP_HOLD = 3'd7;     // pointer chain refill after a core reset
+  localparam logic [2:0] ADC_RESET_HOLD = 3'd3;   // after the ADC reset level falls
 
   // STORAGE
   logic [10:0] storage [DEPTH];   // gap flag in bit 10
@@ -140,10 +141,11 @@ module sample_fifo (
   );
 
   // READ SIDE FLUSH
-  // The flush holds for FLUSH_HOLD cycles after a core reset and after the ADC reset level
-  // falls. The pointer synchronizers restart from zero after a core reset, and a short ADC
-  // reset can end before its pointer jump has settled, so the read pointer keeps following
-  // the write pointer until the chain holds a steady value.
+  // The flush holds for a few cycles after a core reset and after the ADC reset level falls.
+  // The pointer synchronizers restart from zero after a core reset, and a short ADC reset can
+  // end before its pointer jump has reached the read side, so the read pointer keeps
+  // following the write pointer until the chain holds a steady value. The ADC hold ends
+  // before the first sample written after that reset can arrive.
   logic       enable_previous;
   logic [2:0] flush_count;
   logic       flush;
@@ -151,11 +153,11 @@ module sample_fifo (
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       enable_previous <= 1'b0;
-      flush_count <= FLUSH_HOLD;
+      flush_count <= STARTUP_HOLD;
     end else begin
       enable_previous <= channel_enable;
-      if (adc_flush) begin
-        flush_count <= FLUSH_HOLD;
+      if (adc_flush && (flush_count < ADC_RESET_HOLD)) begin
+        flush_count <= ADC_RESET_HOLD;
       end else if (flush_count != 3'd0) begin
         flush_count <= flush_count - 3'd1;
       end
