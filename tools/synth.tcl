@@ -46,7 +46,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # Clock gates come from the wrapper and stay as instantiated, the always-open ones too.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp_*}]
 
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+if {$count_only} {
+  synthesize
+} else {
+  file delete -force $report_dir/stages
+  synthesize -stages $report_dir/stages
+}
 
 # REPORTS
 if {$count_only} {

@@ -4,6 +4,8 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Place and route: laypnr runs one OpenROAD Tcl script and exits.
 PNR = laypnr -exit
 
-# Simulation and equivalence.
+# Simulation.
 SIMULATOR = poppy sim
-EQUIVALENCE = eqcheck --config
+
+# Equivalence: tools/equiv.py writes the reference and the job, and runs eqcheck on the placed netlist.
+EQUIVALENCE = python3 tools/equiv.py
