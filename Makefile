@@ -9,10 +9,12 @@ LOADER  := flow/libraries.tcl flow/reserved_tracks.tcl
 
 include tools/tools.mk
 
+comma := ,
+
 export THREADS PDK_ROOT FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth synth-units rules floorplan pdn scan place check-floorplan timing rule-report early FORCE
+.PHONY: synth synth-units rules floorplan pdn scan place check-floorplan timing rule-report early equiv ci FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
@@ -100,5 +102,122 @@ timing: $(BUILD)/place/place.odb
 rule-report: $(BUILD)/place/place.odb
 	$(call run_stage,rule_report,RULE_STAGE=place $(PNR) flow/rule_report.tcl)
 
+# EARLY_OUT gives the run a folder of its own.
 early: $(BUILD)/place/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def $(if $(EARLY_OUT),--out $(EARLY_OUT))
+
+# The netlist of a layout stage against the RTL, with the synthesis stages as hints. EQUIV_FROM=stitch
+# proves the netlist with its scan chains.
+EQUIV_FROM ?= place
+
+equiv: $(BUILD)/$(EQUIV_FROM)/$(EQUIV_FROM).odb
+	$(call run_stage,equiv,DESIGN_TOP=$(TOP) RTL_FILES="$(RTL)" EQUIV_NETLIST=$(BUILD)/$(EQUIV_FROM)/$(TOP).v \
+	  EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_DIR=$(BUILD)/equiv $(EQUIVALENCE))
+	@grep -E '^(reference finding|equivalence)|Verdict' $(BUILD)/equiv/equiv.log
+
+# CONTINUOUS INTEGRATION
+# A sign-off step passes on SIGNOFF PASS or PARTIAL. OPEN exits 0 as well, so the verdict line is read
+# beside the exit code.
+define signoff_verdict
+	@mkdir -p build/signoff
+	$(1) > build/signoff/$(2).log 2>&1; status=$$?; cat build/signoff/$(2).log; \
+	tail -n 1 build/signoff/$(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' && [ $$status -eq 0 ]
+endef
+
+ci:
+	python3 -m pytest -q tests
+	$(call signoff_verdict,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench --out build/signoff/ci-bench,ci-bench)
+	$(MAKE) place THREADS=8
+	$(MAKE) check-floorplan
+	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
+	$(MAKE) equiv
+
+# SCAN CHAINS
+# The chains are stitched by location after placement. scan-sim shifts a random pattern through
+# the stitched netlist, and xcheck looks for unknown control outputs after each reset of the RTL.
+include tools/simulation.mk
+
+.PHONY: stitch scan-sim xcheck
+
+stitch: $(BUILD)/stitch/stitch.odb
+
+STAMP_stitch := flow/stitch.tcl $(LOADER) $(SDC) $(BUILD)/place/place.odb
+
+$(BUILD)/stitch.stamp: | $(BUILD)/place/place.odb
+
+$(BUILD)/stitch/stitch.odb: $(BUILD)/stitch.stamp
+	$(call run_stage,stitch,$(PNR) flow/stitch.tcl)
+
+SCAN_NETLIST ?= $(BUILD)/stitch/$(TOP).v
+SCAN_CHAINS  ?= $(BUILD)/stitch/chains.rpt
+SRAM_MODELS  := $(foreach name,$(SRAMS),tb/models/$(name).v)
+
+# The simulation checks the chains that the report lists, so the report must also hold every
+# scan flop of the netlist.
+scan-sim: $(BUILD)/stitch/stitch.odb
+	$(call run_stage,scan_sim,$(SCAN_SIM) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  +chains=$(SCAN_CHAINS))
+	@grep -E '^(chain|scan shift)' $(BUILD)/scan_sim/scan_sim.log
+	@flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df' $(SCAN_NETLIST)); \
+	chained=$$(awk '$$1 ~ /^[0-9]+$$/ {sum += $$3} END {print sum + 0}' $(SCAN_CHAINS)); \
+	echo "scan flops: $$flops in the netlist, $$chained on chains"; \
+	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ]
+
+xcheck:
+	$(call run_stage,xcheck,$(XCHECK) $(RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
+	  tests/xcheck/reset_x_tb.sv)
+	@grep -E '^(all resets|rst_|reset x check)' $(BUILD)/xcheck/xcheck.log
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# The tree starts from the stitched database once the scan stage exists, else from placement.
+CTS_FROM := $(if $(wildcard flow/stitch.tcl),stitch,place)
+
+.PHONY: cts route rule-report-route final clock-report clock-report-route
+
+cts:   $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+
+STAMP_cts   := flow/cts.tcl flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
+STAMP_route := flow/route.tcl flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
+STAMP_final := flow/gds_merge.py $(BUILD)/route/route.odb
+
+$(BUILD)/cts.stamp:   | $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
+$(BUILD)/route.stamp: | $(BUILD)/cts/cts.odb
+$(BUILD)/final.stamp: | $(BUILD)/route/route.odb
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
+	$(call run_stage,cts,CTS_FROM=$(CTS_FROM) $(PNR) flow/cts.tcl)
+
+$(BUILD)/route/route.odb: $(BUILD)/route.stamp
+	$(call run_stage,route,$(PNR) flow/route.tcl)
+
+# The three rule counts on the routed database must be zero before the final views are written.
+rule-report-route: $(BUILD)/rule_report_route/pass
+$(BUILD)/rule_report_route/pass: $(BUILD)/route/route.odb flow/rule_report.tcl
+	$(call run_stage,rule_report_route,RULE_STAGE=route $(PNR) flow/rule_report.tcl)
+	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
+	@touch $@
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp $(BUILD)/rule_report_route/pass
+	@mkdir -p $(BUILD)/final
+	cp $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def
+	$(call run_stage,final,$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(foreach name,$(SRAMS),--lef $(BUILD)/lib/$(name).lef) \
+	  --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  $(foreach name,$(SRAMS),--gds $(KIT)/sky130_sram_macros/gds/$(name).gds) --out $@)
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).gds flow/picture.tcl
+	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ \
+	  openroad -exit flow/picture.tcl)
+
+# Insertion delay and skew at the slow corner against the specification's limits.
+clock-report: $(BUILD)/cts/cts.odb
+	$(call run_stage,clock_report_cts,CLOCK_STAGE=cts $(PNR) flow/clock_report.tcl)
+	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_cts/clock_report_cts.log
+
+clock-report-route: $(BUILD)/route/route.odb
+	$(call run_stage,clock_report_route,CLOCK_STAGE=route $(PNR) flow/clock_report.tcl)
+	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_route/clock_report_route.log

@@ -37,6 +37,12 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
+# SRAM PORT 1
+# Port 1 of every SRAM is held off by csb1, and its clock and address pins are left open because they
+# cannot be reached clear of the reserved met4 tracks. Holding them at 0 leaves no unclocked register pin
+# or open endpoint.
+set_case_analysis 0 [get_pins -hierarchical {*.u_macro/clk1 *.u_macro/addr1*}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -114,15 +120,27 @@ set_max_delay 12.5 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK DOMAIN CROSSINGS
-# Levels and Gray pointers enter their new domain at the first stage of a two-flop synchronizer. Their
-# delay and the skew between pointer bits are bounded by one core period, and the second stage resolves
-# metastability, so no clock relation is timed.
-set sync_inputs [get_pins -hierarchical *_sync.first_stage*/D]
-set_max_delay 12.5 -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+# Levels and Gray pointers enter their new domain at the first stage of a two-flop synchronizer. The
+# first stages are listed by the clock that captures them, and only paths from the other clocks are
+# excepted. The bridge's synchronizer of the core reset level is launched and captured by clk_core, so
+# it is left out and timed as an ordinary clk_core path.
+set sync_inputs(clk_core) [get_pins -hierarchical {*u_sample_fifo.u_write_pointer_sync.first_stage*/D
+  *u_sample_fifo.u_adc_reset_sync.first_stage*/D *u_reg_bridge.u_request_sync.first_stage*/D}]
+set sync_inputs(clk_adc) [get_pins -hierarchical {*u_sample_fifo.u_read_pointer_sync.first_stage*/D
+  *u_sample_fifo.u_core_reset_sync.first_stage*/D *u_sample_fifo.u_enable_sync.first_stage*/D}]
+set sync_inputs(clk_reg) [get_pins -hierarchical *u_reg_bridge.u_acknowledge_sync.first_stage*/D]
+foreach clock {clk_core clk_adc clk_reg} {
+  set other_clocks [get_clocks [lsearch -all -inline -not -exact {clk_core clk_adc clk_reg} $clock]]
+  # A crossing's delay and the skew between pointer bits are bounded by one core period, and the second
+  # stage resolves metastability, so no clock relation is timed.
+  set_max_delay 12.5 -ignore_clock_latency -from $other_clocks -to $sync_inputs($clock)
+  # A crossing has no hold relation to the capturing clock.
+  set_false_path -hold -from $other_clocks -to $sync_inputs($clock)
+}
 
 # A FIFO word is written a clk_adc cycle before the Gray pointer that announces it and holds until the
-# read side has taken it, so its path into clk_core needs only the same bound.
+# read side has taken it, so its path into clk_core needs only the same bound. The pattern finds only
+# the storage flops, which clk_adc writes.
 set fifo_words [get_cells -hierarchical *u_sample_fifo.storage*]
 set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]

@@ -33,14 +33,15 @@ check [expr {[tcl::mathfunc::min {*}$insets] >= [ord::microns_to_dbu 10.0] && [t
   "core inset [lmap inset $insets {um $inset}] um (10 um)"
 
 # UTILIZATION
-# Starting utilization counts cells, taps and macros over the core.
+# Starting utilization counts cells, taps and macros over the core. The outline is rounded to whole
+# rows from an estimate of the taps, so half a point either way is allowed.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-check [expr {abs($utilization - 46.0) <= 2.0}] [format "starting utilization %.1f%% (46%% within 2 points)" $utilization]
+check [expr {abs($utilization - 46.0) <= 0.5}] [format "starting utilization %.2f%% (46%% within 0.5 points)" $utilization]
 
 # MACROS
 set reserved [reserved_tracks]
@@ -59,13 +60,13 @@ foreach inst $macros {
   check [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90}}] "$name turned a quarter ([$inst getOrient])"
   check [expr {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}] "$name flush with the south or north core edge"
 
-  # Every met4 signal pin that will be routed, widened by the layer's spacing, lies between reserved
-  # tracks. A pin whose net has no other terminal gets no wire.
+  # Every met4 signal or clock pin that will be routed, widened by the layer's spacing, lies between
+  # reserved tracks. A pin whose net has no other terminal gets no wire.
   set hits 0
   set hit_pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"} {
       continue
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {

@@ -34,7 +34,8 @@ set strap_offset [expr {fmod($first_gap - $core_left + 10 * $strap_pitch, $strap
 proc supply_bars {inst net} {
   set bars {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getNet] getName] ne $net} {
+    set iterm_net [$iterm getNet]
+    if {$iterm_net eq "NULL" || [$iterm_net getName] ne $net} {
       continue
     }
     foreach mpin [[$iterm getMTerm] getMPins] {

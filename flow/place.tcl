@@ -27,4 +27,5 @@ check_placement
 file mkdir $build/place
 write_db $build/place/place.odb
 write_def $build/place/durian_ssc.def
+write_verilog $build/place/durian_ssc.v
 report_design_area

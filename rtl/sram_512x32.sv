@@ -14,6 +14,8 @@ module sram_512x32 (
 
   // MACRO
   // Chip select is held inactive in test mode so that scan shifting never reaches the array.
+  // Port 1 is disabled by csb1 alone. Its clock and address pins are left open, because they are met4
+  // pins on the edge opposite the port-0 column, where no placement keeps both clear of reserved tracks.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (~(cs & ~test_mode)),
@@ -22,9 +24,9 @@ module sram_512x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (macro_dout),
-    .clk1   (clk),
+    .clk1   (),
     .csb1   (1'b1),
-    .addr1  (9'd0),
+    .addr1  (),
     .dout1  (unused_dout)
   );
 

@@ -1,0 +1,65 @@
+import argparse
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--gds", action="append", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# LAYER MAP
+# The technology's own LEF list is replaced by absolute paths, because the technology counts its paths
+# from the DEF's folder and a via cell that is not found is dropped with only a warning.
+technology = db.Technology()
+technology.load(args.tech)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = args.lef
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+
+cells = []
+for path in args.gds:
+    library = db.Layout()
+    library.read(path)
+    cells.append(library)
+config.macro_layouts = cells
+
+layout = db.Layout()
+layout.read(args.def_file, options)
+top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"no top cell {args.top} in {args.def_file}")
+
+# MISSING CELLS
+# Every instantiated cell must come with its layout from one of the GDS files.
+empty = sorted(
+    {
+        layout.cell(instance.cell_index).name
+        for instance in top.each_inst()
+        if layout.cell(instance.cell_index).bbox().empty()
+    }
+)
+if empty:
+    sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")
+
+# PINS
+# The DEF's pins land on the pin datatype (16) alone. Each is drawn on the metal datatype (20) too,
+# so that wires that end on a pin reach metal.
+copied = 0
+for metal in (67, 68, 69, 70, 71, 72):
+    pin = layout.find_layer(metal, 16)
+    if pin is None:
+        continue
+    drawing = layout.layer(metal, 20)
+    for shape in top.shapes(pin).each():
+        top.shapes(drawing).insert(shape.polygon)
+        copied += 1
+
+layout.write(args.out)
+print(f"gds: {args.out}, {sum(1 for _ in top.each_inst())} instances, {copied} pin shapes copied to datatype 20")

@@ -1,0 +1,141 @@
+# SRAM ANTENNA VIEWS
+# The SRAM LEFs give no gate area, so the antenna checker would pass any wire into them. Run-time copies
+# give every input pin 0.06 um2 of gate area, and antenna repair then protects those nets too.
+set build $::env(FLOW_BUILD)
+set gate_area 0.06
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+file mkdir $build/lib
+foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  set in [open $kit/sky130_sram_macros/lef/$name.lef]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA $gate_area ;" text]
+  if {$count == 0} {
+    error "$name: no input pins found in its LEF"
+  }
+  set sram_lef($name) $build/lib/$name.lef
+  set out [open $sram_lef($name) w]
+  puts -nonewline $out $text
+  close $out
+  puts "$name: gate area added to $count input pins"
+}
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reserved_tracks.tcl]
+read_design $build/cts/cts.odb
+
+set block [ord::get_db_block]
+set report_dir $build/route
+file mkdir $report_dir
+
+# The database keeps the masters that it was written with, and read_lef does not replace them, so the
+# same gate area goes onto the database's SRAM pins, where the antenna checker reads it.
+foreach name $sram_names {
+  set master [[ord::get_db] findMaster $name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
+      [$mterm createDefaultAntennaModel] addGateAreaEntry $gate_area
+    }
+  }
+}
+
+# RULES
+set_routing_layers -signal met1-met4 -clock [join $rule_clock_layers -]
+set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -right $rule_padding_sites
+# A tie cell beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+
+# The reserved tracks are kept by full-height met4 obstructions from the floorplan.
+set reserved [reserved_tracks]
+set die [$block getDieArea]
+set kept 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $rule_reserved_layer && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+    incr kept
+  }
+}
+if {$kept != [llength $reserved]} {
+  error "$kept of [llength $reserved] reserved tracks are obstructed"
+}
+puts "reserved tracks: $kept obstructed"
+
+# GLOBAL ROUTE
+# Lower layers lose capacity to pin access and the rails. met4 already loses a fifth of its tracks to
+# the reservation and its share to the straps, so it keeps the rest.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt -verbose} message]} {
+  puts "global route failed: $message"
+  write_db $report_dir/global_route_failed.odb
+  write_def $report_dir/global_route_failed.def
+  exit 1
+}
+puts "global route: no overflow"
+
+estimate_parasitics -global_routing
+report_corners global_route
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners repaired
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+# DECAP AND FILL
+# Decap and fill go in before detailed routing, because cells added after it can break spacing to wires.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+
+# Long wires found only on the detailed routes get diodes or repeaters in further rounds, each followed by
+# another detailed route of the nets it touched.
+set antennas [check_antennas]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  puts "antenna round $round: $antennas nets"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  check_placement
+  detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  set antennas [check_antennas]
+}
+
+write_db $report_dir/route.odb
+write_def $report_dir/durian_ssc.def
+
+# CHECKS
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+puts "antenna violations: $antennas"
+detailed_route -check_only -output_drc $report_dir/drc_check.rpt
+set violations 0
+set in [open $report_dir/drc_check.rpt]
+foreach line [split [read $in] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $in
+puts "router violations: $violations"
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+report_corners routed
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/hold_$corner.rpt
+}
+report_design_area
