@@ -19,7 +19,7 @@ are estimated from placement.
      - Overflow
      - DRC
      - Cells
-     - Utilization
+     - Placed utilization
    * - `place-01 <place-01.rst>`_
      - b43ab87
      - placement
@@ -29,7 +29,7 @@ are estimated from placement.
      - not run
      - not run
      - 54,515 (``EQ_TAPS`` 8)
-     - 48.8%
+     - 49.0%
    * - `place-02 <place-02.rst>`_
      - 25ca6f1
      - placement
@@ -40,6 +40,26 @@ are estimated from placement.
      - not run
      - 46,024 (``EQ_TAPS`` 6)
      - 47.8%
+   * - `route-01 <route-01.rst>`_
+     - fd20c70
+     - detailed route
+     - +0.634
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 4
+     - 46,024
+     - 47.8%
+   * - `route-02 <route-02.rst>`_
+     - bd00e26
+     - detailed route
+     - +0.501
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 46,024
+     - 46.5%
 
 The model runs that fixed the loop, equalizer and detector formulas before
 any layout are recorded in `model-01 <model-01.rst>`_.
