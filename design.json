@@ -44,7 +44,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=link_toggle",
+      "+test=link_random",
+      "+test=disable",
+      "+test=core_reset",
+      "+test=adc_reset",
+      "+test=adc_reset +seed=2",
+      "+test=reg_reset",
+      "+test=freeze",
+      "+test=lpos",
+      "+test=regmap",
+      "+test=stress"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ssc_model.py",

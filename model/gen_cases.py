@@ -30,6 +30,11 @@ ADC_RESET_TAIL = 3
 ENABLE_TAIL = 3
 CORE_RESET_TAIL = 4
 
+# An event is exact for a reader whose valid stays low this many ADC cycles on each side of it
+# (after it, for a core reset). No sample is then in flight as it starts or taken early as it
+# ends, so the records around it need no tolerance. The testbench checks the pause at the ports.
+EVENT_QUIET = 8
+
 
 # REGISTER STATE
 
@@ -65,6 +70,10 @@ class RegisterState:
 
 # EVENT WINDOWS
 
+def quiet(valid, first, last):
+    return not valid[max(0, first):max(0, last)].any()
+
+
 def drop_windows(events, reader, cycles):
     """ADC-cycle windows [start, end) whose samples the channel of this reader never sees."""
     windows = []
@@ -87,9 +96,24 @@ def drop_windows(events, reader, cycles):
     return windows
 
 
-def core_restarts(events):
-    return sorted(int(event["cycle"]) + int(event.get("length", 0)) + CORE_RESET_TAIL
-                  for event in events if event["kind"] == "core_reset")
+def core_restarts(events, valid):
+    """Restart cycle after each core reset, and whether it is exact.
+
+    The channels restart only once the testbench has rewritten the configuration. When a valid gap
+    starts by the end of the reset and outlasts that rewrite, the channel restarts with the first
+    sample after the gap, whatever the phase of the reset.
+    """
+    restarts = {}
+    for event in events:
+        if event["kind"] != "core_reset":
+            continue
+        end = int(event["cycle"]) + int(event.get("length", 0)) + CORE_RESET_TAIL
+        if quiet(valid, end, end + EVENT_QUIET):
+            following = np.flatnonzero(valid[end:])
+            restarts[end + int(following[0]) if following.size else len(valid)] = True
+        else:
+            restarts[end] = False
+    return restarts
 
 
 def freeze_changes(events, reader):
@@ -103,9 +127,10 @@ def freeze_changes(events, reader):
 # CHANNEL RUN
 
 class Segment:
-    def __init__(self, channel, first_cycle):
+    def __init__(self, channel, first_cycle, exact=True):
         self.channel = channel
         self.first_cycle = first_cycle
+        self.exact = exact
         self.grid_cycles = []
 
 
@@ -114,7 +139,7 @@ def run_reader(reader, valid, data, registers, events, cycles):
     dropped = np.zeros(cycles, dtype=bool)
     for start, end in windows:
         dropped[max(0, start):min(cycles, end)] = True
-    restarts = set(core_restarts(events))
+    restarts = core_restarts(events, valid)
     freezes = freeze_changes(events, reader)
 
     segments = []
@@ -128,7 +153,7 @@ def run_reader(reader, valid, data, registers, events, cycles):
             registers.reset()
             segment = None
             if registers.enable >> reader & 1:
-                segment = Segment(registers.new_channel(reader), cycle)
+                segment = Segment(registers.new_channel(reader), cycle, restarts[cycle])
                 segments.append(segment)
             gap = True
         if segment is None:
@@ -158,18 +183,24 @@ def frame_span(segment, frame):
     return start, end
 
 
-def record_classes(segments, events, reader):
+def record_classes(segments, events, reader, valid):
+    # each window gives the class of the frames that overlap it and of those after it
     disruptive = []
     for event in events:
         kind = event["kind"]
         cycle = int(event["cycle"])
         length = int(event.get("length", 0))
         if kind == "adc_reset":
-            disruptive.append((cycle, cycle + length + ADC_RESET_TAIL))
+            low, high = cycle, cycle + length + ADC_RESET_TAIL
+            exact = quiet(valid, low - EVENT_QUIET, high + EVENT_QUIET)
+            disruptive.append((low, high, 0 if exact else 2, 0 if exact else 1))
         elif kind == "core_reset":
-            disruptive.append((cycle - RECORD_LATENCY, cycle + length + CORE_RESET_TAIL))
+            low, high = cycle - RECORD_LATENCY, cycle + length + CORE_RESET_TAIL
+            exact = quiet(valid, high, high + EVENT_QUIET)
+            disruptive.append((low, high, 2, 0 if exact else 1))
         elif kind in ("disable", "enable") and event.get("reader") == reader:
-            disruptive.append((cycle, cycle + ENABLE_TAIL))
+            exact = quiet(valid, cycle - EVENT_QUIET, cycle + ENABLE_TAIL + EVENT_QUIET)
+            disruptive.append((cycle, cycle + ENABLE_TAIL, 0 if exact else 2, 0 if exact else 1))
     freezes = [int(event["cycle"]) for event in events
                if event["kind"] in ("freeze", "unfreeze") and event.get("reader") == reader]
 
@@ -179,17 +210,17 @@ def record_classes(segments, events, reader):
         for record, frame in zip(channel.records, channel.record_frames):
             start, end = frame_span(segment, frame)
             level = 0
-            for low, high in disruptive:
+            for low, high, overlap, after in disruptive:
                 if start <= high + EVENT_MARGIN and end >= low - EVENT_MARGIN:
-                    level = 2
+                    level = max(level, overlap)
                 elif start > high + EVENT_MARGIN:
-                    level = max(level, 1)
+                    level = max(level, after)
             for cycle in freezes:
                 if end - EVENT_MARGIN <= cycle <= end + RECORD_LATENCY:
                     level = 2
                 if abs(start - cycle) <= EVENT_MARGIN:
                     level = 2
-            if segment is not segments[0]:
+            if not segment.exact:
                 level = max(level, 1)
             classes.append(level)
     return classes
@@ -236,11 +267,12 @@ def generate(case_dir):
     counts = {"records": [0, 0], "z": [0, 0], "frames": [0, 0]}
     for index in range(2):
         segments = []
+        classes = []
         if index < len(stimulus):
             valid, data = stimulus[index]
             segments = run_reader(index, valid, data, RegisterState(config), events, cycles)
+            classes = record_classes(segments, events, index, valid)
         records = [record for segment in segments for record in segment.channel.records]
-        classes = record_classes(segments, events, index)
         last = segments[-1].channel if segments else None
         z_stream = last.z_stream if last else []
         frames = last.frames if last else []

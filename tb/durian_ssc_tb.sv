@@ -16,6 +16,8 @@ module durian_ssc_tb;
   localparam int TOL_VELOCITY  = 32;
   localparam int ACK_TIMEOUT   = 2000;   // clk_reg cycles
   localparam int DRAIN_TIMEOUT = 40000;  // clk_core cycles
+  localparam int EVENT_QUIET   = 8;      // ADC cycles of valid low around an exact event, as in gen_cases.py
+  localparam int CORE_RESET_TAIL = 4;
   localparam int HISTORY_SLOTS = 128;
   localparam int EQ_TAPS       = 6;
 
@@ -117,11 +119,11 @@ module durian_ssc_tb;
   real         core_period = 12.5;
   int          errors = 0;
   int          max_errors = 8;
+  bit          verbose = 0;
   bit          finished = 0;
   int          core_cycle = 0;
   int          adc_cycle = -1;          // index of the stimulus sample on the ADC inputs
   bit          stimulus_done = 0;
-  bit          samples_exact = 1;     // no event drops samples, so SAMPLE_COUNT and z are exact
   bit          clocks_on = 0;
 
   int unsigned rng_state = 32'h2545_F491;
@@ -219,10 +221,14 @@ module durian_ssc_tb;
 
   // CLOCKS
   real adc_offset, reg_offset;
+  bit  core_clock_held = 0;       // holds clk_core low from its next falling edge
 
   initial begin
     wait (clocks_on);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_clock_held) clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -386,6 +392,7 @@ module durian_ssc_tb;
   int          last_frame_seq [2] = '{-1, -1};
   int          lpos_received  [2] = '{0, 0};
   int          valid_frames   [2] = '{0, 0};
+  int          invalid_frames [2] = '{0, 0};
   int          refined_frames [2] = '{0, 0};
   bit          require_unrefined [2] = '{0, 0};
   int          valid_after_mark    [2] = '{0, 0};
@@ -440,6 +447,7 @@ module durian_ssc_tb;
     string problem = format_problem(got);
 
     if (problem != "") fail($sformatf("reader %0d record %h: %s", ch, got, problem));
+    if (verbose) $display("RECORD at %t adc cycle %0d: reader %0d %h", $realtime, adc_cycle, ch, got);
 
     // records of frames cut by a core reset are never made
     while (reset_skip[ch] && index < expect_count[ch] && expected_class(ch, index) == 2 &&
@@ -499,6 +507,8 @@ module durian_ssc_tb;
         valid_frames[ch]++;
         valid_after_mark[ch]++;
         if (!got[59]) refined_frames[ch]++;
+      end else begin
+        invalid_frames[ch]++;
       end
       if (require_unrefined[ch] && !got[59])
         fail($sformatf("reader %0d frame record %h refined while its buffers are frozen", ch, got));
@@ -525,7 +535,7 @@ module durian_ssc_tb;
   end
 
   // STIMULUS
-  int valid_samples [2] = '{0, 0};
+  int valid_samples [2] = '{0, 0};   // since the last core reset, while the channel is enabled
 
   task automatic play_stimulus();
     for (int c = 0; c < adc_cycles; c++) begin
@@ -535,8 +545,8 @@ module durian_ssc_tb;
       adc0_valid = stim[c][10];
       adc1_data  = stim[c][21:12];
       adc1_valid = stim[c][22];
-      valid_samples[0] += int'(stim[c][10]);
-      valid_samples[1] += int'(stim[c][22]);
+      valid_samples[0] += int'(stim[c][10] && config_shadow[0]);
+      valid_samples[1] += int'(stim[c][22] && config_shadow[1]);
     end
     @(negedge clk_adc);
     adc0_valid = 0;
@@ -549,16 +559,30 @@ module durian_ssc_tb;
     wait (adc_cycle >= cycle);
   endtask
 
+  // An event is exact for the model only in a pause of the readers it affects, so the bench checks
+  // that no sample can be in flight as it begins or arrive before the channel takes samples again.
+  function automatic bit quiet(int first, int last, logic [1:0] readers);
+    for (int c = first < 0 ? 0 : first; c <= last && c < adc_cycles; c++)
+      if ((stim[c][10] && readers[0]) || (stim[c][22] && readers[1])) return 0;
+    return 1;
+  endfunction
+
+  function automatic void expect_quiet(int first, int last, string what, logic [1:0] readers = 2'b11);
+    if (!quiet(first, last, readers))
+      fail($sformatf("valid high in adc cycles %0d to %0d, %s; the case needs a valid gap there", first, last, what));
+  endfunction
+
   // EVENTS
   int adc_resets_done = 0;
   int reg_resets_done = 0;
   logic [31:0] scratch_value = 0;
 
-  task automatic core_reset_event(int length);
+  task automatic core_reset_event(int cycle, int length);
     logic [31:0] data;
     port_get();
     #(real'(rand_range(0, 240)) / 10.0);
     rst_core_n = 0;
+    valid_samples = '{0, 0};
     for (int ch = 0; ch < 2; ch++) begin
       made[ch] = 0;
       reset_skip[ch] = 1;
@@ -568,6 +592,7 @@ module durian_ssc_tb;
     config_shadow = 0;
     control_shadow = '{32'h6, 32'h6};
     #(real'(length) * ADC_PERIOD);
+    $display("NOTE core reset released at adc cycle %0d", adc_cycle);
 
     // the configuration goes back in from the first clk_reg cycle after the reset
     if (cfg_count > 0) begin
@@ -575,10 +600,12 @@ module durian_ssc_tb;
       complete_access(data);
       note_write(cfg[0][43:32], cfg[0][31:0]);
       apply_config(1);
+      $display("NOTE core reset ended, configuration rewritten at adc cycle %0d", adc_cycle);
     end else begin
       release_with_request(0, 0, A_ID, 0);
       complete_access(data);
     end
+    expect_quiet(cycle + length + CORE_RESET_TAIL, adc_cycle + EVENT_QUIET, "from rst_core_n until the channels are enabled again");
     expect_reg(A_ID, ID_VALUE, "ID after rst_core_n");
     expect_reg(A_SCRATCH, 0, "SCRATCH reset value after rst_core_n");
     expect_reg(A_LINK_DROP0, 0, "LINK_DROP0 after rst_core_n");
@@ -590,10 +617,12 @@ module durian_ssc_tb;
     port_get();
     #(real'(rand_range(0, 240)) / 10.0);
     rst_adc_n = 0;
+    expect_quiet(adc_cycle - EVENT_QUIET, adc_cycle, "as rst_adc_n falls");
     #(real'(length) * ADC_PERIOD);
 
     // an access in the first clk_reg cycle after the reset ends
     release_with_request(1, 0, ch_addr(0, O_STEP), 0);
+    expect_quiet(adc_cycle, adc_cycle + EVENT_QUIET, "as rst_adc_n rises");
     complete_access(data);
     if (data !== cfg_value(ch_addr(0, O_STEP), 32'h4000_0000))
       fail($sformatf("STEP0 read in the first cycle after rst_adc_n: got %h", data));
@@ -642,9 +671,6 @@ module durian_ssc_tb;
     port_put();
   endtask
 
-  int disable_cycle [2] = '{-1, -1};
-  int enable_cycle  [2] = '{-1, -1};
-
   task automatic play_events();
     for (int i = 0; i < event_count; i++) begin
       int cycle  = int'(event_list[i][63:32]);
@@ -655,13 +681,13 @@ module durian_ssc_tb;
       $display("EVENT at adc cycle %0d (%t): kind %0d reader %0d length %0d", cycle, $realtime, kind, reader, length);
       case (kind)
         1: adc_reset_event(length);
-        2: core_reset_event(length);
+        2: core_reset_event(cycle, length);
         3: reg_reset_event(length);
         4, 5: begin
           port_get();
-          if (kind == 4) disable_cycle[reader] = adc_cycle;
-          else enable_cycle[reader] = adc_cycle;
           write_reg(A_CONFIG, kind == 4 ? (config_shadow & ~(32'h1 << reader)) : (config_shadow | (32'h1 << reader)));
+          expect_quiet(cycle - EVENT_QUIET, adc_cycle + EVENT_QUIET, kind == 4 ? "around the disable" : "around the enable",
+                       2'b01 << reader);
           port_put();
         end
         6, 7: begin
@@ -687,13 +713,6 @@ module durian_ssc_tb;
     return -1;
   endfunction
 
-  function automatic int frame_record_class(int ch, int seq);
-    for (int i = expect_count[ch] - 1; i >= 0; i--)
-      if (expected_record(ch, i)[63:62] == 2'b01 && int'(expected_record(ch, i)[55:44]) == seq)
-        return expected_class(ch, i);
-    return -1;
-  endfunction
-
   // compares words first..last of a frame buffer with the model's samples, inside the frame only
   task automatic check_buffer(int ch, int buffer, int seq, int first, int last);
     int          frame = frame_of_seq(ch, seq);
@@ -701,11 +720,6 @@ module durian_ssc_tb;
     logic [31:0] data, expected;
     if (frame < 0) begin
       fail($sformatf("reader %0d buffer %0d tag %0d: no such frame in frames%0d.hex", ch, buffer, seq, ch));
-      return;
-    end
-    // z is exact only where the model knows every dropped sample
-    if (!samples_exact && frame_record_class(ch, seq) != 0) begin
-      $display("NOTE reader %0d frame %0d is class %0d, its buffer words are not compared", ch, seq, frame_record_class(ch, seq));
       return;
     end
     start  = int'(frame_entry(ch, frame)[31:16]);
@@ -801,9 +815,9 @@ module durian_ssc_tb;
       if (last_frame_seq[ch] >= 0) expect_reg(ch_addr(ch, O_FRAME_SEQ), 32'(last_frame_seq[ch]), "FRAME_SEQ");
       if (!drop_mode) expect_reg(A_LINK_DROP0 + 12'(ch), 0, "LINK_DROP");
       read_reg(ch_addr(ch, O_SAMPLE_COUNT), data);
-      $display("NOTE reader %0d: %0d valid samples in the stimulus, %0d taken", ch, valid_samples[ch], data);
-      if (samples_exact)
-        expect_reg(ch_addr(ch, O_SAMPLE_COUNT), config_shadow[ch] ? 32'(valid_samples[ch]) : 0, "SAMPLE_COUNT (every valid sample)");
+      $display("NOTE reader %0d: %0d valid samples while enabled since the last core reset, %0d taken", ch, valid_samples[ch], data);
+      if (data !== 32'(valid_samples[ch]))
+        fail($sformatf("SAMPLE_COUNT%0d: expected every valid sample taken while enabled, %0d, got %0d", ch, valid_samples[ch], data));
       if (check_tags && last_frame_seq[ch] >= 0) begin
         int last = last_frame_seq[ch];
         int other;
@@ -922,7 +936,7 @@ module durian_ssc_tb;
 
   // rst_core_n at each phase of a register access, before the stimulus
   task automatic core_reset_phases();
-    logic [31:0] data;
+    logic [31:0] data, expected;
     port_get();
 
     // request raised just before the reset, too late for the core side to see it
@@ -976,6 +990,21 @@ module durian_ssc_tb;
     expect_reg(A_ID, ID_VALUE, "ID after a reset with the acknowledge high");
     expect_reg(A_SCRATCH, 0, "SCRATCH after a reset with the acknowledge high");
 
+    // a write acknowledged before the reset must not be carried out again after it
+    @(negedge clk_reg);
+    raise_request(1, A_SCRATCH, 32'h3535_0035);
+    wait_ack(1'b1, "write before rst_core_n");
+    #(real'(rand_range(1, 390)) / 10.0);
+    rst_core_n = 0;
+    repeat (10) @(posedge clk_core);
+    rst_core_n = 1;
+    repeat (6) @(posedge clk_reg);
+    @(negedge clk_reg);
+    reg_req = 0;
+    wait_ack(1'b0, "release after rst_core_n");
+    expect_reg(A_SCRATCH, 0, "SCRATCH after a write acknowledged before rst_core_n");
+    expect_reg(A_ID, ID_VALUE, "ID after a write acknowledged before rst_core_n");
+
     // reset while the acknowledge falls, then a request in the first cycle after it
     write_reg(A_SCRATCH, 32'h4444_0004);
     write_reg(ch_addr(1, O_GAIN), 32'h66);
@@ -996,6 +1025,21 @@ module durian_ssc_tb;
     if (data !== 32) fail($sformatf("GAIN1 read in the first cycle after rst_core_n: expected 32, got %h", data));
     expect_reg(A_ID, ID_VALUE, "ID after a reset while the acknowledge falls");
     expect_reg(A_SCRATCH, 0, "SCRATCH after a reset while the acknowledge falls");
+
+    // Reset while a history read is with the channel, stepping the reset through the access. The
+    // memory keeps its word through the reset, so each read returns it once, before or after.
+    read_reg(history_addr(0, 5), expected);
+    for (int delay = 50; delay <= 170; delay += 5) begin
+      @(negedge clk_reg);
+      raise_request(0, history_addr(0, 5), 0);
+      #(real'(delay));
+      rst_core_n = 0;
+      repeat (3) @(posedge clk_core);
+      rst_core_n = 1;
+      complete_access(data);
+      if (data !== expected)
+        fail($sformatf("history read with rst_core_n %0d ns after the request: expected %h, got %h", delay, expected, data));
+    end
     port_put();
   endtask
 
@@ -1032,6 +1076,33 @@ module durian_ssc_tb;
       end
       port_put();
     end
+  endtask
+
+  // Reads of the history race the record writes of the same SRAM. The newest record received is
+  // already stored, so every read of its slot must return it, whatever is written beside it. The
+  // reads stay on one channel for half the time, so that they come often enough to meet its writes.
+  task automatic poll_history(int last_cycle);
+    logic [31:0] data, expected;
+    int first_cycle = adc_cycle, reads = 0;
+    while (adc_cycle < last_cycle) begin
+      int ch, count, word;
+      ch = adc_cycle < (first_cycle + last_cycle) / 2 ? 0 : 1;
+      count = made[ch];
+      if (count == 0 || count > REC_MAX) begin
+        @(negedge clk_reg);
+        continue;
+      end
+      word = reads % 2;
+      port_get();
+      read_reg(history_addr(ch, 2 * ((count - 1) % HISTORY_SLOTS) + word), data);
+      port_put();
+      expected = word ? made_record[ch][count - 1][63:32] : made_record[ch][count - 1][31:0];
+      if (data !== expected)
+        fail($sformatf("reader %0d history word %0d of record %0d during traffic: expected %h, got %h", ch, word,
+                       count - 1, expected, data));
+      reads++;
+    end
+    $display("NOTE %0d history reads during traffic", reads);
   endtask
 
   task automatic test_freeze();
@@ -1086,12 +1157,17 @@ module durian_ssc_tb;
       "disable":
         if (valid_after_mark[1] == 0) fail("no valid frame record of reader 1 after the re-enable");
       "core_reset", "adc_reset":
-        for (int ch = 0; ch < 2; ch++)
+        for (int ch = 0; ch < 2; ch++) begin
           if (valid_after_mark[ch] == 0) fail($sformatf("no valid frame record of reader %0d after the last reset", ch));
+          if (invalid_frames[ch] < adc_resets_done)
+            fail($sformatf("reader %0d: %0d invalid frame records for %0d ADC resets mid-frame", ch, invalid_frames[ch], adc_resets_done));
+        end
       "freeze":
         if (refined_frames[0] == 0) fail("no refined frame record of reader 0 after the freeze ends");
-      "lpos":
+      "lpos": begin
         if (lpos_received[0] == 0) fail("no LPOS record of reader 0");
+        if (invalid_frames[1] == 0) fail("no invalid frame record of reader 1 after its phase jump");
+      end
       "workload":
         for (int ch = 0; ch < 2; ch++)
           if (valid_frames[ch] == 0 || refined_frames[ch] == 0) fail($sformatf("no valid refined frame record of reader %0d", ch));
@@ -1142,6 +1218,7 @@ module durian_ssc_tb;
                                   12'hA00, 12'hBFF, 12'hC00, 12'hCFF, 12'hD00, 12'hDFF};
     logic [31:0] saved [12];
     logic [31:0] data;
+    bit          early_ack = 0;
     port_get();
     check_reset_values("after reset");
 
@@ -1190,7 +1267,7 @@ module durian_ssc_tb;
       foreach (channel_fields[i])
         expect_reg(ch_addr(ch, channel_fields[i].offset), field_read(channel_fields[i], 32'h1357_9BDF * (ch * 16 + i + 1)), "channel register among the others");
       for (int i = 0; i < EQ_TAPS; i++)
-        expect_reg(ch_addr(ch, O_EQ_TAP + i), 32'h0000_1111 * (ch * 8 + i + 1), "EQ_TAP among the others");
+        expect_reg(ch_addr(ch, O_EQ_TAP + i), field_read(make_field(0, 0, 16, 1), 32'h0000_1111 * (ch * 8 + i + 1)), "EQ_TAP among the others");
     end
 
     // a core reset brings every register back
@@ -1203,6 +1280,27 @@ module durian_ssc_tb;
     complete_access(data);
     if (data !== 0) fail($sformatf("SCRATCH read in the first cycle after rst_core_n: got %h", data));
     check_reset_values("after rst_core_n");
+
+    // The core clock stops while an access completes, so the core side keeps its acknowledge high.
+    // A request raised as soon as reg_ack falls must wait for it, and never take the old read data.
+    write_reg(A_SCRATCH, 32'h0BAD_0001);
+    @(negedge clk_reg);
+    raise_request(0, A_SCRATCH, 0);
+    wait_ack(1'b1, "read before the core clock stops");
+    core_clock_held = 1;
+    @(negedge clk_reg);
+    reg_req = 0;
+    wait_ack(1'b0, "release with the core clock stopped");
+    @(negedge clk_reg);
+    raise_request(0, A_ID, 0);
+    repeat (12) begin
+      @(posedge clk_reg);
+      early_ack |= reg_ack;
+    end
+    if (early_ack) fail("reg_ack rose for a new request before the core side dropped its acknowledge");
+    core_clock_held = 0;
+    complete_access(data);
+    if (data !== ID_VALUE) fail($sformatf("ID read after the core clock restarts: got %h", data));
 
     // a spell of scan shift with every reset held, then a normal reset
     rst_core_n = 0;
@@ -1250,6 +1348,7 @@ module durian_ssc_tb;
       "core_reset": test_core_reset();
       "adc_reset":  test_adc_reset();
       "freeze":     test_freeze();
+      "stress":     poll_history(adc_cycles - 100);
       default: ;
     endcase
     test_done = 1;
@@ -1261,6 +1360,7 @@ module durian_ssc_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("max_errors=%d", max_errors)) ;
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", core_period)) ;
     rng_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (rng_state == 0) rng_state = 1;
@@ -1287,6 +1387,7 @@ module durian_ssc_tb;
       "freeze":      case_dir = "tests/cases/freeze";
       "lpos":        case_dir = "tests/cases/lpos";
       "regmap":      case_dir = "tests/cases/regmap";
+      "stress":      case_dir = "tests/cases/stress";
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -1308,11 +1409,6 @@ module durian_ssc_tb;
       stall_count = 2;
     end
     if (test_name == "workload") history_depth = 128;
-    // only freeze and register-port resets leave every sample to be taken
-    for (int i = 0; i < event_count; i++)
-      if (!(int'(event_list[i][31:24]) inside {3, 6, 7})) samples_exact = 0;
-    if (test_name == "freeze") check_tags = 0;
-    if (test_name == "core_reset") check_tags = 0;
 
     adc_offset = 0.5 + real'(rand_range(0, 240)) / 10.0;
     reg_offset = 0.5 + real'(rand_range(0, 390)) / 10.0;
