@@ -126,11 +126,14 @@ endef
 
 ci:
 	python3 -m pytest -q tests
-	$(call signoff_verdict,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench --out build/signoff/ci-bench,ci-bench)
+	$(call signoff_verdict,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 8 --out build/signoff/ci-bench,ci-bench)
 	$(MAKE) place THREADS=8
 	$(MAKE) check-floorplan
 	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
 	$(MAKE) equiv
+	$(MAKE) stitch THREADS=8
+	$(MAKE) scan-sim
+	$(MAKE) xcheck
 
 # SCAN CHAINS
 # The chains are stitched by location after placement. scan-sim shifts a random pattern through
@@ -172,7 +175,7 @@ xcheck:
 # The tree starts from the stitched database once the scan stage exists, else from placement.
 CTS_FROM := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
-.PHONY: cts route rule-report-route final clock-report clock-report-route
+.PHONY: cts route rule-report-route rule-report-bad final clock-report clock-report-route
 
 cts:   $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
@@ -198,6 +201,18 @@ $(BUILD)/rule_report_route/pass: $(BUILD)/route/route.odb flow/rule_report.tcl
 	$(call run_stage,rule_report_route,RULE_STAGE=route $(PNR) flow/rule_report.tcl)
 	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
 	@touch $@
+
+# The rule report must fail once its trunk count sees a trunk net routed on met2.
+rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_bad.tcl
+	$(call run_stage,rule_report_bad,$(PNR) flow/rule_report_bad.tcl)
+	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
+	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
+	if RULE_STAGE=route RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
+	  > $(BUILD)/rule_report_bad/report.log 2>&1; then echo "rule report passed the bad case"; exit 1; fi; \
+	grep -E '^(trunk|RULES)' $(BUILD)/rule_report_bad/report.log; \
+	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/report.log || \
+	  { echo "rule report failed, but not on $$net"; exit 1; }; \
+	echo "rule report fails on $$net as it must"
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp $(BUILD)/rule_report_route/pass
 	@mkdir -p $(BUILD)/final
