@@ -46,7 +46,8 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
        ``rst_core_n`` holds the access off until it ends, so every request
        is acknowledged exactly once.
      - bench run ``core_reset`` (reset before the request is seen, with the
-       acknowledge high, while it falls; an access in the first cycle after)
+       acknowledge high, while it falls, and in 5 ns steps through a history
+       read; an access in the first cycle after)
    * - R4
      - An ADC reset between bursts, or a loss of lock partway through a
        frame, leaves a damaged frame marked valid, and its PPM bit enters the
@@ -102,8 +103,10 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - minor
      - A reset acts in another domain only as a level through a
        synchronizer, applied synchronously there.
-     - bench run ``adc_reset`` (three ADC resets at random phases of both
-       clocks, records against the model)
+     - bench runs ``adc_reset`` and ``adc_reset +seed=2`` (four ADC resets at
+       random phases of both clocks, each in a short pause of valid samples so
+       that every record is compared exactly; at least one invalid frame per
+       reset). No reset yet falls on a sample in flight
    * - R11
      - A 3:2 core with a 10 um margin is not a 3:2 die, and the taps were
        left out of the starting utilization.
