@@ -195,7 +195,8 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,route,$(PNR) flow/route.tcl)
 
-# The three rule counts on the routed database must be zero before the final views are written.
+# The three rule counts on the routed database must each be zero. The final views are written
+# whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 rule-report-route: $(BUILD)/rule_report_route/pass
 $(BUILD)/rule_report_route/pass: $(BUILD)/route/route.odb flow/rule_report.tcl
 	$(call run_stage,rule_report_route,RULE_STAGE=route $(PNR) flow/rule_report.tcl)
@@ -214,7 +215,7 @@ rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_
 	  { echo "rule report failed, but not on $$net"; exit 1; }; \
 	echo "rule report fails on $$net as it must"
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp $(BUILD)/rule_report_route/pass
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 	@mkdir -p $(BUILD)/final
 	cp $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def
 	$(call run_stage,final,$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
@@ -236,3 +237,41 @@ clock-report: $(BUILD)/cts/cts.odb
 clock-report-route: $(BUILD)/route/route.odb
 	$(call run_stage,clock_report_route,CLOCK_STAGE=route $(PNR) flow/clock_report.tcl)
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_route/clock_report_route.log
+
+# HAND-OFF VIEWS
+# The views come from the final layout, or from the routed one while no final layout exists. Without a
+# final GDS the routed DEF is merged here, with the kit's SRAM LEFs because a routing run rewrites the
+# build's copies. VIEWS_FROM can name a copy of either folder.
+VIEWS        := build/views
+VIEWS_FROM   ?= $(if $(wildcard $(BUILD)/final/$(TOP).gds),$(BUILD)/final,$(BUILD)/route)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: views
+
+# The layout session writes the abstract, netlist, parasitics and constraints, and each corner's timing
+# model follows in a session of its own.
+views:
+	@test -f $(VIEWS_FROM)/$(TOP).def || { echo "no layout in $(VIEWS_FROM)"; exit 1; }
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/log
+	@for step in layout $(VIEW_CORNERS); do \
+	  VIEWS_DIR=$(VIEWS) VIEWS_FROM=$(VIEWS_FROM) VIEWS_STEP=$$step $(PNR) flow/views.tcl > $(VIEWS)/log/$$step.log 2>&1 \
+	    || { tail -20 $(VIEWS)/log/$$step.log; exit 1; }; \
+	  grep -E '^(views|no final|reserved|met4|abstract|parasitics|constraints|timing model)' $(VIEWS)/log/$$step.log; \
+	done
+	@tclsh flow/check_abstract.tcl $(VIEWS)/$(TOP).lef $(VIEWS_FROM)/$(TOP).def $(BUILD)/rules/rules.tcl \
+	  > $(VIEWS)/log/check_abstract.log; status=$$?; cat $(VIEWS)/log/check_abstract.log; exit $$status
+	@if [ -f $(VIEWS_FROM)/$(TOP).gds ]; then \
+	  cp $(VIEWS_FROM)/$(TOP).gds $(VIEWS)/$(TOP).gds && echo "gds: copied from $(VIEWS_FROM)"; \
+	else \
+	  echo "gds: no final GDS in $(VIEWS_FROM), merged from its routed DEF"; \
+	  $(PYTHON_EXE) flow/gds_merge.py --def $(VIEWS_FROM)/$(TOP).def --top $(TOP) \
+	    --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	    $(foreach name,$(SRAMS),--lef $(KIT)/sky130_sram_macros/lef/$(name).lef) \
+	    --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	    $(foreach name,$(SRAMS),--gds $(KIT)/sky130_sram_macros/gds/$(name).gds) --out $(VIEWS)/$(TOP).gds \
+	    > $(VIEWS)/log/gds.log 2>&1 || { tail -20 $(VIEWS)/log/gds.log; exit 1; }; \
+	  cat $(VIEWS)/log/gds.log; \
+	fi
+	@rm -rf $(VIEWS)/work
+	@ls -l $(VIEWS)

@@ -403,13 +403,32 @@ in a gap between two reserved tracks.
 Clock tree
 ----------
 
-``clk_core`` enters on the north edge within 20 um of the north-east corner.
-The farthest sinks are the frame-buffer registers at the mouth of the south
-access channel, about 3.1 mm of Manhattan distance away. A trunk of
-``clkbuf_16`` repeaters about 1 mm apart, on met3 and met4 only, costs about
-0.5 ns per mm at the slow corner (1.55 ns), and a clock gate with two leaf
-levels about 1.35 ns. With the 5% late derate that is about 3.05 ns,
-against the 3.5 ns insertion limit, with a skew limit of 0.6 ns.
+``clk_core`` enters on met4 on the north edge within 20 um of the north-east
+corner. The farthest sinks are the frame-buffer registers at the mouth of
+the south access channel, about 3.1 mm of Manhattan distance away. The plan
+budgeted about 0.5 ns per mm of ``clkbuf_16`` trunk (1.55 ns) and 1.35 ns
+for a clock gate with two leaf levels. At the slow corner a ``clkbuf_16``
+stage measured 0.43 to 0.77 ns, with the rising edge about 15% slower than
+the falling one, and a repeater trunk with the tree builder below each tap
+reached 4.0 to 4.8 ns. The tree is therefore built as follows:
+
+* An inverter tree of four stages feeds the leaves: the entry inverter 30 um
+  below the pin, a hub, eight taps (``clkinv_16``) and 38 mid inverters
+  (``clkinv_8``). A mid inverter drives either clock gates or leaf buffers,
+  never both.
+* Every clock gate is copied until each copy clocks at most 32 registers of
+  one region, so one gate of the plan becomes several copies (146 for the
+  21 gates), each with the same enable and test enable. No register is
+  behind two gates.
+* Registers outside the gates are grouped 32 to a ``clkbuf_8`` leaf.
+* Early leaves are delayed by ``clkbuf_2`` or ``clkbuf_4`` cells abutted to
+  them, until the skew is within its limit.
+
+The trunk nets (from the port to the last buffer ahead of registers and
+clock gates) carry a non-default rule on met3 and met4 at twice the minimum
+spacing. With the 5% late derate the measured insertion delay is 3.20 ns
+against the 3.5 ns limit, and the skew 0.54 ns against 0.6 ns (run
+route-03).
 
 Size
 ----

@@ -14,8 +14,13 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The timer takes extracted parasitics only from a SPEF, so the extraction is written and read back.
 if {$routed} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  set spef $build/clock_report_$stage/durian_ssc.spef
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement
@@ -34,34 +39,25 @@ proc number {value what} {
   return $value
 }
 
-# Skew of the pair that report_clock_skew names, without the clock uncertainty that it adds in.
-proc tree_skew {clock check} {
-  with_output_to_variable text [list report_clock_skew -$check -clock $clock -digits 4]
-  set total ""
-  set uncertainty ""
-  foreach line [split $text \n] {
-    if {[regexp "^\\s*(\\S+)\\s+$check skew\\s*$" $line -> value]} {
-      set total $value
-    } elseif {[regexp {^\s*(\S+)\s+clock uncertainty\s*$} $line -> value]} {
-      set uncertainty $value
-    }
-  }
-  if {$total eq "" || $uncertainty eq ""} {
-    error "$clock: no $check skew in the report:\n$text"
-  }
-  return [expr {abs($total - $uncertainty)}]
-}
-
 set failed 0
 puts "clock report: $stage, ss_100C_1v60, $parasitics, 5% derates"
 foreach clock {clk_core clk_adc clk_reg} {
   set late {}
   set early {}
   set macro_late {}
+  set held {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
     set name [get_full_name $pin]
     set max [number [get_property $pin arrival_max_rise] $name]
     set min [number [get_property $pin arrival_min_rise] $name]
+    # The SRAMs' port-1 clocks are held at 0 by the constraints and have no arrival.
+    if {abs($max) > 1e10} {
+      if {![string match */clk1 $name]} {
+        error "$name: no arrival time ($max)"
+      }
+      lappend held $name
+      continue
+    }
     if {[get_property [get_cells -of_objects $pin] is_macro]} {
       lappend macro_late $max
     } else {
@@ -76,10 +72,16 @@ foreach clock {clk_core clk_adc clk_reg} {
   set insertion [tcl::mathfunc::max {*}$all_late]
   set spread [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]
   set register_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-  set skew [expr {max([tree_skew $clock setup], [tree_skew $clock hold])}]
+  # Skew is the latest late arrival less the earliest early arrival over all register clock pins, so
+  # the derates count on the whole path. The clock gates' own pins are no sinks: their enable paths are
+  # timed by the gating checks.
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
 
   puts [format "%-8s %5d sinks  insertion %6.3f ns  skew %6.3f ns  late arrivals spread %6.3f ns, earliest early %6.3f ns" \
     $clock [llength $all_late] $insertion $skew $spread [tcl::mathfunc::min {*}$early]]
+  if {[llength $held]} {
+    puts "         [llength $held] SRAM port-1 clock pins held at 0, not counted"
+  }
   if {[llength $macro_late]} {
     set macro_mean [expr {[tcl::mathop::+ {*}$macro_late] / [llength $macro_late]}]
     puts [format "         SRAM clock pins %6.3f ns on average, registers %6.3f ns" $macro_mean $register_mean]

@@ -49,43 +49,150 @@ proc is_clock_gate {inst} {
   return [string match *__sdlclkp_* [[$inst getMaster] getName]]
 }
 
-# CLOCK GATES TO THEIR REGISTERS
-# The placer leaves each gate near its enable logic, up to 700 um from the registers it clocks. Every
-# gate moves to the centre of its registers, so its branch of the tree stays short. The enable path has
-# a whole cycle.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
-    continue
+# SINK REGIONS
+# The registers of clk_core fall into eight regions, each with one tap: the SRAM band west of the
+# history SRAMs, split at the middle of the core into reader 1 (north) and reader 0 (south), and the
+# channel logic east of it, cut into six regions of equal register count.
+proc split_by_location {items count} {
+  if {$count <= 1} {
+    return [list $items]
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  lappend gated_nets $gated
-  lassign [centroid [clock_loads $gated]] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set low_count [expr {$count / 2}]
+  set cut [expr {round(double([llength $items]) * $low_count / $count)}]
+  concat [split_by_location [lrange $sorted 0 $cut-1] $low_count] \
+    [split_by_location [lrange $sorted $cut end] [expr {$count - $low_count}]]
 }
-detailed_placement
 
-# CLOCK TRUNK
-# clk_core enters at the north-east corner. The trunk runs from the entry to a hub, and from the hub to
-# one tap for each cluster of sinks, with a clkbuf_16 about every millimetre. The tree builder then
-# builds the leaves from the taps.
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set trunk_step [dbu 1000]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_end [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_history_ram* [$inst getName]]} {
+    set band_end [expr {min($band_end, [[$inst getBBox] xMin])}]
+  }
+}
+set root [[$block findBTerm clk_core] getNet]
+
+set gates {}
+set band_items {}
+set logic_items {}
+foreach iterm [clock_loads $root] {
+  if {[is_clock_gate [$iterm getInst]]} {
+    lappend gates [$iterm getInst]
+    set loads [clock_loads [[[$iterm getInst] findITerm GCLK] getNet]]
+  } else {
+    set loads [list $iterm]
+  }
+  foreach load $loads {
+    lassign [centre $load] x y
+    if {$x < $band_end} {
+      lappend band_items [list $x $y $load]
+    } else {
+      lappend logic_items [list $x $y $load]
+    }
+  }
+}
+set region_of [dict create]
+foreach item $band_items {
+  dict set region_of [lindex $item 2] band_[expr {[lindex $item 1] < $middle ? "south" : "north"}]
+}
+set index 0
+foreach group [split_by_location $logic_items 6] {
+  foreach item $group {
+    dict set region_of [lindex $item 2] logic_$index
+  }
+  incr index
+}
+
+# CLOCK GATE COPIES
+# A unit's gate is copied until every copy clocks at most 32 registers of one region, so that a gate
+# drives its registers directly like a leaf buffer and no gated branch crosses from one tap to
+# another. Each copy shares the enable and scan enable of its unit's gate and sits at the centre of
+# its registers.
+set leaf_loads 32
+set gate_copies 0
+foreach gate $gates {
+  set groups [dict create]
+  foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+    lassign [centre $iterm] x y
+    dict lappend groups [dict get $region_of $iterm] [list $x $y $iterm]
+  }
+  set first 1
+  dict for {region items} $groups {
+    foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($leaf_loads)))}]] {
+      set loads [lmap item $group {lindex $item 2}]
+      if {$first} {
+        set inst $gate
+        set first 0
+      } else {
+        set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$gate_copies]
+        foreach pin {GATE SCE CLK} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set output [odb::dbNet_create $block [$gate getName]_copy_${gate_copies}_clock]
+        $output setSigType CLOCK
+        [$inst findITerm GCLK] connect $output
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        incr gate_copies
+      }
+      dict set region_of [$inst findITerm CLK] $region
+      lassign [centroid $loads] x y
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "clock gates: [llength $gates] in the netlist, $gate_copies copies"
+
+# CLOCK TREE
+# clk_core gets a tree of fixed depth built here. The tree builder balanced the gated branches only
+# coarsely and needed seven or more clkbuf_16 stages from the corner entry (3.5 to 4.0 ns). This tree
+# has four inverter stages ahead of the leaves: the entry, a hub at the centre of the channel logic,
+# one tap for each region and mid inverters below the taps. The band taps hang on a band hub, a
+# buffer, which keeps their polarity. Each mid inverter drives either leaf buffers or gates, and each
+# leaf buffer or gate at most 32 registers. Inverters switch faster than buffers of the same drive and
+# see both edges in turn, so the slow rising edge of the buffers at the slow corner is not compounded.
+# At the slow corner a stage takes about 0.45 ns to drive 1 mm of trunk and 0.6 ns to drive 1.5 mm, so
+# a trunk path gets repeaters only beyond 2.25 mm.
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set band_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set tap_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set mid_master [$db findMaster sky130_fd_sc_hd__clkinv_8]
+set trunk_step [dbu 1500]
 set trunk_insts {}
 set trunk_nets {}
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
 proc add_clock_buffer {master name input loads location} {
   global block
+  # A net never takes its driver's name, because a netlist reader refuses a cell and a wire of one name.
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
-  [$inst findITerm X] connect $output
+  [output_of $inst] connect $output
   lassign $location x y
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -93,8 +200,8 @@ proc add_clock_buffer {master name input loads location} {
 }
 
 # Repeaters along an L-shaped path, the first leg in the given direction. Returns the net at the end.
-proc add_trunk_path {name input loads from to first_leg} {
-  global trunk_master trunk_step trunk_insts trunk_nets
+proc add_trunk_path {master name input loads from to first_leg} {
+  global trunk_step trunk_insts trunk_nets
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -118,80 +225,103 @@ proc add_trunk_path {name input loads from to first_leg} {
       }
     }
     set label [expr {$index == $segments ? $name : "${name}_$index"}]
-    set inst [add_clock_buffer $trunk_master $label $net $loads $point]
+    set inst [add_clock_buffer $master $label $net $loads $point]
     lappend trunk_insts $inst
     lappend trunk_nets $net
-    set net [[$inst findITerm X] getNet]
+    set net [[output_of $inst] getNet]
   }
   return $net
 }
 
-# Sink clusters: the SRAM band west of the row ends and the channel logic east of them, each split at
-# the middle of the core into reader 1 (north) and reader 0 (south). The clock gates get taps of their
-# own, so that their branches start one stage after the hub and not at the leaves of a tap tree.
-set core [$block getCoreArea]
-set row_end [$core xMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set row_end [expr {max($row_end, [[$inst getBBox] xMax])}]
+proc middle_of {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    lassign $point px py
+    incr x $px
+    incr y $py
   }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set root [[$block findBTerm clk_core] getNet]
-set clusters [dict create]
+
+# LEAVES AND MID INVERTERS
+# Registers outside the gates are grouped like the gated ones, at most 32 to a leaf buffer.
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set leaf_count 0
+set drivers [dict create]
 foreach iterm [clock_loads $root] {
+  set region [dict get $region_of $iterm]
   lassign [centre $iterm] x y
   if {[is_clock_gate [$iterm getInst]]} {
-    set name gates
+    dict lappend drivers $region,gate [list $x $y $iterm]
   } else {
-    set name [expr {$x < $row_end ? "band" : "logic"}]
+    dict lappend free $region [list $x $y $iterm]
   }
-  append name _[expr {$y < $middle ? "south" : "north"}]
-  dict lappend clusters $name $iterm
+}
+dict for {region items} $free {
+  foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($leaf_loads)))}]] {
+    set loads [lmap item $group {lindex $item 2}]
+    set inst [add_clock_buffer $leaf_master clock_leaf_$leaf_count $root $loads [centroid $loads]]
+    lassign [centre [$inst findITerm A]] x y
+    dict lappend drivers $region,buffer [list $x $y [$inst findITerm A]]
+    incr leaf_count
+  }
 }
 
-# The hub is the point of least Manhattan reach to the farthest tap, which balances the spokes.
+# A mid inverter drives either gates or leaf buffers, never both, because the router takes a net that
+# reaches a gate as a leaf and would route it on the signal layers.
+set mid_loads 8
+set mid_count 0
+set clusters [dict create]
+dict for {key items} $drivers {
+  set region [lindex [split $key ,] 0]
+  foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($mid_loads)))}]] {
+    set loads [lmap item $group {lindex $item 2}]
+    set inst [add_clock_buffer $mid_master clock_mid_$mid_count $root $loads [centroid $loads]]
+    dict lappend clusters $region [$inst findITerm A]
+    incr mid_count
+  }
+}
+global_connect
+detailed_placement
+puts "clock leaves: $leaf_count leaf buffers and the gates under $mid_count mid inverters"
+
+# TRUNK AND TAPS
 set taps [dict create]
-set u_low {}
-set u_high {}
-set v_low {}
-set v_high {}
 dict for {name loads} $clusters {
-  lassign [centroid $loads] x y
-  dict set taps $name [list $x $y]
-  set u [expr {$x + $y}]
-  set v [expr {$x - $y}]
-  set u_low  [expr {$u_low  eq "" ? $u : min($u_low, $u)}]
-  set u_high [expr {$u_high eq "" ? $u : max($u_high, $u)}]
-  set v_low  [expr {$v_low  eq "" ? $v : min($v_low, $v)}]
-  set v_high [expr {$v_high eq "" ? $v : max($v_high, $v)}]
+  dict set taps $name [centroid $loads]
 }
-set u [expr {($u_low + $u_high) / 2}]
-set v [expr {($v_low + $v_high) / 2}]
-set hub [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+set logic_taps [lsearch -all -inline [dict keys $taps] logic_*]
+set band_taps [lsearch -all -inline [dict keys $taps] band_*]
+set hub [middle_of [lmap name $logic_taps {dict get $taps $name}]]
+set band_hub [middle_of [lmap name $band_taps {dict get $taps $name}]]
 
-# The entry buffer sits in the top row below the pin. The way to the hub runs south along the empty
-# east side first, clear of the north SRAM row.
+# The entry inverter sits 30 um below the pin. The router left a shorter way from the pin on met2, which
+# the trunk rule does not allow. The way to the hub runs south along the empty east side first, clear
+# of the north SRAM row.
 set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set entry [list [expr {min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [dbu 10])}] [expr {[$core yMax] - [dbu 5]}]]
+set entry [list [expr {min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [dbu 10])}] [expr {[$core yMax] - [dbu 30]}]]
 set entry_inst [add_clock_buffer $trunk_master clock_entry $root [clock_loads $root] $entry]
 lappend trunk_insts $entry_inst
 lappend trunk_nets $root
-set hub_net [add_trunk_path clock_hub [[$entry_inst findITerm X] getNet] [clock_loads [[$entry_inst findITerm X] getNet]] \
-  $entry $hub vertical]
+set entry_net [[output_of $entry_inst] getNet]
+set hub_net [add_trunk_path $trunk_master clock_hub $entry_net [clock_loads $entry_net] $entry $hub vertical]
 
-set tap_nets {}
-dict for {name loads} $clusters {
-  lappend tap_nets [add_trunk_path clock_tap_$name $hub_net $loads $hub [dict get $taps $name] horizontal]
+foreach name $logic_taps {
+  add_trunk_path $tap_master clock_tap_$name $hub_net [dict get $clusters $name] $hub [dict get $taps $name] vertical
+}
+set band_net [add_trunk_path $band_master clock_band_hub $hub_net {} $hub $band_hub horizontal]
+foreach name $band_taps {
+  add_trunk_path $tap_master clock_tap_$name $band_net [dict get $clusters $name] $band_hub [dict get $taps $name] vertical
 }
 global_connect
 detailed_placement
 
-puts "clock trunk: [llength $trunk_insts] clkbuf_16 repeaters"
+puts "clock trunk: [llength $trunk_insts] stages"
 foreach inst $trunk_insts {
   lassign [$inst getLocation] x y
-  set loads [llength [clock_loads [[$inst findITerm X] getNet]]]
-  puts [format "  %-26s at %7.1f %7.1f  %5d loads" [$inst getName] [um $x] [um $y] $loads]
+  set loads [llength [clock_loads [[output_of $inst] getNet]]]
+  puts [format "  %-28s %-26s at %7.1f %7.1f  %5d loads" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $loads]
 }
 foreach inst $trunk_insts {
   set_dont_touch [get_cells [$inst getName]]
@@ -200,28 +330,42 @@ foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# LEAF TREES
-# The taps, every gated branch and the two slower clocks get trees of their own. A gated branch left
-# out of the list would get no tree.
-set tree_nets [lmap net [concat $tap_nets $gated_nets] {$net getName}]
-lappend tree_nets [[[$block findBTerm clk_adc] getNet] getName] [[[$block findBTerm clk_reg] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -apply_ndr none
+# Every register and gate must see an even number of inverters from the port.
+set frontier [list [list $root 0]]
+set inverted 0
+while {[llength $frontier]} {
+  lassign [lindex $frontier 0] net parity
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [clock_loads $net] {
+    set load [$iterm getInst]
+    if {[string match *__clkinv_* [[$load getMaster] getName]]} {
+      lappend frontier [list [[output_of $load] getNet] [expr {1 - $parity}]]
+    } elseif {[string match *__clkbuf_* [[$load getMaster] getName]]} {
+      lappend frontier [list [[output_of $load] getNet] $parity]
+    } elseif {$parity} {
+      incr inverted
+    }
+  }
+}
+if {$inverted} {
+  error "$inverted clock sinks see an inverted clk_core"
+}
+
+# OTHER CLOCKS
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm clk_adc] getNet] getName] [[[$block findBTerm clk_reg] getNet] getName]] \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none
 detailed_placement
 
 # TRUNK NETS
-# A trunk net runs from a clock port through buffers, inverters and clock gates up to the last stage
-# ahead of the registers. Where the tree builder hangs registers on such a net beside a further stage,
-# they move behind a buffer of their own, so that every trunk net can keep to met3 and met4 and every
-# leaf net reaches its register pins from the signal layers.
-set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-proc is_clock_stage {iterm} {
+# A trunk net runs from a clock port through buffers, inverters and clock gates up to the last buffer
+# ahead of the registers and clock gates. Where the tree builder hangs registers or gates on a net
+# beside a further buffer, they move behind a buffer of their own, so that every trunk net can keep to
+# met3 and met4 and every leaf net reaches its pins from the signal layers.
+proc is_tree_stage {iterm} {
   set master [[$iterm getInst] getMaster]
-  return [expr {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf\w*|sdlclkp|dlclkp)_\d+$} [$master getName]] \
-    && [[$iterm getMTerm] getName] in {A CLK}}]
+  return [expr {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf\w*)_\d+$} [$master getName]] \
+    && [[$iterm getMTerm] getName] eq "A"}]
 }
-set leaf_count 0
 proc separate_leaves {} {
   global block leaf_master leaf_count
   set frontier {}
@@ -236,20 +380,12 @@ proc separate_leaves {} {
     set stages {}
     set sinks {}
     foreach iterm [clock_loads $net] {
-      if {[is_clock_stage $iterm]} {
+      if {[is_tree_stage $iterm] || [is_clock_gate [$iterm getInst]]} {
         lappend stages [$iterm getInst]
-      } else {
+      }
+      if {![is_tree_stage $iterm]} {
         lappend sinks $iterm
       }
-    }
-    if {[llength $stages] == 0} {
-      continue
-    }
-    lappend trunk $net
-    if {[llength $sinks]} {
-      add_clock_buffer $leaf_master clock_leaf_$leaf_count $net $sinks [centroid $sinks]
-      incr leaf_count
-      incr separated
     }
     foreach inst $stages {
       foreach iterm [$inst getITerms] {
@@ -258,15 +394,151 @@ proc separate_leaves {} {
         }
       }
     }
+    if {[llength $sinks] == [llength [clock_loads $net]]} {
+      continue
+    }
+    lappend trunk $net
+    if {[llength $sinks]} {
+      add_clock_buffer $leaf_master clock_leaf_$leaf_count $net $sinks [centroid $sinks]
+      incr leaf_count
+      incr separated
+    }
   }
   if {$separated} {
     global_connect
     detailed_placement
   }
-  puts "trunk nets: [llength $trunk], registers moved behind $separated new leaf buffers"
+  puts "trunk nets: [llength $trunk], registers and gates moved behind $separated new leaf buffers"
   return $trunk
 }
 separate_leaves
+
+# BALANCE
+# The leaves are balanced by buffers on the early ones. A leaf counts by the latest arrival at its
+# registers and is held against the latest leaf of the first round. A clkbuf_2 goes ahead of a leaf
+# buffer and a clkbuf_4 behind a clock gate, so that no net with a gate or register on it drives a
+# buffer. Each delay buffer abuts its leaf, so that the net between them is only a pin-access stub:
+# a few microns apart, the router joined them on met1 and met2, which the trunk rule does not allow.
+# A leaf gets one more when it is early by over half the delay that such a buffer added in the round
+# before.
+set ::clock_tree_built 1
+read_sdc constraints/durian_ssc.sdc
+
+proc sta_pin {iterm} {
+  return [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc timer_pins {names what} {
+  set pins [get_pins $names]
+  if {[llength $pins] != [llength $names]} {
+    error "$what: [llength $pins] of [llength $names] register clock pins found by the timer"
+  }
+  return $pins
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+set delay_count 0
+proc balance {branches} {
+  global block delay_count
+  set target {}
+  set step [dict create ahead 0.2 behind 0.3]
+  set added_to [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {name pins} $branches {
+      dict set arrivals $name [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+
+    # The step of each kind of buffer is the mean delay that it added in the round before.
+    foreach kind {ahead behind} {
+      set gains {}
+      dict for {name entry} $added_to {
+        lassign $entry entry_kind before
+        if {$entry_kind eq $kind} {
+          lappend gains [expr {[dict get $arrivals $name] - $before}]
+        }
+      }
+      if {[llength $gains]} {
+        dict set step $kind [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+      }
+    }
+    set added_to [dict create]
+
+    dict for {name arrival} $arrivals {
+      set inst [$block findInst $name]
+      set kind [expr {[is_clock_gate $inst] ? "behind" : "ahead"}]
+      if {$target - $arrival <= [dict get $step $kind] / 2} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set location [list [um $x] [um $y]]
+      if {$kind eq "behind"} {
+        set output [get_nets [[[$inst findITerm GCLK] getNet] getName]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $output \
+          -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location $location
+        set delay [[lindex [clock_loads [[$inst findITerm GCLK] getNet]] 0] getInst]
+        set x [[$inst getBBox] xMax]
+      } else {
+        set dont_touch [list [get_nets [[[$inst findITerm A] getNet] getName]] [get_cells [sta_name $name]]]
+        unset_dont_touch $dont_touch
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [sta_name $name]/A] \
+          -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location $location
+        set_dont_touch $dont_touch
+        set delay [[driver_of [[$inst findITerm A] getNet]] getInst]
+        set x [expr {[[$inst getBBox] xMin] - [[$delay getMaster] getWidth]}]
+      }
+      $delay setOrient [$inst getOrient]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      dict set added_to $name [list $kind $arrival]
+      incr delay_count
+    }
+    puts [format "balance round %d: %d leaves, target %.3f ns, %.3f to %.3f ns, steps %.3f and %.3f ns, %d buffers added" \
+      $round [dict size $branches] $target [tcl::mathfunc::min {*}[dict values $arrivals]] \
+      [tcl::mathfunc::max {*}[dict values $arrivals]] [dict get $step ahead] [dict get $step behind] [dict size $added_to]]
+    if {[dict size $added_to] == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The branches are the leaf buffers and gates, each with the registers that it drives directly.
+set branches [dict create]
+set frontier [list $root]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set registers {}
+  foreach iterm [clock_loads $net] {
+    set load [$iterm getInst]
+    if {[is_tree_stage $iterm] || [is_clock_gate $load]} {
+      lappend frontier [[output_of $load] getNet]
+    } else {
+      lappend registers [sta_pin $iterm]
+    }
+  }
+  if {[llength $registers]} {
+    set driver [[[driver_of $net] getInst] getName]
+    dict set branches $driver [timer_pins $registers $driver]
+  }
+}
+balance $branches
+puts "clock delay buffers: $delay_count"
 
 # TIMING REPAIR
 # Port budgets follow the mean arrival of the tree, so the constraints are read again once it stands.
@@ -285,7 +557,10 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
   error "no clock_trunk rule in the design"
 }
+# Nets that repair and balancing added are signal nets until they are marked, and the router keeps
+# only clock nets to the clock layers.
 foreach net [separate_leaves] {
+  $net setSigType CLOCK
   $net setNonDefaultRule $trunk_rule
 }
 

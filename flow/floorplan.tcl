@@ -165,11 +165,58 @@ set_io_pin_constraint -region bottom:$row_end_um-[expr {$die_width - $corner_rea
   -pin_names {scan_en test_mode scan_in* scan_out*}
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 2
 
+# CLOCK PINS
+# Every clock enters on a trunk layer, so that no trunk net starts on met2. clk_adc is already on met3 on
+# the west edge. clk_core and clk_reg move from met2 to met4, onto the free track nearest their place,
+# in a gap that holds no reserved track and no supply strap. The straps take every third gap, counted
+# from the first reserved track. clk_core keeps within the corner reach of the north-east corner.
+proc clock_pin_track {target} {
+  set reserved [reserved_tracks]
+  set pitch [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
+  set track_pitch [expr {$pitch / $::rule_reserved_every}]
+  set best {}
+  foreach centre $reserved {
+    set gap_index [expr {($centre - [lindex $reserved 0]) / $pitch}]
+    if {$gap_index % 3 == 0} {
+      continue
+    }
+    foreach step {2 3} {
+      set x [expr {$centre + $step * $track_pitch}]
+      if {$best eq "" || abs($x - $target) < abs($best - $target)} {
+        set best $x
+      }
+    }
+  }
+  return $best
+}
+
+set die [$block getDieArea]
+set corner_track [clock_pin_track [expr {[$die xMax] - [dbu [expr {0.75 * $corner_reach}]]}]]
+if {[$die xMax] - $corner_track > [dbu $corner_reach]} {
+  error "no free met4 track within $corner_reach um of the north-east corner"
+}
+set register_pin [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set register_track [clock_pin_track [expr {([$register_pin xMin] + [$register_pin xMax]) / 2}]]
+foreach {port x} [list clk_core $corner_track clk_reg $register_track] {
+  place_pin -pin_name $port -layer met4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$die yMax]]] \
+    -force_to_die_boundary
+}
+foreach port {clk_core clk_reg clk_adc} {
+  set bpin [lindex [[$block findBTerm $port] getBPins] 0]
+  set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  set box [$bpin getBBox]
+  puts [format "clock pin %-8s %s x %.3f to %.3f, y %.3f to %.3f" $port $layer \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+    [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  if {$layer ne [expr {$port eq "clk_adc" ? "met3" : "met4"}]} {
+    error "$port is on $layer"
+  }
+}
+
 # RESERVED TRACKS
 # A met4 obstruction as wide as a wire runs the full die height on every reserved track, so the router
 # keeps its wires, vias and pin stubs off the track and at spacing from it.
 set half_width [expr {[dbu $rule_track_width] / 2}]
-set die [$block getDieArea]
 foreach centre [reserved_tracks] {
   create_obstruction -layer met4 -region [list \
     [ord::dbu_to_microns [expr {$centre - $half_width}]] [ord::dbu_to_microns [$die yMin]] \

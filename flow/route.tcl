@@ -130,7 +130,10 @@ foreach line [split [read $in] \n] {
 close $in
 puts "router violations: $violations"
 
+# The timer takes extracted parasitics only from a SPEF, so the extraction is written and read back.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $report_dir/durian_ssc.spef
+read_spef $report_dir/durian_ssc.spef
 report_corners routed
 foreach corner $corners {
   report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -25,12 +25,21 @@ proc wire_shapes {wire} {
 }
 
 # CLOCK TRUNK
-# Clock ports are the inputs named clk*. Trunk nets run from a clock port through buffers, inverters and clock gates up to the last stage ahead
-# of registers. A net whose loads are all register or macro clock pins is a leaf and is not a trunk net.
-proc is_clock_stage {master} {
-  return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf\w*|sdlclkp|dlclkp)_\d+$} [$master getName]]
+# Clock ports are the inputs named clk*. The walk goes from each port through buffers, inverters and
+# clock gates. A net that drives a buffer or an inverter is a trunk net. A net whose loads are only
+# register clock pins, SRAM clock pins and clock gates is a leaf, driven by the last buffer of its
+# branch, and the gated branch behind a gate starts a new trunk if the gate drives buffers.
+proc is_tree_stage {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf\w*)_\d+$} [$master getName]] \
+    && [[$iterm getMTerm] getName] eq "A"}]
+}
+proc is_clock_gate_input {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {__(sdlclkp|dlclkp)_\d+$} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 set trunk_nets {}
+set leaf_count 0
 set frontier {}
 foreach bterm [$block getBTerms] {
   if {[string match clk* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
@@ -41,19 +50,23 @@ while {[llength $frontier]} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
   set stages {}
+  set drives_tree 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
-    if {[is_clock_stage $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+    if {[is_tree_stage $iterm]} {
+      set drives_tree 1
+      lappend stages [$iterm getInst]
+    } elseif {[is_clock_gate_input $iterm]} {
       lappend stages [$iterm getInst]
     }
   }
-  if {[llength $stages] == 0} {
-    continue
+  if {$drives_tree} {
+    lappend trunk_nets $net
+  } else {
+    incr leaf_count
   }
-  lappend trunk_nets $net
   foreach inst $stages {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -63,26 +76,76 @@ while {[llength $frontier]} {
   }
 }
 
+# A trunk net reaches the pins of its buffers through a short stack from met1. A met1 shape of at most
+# 1.5 um that touches one of the net's own cell pins, and a met2 shape of at most 1.5 um that touches
+# such a pin or such a met1 shape, is pin access. Every other shape off the trunk layers is a violation.
+set access_length [ord::microns_to_dbu 1.5]
+proc box_of {object} {
+  return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
+}
+proc touches {box other} {
+  lassign $box x_low y_low x_high y_high
+  lassign $other left bottom right top
+  return [expr {$x_low <= $right && $x_high >= $left && $y_low <= $top && $y_high >= $bottom}]
+}
+proc pin_access {net shapes} {
+  global access_length
+  set anchors [lmap iterm [$net getITerms] {box_of [$iterm getBBox]}]
+  set access {}
+  foreach layer {met1 met2} {
+    set found {}
+    foreach shape $shapes {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set box [box_of $shape]
+      if {max([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) > $access_length} {
+        continue
+      }
+      foreach anchor $anchors {
+        if {[touches $box $anchor]} {
+          lappend found $box
+          break
+        }
+      }
+    }
+    lappend access {*}$found
+    lappend anchors {*}$found
+  }
+  return $access
+}
+
 set routed 0
 set off_layer 0
+set access_count 0
 foreach net $trunk_nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    puts "  trunk net not routed: [$net getName]"
     continue
   }
   incr routed
-  foreach shape [wire_shapes $wire] {
+  set shapes [wire_shapes $wire]
+  set access_boxes [pin_access $net $shapes]
+  incr access_count [llength $access_boxes]
+  foreach shape $shapes {
     if {[$shape isVia]} {
       continue
     }
-    if {[[$shape getTechLayer] getName] ni $rule_clock_layers} {
-      incr off_layer
-      puts [format "  trunk segment on %s: %s (%.2f %.2f) to (%.2f %.2f)" [[$shape getTechLayer] getName] \
-        [$net getName] [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
-        [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+    set layer [[$shape getTechLayer] getName]
+    if {$layer in $rule_clock_layers} {
+      continue
     }
+    set box [box_of $shape]
+    if {$box in $access_boxes} {
+      continue
+    }
+    incr off_layer
+    puts [format "  trunk segment on %s: %s (%.2f %.2f) to (%.2f %.2f)" $layer [$net getName] \
+      {*}[lmap value $box {ord::dbu_to_microns $value}]]
   }
 }
+puts "trunk nets: [llength $trunk_nets], leaf nets: $leaf_count, pin-access shapes on met1/met2: $access_count"
 if {$routed == 0} {
   puts "trunk segments off [join $rule_clock_layers /]: not counted, none of [llength $trunk_nets] trunk nets is routed"
   if {$stage ne "place"} {
