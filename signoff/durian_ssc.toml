@@ -18,12 +18,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout uses run-time copies of the SRAM LEFs with a gate area on every input pin, so that the
+# antenna repair protects the wires into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -54,6 +58,11 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_channel*.u_frame_ram*.u_macro/addr0*", "u_channel*.u_frame_ram*.u_macro/wmask0*", "u_channel*.u_history_ram.u_macro/addr0*", "u_channel*.u_history_ram.u_macro/wmask0*"]
+reason = "the SRAM views limit addr0 and wmask0 to 0.04 ns of slew, the edge of their tables, which no cell can drive; the constraints hold them to the views' default 0.5 ns"
 
 # STRUCTURE
 [[allow]]
