@@ -60,6 +60,16 @@ are estimated from placement.
      - 0
      - 46,024
      - 46.5%
+   * - `route-03 <route-03.rst>`_
+     - 8f27569
+     - detailed route
+     - +0.669
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 46,024
+     - 46.9%
 
 The model runs that fixed the loop, equalizer and detector formulas before
 any layout are recorded in `model-01 <model-01.rst>`_.
