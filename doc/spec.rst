@@ -434,26 +434,46 @@ Size
 ----
 
 ``EQ_TAPS`` is 6. The counts below come from a synthesis that keeps the
-modules (channel 0), at commit 25ca6f1. The flat synthesis of the whole
-block has 46,024 cells (7,152 flops), against 54,515 at 8 taps. No setting
-from 6 to 12 taps comes within 10% of the planned 37,000 cells, and 6 is the
-nearest.
+modules (channel 0), at the frozen RTL (commit bd00e26). The flat synthesis
+of the whole block has 45,708 cells (7,152 flops), against 54,515 at 8
+taps. No setting from 6 to 12 taps comes within 10% of the planned 37,000
+cells, and 6 is the nearest.
 
 =========================  ===============  ===========
 unit                       cells, planned   synthesized
 =========================  ===============  ===========
-capture and FIFO           400              306
-input conditioner          900              657
-Farrow interpolator        2,300            2,084
-detector, filter, NCO      1,400            2,776
-LMS equalizer              7,000 (8 taps)   9,206
-ML detector                1,500            2,404
-burst timing and divider   2,500            2,659
-frame buffer               600              648
-history and registers      400              1,059
-channel                    17,000           22,100
-shared                     3,000            2,044
+capture and FIFO           400              305
+input conditioner          900              661
+Farrow interpolator        2,300            1,890
+detector, filter, NCO      1,400            2,877
+LMS equalizer              7,000 (8 taps)   9,244
+ML detector                1,500            2,389
+burst timing and divider   2,500            2,655
+frame buffer               600              646
+history and registers      400              1,034
+channel                    17,000           22,000
+shared                     3,000            2,070
 =========================  ===============  ===========
 
 The equalizer's 12 full multipliers (16 x 12 bits) take about half of its
 area. The detector's metrics are 20 bits wide and normalized every sample.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bd00e26. From then on an RTL change needs a
+reason from a report, a review or a failing test. At freeze:
+
+============================================  ==========================
+figure                                        value
+============================================  ==========================
+cells after synthesis                         45,708 (7,152 flops)
+standard-cell area, flops at scan size        509,226 um2
+tap area                                      47,554 um2
+SRAM area                                     1,519,579 um2
+core at 46% starting utilization              4,513,824 um2
+die (3:2), core inset 10 um                   2,627.52 x 1,751.68 um
+============================================  ==========================
+
+The outline is derived by ``flow/floorplan.tcl`` from the synthesized
+netlist, and these are the figures that the limits take at freeze.
