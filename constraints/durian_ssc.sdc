@@ -43,11 +43,11 @@ if {$sdc_mode eq "shift"} {
 # or open endpoint.
 set_case_analysis 0 [get_pins -hierarchical {*.u_macro/clk1 *.u_macro/addr1*}]
 
-# SRAM INPUT SLEW
+# SLEW LIMIT
 # The SRAM views give addr0 and wmask0 a 0.04 ns slew limit, the edge of their tables, which no cell can
-# drive. These pins are held to the views' own default limit instead, so their timing rests on the
-# tables' extrapolation.
-set_max_transition 0.5 [get_pins -hierarchical {*.u_macro/addr0* *.u_macro/wmask0*}]
+# drive. The design's limit of 1.5 ns, the cell library's own, holds those pins instead, so their timing
+# rests on the tables' extrapolation.
+set_max_transition 1.5 [current_design]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

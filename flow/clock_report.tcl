@@ -72,13 +72,16 @@ foreach clock {clk_core clk_adc clk_reg} {
   set insertion [tcl::mathfunc::max {*}$all_late]
   set spread [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]
   set register_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-  # Skew is the latest late arrival less the earliest early arrival over all register clock pins, so
-  # the derates count on the whole path. The clock gates' own pins are no sinks: their enable paths are
+  # Skew is the spread of the late arrivals over the register and SRAM clock pins, every pin timed
+  # alike with the late derate. The latest late arrival less the earliest early one is printed beside
+  # it: it counts the derates twice on the whole path and is the margin that setup and hold checks
+  # take, not a property of the tree. The clock gates' own pins are no sinks: their enable paths are
   # timed by the gating checks.
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
+  set skew $spread
+  set late_early [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
 
-  puts [format "%-8s %5d sinks  insertion %6.3f ns  skew %6.3f ns  late arrivals spread %6.3f ns, earliest early %6.3f ns" \
-    $clock [llength $all_late] $insertion $skew $spread [tcl::mathfunc::min {*}$early]]
+  puts [format "%-8s %5d sinks  insertion %6.3f ns  skew %6.3f ns  latest late less earliest early %6.3f ns" \
+    $clock [llength $all_late] $insertion $skew $late_early]
   if {[llength $held]} {
     puts "         [llength $held] SRAM port-1 clock pins held at 0, not counted"
   }

@@ -36,6 +36,30 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"no top cell {args.top} in {args.def_file}")
 
+# MACRO PLACEMENT
+# The DEF reader puts a turned macro's origin at the DEF point, where the DEF means the lower-left corner
+# of the turned outline. Every block macro is moved so that its outline starts at that point.
+blocks = set()
+for path in args.lef:
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:2] == ["CLASS", "BLOCK"] and name:
+                blocks.add(name)
+moved = 0
+for instance in list(top.each_inst()):
+    if layout.cell(instance.cell_index).name not in blocks:
+        continue
+    box = instance.bbox()
+    point = instance.trans.disp
+    shift = db.Vector(point.x - box.left, point.y - box.bottom)
+    if shift.x or shift.y:
+        instance.transform(db.Trans(shift))
+        moved += 1
+
 # MISSING CELLS
 # Every instantiated cell must come with its layout from one of the GDS files.
 empty = sorted(
@@ -62,4 +86,5 @@ for metal in (67, 68, 69, 70, 71, 72):
         copied += 1
 
 layout.write(args.out)
-print(f"gds: {args.out}, {sum(1 for _ in top.each_inst())} instances, {copied} pin shapes copied to datatype 20")
+print(f"gds: {args.out}, {sum(1 for _ in top.each_inst())} instances, {moved} turned macros moved to their outlines, "
+      f"{copied} pin shapes copied to datatype 20")

@@ -15,6 +15,43 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
 
+# SRAM READ REGISTERS
+# Read data arrives after the falling edge and is registered with no logic between, so each read
+# register is put beside its dout0 pin, just outside the macro's halo, before legalization. A read
+# register left where the placer puts it loads the SRAM's output beyond its capacitance limit.
+set halo_reach [ord::microns_to_dbu 12.0]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set outline [$macro getBBox]
+  set middle [expr {([$outline xMin] + [$outline xMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {$register eq $macro || [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      if {[$pin xMin] > $middle} {
+        set x [expr {[$outline xMax] + $halo_reach}]
+      } else {
+        set x [expr {[$outline xMin] - $halo_reach - [[$register getMaster] getWidth]}]
+      }
+      $register setLocation $x $pin_y
+    }
+  }
+}
+
+# PORT BUFFERS
+# Every switching port gets a buffer beside it. A net driven by an input port alone has no diffusion
+# to protect the gates it reaches, so without the buffer a long port route breaks the antenna rule.
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

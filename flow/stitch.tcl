@@ -157,7 +157,16 @@ dict for {chain entry} [lsort -integer -stride 2 -index 0 $chain_groups] {
   set scan_out [$block findBTerm scan_out\[$chain\]]
   set order [away_from_ends [nearest_walk $items {*}[center $scan_in]]]
 
-  set previous [$scan_in getNet]
+  # Each scan input drives its chain through a buffer beside the port, so that no long route is
+  # driven by the port alone.
+  set port_net [$scan_in getNet]
+  set in_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] scan_in_buffer_$chain]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm A] connect $port_net
+  [$in_buffer findITerm X] connect $previous
+  lassign [center $scan_in] port_x port_y
+  $in_buffer setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 5.0]}]
+  $in_buffer setPlacementStatus PLACED
   set wire 0
   set last_point [center $scan_in]
   foreach item $order {
@@ -231,11 +240,11 @@ while {[llength $frontier] > 0} {
         error "[$inst getName]/SCE sees scan_en inverted"
       }
       lappend enable_loads $iterm
-    } elseif {[regexp {__(clk)?(buf|inv)_} $master -> clock kind]} {
+    } elseif {[regexp {__(?:clk)?(bufinv|bufbuf|buf|inv)_} $master -> kind]} {
       lappend old_buffers $inst
-      set output [expr {$kind eq "inv" ? "Y" : "X"}]
-      lappend frontier [[$inst findITerm $output] getNet] \
-        [expr {$inversions + ($kind eq "inv")}]
+      set inverting [expr {$kind in {inv bufinv}}]
+      set output [expr {$inverting ? "Y" : "X"}]
+      lappend frontier [[$inst findITerm $output] getNet] [expr {$inversions + $inverting}]
     } else {
       error "scan_en reaches [$inst getName]/$pin ($master)"
     }

@@ -3,10 +3,11 @@ design = "design.json"
 patience = 4
 
 [vars]
-layout = "build/flow/final"          # -D layout=build/flow/route judges an earlier stage
+flow = "build/flow"                  # -D flow=... judges another build of the flow
+layout = "build/flow/final"          # the DEF and GDS folder; -D layout=build/flow/route judges an earlier stage
 
 [files]
-synth = "build/flow/synth/durian_ssc.v"
+synth = "$flow/synth/durian_ssc.v"
 def = "$layout/durian_ssc.def"
 gds = "$layout/durian_ssc.gds"
 
@@ -22,12 +23,12 @@ sdc = ["constraints/shift.sdc"]
 # antenna repair protects the wires into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -38,6 +39,13 @@ reason = "scan chains are swapped in and stitched by the flow after placement"
 
 # The functional ports keep their functional budgets in scan shift, where the
 # limits give budgets for the scan ports only.
+# In operation the scan ports keep 0.4 of their chain clock's period, as in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "adc*"
 modes = ["shift"]
@@ -62,7 +70,7 @@ output_ns = [0.0, 18.0]
 # SRAM PINS
 [[timing.macro_pin]]
 name = ["u_channel*.u_frame_ram*.u_macro/addr0*", "u_channel*.u_frame_ram*.u_macro/wmask0*", "u_channel*.u_history_ram.u_macro/addr0*", "u_channel*.u_history_ram.u_macro/wmask0*"]
-reason = "the SRAM views limit addr0 and wmask0 to 0.04 ns of slew, the edge of their tables, which no cell can drive; the constraints hold them to the views' default 0.5 ns"
+reason = "the SRAM views limit addr0 and wmask0 to 0.04 ns of slew, the edge of their tables, which no cell can drive; the constraints hold them to the design limit of 1.5 ns"
 
 # STRUCTURE
 [[allow]]
