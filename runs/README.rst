@@ -70,6 +70,28 @@ are estimated from placement.
      - 0
      - 46,024
      - 46.9%
+   * - `route-04 <route-04.rst>`_
+     - 8f27569 + fixes
+     - GDS
+     - +0.636
+     - 0
+     - +0.168 (fast)
+     - 0
+     - 0
+     - 45,708
+     - 46.5%
+   * - `route-05 <route-04.rst>`_
+     - a87a011
+     - GDS
+     - +0.498
+     - 0
+     - +0.173 (fast)
+     - 0
+     - 0
+     - 45,708
+     - 46.5%
 
 The model runs that fixed the loop, equalizer and detector formulas before
-any layout are recorded in `model-01 <model-01.rst>`_.
+any layout are recorded in `model-01 <model-01.rst>`_, and the whole
+sign-off runs in `signoff-01 <signoff-01.rst>`_ and
+`signoff-02 <signoff-02.rst>`_.
