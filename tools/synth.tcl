@@ -17,7 +17,8 @@ read_liberty $cell_lib/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach name $sram_names {
   read_liberty $sram_lib/lib/${name}_TT_1p8V_25C.lib
 }
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+# and2_0 beside some cells breaks the nitride poly cut spacing (npc.2) once the placer flips it.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__and2_0}
 
 # Wires are estimated from the layers, not from the library's wire-load model.
 read_lef -tech $cell_lib/techlef/sky130_fd_sc_hd__nom.tlef
