@@ -10,7 +10,7 @@ set_placement_padding -masters $rule_padded_masters \
   -left $rule_padding_sites -right $rule_padding_sites
 # A tie cell beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6

@@ -44,7 +44,7 @@ set_routing_layers -signal met1-met4 -clock [join $rule_clock_layers -]
 set_placement_padding -masters $rule_padded_masters -left $rule_padding_sites -right $rule_padding_sites
 # A tie cell beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # The reserved tracks are kept by full-height met4 obstructions from the floorplan.
 set reserved [reserved_tracks]
