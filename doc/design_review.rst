@@ -72,7 +72,7 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - serious
      - The limits name ``clk_core``, ``clk_adc`` and ``clk_reg``, which are
        both the port and the SDC clock names.
-     - ``signoff run --early`` in CI
+     - ``signoff run --early`` in CI, and the sdc check of the whole runs
    * - R7
      - SRAM pins on a horizontal edge are reached by met4 stubs that fall on
        reserved met4 tracks.
@@ -80,7 +80,8 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - Every SRAM is turned a quarter so that its pins form one column on a
        vertical edge, placed in a gap between reserved tracks.
      - pin-access trial of one turned SRAM (``flow/pin_access_trial.tcl``),
-       then the rule report on every routed run
+       then the rule report on every routed run (0 shapes on the 572
+       reserved tracks of route-05)
    * - R8
      - Sinks far from the north-east clock entry and a single large gated
        branch overrun the 3.5 ns insertion cap.
@@ -88,14 +89,16 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - History SRAMs at the east end of the rows, frame-buffer registers at
        the access channel mouths, no flop behind two gates, the channel
        enable folded into bank gates.
-     - insertion and skew at the first clock tree (not yet run)
+     - ``flow/clock_report.tcl`` on every routed run, at the slow corner with
+       derates: 3.27 ns insertion and 0.34 ns skew on route-05
    * - R9
      - IR drop judged at the typical corner understates the drop at the slow
        corner by about 1.27 times for the SRAMs.
      - serious
      - Power and drop are judged at ``ss_100C_1v60``, 3% per rail, with 6 mW
        per SRAM.
-     - sign-off ``ir`` check (not yet run)
+     - sign-off ``ir`` check at ``ss_100C_1v60``: 1.24% on the worst rail
+       (signoff-02)
    * - R10
      - An ADC reset cleared core-side FIFO flops asynchronously while the
        conditioner and loop kept running, so a mixed word could enter the
