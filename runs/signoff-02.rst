@@ -33,7 +33,7 @@ electrical        fail                pass                two SRAM outputs over 
 antenna           fail, 6 nets        fail, 1 net         3,131 against 3,060 on met4
 clocks            fail                fail                clock-pin slew at tt 501 ps
                                                           against 150 ps on 6,720 pins
-drc               fail, npc.2 x 28    see below
+drc               fail, npc.2 x 28    fail, npc.2 x 22
 goals             pass                                    500 samples per 1000 cycles
 record            error                                   no ``runs/signoff.csv`` yet
 ================  ==================  ==================  ===================================
@@ -48,7 +48,8 @@ Causes and what follows:
   that the router's repair, run with a 30% margin, did not see. A diode
   placed by an ECO on the routed database is the next step.
 * DRC. All 28 npc.2 markers of route-04 lie at an ``and2_0`` that the
-  placer had flipped (FN or S) beside another cell. Synthesis and every
+  placer had flipped (FN or S) beside another cell, and route-05 has 22
+  of the same rule. Synthesis and every
   placement step now keep ``and2_0`` out of the netlist; the DRC deck has
   not been run since.
 * Record. ``runs/signoff.csv`` is written by a whole run with
