@@ -12,7 +12,7 @@ set_placement_padding -masters $rule_padded_masters \
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 
-# HELPERS
+# GEOMETRY AND GROUPING
 proc center {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
