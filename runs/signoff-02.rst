@@ -3,8 +3,9 @@ signoff-02: whole sign-off runs on route-04 and route-05
 
 Two whole ``signoff run`` calls followed the fixes of signoff-01, one on
 route-04 and one on route-05, the layout that the committed flow builds
-(commit a87a011). Every check ran to its end on route-04 (56 minutes);
-the route-05 figures below are those of its own run.
+(commit a87a011). Every check ran to its end on route-04 (56 minutes).
+On route-05 every check but the RTL comparison had ended when this record
+was written, and the final ones (goals, record) had not been reached.
 
 ================  ==================  ==================  ===================================
 check             route-04            route-05            note
@@ -14,7 +15,8 @@ size, bench       pass                pass                17 of 17 bench items
 coverage          pass                pass
 mutants           pass                pass
 gatesim           pass                pass                24 of 24
-equiv, rtl        pass                pass
+equiv             pass                pass
+rtl               pass                not finished        still running after 70 minutes
 structure         pass                pass
 crossings         pass                pass                9 of 9
 grid, macros      pass                pass
@@ -34,8 +36,8 @@ antenna           fail, 6 nets        fail, 1 net         3,131 against 3,060 on
 clocks            fail                fail                clock-pin slew at tt 501 ps
                                                           against 150 ps on 6,720 pins
 drc               fail, npc.2 x 28    fail, npc.2 x 22
-goals             pass                                    500 samples per 1000 cycles
-record            error                                   no ``runs/signoff.csv`` yet
+goals             pass                not reached         500 samples per 1000 cycles
+record            error               not reached         no ``runs/signoff.csv`` yet
 ================  ==================  ==================  ===================================
 
 Causes and what follows:
