@@ -181,7 +181,10 @@ Where requests meet on one address or resource, the outcome is as follows.
   may be lost to the next update (the order is free).
 * Enabling a channel flushes its FIFO and flags the next sample as a gap.
   Disabling it stops its datapath clock. The registers, frame buffers and
-  history of a disabled channel stay readable.
+  history of a disabled channel stay readable. A disable in any cycle
+  neither repeats nor loses a record: a record made before it is offered
+  once, and a frame that closes as it takes effect gets its record after
+  the re-enable (the frames that hold the gap are reported invalid).
 
 Resets
 ------
@@ -189,12 +192,19 @@ Resets
 * During ``rst_core_n`` no record is offered (``pos_valid`` is low), the
   register file and both channels are held in reset, and the ADC side drops
   samples. A register request raised during the reset is acknowledged after
-  it ends, once. A request in the first cycle after the reset ends is carried
-  out normally. Register values return to their reset values.
+  it ends, once. A request whose access the reset cuts (for example a frame
+  buffer read waiting behind a frame write) is also acknowledged once, with
+  the word read again after the reset. A request in the first cycle after
+  the reset ends is carried out normally. Register values return to their
+  reset values.
 * During ``rst_adc_n`` samples are dropped. Both channels keep their loop
-  and register state, the frames in progress become invalid, and streaming
-  resumes with the next sample after the reset.
+  and register state, and streaming resumes with the next sample after the
+  reset. The frame that holds that sample is reported invalid, and so is
+  the frame before it when that sample is the first of its frame.
+  Frames whose samples all came before the reset keep their records.
 * During ``rst_reg_n`` ``reg_ack`` is low and requests are ignored. A write
-  carried out before it stays done. After it the port accepts a request only
+  carried out before it stays done. A write that the core is carrying out as
+  it is asserted is done as requested or not at all, and no other register
+  changes. After it the port accepts a request only
   once the core side's acknowledge has fallen, and a request raised in the
   first ``clk_reg`` cycle after it is carried out once.

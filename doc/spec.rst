@@ -241,7 +241,12 @@ A frame ``f`` runs from ``F[f]`` to ``F[f+1]``, and its sequence number is
 the count of boundaries before ``F[f]``, modulo 2^12 (the first frame is 0).
 The frame is invalid if its format is not correct, or if any of its samples
 ``m`` in ``[F[f], F[f+1])`` has the lock flag clear or the gap flag set, or
-if it holds more than 1024 samples (overrun).
+if it holds more than 1024 samples (overrun). It is also invalid if sample
+``F[f+1]``, the first of the next frame, has the gap flag set, because the
+frame's period ends at that sample's time stamp and a gap just before it
+shortens the period. A gap flag therefore invalidates the frame that holds
+the flagged sample, and also the frame before when the flagged sample is the
+first of its frame.
 
 PPM bit. From the stripe indices of a frame with correct format::
 
@@ -269,12 +274,32 @@ Position and velocity::
     NAC      = (TC0 - TA0) + (TC2 - TA2)
     position = min(65535, floor(NAB * 65536 / NAC))      0 if NAB < 0 or NAC <= 0
     period   = ((t[F[f+1]] - t[F[f]]) mod 2^26) >> 4     time stamps of those samples
-    velocity = min(65535, floor(1006632960 / period))    0 if period is 0
+    L        = F[f+1] - F[f]                             grid samples of the frame
+    velocity = min(65535, floor(L * 2^20 / period))      0 if period is 0
 
 ``position`` is the ratio of the A-B to the A-C interval (0.5 at the centre
 line, 16 fractional bits). ``velocity`` is grid samples per input sample with
-14 fractional bits (960 * 2^20 / period), proportional to tape speed. An
-invalid frame reports ``ppm``, ``position`` and ``velocity`` as 0.
+14 fractional bits, proportional to tape speed. An invalid frame reports
+``ppm``, ``position`` and ``velocity`` as 0.
+
+The two measurements use different time bases on purpose. The intervals of
+``position`` are counted on the grid, which the loop holds to the pattern,
+so they are distances along the tape and their ratio does not move when the
+tape speed changes, even within a frame. The ``period`` of ``velocity`` is
+taken from the time stamps, which count input samples and therefore real
+time. When the tape slows until the loop settles at step 2.1, a frame is
+still 960 grid samples, its period grows from 1,920 to 2,016 input samples,
+and ``velocity`` falls from 8192 to 7801. Note that a phase correction of
+the loop between two bursts moves the grid under them and enters
+``position`` directly: half a grid sample between bursts A and B moves it by
+about 34 of 65,536.
+
+``L`` is counted rather than taken as 960 because a frame start is placed
+64 samples after the last D burst, so it moves with the reader's lateral
+offset, and a gap in those samples places it later on the tape. The frame
+then spans fewer or more grid samples than a pattern repeat, and the rate
+over the samples that it does span stays exact (a gap of 17 grid samples
+there would otherwise raise the velocity by 1.8%).
 
 LPOS words. Each valid frame shifts its PPM bit into a 36-bit register.
 After a sync pattern the next 28 bits complete a word, which is emitted as an
@@ -345,12 +370,22 @@ its own domain. In another domain it acts as a level through a synchronizer.
 * ``rst_core_n`` clears both channels, the register file and the link, and
   drops ``pos_valid``. The FIFO write sides see it as a flush and drop
   samples. A register access is held off during the reset and carried out
-  afterwards.
+  afterwards. An access that the bridge issued before the reset and that the
+  register file or a memory lost with it is issued again once the reset
+  ends, so it is acknowledged once, with the data of the later read.
 * ``rst_adc_n`` resets the capture registers and FIFO write sides. The core
-  sides empty both FIFOs and flag the next sample as a gap, which makes the
-  frames in progress invalid. The loops keep their state.
-* ``rst_reg_n`` resets ``reg_bridge``, its core side through a synchronizer.
-  A write already carried out stays done.
+  sides empty both FIFOs and flag the next sample as a gap. The gap flag
+  travels with that sample, so the frame that holds it is invalid (with the
+  frame before, if the flagged sample opens its frame), however far the
+  earlier samples have gone down the pipeline. The loops keep their state.
+* ``rst_reg_n`` resets ``reg_bridge``. Its core side is reset by a
+  synchronizer that asserts at once and releases in ``clk_core``, so no
+  access is issued from the assertion on. The request registers (direction,
+  address and write data) on both sides have no reset and change only when
+  a request is taken, so a reset never alters an access that the core has
+  already taken. A write that the register file has taken is carried out as
+  requested, one that the reset cuts before that is not carried out, and a
+  write already carried out stays done.
 
 In scan shift (mode ``shift``) every clock runs at 50 ns with ``scan_en`` and
 ``test_mode`` high. There are 10 chains: 8 on ``clk_core``, one on
@@ -361,6 +396,21 @@ Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
 test enable on ``scan_en``. A channel's disable gates ``input_conditioner``
 to ``burst_timing``. The FIFO read side, frame buffer, history, SRAM wrappers
 and channel registers stay on the ungated clock. No flop is behind two gates.
+
+A disable can fall in any cycle, so every strobe between the gated and the
+ungated units is taken exactly once:
+
+* From the gated units (equalized sample, frame start, reread request), the
+  frame buffer takes a strobe only in a cycle that follows a gated clock
+  edge, and the history takes a record only on the rising edge of its
+  valid. A strobe that the stopped clock holds high is therefore taken once.
+* Into the gated units, the frame buffer holds its close report and its
+  buffer-reuse strobe until a cycle in which the gated clock runs, so the
+  record of a frame that closes as the channel is disabled is made after the
+  re-enable.
+* A sample that the conditioner misses as the clock stops is followed by
+  the gap flag that the re-enable sets. A reread word that arrives while the
+  clock is stopped is asked for again three cycles after the grant.
 
 Floorplan
 ---------

@@ -314,10 +314,10 @@ def position_value(times):
     return divide(nab << 16, nac)
 
 
-def velocity_value(period):
+def velocity_value(length, period):
     if period == 0:
         return 0
-    return divide(1006632960, period)
+    return divide(length << 20, period)
 
 
 def frame_record(channel, invalid, unrefined, ppm, seq, position, velocity):
@@ -463,6 +463,9 @@ class Channel:
         if previous is not None:
             previous.end_time = sample.time
             previous.end_input = sample.input_index
+            # The period ends at this sample's time stamp, which a gap before it makes short.
+            if sample.gap:
+                previous.bad = True
             self.finish_frame(previous)
 
     # burst timing
@@ -508,7 +511,7 @@ class Channel:
             times, refined = self.stripe_times(frame)
             position = position_value(times)
             period = ((frame.end_time - frame.time) & ((1 << 26) - 1)) >> 4
-            velocity = velocity_value(period)
+            velocity = velocity_value(frame.length, period)
             records.append(frame_record(channel, 0, 0 if refined else 1, ppm, frame.seq, position,
                                         velocity))
             word = self.lpos.shift(ppm)

@@ -17,6 +17,7 @@ module burst_timing (
   input  logic [11:0] fc_seq,
   input  logic        fc_invalid,
   input  logic [25:0] fc_period,
+  input  logic [10:0] fc_length,
   input  logic        fc_stored,
   input  logic        fc_buffer,
   input  logic        buffer_reused,
@@ -41,7 +42,6 @@ module burst_timing (
   localparam logic [15:0] FRAME_LEAD = 16'd64;
   localparam logic [15:0] DECISION_DELAY = 16'd2;
   localparam logic [12:0] PPM_SPACING = 13'd80;
-  localparam logic [35:0] VELOCITY_SCALE = 36'd1006632960;  // 960 * 2^20
   localparam logic [9:0]  OFFSET_LAST = 10'd1022;           // highest j whose neighbours are stored
   localparam int          SLOTS = 6;                        // timing stripes A0 A2 B0 B2 C0 C2
 
@@ -442,7 +442,7 @@ module burst_timing (
   // DIVIDER REQUESTS
   always_comb begin
     divider_start = 1'b0;
-    divider_dividend = VELOCITY_SCALE;
+    divider_dividend = {5'd0, fc_length, 20'd0};
     divider_divisor = fc_period[23:4];
     if (job_start) begin
       divider_start = start_velocity;

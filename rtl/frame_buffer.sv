@@ -21,6 +21,7 @@ module frame_buffer (
   output logic [11:0] fc_seq,
   output logic        fc_invalid,
   output logic [25:0] fc_period,
+  output logic [10:0] fc_length,
   output logic        fc_stored,
   output logic        fc_buffer,
   output logic        buffer_reused,
@@ -186,6 +187,10 @@ module frame_buffer (
   end
 
   // CLOSE REPORT AND TAGS
+  // The close report and the reuse strobe go to burst_timing behind the channel clock gate. Each is held
+  // until a cycle with channel_enable high, whose edge reaches burst_timing, so a disable cannot swallow
+  // it. The gap flag of the sample that opens the next frame also invalidates the frame it closes,
+  // because that sample's time stamp ends the period.
   logic [1:0]       tag_valid;
   logic [1:0][11:0] tag;
 
@@ -196,9 +201,9 @@ module frame_buffer (
       fc_stored <= 1'b0;
       fc_buffer <= 1'b0;
     end else begin
-      fc_valid <= start_hit & frame_open;
+      fc_valid <= (start_hit & frame_open) | (fc_valid & ~channel_enable);
       if (start_hit) begin
-        fc_invalid <= frame_invalid;
+        fc_invalid <= frame_invalid | eq_gap;
         fc_stored <= frame_stored;
         fc_buffer <= frame_ram;
       end
@@ -209,6 +214,7 @@ module frame_buffer (
     if (start_hit) begin
       fc_seq <= frame_seq;
       fc_period <= eq_time - frame_start_time;
+      fc_length <= frame_count;
     end
   end
 
@@ -219,7 +225,7 @@ module frame_buffer (
       tag_valid <= '0;
       tag <= '0;
     end else begin
-      buffer_reused <= store_start;
+      buffer_reused <= store_start | (buffer_reused & ~channel_enable);
       if (store_start) begin
         buffer_reused_id <= ~last_ram;
         tag_valid[~last_ram] <= 1'b1;

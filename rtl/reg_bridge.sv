@@ -54,18 +54,12 @@ module reg_bridge (
     if (!reg_rst_n) begin
       request_in <= 1'b0;
       request_level <= 1'b0;
-      hold_write <= 1'b0;
-      hold_addr <= '0;
-      hold_wdata <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       request_in <= reg_req;
       if (accept) begin
         request_level <= 1'b1;
-        hold_write <= reg_write;
-        hold_addr <= reg_addr;
-        hold_wdata <= reg_wdata;
       end else if (reg_ack && !request_in) begin
         request_level <= 1'b0;
         reg_ack <= 1'b0;
@@ -75,6 +69,15 @@ module reg_bridge (
           reg_rdata <= read_data;
         end
       end
+    end
+  end
+
+  // The held request has no reset, so that rst_reg_n never changes it under a core side that samples it.
+  always_ff @(posedge clk_reg) begin
+    if (accept) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
     end
   end
 
@@ -118,9 +121,6 @@ module reg_bridge (
   always_ff @(posedge clk_core or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
       acc_req <= 1'b0;
-      acc_write <= 1'b0;
-      acc_addr <= '0;
-      acc_wdata <= '0;
       access_pending <= 1'b0;
       issue_age <= '0;
       acknowledge_level <= 1'b0;
@@ -134,9 +134,6 @@ module reg_bridge (
       end
       if (issue) begin
         access_pending <= 1'b1;
-        acc_write <= hold_write;
-        acc_addr <= hold_addr;
-        acc_wdata <= hold_wdata;
       end else if (access_pending && acc_done) begin
         access_pending <= 1'b0;
         acknowledge_level <= 1'b1;
@@ -146,6 +143,19 @@ module reg_bridge (
       end else if (acknowledge_level && !request_synced) begin
         acknowledge_level <= 1'b0;
       end
+    end
+  end
+
+  // ACCESS REGISTERS
+  // The register file and the channels sample these one and two cycles after the issue, and only
+  // rst_core_n resets them. A reset here would clear them asynchronously under a write that the
+  // core has already taken, and a reset edge near the sampling edge could then write a mix of old
+  // and cleared bits into another register. Without a reset they hold the request until the next issue.
+  always_ff @(posedge clk_core) begin
+    if (issue) begin
+      acc_write <= hold_write;
+      acc_addr <= hold_addr;
+      acc_wdata <= hold_wdata;
     end
   end
 

@@ -199,6 +199,7 @@ module ssc_channel #(
   logic [11:0] fc_seq;
   logic        fc_invalid;
   logic [25:0] fc_period;
+  logic [10:0] fc_length;
   logic        fc_stored;
   logic        fc_buffer;
   logic        buffer_reused;
@@ -227,6 +228,7 @@ module ssc_channel #(
     .fc_seq           (fc_seq),
     .fc_invalid       (fc_invalid),
     .fc_period        (fc_period),
+    .fc_length        (fc_length),
     .fc_stored        (fc_stored),
     .fc_buffer        (fc_buffer),
     .buffer_reused    (buffer_reused),
@@ -282,6 +284,7 @@ module ssc_channel #(
     .fc_seq           (fc_seq),
     .fc_invalid       (fc_invalid),
     .fc_period        (fc_period),
+    .fc_length        (fc_length),
     .fc_stored        (fc_stored),
     .fc_buffer        (fc_buffer),
     .buffer_reused    (buffer_reused),
