@@ -51,11 +51,11 @@
       "+test=disable",
       "+test=core_reset",
       "+test=adc_reset",
-      "+test=adc_reset +seed=2",
+      "+test=adc_reset +seed=2 +case=adc_boundary",
       "+test=reg_reset",
       "+test=freeze",
       "+test=lpos",
-      "+test=regmap",
+      "+test=regmap +case=speed_change",
       "+test=stress"
     ]
   },

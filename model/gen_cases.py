@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import json
 import sys
+from bisect import bisect_left
 from pathlib import Path
 
 import numpy as np
@@ -34,6 +35,17 @@ CORE_RESET_TAIL = 4
 # (after it, for a core reset). No sample is then in flight as it starts or taken early as it
 # ends, so the records around it need no tolerance. The testbench checks the pause at the ports.
 EVENT_QUIET = 8
+
+# Valid low before and after an ADC reset that is placed at a frame start, before the gap is
+# rounded up to whole grid samples. The testbench can start the reset up to two cycles late and
+# end it up to three late, and it checks EVENT_QUIET cycles beyond that.
+PLACED_LEAD = 12
+PLACED_TAIL = 12
+PLACEMENT_TRIES = 6
+
+
+class CaseError(Exception):
+    pass
 
 
 # REGISTER STATE
@@ -226,6 +238,139 @@ def record_classes(segments, events, reader, valid):
     return classes
 
 
+# EVENTS AT A FRAME START
+
+def whole_gap(cycles, readers):
+    """Shortest valid gap of at least this many ADC cycles that spans whole grid samples of every reader."""
+    for reader in readers:
+        settings = waveform.reader_settings(reader)
+        if settings["speed_ripple"] or settings["speed_changes"]:
+            raise CaseError("an event placed at a frame start needs readers at a constant step")
+    for length in range(cycles, cycles + 64):
+        grid = [length / waveform.reader_settings(reader)["step"] for reader in readers]
+        if all(abs(value - round(value)) < 1e-9 for value in grid):
+            return length
+    raise CaseError(f"no valid gap from {cycles} ADC cycles spans whole grid samples of every reader")
+
+
+def place_events(scenario, stimulus, config, cycles):
+    """Resolves each event given by frame_start to an ADC cycle, and pauses every reader around it.
+
+    The ADC reset is placed so that the first grid sample of reader 0 with the gap flag is
+    F[frame_start] + offset. Events are placed in frame order, each with the earlier ones in place,
+    because a gap moves the grid index of everything after it.
+    """
+    events = [dict(event) for event in scenario.get("events", []) if "frame_start" not in event]
+    placed = sorted((event for event in scenario.get("events", []) if "frame_start" in event),
+                    key=lambda event: int(event["frame_start"]))
+    if not placed:
+        return events, []
+    if any(event["kind"] == "core_reset" for event in events):
+        raise CaseError("events placed at a frame start cannot share a case with a core reset")
+    readers = scenario.get("readers", [{}, {}])[:2]
+    notes = []
+    for event in placed:
+        if event["kind"] != "adc_reset":
+            raise CaseError(f"only an adc_reset can be placed at a frame start, not {event['kind']}")
+        frame = int(event["frame_start"])
+        offset = int(event.get("offset", 0))
+        length = int(event.get("length", 0))
+        gap = whole_gap(PLACED_LEAD + length + ADC_RESET_TAIL + PLACED_TAIL, readers)
+        step = waveform.reader_settings(readers[0])["step"]
+
+        # first guess from the run without this event
+        segment = placed_run(stimulus, config, events, cycles)
+        frames = segment.channel.frames
+        if len(frames) <= frame:
+            raise CaseError(f"reader 0 has {len(frames)} frames, frame_start {frame} is beyond them")
+        target = frames[frame].start + offset
+        start = segment.grid_cycles[target]
+
+        miss = None
+        for _ in range(PLACEMENT_TRIES):
+            resolved = {"kind": "adc_reset", "cycle": start + PLACED_LEAD, "length": length}
+            valid = [paused(reader_valid, start, start + gap) for reader_valid, _ in stimulus]
+            trial = [(valid[index], data) for index, (_, data) in enumerate(stimulus)]
+            segment = placed_run(trial, config, events + [resolved], cycles)
+            frames = segment.channel.frames
+            if len(frames) <= frame:
+                raise CaseError(f"reader 0 has {len(frames)} frames with the gap, frame_start {frame} is beyond them")
+            flagged = bisect_left(segment.grid_cycles, start + gap)
+            miss = flagged - (frames[frame].start + offset)
+            if miss == 0:
+                break
+            start -= int(round(miss * step))
+        else:
+            raise CaseError(f"adc_reset at frame_start {frame} offset {offset}: the gap flag stays "
+                            f"{miss} grid samples from F[{frame}] {offset:+d}")
+
+        stimulus[:] = trial
+        events.append(resolved)
+        notes.append(f"adc_reset at F[{frame}] {offset:+d} on cycle {resolved['cycle']}, "
+                     f"valid low {start} to {start + gap}")
+    return events, notes
+
+
+def paused(valid, first, last):
+    valid = valid.copy()
+    valid[first:last] = False
+    return valid
+
+
+def placed_run(stimulus, config, events, cycles):
+    valid, data = stimulus[0]
+    segments = run_reader(0, valid, data, RegisterState(config), events, cycles)
+    if len(segments) != 1:
+        raise CaseError("reader 0 must run in one piece to place an event at a frame start")
+    return segments[0]
+
+
+# SPEED CHANGES
+
+def speed_summary(reader, segment):
+    """Velocity ratio over the case (16 fractional bits) and the first frame after the last ramp."""
+    settings = waveform.reader_settings(reader)
+    changes = settings["speed_changes"]
+    if not changes or segment is None:
+        return 0, 0
+    last_cycle, last_step, last_ramp = max(changes, key=lambda change: change[0])
+    ratio = int(round(settings["step"] / last_step * 65536))
+    settled = last_cycle + last_ramp
+    channel = segment.channel
+    for frame in channel.frames:
+        if segment.grid_cycles[frame.start] >= settled:
+            return ratio, frame.seq
+    return ratio, channel.boundary_count & 0xFFF
+
+
+# CASE RUN
+
+class Case:
+    def __init__(self, case_dir):
+        self.case_dir = Path(case_dir)
+        self.scenario = json.loads((self.case_dir / "scenario.json").read_text())
+        self.cycles = int(self.scenario["adc_cycles"])
+        self.seed = int(self.scenario.get("seed", 1))
+        self.config = [(int(address), int(data)) for address, data in self.scenario.get("config", [])]
+        self.readers = self.scenario.get("readers", [{}, {}])[:2]
+
+        self.stimulus = []
+        for index, reader in enumerate(self.readers):
+            rng = np.random.default_rng([self.seed, index])
+            self.stimulus.append(waveform.reader_signal(reader, self.cycles, rng))
+        self.events, self.notes = place_events(self.scenario, self.stimulus, self.config, self.cycles)
+
+        self.segments = [[], []]
+        self.classes = [[], []]
+        for index, (valid, data) in enumerate(self.stimulus):
+            self.segments[index] = run_reader(index, valid, data, RegisterState(self.config), self.events,
+                                              self.cycles)
+            self.classes[index] = record_classes(self.segments[index], self.events, index, valid)
+
+    def records(self, index):
+        return [record for segment in self.segments[index] for record in segment.channel.records]
+
+
 # OUTPUT
 
 def write_lines(path, lines):
@@ -233,18 +378,12 @@ def write_lines(path, lines):
 
 
 def generate(case_dir):
-    case_dir = Path(case_dir)
-    scenario = json.loads((case_dir / "scenario.json").read_text())
-    cycles = int(scenario["adc_cycles"])
-    seed = int(scenario.get("seed", 1))
-    config = [(int(address), int(data)) for address, data in scenario.get("config", [])]
-    events = scenario.get("events", [])
-    readers = scenario.get("readers", [{}, {}])
-
-    stimulus = []
-    for index, reader in enumerate(readers[:2]):
-        rng = np.random.default_rng([seed, index])
-        stimulus.append(waveform.reader_signal(reader, cycles, rng))
+    case = Case(case_dir)
+    case_dir = case.case_dir
+    cycles = case.cycles
+    config = case.config
+    events = case.events
+    stimulus = case.stimulus
 
     stim_lines = []
     for cycle in range(cycles):
@@ -265,13 +404,14 @@ def generate(case_dir):
     write_lines(case_dir / "events.hex", event_lines)
 
     counts = {"records": [0, 0], "z": [0, 0], "frames": [0, 0]}
+    speed = [(0, 0), (0, 0)]
     for index in range(2):
         segments = []
         classes = []
         if index < len(stimulus):
-            valid, data = stimulus[index]
-            segments = run_reader(index, valid, data, RegisterState(config), events, cycles)
-            classes = record_classes(segments, events, index, valid)
+            segments = case.segments[index]
+            classes = case.classes[index]
+            speed[index] = speed_summary(case.readers[index], segments[-1] if segments else None)
         records = [record for segment in segments for record in segment.channel.records]
         last = segments[-1].channel if segments else None
         z_stream = last.z_stream if last else []
@@ -288,9 +428,11 @@ def generate(case_dir):
         counts["frames"][index] = len(frames)
 
     meta = [cycles, counts["records"][0], counts["records"][1], len(config), counts["z"][0],
-            counts["z"][1], counts["frames"][0], counts["frames"][1], len(events)]
+            counts["z"][1], counts["frames"][0], counts["frames"][1], len(events),
+            speed[0][0], speed[1][0], speed[0][1], speed[1][1]]
     meta += [0] * (16 - len(meta))
     write_lines(case_dir / "meta.hex", [f"{value & 0xFFFFFFFF:08x}" for value in meta])
+    counts["notes"] = case.notes
     return counts
 
 
@@ -302,9 +444,15 @@ def main(arguments):
         print("gen_cases: no scenario.json found", file=sys.stderr)
         return 1
     for target in targets:
-        counts = generate(target)
+        try:
+            counts = generate(target)
+        except CaseError as error:
+            print(f"gen_cases: {target.name}: {error}", file=sys.stderr)
+            return 1
         print(f"{target.name}: records {counts['records']}, equalized samples {counts['z']}, "
               f"frames {counts['frames']}")
+        for note in counts["notes"]:
+            print(f"  {note}")
     return 0
 
 

@@ -24,6 +24,7 @@ READER_DEFAULTS = {
     "dropouts": [],
     "phase_jumps": [],
     "valid_gaps": [],
+    "speed_changes": [],
 }
 
 
@@ -75,10 +76,28 @@ def reader_settings(reader):
     return settings
 
 
+def step_profile(reader, c):
+    """Step (ADC samples per grid sample) at each ADC cycle, with every speed change ramped in."""
+    if not reader["speed_changes"]:
+        return reader["step"]
+    step = np.full(len(c), float(reader["step"]))
+    current = float(reader["step"])
+    settled = None
+    for cycle, target, ramp in sorted(reader["speed_changes"], key=lambda change: change[0]):
+        if settled is not None and cycle < settled:
+            raise ValueError(f"speed change at cycle {cycle} starts before the previous ramp has ended")
+        fraction = np.clip((c - cycle) / max(float(ramp), 1.0), 0.0, 1.0)
+        step = np.where(c >= cycle, current + (float(target) - current) * fraction, step)
+        current = float(target)
+        settled = cycle + ramp
+    return step
+
+
 def tape_position(reader, cycles):
     """Pattern position in grid samples seen by the reader at each ADC cycle."""
     c = np.arange(cycles, dtype=np.float64)
-    speed = (1.0 + reader["speed_ripple"] * np.sin(2 * np.pi * c / SPEED_RIPPLE_PERIOD)) / reader["step"]
+    ripple = 1.0 + reader["speed_ripple"] * np.sin(2 * np.pi * c / SPEED_RIPPLE_PERIOD)
+    speed = ripple / step_profile(reader, c)
     position = reader["start"] + np.concatenate(([0.0], np.cumsum(speed[:-1])))
     for cycle, jump in reader["phase_jumps"]:
         position[int(cycle):] += jump

@@ -172,6 +172,8 @@ module durian_ssc_tb;
   int expect_count [2];
   int z_count      [2];
   int frame_count  [2];
+  int speed_ratio  [2];   // velocity at the end over velocity at the start, 16 fractional bits (0: constant speed)
+  int settled_seq  [2];   // first frame that starts after the reader's last speed ramp
 
   function automatic logic [63:0] expected_record(int ch, int index);
     return ch == 0 ? rec0[index] : rec1[index];
@@ -200,6 +202,10 @@ module durian_ssc_tb;
     frame_count[0]  = int'(meta[6]);
     frame_count[1]  = int'(meta[7]);
     event_count     = int'(meta[8]);
+    speed_ratio[0]  = int'(meta[9]);
+    speed_ratio[1]  = int'(meta[10]);
+    settled_seq[0]  = int'(meta[11]);
+    settled_seq[1]  = int'(meta[12]);
     if (adc_cycles <= 0 || adc_cycles > STIM_MAX || cfg_count > CFG_MAX || event_count > EVENT_MAX ||
         expect_count[0] > REC_MAX || expect_count[1] > REC_MAX || z_count[0] > Z_MAX || z_count[1] > Z_MAX ||
         frame_count[0] > FRAME_MAX || frame_count[1] > FRAME_MAX) begin
@@ -396,6 +402,8 @@ module durian_ssc_tb;
   int          refined_frames [2] = '{0, 0};
   bit          require_unrefined [2] = '{0, 0};
   int          valid_after_mark    [2] = '{0, 0};
+  int          valid_velocity [2][REC_MAX];   // velocity and sequence number of each valid frame record
+  int          valid_seq      [2][REC_MAX];
 
   function automatic int distance(logic [15:0] a, logic [15:0] b);
     return a > b ? int'(a) - int'(b) : int'(b) - int'(a);
@@ -504,6 +512,10 @@ module durian_ssc_tb;
     if (got[63:62] == 2'b01) begin
       last_frame_seq[ch] = int'(got[55:44]);
       if (!got[60]) begin
+        if (valid_frames[ch] < REC_MAX) begin
+          valid_velocity[ch][valid_frames[ch]] = int'(got[15:0]);
+          valid_seq[ch][valid_frames[ch]] = int'(got[55:44]);
+        end
         valid_frames[ch]++;
         valid_after_mark[ch]++;
         if (!got[59]) refined_frames[ch]++;
@@ -1150,13 +1162,45 @@ module durian_ssc_tb;
     refined_frames[0] = 0;
   endtask
 
+  // The grid stays spatial while the velocity follows the tape, so the last valid frames over the
+  // first ones give the step ratio of the ramp. Three frames on each side smooth the loop's phase steps.
+  task automatic after_speed_change();
+    for (int ch = 0; ch < 2; ch++) begin
+      int  count = valid_frames[ch] > REC_MAX ? REC_MAX : valid_frames[ch];
+      int  settled = 0;
+      real first = 0.0, last = 0.0, expected, measured;
+      if (speed_ratio[ch] == 0) begin
+        fail($sformatf("reader %0d has no speed change in meta.hex", ch));
+        continue;
+      end
+      if (count < 6) begin
+        fail($sformatf("reader %0d: %0d valid frame records, at least 6 needed for the velocity ratio", ch, count));
+        continue;
+      end
+      for (int i = 0; i < 3; i++) begin
+        first += real'(valid_velocity[ch][i]);
+        last  += real'(valid_velocity[ch][count - 3 + i]);
+      end
+      for (int i = 0; i < count; i++)
+        if (((valid_seq[ch][i] - settled_seq[ch]) & 'hFFF) < 'h800) settled++;
+      expected = real'(speed_ratio[ch]) / 65536.0;
+      measured = last / first;
+      $display("NOTE reader %0d: velocity %0.1f at the start, %0.1f at the end, ratio %0.5f against a step ratio of %0.5f; %0d valid frames after the ramp",
+               ch, first / 3.0, last / 3.0, measured, expected, settled);
+      if (measured > expected * 1.005 || measured < expected * 0.995)
+        fail($sformatf("reader %0d: velocity ratio %0.5f is not within 0.5%% of the step ratio %0.5f", ch, measured, expected));
+      if (settled < 3)
+        fail($sformatf("reader %0d: %0d valid frame records after the ramp (from frame %0d), fewer than the three the ratio takes", ch, settled, settled_seq[ch]));
+    end
+  endtask
+
   // checks of the scenario itself, so that a run cannot pass without showing its point
   task automatic after_checks();
     case (test_name)
       "link_random", "link_toggle": after_link();
       "disable":
         if (valid_after_mark[1] == 0) fail("no valid frame record of reader 1 after the re-enable");
-      "core_reset", "adc_reset":
+      "core_reset", "adc_reset", "adc_boundary":
         for (int ch = 0; ch < 2; ch++) begin
           if (valid_after_mark[ch] == 0) fail($sformatf("no valid frame record of reader %0d after the last reset", ch));
           if (invalid_frames[ch] < adc_resets_done)
@@ -1173,6 +1217,7 @@ module durian_ssc_tb;
           if (valid_frames[ch] == 0 || refined_frames[ch] == 0) fail($sformatf("no valid refined frame record of reader %0d", ch));
       default: ;
     endcase
+    if (speed_ratio[0] != 0 || speed_ratio[1] != 0) after_speed_change();
   endtask
 
   // REGISTER MAP TEST
@@ -1346,7 +1391,7 @@ module durian_ssc_tb;
       "workload":   test_workload();
       "disable":    test_disable();
       "core_reset": test_core_reset();
-      "adc_reset":  test_adc_reset();
+      "adc_reset", "adc_boundary": test_adc_reset();
       "freeze":     test_freeze();
       "stress":     poll_history(adc_cycles - 100);
       default: ;
@@ -1388,11 +1433,16 @@ module durian_ssc_tb;
       "lpos":        case_dir = "tests/cases/lpos";
       "regmap":      case_dir = "tests/cases/regmap";
       "stress":      case_dir = "tests/cases/stress";
+      "speed_change": case_dir = "tests/cases/speed_change";
+      "adc_boundary": case_dir = "tests/cases/adc_boundary";
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
       end
     endcase
+
+    // a run may take another case than its test's own
+    if ($value$plusargs("case=%s", text)) case_dir = {"tests/cases/", text};
     load_case();
 
     // link patterns: short stalls fill the queues without overflow, the long one overflows them

@@ -1,9 +1,17 @@
 import sys
+from functools import lru_cache
 from pathlib import Path
+
+import numpy as np
+import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
+import gen_cases  # noqa: E402
 import ssc_model as model  # noqa: E402
+import waveform  # noqa: E402
+
+CASES = Path(__file__).resolve().parent / "cases"
 
 
 def test_farrow_midpoint():
@@ -71,3 +79,111 @@ def test_divider_saturation():
     assert model.refine_fraction(0, 10, 100) == 128
     assert model.refine_fraction(100, 10, 0) == -128
     assert model.refine_fraction(20, 100, 40) == 32
+
+
+# CASE HELPERS
+
+class FlaggedChannel(model.Channel):
+    """Channel that notes the grid index of every sample carrying the gap flag."""
+
+    def __init__(self, *arguments, **keywords):
+        super().__init__(*arguments, **keywords)
+        self.gap_flags = []
+
+    def grid(self, sample):
+        if sample.gap:
+            self.gap_flags.append(self.grid_index)
+        super().grid(sample)
+
+
+@lru_cache(maxsize=None)
+def run_case(case_dir):
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(gen_cases.model, "Channel", FlaggedChannel)
+        return gen_cases.Case(case_dir)
+
+
+def frame_fields(record):
+    return {
+        "frame": record >> 62 == 1,
+        "seq": (record >> 44) & 0xFFF,
+        "invalid": bool(record >> 60 & 1),
+        "position": (record >> 16) & 0xFFFF,
+        "velocity": record & 0xFFFF,
+    }
+
+
+def frame_records(case, reader):
+    fields = [frame_fields(record) for record in case.records(reader)]
+    return {entry["seq"]: entry for entry in fields if entry["frame"]}
+
+
+def frame_cycles(case, reader):
+    segment = case.segments[reader][-1]
+    for frame in segment.channel.frames:
+        yield frame, segment.grid_cycles[frame.start], segment.grid_cycles[frame.start + frame.length]
+
+
+# SPEED CHANGE
+
+def check_speed_change(case):
+    """Velocity follows the step ratio, the grid stays spatial, and position holds in the steady parts."""
+    tolerance = case.scenario["tolerance"]["position"]
+    for reader, settings in enumerate(case.readers):
+        settings = waveform.reader_settings(settings)
+        (ramp_start, final_step, ramp), = settings["speed_changes"]
+        records = frame_records(case, reader)
+        valid = [records[seq] for seq in sorted(records) if not records[seq]["invalid"]]
+        assert len(valid) >= 6
+        first = sum(entry["velocity"] for entry in valid[:3]) / 3
+        last = sum(entry["velocity"] for entry in valid[-3:]) / 3
+        assert last / first == pytest.approx(settings["step"] / final_step, rel=0.005)
+
+        expected = (240 + settings["lateral"]) / 480 * 65536
+        ratio, first_settled = gen_cases.speed_summary(case.readers[reader], case.segments[reader][-1])
+        assert ratio == round(settings["step"] / final_step * 65536)
+        settled = 0
+        for frame, start, end in frame_cycles(case, reader):
+            record = records[frame.seq]
+            assert not record["invalid"], f"reader {reader} frame {frame.seq} invalid"
+            if start >= ramp_start + ramp:
+                assert frame.length == waveform.FRAME
+                assert frame.seq >= first_settled
+                settled += 1
+            if end <= ramp_start or start >= ramp_start + ramp:
+                assert abs(record["position"] - expected) <= tolerance, f"reader {reader} frame {frame.seq}"
+        assert settled >= 3
+
+
+def test_speed_change():
+    check_speed_change(run_case(CASES / "speed_change"))
+
+
+def test_speed_profile_ramps_and_holds():
+    reader = waveform.reader_settings({"step": 2.0, "speed_changes": [[100, 2.2, 200]]})
+    step = waveform.step_profile(reader, np.array([0.0, 100.0, 200.0, 300.0, 400.0]))
+    assert list(step) == pytest.approx([2.0, 2.0, 2.1, 2.2, 2.2])
+
+
+# ADC RESET AT A FRAME BOUNDARY
+
+def check_adc_boundary(case):
+    """The gap flag lands on F[k] + offset, and the frames on either side are valid as the rule says."""
+    placed = [event for event in case.scenario["events"] if "frame_start" in event]
+    resets = sorted(event["cycle"] for event in case.events if event["kind"] == "adc_reset")
+    assert len(placed) == len(resets)
+    channel = case.segments[0][-1].channel
+    records = frame_records(case, 0)
+    for event, cycle in zip(sorted(placed, key=lambda item: item["frame_start"]), resets):
+        k = event["frame_start"]
+        offset = event["offset"]
+        flagged = min(index for index in channel.gap_flags if case.segments[0][-1].grid_cycles[index] > cycle)
+        assert flagged == channel.frames[k].start + offset
+
+        invalid = {-1: {k - 1}, 0: {k - 1, k}, 1: {k}}[offset]
+        for seq in range(k - 2, k + 2):
+            assert records[seq]["invalid"] == (seq in invalid), f"frame {seq} around F[{k}] {offset:+d}"
+
+
+def test_adc_boundary():
+    check_adc_boundary(run_case(CASES / "adc_boundary"))
