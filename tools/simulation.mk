@@ -9,3 +9,7 @@ SCAN_SIM = $(SIMULATOR) --top scan_shift_tb --seed 1 -nospecify \
 # RESET X CHECK
 # Four states, every register starting at X.
 XCHECK = $(SIMULATOR) --top reset_x_tb --seed 1
+
+# DIRECTED HAZARD RUNS
+# The RTL with white-box checks, one simulation a test.
+DIRECTED = $(SIMULATOR) --top directed_tb --seed 1
