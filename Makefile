@@ -134,13 +134,14 @@ ci:
 	$(MAKE) stitch THREADS=8
 	$(MAKE) scan-sim
 	$(MAKE) xcheck
+	$(MAKE) directed
 
 # SCAN CHAINS
 # The chains are stitched by location after placement. scan-sim shifts a random pattern through
 # the stitched netlist, and xcheck looks for unknown control outputs after each reset of the RTL.
 include tools/simulation.mk
 
-.PHONY: stitch scan-sim xcheck
+.PHONY: stitch scan-sim xcheck directed
 
 stitch: $(BUILD)/stitch/stitch.odb
 
@@ -170,6 +171,22 @@ xcheck:
 	$(call run_stage,xcheck,$(XCHECK) $(RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
 	  tests/xcheck/reset_x_tb.sv)
 	@grep -E '^(all resets|rst_|reset x check)' $(BUILD)/xcheck/xcheck.log
+
+# Channel disable, core reset and register-port reset hazards, each run with its own log. The target
+# fails unless every log holds its pass line.
+DIRECTED_TESTS := disable_inflight core_reset_frame_read reg_reset_write
+
+directed:
+	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
+	  began=$$(date +%s); \
+	  $(DIRECTED) $(RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	    +test=$$test > $(BUILD)/directed/$$test.log 2>&1; \
+	  echo "$$test: exit $$? in $$(( $$(date +%s) - began )) s"; \
+	done)
+	@status=0; for test in $(DIRECTED_TESTS); do \
+	  grep -E '^(DIRECTED|FIGURE)' $(BUILD)/directed/$$test.log; \
+	  grep -qx "DIRECTED PASS $$test" $(BUILD)/directed/$$test.log || status=1; \
+	done; cat $(BUILD)/directed/directed.log; exit $$status
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 # The tree starts from the stitched database once the scan stage exists, else from placement.

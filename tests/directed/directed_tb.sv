@@ -1,0 +1,1099 @@
+// Directed runs of the channel disable, core reset and register-port reset hazards, checked inside the RTL.
+`timescale 1ns/1ps
+
+module directed_tb;
+
+  localparam real CORE_PERIOD = 12.5;
+  localparam real ADC_PERIOD  = 25.0;
+  localparam real REG_PERIOD  = 40.0;
+
+  localparam int STIM_MAX    = 131072;
+  localparam int CFG_MAX     = 64;
+  localparam int ACK_TIMEOUT = 2000;     // clk_reg cycles
+  localparam int PRINT_LIMIT = 400;      // error lines printed by the bench itself
+
+  // DISABLE RUN
+  localparam int KINDS             = 9;
+  localparam int ROUNDS            = 16;     // each event kind and reader meets offsets 0 to 3 twice
+  localparam int REGISTER_DISABLES = 3;      // per reader
+  localparam int EVENT_WAIT        = 20000;  // core cycles for the chosen event to show
+  localparam int RECORD_WAIT       = 12000;  // core cycles, about five frames
+  localparam int FIRST_RECORDS     = 3;
+
+  // CORE RESET RUN
+  localparam real SWEEP_END   = 250.0;      // ns from the request
+  localparam int  SWEEPS      = 2;
+  localparam int  RESUME_WAIT = 40000;      // core cycles until frame writes resume
+  localparam int  LOWEST_WORD = 48;
+  localparam int  AIMED_TRIES = 40;         // reads a held read may take, on average
+
+  // REGISTER RESET RUN
+  localparam real WRITE_SWEEP_END = 140.0;  // ns from the request, three and a half clk_reg periods
+  localparam real WRITE_STEP      = 0.5;
+
+  // REGISTER MAP
+  localparam logic [11:0] A_ID      = 12'h000;
+  localparam logic [11:0] A_CONFIG  = 12'h001;
+  localparam logic [11:0] A_SCRATCH = 12'h003;
+
+  localparam int O_CONTROL   = 'h00;
+  localparam int O_GAIN      = 'h02;
+  localparam int O_STEP      = 'h04;
+  localparam int O_LOOP_GAIN = 'h05;
+  localparam int O_EQ_TAP    = 'h10;
+  localparam int EQ_TAPS     = 6;
+
+  localparam logic [31:0] ID_VALUE = 32'h0D55_C001;
+
+  function automatic logic [11:0] ch_addr(int ch, int offset);
+    return 12'(('h40 * (ch + 1)) + offset);
+  endfunction
+
+  // DUT
+  logic        clk_core = 0, clk_adc = 0, clk_reg = 0;
+  logic        rst_core_n = 1, rst_adc_n = 1, rst_reg_n = 1;
+  logic [9:0]  adc0_data = 0, adc1_data = 0;
+  logic        adc0_valid = 0, adc1_valid = 0;
+  logic        reg_req = 0, reg_write = 0;
+  logic [11:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire  [31:0] reg_rdata;
+  wire         reg_ack;
+  wire         pos_valid;
+  wire  [63:0] pos_data;
+  logic        pos_ready = 1;
+  logic        scan_en = 0, test_mode = 0;
+  logic [9:0]  scan_in = 0;
+  wire  [9:0]  scan_out;
+
+  durian_ssc dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_adc    (clk_adc),
+    .rst_adc_n  (rst_adc_n),
+    .adc0_data  (adc0_data),
+    .adc0_valid (adc0_valid),
+    .adc1_data  (adc1_data),
+    .adc1_valid (adc1_valid),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .pos_valid  (pos_valid),
+    .pos_data   (pos_data),
+    .pos_ready  (pos_ready),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name = "";
+  int unsigned seed = 1;
+  int          errors = 0;
+  bit          finished = 0;
+  bit          clocks_on = 0;
+  real         watchdog_ns = 1.0e8;
+  int          core_cycle = 0;
+
+  int unsigned rng_state = 32'h2545_F491;
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= PRINT_LIMIT) $display("MISMATCH at %t, %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void figure(string name, int value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic void finish_run();
+    int total;
+    if (finished) return;
+    finished = 1;
+    total = errors + monitor0.errors + monitor1.errors;
+    figure("core_cycles", core_cycle);
+    if (total == 0) $display("DIRECTED PASS %s", test_name);
+    else $display("DIRECTED FAIL %s (%0d errors)", test_name, total);
+    $finish;
+  endfunction
+
+  // CLOCKS
+  // Every clock edge lies on a 0.25 ns grid, rising clk_core edges and falling clk_reg edges at an odd
+  // multiple of it, so a reset stepped in 0.5 ns from a falling clk_reg edge meets rising clk_core edges.
+  real core_start, adc_start, reg_start;
+  real core_origin;
+
+  initial begin
+    wait (clocks_on);
+    #(core_start);
+    core_origin = $realtime;
+    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(adc_start);
+    forever #(ADC_PERIOD / 2.0) clk_adc = ~clk_adc;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(reg_start);
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+  end
+
+  always @(posedge clk_core) core_cycle++;
+
+  function automatic longint picoseconds(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  function automatic bit on_core_rising_edge();
+    return (picoseconds($realtime) - picoseconds(core_origin + CORE_PERIOD / 2.0)) % picoseconds(CORE_PERIOD) == 0;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    wait (clocks_on);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // CASE DATA
+  string       case_dir = "tests/cases/workload";
+  logic [31:0] meta [0:15];
+  logic [23:0] stim [0:STIM_MAX-1];
+  logic [43:0] cfg  [0:CFG_MAX-1];
+  int          adc_cycles, cfg_count;
+  int          stimulus_passes = 0;
+
+  task automatic load_case();
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    adc_cycles = int'(meta[0]);
+    cfg_count  = int'(meta[3]);
+    if (adc_cycles <= 0 || adc_cycles > STIM_MAX || cfg_count <= 0 || cfg_count > CFG_MAX) begin
+      fail($sformatf("case %s: meta.hex missing or out of the bench's sizes", case_dir));
+      finish_run();
+    end
+    $readmemh({case_dir, "/stim.hex"}, stim, 0, adc_cycles - 1);
+    $readmemh({case_dir, "/cfg.hex"}, cfg, 0, cfg_count - 1);
+  endtask
+
+  // The case is played over and over, because the runs need more frames than it holds. Each new pass
+  // restarts the reader waveforms, which the channels see as a phase jump.
+  task automatic play_stimulus();
+    forever begin
+      for (int c = 0; c < adc_cycles; c++) begin
+        @(negedge clk_adc);
+        adc0_data  = stim[c][9:0];
+        adc0_valid = stim[c][10];
+        adc1_data  = stim[c][21:12];
+        adc1_valid = stim[c][22];
+      end
+      stimulus_passes++;
+    end
+  endtask
+
+  // REGISTER PORT
+  string trial_note = "";
+
+  task automatic wait_ack(logic level, string what);
+    int waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack === level) break;
+      if (++waited > ACK_TIMEOUT) begin
+        fail($sformatf("reg_ack stayed %b for %0d clk_reg cycles (%s, address %h%s)", !level, ACK_TIMEOUT, what, reg_addr,
+                       trial_note == "" ? "" : {", ", trial_note}));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic raise_request(bit write, logic [11:0] addr, logic [31:0] wdata);
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1;
+  endtask
+
+  task automatic complete_access(output logic [31:0] rdata);
+    wait_ack(1'b1, "acknowledge");
+    rdata = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 0;
+    wait_ack(1'b0, "release");
+  endtask
+
+  task automatic access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+    raise_request(write, addr, wdata);
+    complete_access(rdata);
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    access(1, addr, data, unused);
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    access(0, addr, 0, data);
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected) fail($sformatf("read %s at %h: expected %h, got %h", what, addr, expected, data));
+  endtask
+
+  task automatic apply_config();
+    for (int i = 0; i < cfg_count; i++) write_reg(cfg[i][43:32], cfg[i][31:0]);
+  endtask
+
+  // ACKNOWLEDGE MONITOR
+  // reg_ack must rise exactly once for each request and never without one. rst_reg_n ends a request.
+  int  requests_seen = 0, acknowledges_seen = 0;
+  bit  request_level_seen = 0, ack_level_seen = 0, request_acknowledged = 0;
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      request_acknowledged = 0;
+    end else begin
+      if (reg_req && !request_level_seen) begin
+        requests_seen++;
+        request_acknowledged = 0;
+      end
+      if (reg_ack && !ack_level_seen) begin
+        acknowledges_seen++;
+        if (!reg_req) fail("reg_ack rose with no request");
+        else if (request_acknowledged) fail($sformatf("reg_ack rose a second time for one request (address %h)", reg_addr));
+        request_acknowledged = 1;
+      end
+    end
+    request_level_seen = reg_req && rst_reg_n;
+    ack_level_seen = reg_ack;
+  end
+
+  // HAND-OFF RULE
+  // While register_file carries out an access (the cycle in which it samples acc_req, then acc_busy or
+  // channel_acc_req), the bridge's acc_write, acc_addr and acc_wdata that it samples must hold.
+  bit          handoff_open = 0;
+  logic [44:0] handoff_value;
+  logic [44:0] handoff_sampled;
+  real         handoff_change_time = 0.0;
+  int          handoff_violations = 0;
+  bit          handoff_carrying;
+
+  always @(dut.acc_write or dut.acc_addr or dut.acc_wdata) handoff_change_time = $realtime;
+
+  always @(posedge clk_core) begin
+    handoff_sampled = {dut.acc_write, dut.acc_addr, dut.acc_wdata};
+    handoff_carrying = dut.acc_req | dut.acc_busy | (dut.channel_acc_req != 2'b00);
+    if (handoff_open && handoff_carrying && handoff_sampled !== handoff_value) begin
+      handoff_violations++;
+      errors++;
+      // every violation is printed, whatever the print limit
+      $display("MISMATCH at %t, %s: write, address, data %b %h %h sampled in an access, changed at %0.2f ns from %b %h %h",
+               $realtime, test_name, handoff_sampled[44], handoff_sampled[43:32], handoff_sampled[31:0],
+               handoff_change_time, handoff_value[44], handoff_value[43:32], handoff_value[31:0]);
+      handoff_value = handoff_sampled;
+    end
+    #1;
+    if ((dut.acc_req | dut.acc_busy | (dut.channel_acc_req != 2'b00)) && !handoff_open)
+      handoff_value = {dut.acc_write, dut.acc_addr, dut.acc_wdata};
+    handoff_open = dut.acc_req | dut.acc_busy | (dut.channel_acc_req != 2'b00);
+  end
+
+  // DISABLE MONITORS
+  bit disable_checks = 0;
+
+`define CHANNEL_MONITOR(NAME, NUMBER, PATH) \
+  channel_disable_monitor #(.CHANNEL (NUMBER)) NAME ( \
+    .clk              (clk_core), \
+    .checking         (disable_checks), \
+    .datapath_clk     (PATH.u_burst_timing.datapath_clk), \
+    .eq_valid         (PATH.eq_valid), \
+    .eq_index         (PATH.eq_index), \
+    .sample_take      (PATH.u_frame_buffer.sample_take), \
+    .boundary         (PATH.u_burst_timing.boundary), \
+    .next_seq         (PATH.u_burst_timing.next_seq), \
+    .fs_valid         (PATH.fs_valid), \
+    .fs_seq           (PATH.fs_seq), \
+    .start_take       (PATH.u_frame_buffer.start_take), \
+    .record_load      (PATH.u_burst_timing.record_load), \
+    .rec_valid        (PATH.rec_valid), \
+    .rec_data         (PATH.rec_data), \
+    .record_take      (PATH.u_record_history.record_take), \
+    .out_valid        (PATH.record_valid), \
+    .out_data         (PATH.record_data), \
+    .fc_valid         (PATH.fc_valid), \
+    .fc_seq           (PATH.fc_seq), \
+    .buffer_reused    (PATH.buffer_reused), \
+    .buffer_reused_id (PATH.buffer_reused_id), \
+    .rv_req           (PATH.rv_req), \
+    .rv_grant         (PATH.rv_grant), \
+    .rv_rdata_valid   (PATH.rv_rdata_valid), \
+    .engine_state     (PATH.u_burst_timing.state) \
+  );
+
+  `CHANNEL_MONITOR(monitor0, 0, dut.u_channel0)
+  `CHANNEL_MONITOR(monitor1, 1, dut.u_channel1)
+
+`undef CHANNEL_MONITOR
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "eq_valid";
+      1: return "fs_valid";
+      2: return "record_load";
+      3: return "rec_valid";
+      4: return "fc_valid";
+      5: return "buffer_reused";
+      6: return "rv_req";
+      7: return "rv_grant";
+      default: return "rv_rdata_valid";
+    endcase
+  endfunction
+
+  function automatic bit event_present(int reader, int kind);
+    return reader == 0 ? monitor0.events[kind] : monitor1.events[kind];
+  endfunction
+
+  function automatic int records_made(int reader);
+    return reader == 0 ? monitor0.records_made : monitor1.records_made;
+  endfunction
+
+  function automatic int frame_starts(int reader);
+    return reader == 0 ? monitor0.starts_made : monitor1.starts_made;
+  endfunction
+
+  function automatic int engine_state(int reader);
+    return reader == 0 ? int'(dut.u_channel0.u_burst_timing.state) : int'(dut.u_channel1.u_burst_timing.state);
+  endfunction
+
+  function automatic logic datapath_clock(int reader);
+    return reader == 0 ? monitor0.datapath_clk : monitor1.datapath_clk;
+  endfunction
+
+  // RUN 1: DISABLE IN FLIGHT
+  logic [1:0] enable_forced;
+  int         kind_trials [KINDS];
+  int         kind_hits [KINDS];
+  int         kind_missing [KINDS];
+  int         register_trials = 0;
+  int         record_wait_longest = 0;
+
+  // The channel must make a record again within a few frames of its re-enable.
+  task automatic wait_record_after(int reader, string what);
+    int made = records_made(reader);
+    int starts = frame_starts(reader);
+    int waited = 0;
+    while (records_made(reader) == made) begin
+      @(posedge clk_core);
+      if (++waited > RECORD_WAIT) begin
+        fail($sformatf("reader %0d made no record in %0d core cycles after the re-enable (%s), engine state %0d, %0d frame starts",
+                       reader, RECORD_WAIT, what, engine_state(reader), frame_starts(reader) - starts));
+        while (records_made(reader) == made && waited < 10 * RECORD_WAIT) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        $display("NOTE reader %0d: %s after %0d core cycles", reader, records_made(reader) == made ? "still no record" : "a record",
+                 waited);
+        return;
+      end
+    end
+    if (waited > record_wait_longest) record_wait_longest = waited;
+  endtask
+
+  task automatic forced_trial(int reader, int kind, int offset, int length);
+    int    waited = 0;
+    bit    hit;
+    string what = $sformatf("%s, offset %0d, %0d cycles", kind_name(kind), offset, length);
+
+    // the event, seen after the edge that launched it
+    forever begin
+      @(posedge clk_core);
+      #1;
+      if (event_present(reader, kind)) break;
+      if (++waited >= EVENT_WAIT) begin
+        kind_missing[kind]++;
+        $display("NOTE %s of reader %0d not seen in %0d core cycles, trial skipped", kind_name(kind), reader, EVENT_WAIT);
+        return;
+      end
+    end
+
+    // Forcing the flop 2 ns after an edge acts as if it had been written at that edge, because the gate
+    // latch opens only in the low phase.
+    #1;
+    repeat (offset) begin
+      @(posedge clk_core);
+      #2;
+    end
+    enable_forced = dut.u_register_file.channel_enable;
+    enable_forced[reader] = 1'b0;
+    force dut.u_register_file.channel_enable = enable_forced;
+
+    // the first edge that the gate holds back
+    @(posedge clk_core);
+    hit = event_present(reader, kind);
+    #1;
+    if (datapath_clock(reader) !== 1'b0) fail($sformatf("datapath clock of reader %0d ran under a forced disable", reader));
+    repeat (length - 1) @(posedge clk_core);
+
+    // back on: the forced value first, then the release, which leaves the flop holding it
+    #2;
+    enable_forced[reader] = 1'b1;
+    #0.1;
+    release dut.u_register_file.channel_enable;
+    #0.1;
+    if (dut.u_register_file.channel_enable !== 2'b11)
+      fail($sformatf("channel_enable is %b after the release", dut.u_register_file.channel_enable));
+
+    kind_trials[kind]++;
+    kind_hits[kind] += int'(hit);
+    $display("NOTE trial reader %0d %s: %s", reader, what, hit ? "hit" : "missed");
+    wait_record_after(reader, what);
+  endtask
+
+  task automatic register_disable_trial(int reader);
+    int length = rand_range(1, 60);
+    write_reg(A_CONFIG, 32'h3 & ~(32'h1 << reader));
+    repeat (length) @(posedge clk_core);
+    write_reg(A_CONFIG, 32'h3);
+    register_trials++;
+    $display("NOTE trial reader %0d: CONFIG write, %0d cycles between the writes", reader, length);
+    wait_record_after(reader, "CONFIG write");
+  endtask
+
+  task automatic run_disable_inflight();
+    apply_config();
+    disable_checks = 1;
+    while (monitor0.records_made < FIRST_RECORDS || monitor1.records_made < FIRST_RECORDS) begin
+      @(posedge clk_core);
+      if (core_cycle > 10 * RECORD_WAIT) begin
+        fail("the readers made no records before the trials");
+        finish_run();
+      end
+    end
+
+    // Adaptation stops once the taps have settled. Left on, the gaps of many trials walked reader 0's
+    // equalizer to a wrong solution, after which it found few frames, which has nothing to do with the
+    // strobes under test.
+    write_reg(ch_addr(0, O_CONTROL), 32'h2);
+    write_reg(ch_addr(1, O_CONTROL), 32'h2);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int kind = 0; kind < KINDS; kind++) begin
+        forced_trial((round / 4 + kind) % 2, kind, round % 4, rand_range(1, 60));
+        repeat (rand_range(0, 400)) @(posedge clk_core);
+      end
+    end
+    for (int i = 0; i < 2 * REGISTER_DISABLES; i++) register_disable_trial(i % 2);
+
+    // one more record from each reader, then nothing may be left in flight
+    wait_record_after(0, "end of the run");
+    wait_record_after(1, "end of the run");
+    repeat (100) @(posedge clk_core);
+    monitor0.final_check();
+    monitor1.final_check();
+
+    for (int kind = 0; kind < KINDS; kind++) begin
+      figure({"trials_", kind_name(kind)}, kind_trials[kind]);
+      figure({"hits_", kind_name(kind)}, kind_hits[kind]);
+      if (kind_missing[kind] > 0) figure({"event_not_seen_", kind_name(kind)}, kind_missing[kind]);
+      if (kind_hits[kind] == 0) fail($sformatf("no trial of %s hit its event", kind_name(kind)));
+    end
+    figure("trials_config_write", register_trials);
+    figure("record_wait_longest", record_wait_longest);
+    figure("stimulus_passes", stimulus_passes);
+    monitor0.report();
+    monitor1.report();
+  endtask
+
+  // RUN 2: CORE RESET UNDER A FRAME READ
+  int read_trials = 0;
+  int reset_while_pending = 0;
+  int reset_inside_frame_buffer = 0;
+  int reset_before_issue = 0;
+  int reset_after_acknowledge = 0;
+  int reads_held = 0;
+  bit pending_last = 0;
+  int aimed_trials = 0;
+  int aimed_retries = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.u_channel0.u_frame_buffer.register_pending && !pending_last) reads_held++;
+    pending_last = dut.u_channel0.u_frame_buffer.register_pending;
+  end
+
+  // Waits until reader 0 is storing a frame and its write address has passed the given word.
+  task automatic wait_frame_writes(int lowest_word);
+    int waited = 0;
+    while (!(dut.u_channel0.u_frame_buffer.frame_open && dut.u_channel0.u_frame_buffer.frame_stored &&
+             !dut.u_channel0.u_frame_buffer.frame_count[10] &&
+             int'(dut.u_channel0.u_frame_buffer.frame_count[9:1]) >= lowest_word)) begin
+      @(posedge clk_core);
+      if (++waited > RESUME_WAIT) begin
+        fail($sformatf("frame writes of reader 0 did not reach word %0d in %0d core cycles", lowest_word, RESUME_WAIT));
+        finish_run();
+      end
+    end
+  endtask
+
+  // With aimed set, the reset falls the given delay after the edge at which the read is held behind a
+  // write. A read that is not held completes as an ordinary read and the trial is tried again.
+  task automatic frame_read_trial(real delay, bit aimed = 0);
+    int          word, buffer, hold;
+    logic [11:0] address;
+    logic [31:0] first_read, trial_read, second_read;
+    bit          pending, in_buffer;
+
+    // a word of the buffer being written, already written in this frame
+    wait_frame_writes(LOWEST_WORD);
+    buffer = int'(dut.u_channel0.u_frame_buffer.frame_ram);
+    word = int'(dut.u_channel0.u_frame_buffer.frame_count[9:1]) - rand_range(8, 40);
+    address = 12'(12'h400 + 'h200 * buffer + word);
+    read_reg(address, first_read);
+
+    // another word in between, so that stale read data cannot pass for the right word
+    expect_reg(A_ID, ID_VALUE, "ID before the trial");
+    trial_note = $sformatf("rst_core_n %0.1f ns after the request%s", delay, aimed ? " is held" : "");
+    @(negedge clk_reg);
+    raise_request(0, address, 0);
+    if (aimed) begin
+      while (!dut.u_channel0.u_frame_buffer.register_pending) begin
+        @(posedge clk_core);
+        #0.1;
+        if (dut.u_reg_bridge.acknowledge_level) begin
+          complete_access(trial_read);
+          if (trial_read !== first_read) fail($sformatf("read of %h: expected %h, got %h", address, first_read, trial_read));
+          if (++aimed_retries > AIMED_TRIES * (aimed_trials + 1)) begin
+            fail($sformatf("reads of reader 0's frame buffer are not held behind writes (%0d tries)", aimed_retries));
+            finish_run();
+          end
+          @(negedge clk_reg);
+          raise_request(0, address, 0);
+        end
+      end
+    end
+    #(delay);
+    pending = dut.u_channel0.u_frame_buffer.register_pending;
+    in_buffer = dut.u_channel0.u_frame_buffer.rd_req | pending | (dut.u_channel0.u_frame_buffer.register_stage != 3'b000);
+    reset_while_pending += int'(pending);
+    reset_inside_frame_buffer += int'(in_buffer);
+    reset_before_issue += int'(!dut.u_reg_bridge.access_pending && !dut.u_reg_bridge.acknowledge_level);
+    reset_after_acknowledge += int'(dut.u_reg_bridge.acknowledge_level);
+    rst_core_n = 0;
+    hold = rand_range(2, 5);
+    repeat (hold) @(posedge clk_core);
+    #(real'(rand_range(0, 120)) / 10.0);
+    rst_core_n = 1;
+    complete_access(trial_read);
+    trial_note = "";
+    read_trials++;
+    if (trial_read !== first_read)
+      fail($sformatf("read of %h with rst_core_n %0.1f ns after the request%s: expected %h, got %h", address, delay,
+                     pending ? " (held behind a write)" : in_buffer ? " (in frame_buffer)" : "", first_read, trial_read));
+
+    // the channel stays disabled until the configuration goes back in, so nothing writes the word
+    read_reg(address, second_read);
+    if (second_read !== first_read)
+      fail($sformatf("read of %h after the reset: expected %h, got %h", address, first_read, second_read));
+    expect_reg(A_ID, ID_VALUE, "ID after rst_core_n");
+    apply_config();
+  endtask
+
+  task automatic run_core_reset_frame_read();
+    real delay;
+    apply_config();
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      delay = 0.5 * sweep;
+      while (delay <= SWEEP_END) begin
+        frame_read_trial(delay);
+        delay += real'(rand_range(10, 25)) / 10.0;
+      end
+    end
+
+    figure("sweep_trials", read_trials);
+    figure("sweep_reset_while_held_behind_write", reset_while_pending);
+    figure("sweep_reset_inside_frame_buffer", reset_inside_frame_buffer);
+
+    // a blind sweep rarely meets the one cycle a read is held, so the reset is also aimed at it
+    for (delay = 0.0; delay < CORE_PERIOD - 0.2; delay += 0.5) begin
+      frame_read_trial(delay, 1);
+      aimed_trials++;
+    end
+    figure("trials", read_trials);
+    figure("reset_while_held_behind_write", reset_while_pending);
+    figure("reset_inside_frame_buffer", reset_inside_frame_buffer);
+    figure("reset_before_issue", reset_before_issue);
+    figure("reset_after_core_acknowledge", reset_after_acknowledge);
+    figure("reads_held_behind_write", reads_held);
+    figure("aimed_trials", aimed_trials);
+    figure("aimed_reads_not_held", aimed_retries);
+    figure("requests", requests_seen);
+    figure("acknowledges", acknowledges_seen);
+    if (requests_seen != acknowledges_seen)
+      fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
+    if (reset_while_pending == 0) fail("no trial asserted rst_core_n while the read was held behind a write");
+    if (reset_inside_frame_buffer == 0) fail("no trial asserted rst_core_n while the read was in frame_buffer");
+  endtask
+
+  // RUN 3: REGISTER-PORT RESET UNDER A WRITE
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] mask;
+    int          width;
+    bit          signed_field;
+  } field_t;
+
+  localparam int FIELDS = 2 + 2 * (10 + EQ_TAPS);
+
+  field_t      fields [FIELDS];
+  logic [31:0] shadow [FIELDS];
+  int          write_trials = 0, writes_done = 0, writes_not_done = 0;
+  int          reset_on_core_edge = 0, reset_in_access = 0, reset_before_core = 0;
+
+  function automatic field_t make_field(logic [11:0] addr, int width, bit signed_field, logic [31:0] mask = 0);
+    field_t f;
+    f.addr = addr;
+    f.width = width;
+    f.signed_field = signed_field;
+    f.mask = mask != 0 ? mask : (width >= 32 ? 32'hFFFF_FFFF : (32'h1 << width) - 1);
+    return f;
+  endfunction
+
+  function automatic logic [31:0] field_read(field_t f, logic [31:0] written);
+    logic [31:0] value = written & f.mask;
+    if (f.signed_field && written[f.width - 1]) value |= ~f.mask;
+    return value;
+  endfunction
+
+  function automatic int field_index(logic [11:0] addr);
+    foreach (fields[i]) if (fields[i].addr == addr) return i;
+    return -1;
+  endfunction
+
+  task automatic build_fields();
+    int widths [10] = '{4, 12, 8, 4, 32, 13, 11, 13, 15, 5};
+    int n = 2;
+    fields[0] = make_field(A_SCRATCH, 32, 0);
+    fields[1] = make_field(A_CONFIG, 2, 0);
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int offset = 0; offset < 10; offset++)
+        fields[n++] = make_field(ch_addr(ch, offset), widths[offset], offset == 1, offset == O_LOOP_GAIN ? 32'h1F1F : 0);
+      for (int i = 0; i < EQ_TAPS; i++) fields[n++] = make_field(ch_addr(ch, O_EQ_TAP + i), 16, 1);
+    end
+  endtask
+
+  task automatic check_registers(int target, logic [31:0] old_value, logic [31:0] new_value, string what);
+    logic [31:0] data;
+    foreach (fields[i]) begin
+      read_reg(fields[i].addr, data);
+      if (i == target) begin
+        if (data === new_value) writes_done++;
+        else if (data === old_value) writes_not_done++;
+        else fail($sformatf("%s: target %h holds %h, neither the old %h nor the new %h", what, fields[i].addr, data, old_value, new_value));
+        shadow[i] = data;
+      end else if (data !== shadow[i]) begin
+        // the register goes back to its value, so that the next trial can find the same fault
+        fail($sformatf("%s: register %h changed from %h to %h", what, fields[i].addr, shadow[i], data));
+        write_reg(fields[i].addr, shadow[i]);
+      end
+    end
+  endtask
+
+  task automatic write_reset_trial(logic [11:0] addr, real delay);
+    int          target = field_index(addr);
+    logic [31:0] old_value, written, new_value;
+    string       what;
+
+    // A fresh old value for each trial, so that a broken write cannot match the value that the last
+    // trial left behind.
+    do begin
+      written = rand32();
+      old_value = field_read(fields[target], written);
+    end while (old_value === shadow[target] || old_value === 0);
+    write_reg(addr, written);
+    shadow[target] = old_value;
+
+    // a whole number of clk_reg cycles moves the request against clk_core in steps of 2.5 ns
+    repeat (rand_range(0, 4)) @(negedge clk_reg);
+
+    do begin
+      written = rand32();
+      new_value = field_read(fields[target], written);
+    end while (new_value === old_value);
+
+    @(negedge clk_reg);
+    raise_request(1, addr, written);
+    trial_note = $sformatf("after rst_reg_n %0.1f ns into a write of %h", delay, addr);
+    #(delay);
+    reset_on_core_edge += int'(on_core_rising_edge());
+    reset_in_access += int'(dut.acc_req | dut.acc_busy | (dut.channel_acc_req != 2'b00));
+    reset_before_core += int'(!dut.u_reg_bridge.access_pending && !dut.u_reg_bridge.acknowledge_level);
+    rst_reg_n = 0;
+    #1;
+    reg_req = 0;
+    #(REG_PERIOD * real'(rand_range(1, 3)) + real'(rand_range(0, 399)) / 10.0);
+    rst_reg_n = 1;
+    repeat (3) @(posedge clk_reg);
+
+    write_trials++;
+    trial_note = "";
+    what = $sformatf("write %h to %h, rst_reg_n %0.1f ns after the request", written, addr, delay);
+    check_registers(target, old_value, new_value, what);
+  endtask
+
+  task automatic run_reg_reset_write();
+    logic [11:0] targets [4] = '{ch_addr(0, O_STEP), ch_addr(0, O_GAIN), ch_addr(0, O_LOOP_GAIN), A_SCRATCH};
+    logic [31:0] data;
+    build_fields();
+
+    // a distinct value in every RW register, reader 1 enabled with no samples to take
+    foreach (fields[i]) begin
+      data = fields[i].addr == A_CONFIG ? 32'h2 : 32'h1357_9BDF * (i + 1);
+      write_reg(fields[i].addr, data);
+      shadow[i] = field_read(fields[i], data);
+    end
+    foreach (fields[i]) expect_reg(fields[i].addr, shadow[i], "register before the trials");
+
+    foreach (targets[t])
+      for (real delay = 0.0; delay <= WRITE_SWEEP_END; delay += WRITE_STEP) write_reset_trial(targets[t], delay);
+
+    figure("trials", write_trials);
+    figure("writes_done", writes_done);
+    figure("writes_not_done", writes_not_done);
+    figure("reset_on_core_rising_edge", reset_on_core_edge);
+    figure("reset_during_register_file_access", reset_in_access);
+    figure("reset_before_core_side_issue", reset_before_core);
+    if (reset_on_core_edge == 0) fail("no rst_reg_n assertion fell on a rising clk_core edge");
+    if (reset_in_access == 0) fail("no rst_reg_n assertion fell while register_file carried out the write");
+  endtask
+
+  // MAIN
+  initial begin
+    string text;
+    $timeformat(-9, 2, " ns", 0);
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("seed=%d", seed)) ;
+    rng_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (rng_state == 0) rng_state = 1;
+
+    case (test_name)
+      "disable_inflight":      watchdog_ns = 6.0e7;
+      "core_reset_frame_read": watchdog_ns = 1.0e8;
+      "reg_reset_write":       watchdog_ns = 6.0e7;
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) ;
+    load_case();
+
+    core_start = 0.5 * real'(rand_range(1, 24));
+    adc_start  = 0.25 * real'(rand_range(1, 90));
+    reg_start  = 0.25 + 0.5 * real'(rand_range(0, 70));
+    $display("NOTE test %s, case %s, seed %0d, %0d ADC cycles a pass", test_name, case_dir, seed, adc_cycles);
+
+    // The resets fall after time 0, so that flops behind a closed clock gate see the edge.
+    #1;
+    rst_core_n = 0;
+    rst_adc_n = 0;
+    rst_reg_n = 0;
+    clocks_on = 1;
+    #200;
+    rst_reg_n = 1;
+    #(37.0 + real'(rand_range(0, 100)) / 10.0);
+    rst_adc_n = 1;
+    #(21.0 + real'(rand_range(0, 100)) / 10.0);
+    rst_core_n = 1;
+    repeat (8) @(posedge clk_reg);
+
+    if (test_name != "reg_reset_write") fork play_stimulus(); join_none
+    case (test_name)
+      "disable_inflight":      run_disable_inflight();
+      "core_reset_frame_read": run_core_reset_frame_read();
+      default:                 run_reg_reset_write();
+    endcase
+    figure("handoff_violations", handoff_violations);
+    finish_run();
+  end
+
+endmodule
+
+// Checks of one channel's strobes that cross between its gated datapath and the ungated units.
+module channel_disable_monitor #(
+  parameter int CHANNEL = 0
+) (
+  input  logic        clk,
+  input  logic        checking,
+  input  logic        datapath_clk,
+
+  // SAMPLES AND FRAME STARTS
+  input  logic        eq_valid,
+  input  logic [15:0] eq_index,
+  input  logic        sample_take,
+  input  logic        boundary,
+  input  logic [11:0] next_seq,
+  input  logic        fs_valid,
+  input  logic [11:0] fs_seq,
+  input  logic        start_take,
+
+  // RECORDS
+  input  logic        record_load,
+  input  logic        rec_valid,
+  input  logic [63:0] rec_data,
+  input  logic        record_take,
+  input  logic        out_valid,
+  input  logic [63:0] out_data,
+
+  // CLOSE REPORTS, REUSE AND REREAD
+  input  logic        fc_valid,
+  input  logic [11:0] fc_seq,
+  input  logic        buffer_reused,
+  input  logic        buffer_reused_id,
+  input  logic        rv_req,
+  input  logic        rv_grant,
+  input  logic        rv_rdata_valid,
+  input  logic [2:0]  engine_state,
+
+  output logic [8:0]  events
+);
+
+  localparam int UNGATED_WAIT = 16;   // core cycles an ungated unit may take to accept a strobe
+  localparam int GATED_WAIT = 4;      // datapath clock edges a gated unit may take
+  localparam int READ_WAIT = 2;       // engine state that waits for reread data
+  localparam int READ_WAIT_LIMIT = 8; // datapath clock edges
+
+  typedef struct {
+    logic [63:0] value;
+    int          stamp;
+  } entry_t;
+
+  assign events = {rv_rdata_valid, rv_grant, rv_req, buffer_reused, fc_valid, rec_valid, record_load, fs_valid, eq_valid};
+
+  bit verbose = $test$plusargs("verbose");
+  int errors = 0;
+  int cycles = 0;
+  int ticks = 0;
+  int records_made = 0;
+  int samples_taken = 0, starts_made = 0, reports_made = 0, reports_taken = 0, reuses_made = 0, reuses_seen = 0;
+  int frame_records = 0, lpos_records = 0, refined_records = 0;
+  int read_wait_run = 0, read_wait_longest = 0;
+
+  entry_t starts [$];
+  entry_t records [$];
+  entry_t reports [$];
+  entry_t reuses [$];
+  entry_t entry;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 200) $display("MISMATCH at %t, reader %0d: %s", $realtime, CHANNEL, message);
+  endfunction
+
+  // PRE-EDGE VIEW
+  logic        view_sample_take, view_boundary, view_start_take, view_record_load, view_record_take;
+  logic        view_out_valid, view_fc_valid, view_reused, view_reused_id;
+  logic [2:0]  view_state;
+  logic [15:0] view_eq_index;
+  logic [11:0] view_next_seq, view_fs_seq, view_fc_seq;
+  logic [63:0] view_rec_data, view_out_data;
+  logic        ticked;
+
+  // history of the views
+  bit          sample_seen = 0, frame_seen = 0, last_was_frame = 0;
+  logic [15:0] last_index;
+  logic [11:0] last_frame_seq;
+  logic        last_fc_valid = 0, last_reused = 0;
+  logic [11:0] last_fc_seq;
+
+  always @(posedge clk) begin
+    view_sample_take = sample_take;
+    view_eq_index    = eq_index;
+    view_boundary    = boundary;
+    view_next_seq    = next_seq;
+    view_start_take  = start_take;
+    view_fs_seq      = fs_seq;
+    view_record_load = record_load;
+    view_record_take = record_take;
+    view_rec_data    = rec_data;
+    view_out_valid   = out_valid;
+    view_out_data    = out_data;
+    view_fc_valid    = fc_valid;
+    view_fc_seq      = fc_seq;
+    view_reused      = buffer_reused;
+    view_reused_id   = buffer_reused_id;
+    view_state       = engine_state;
+
+    // the datapath clock is high through this phase if the gate let the edge pass
+    #1;
+    ticked = datapath_clk;
+    cycles++;
+    ticks += int'(ticked);
+    if (checking) check_edge();
+    last_fc_valid = view_fc_valid;
+    last_fc_seq = view_fc_seq;
+    last_reused = view_reused;
+  end
+
+  function automatic void check_edge();
+    logic [11:0] number;
+
+    // EQUALIZED SAMPLES
+    if (view_sample_take) begin
+      if (sample_seen && view_eq_index == last_index)
+        fail($sformatf("equalizer sample %0d taken twice by frame_buffer", view_eq_index));
+      else if (sample_seen && view_eq_index != last_index + 16'd1)
+        fail($sformatf("equalizer samples %0d to %0d never taken by frame_buffer", last_index + 16'd1, view_eq_index - 16'd1));
+      last_index = view_eq_index;
+      sample_seen = 1;
+      samples_taken++;
+    end
+
+    // FRAME STARTS
+    if (view_start_take) begin
+      if (starts.size() == 0) begin
+        fail($sformatf("frame start %0d taken by frame_buffer with none outstanding", view_fs_seq));
+      end else begin
+        entry = starts.pop_front();
+        if (entry.value[11:0] != view_fs_seq)
+          fail($sformatf("frame start %0d taken by frame_buffer, %0d was made", view_fs_seq, entry.value[11:0]));
+      end
+    end
+    if (ticked && view_boundary) begin
+      starts.push_back('{64'(view_next_seq), cycles});
+      starts_made++;
+    end
+    if (starts.size() > 0 && cycles - starts[0].stamp > UNGATED_WAIT) begin
+      fail($sformatf("frame start %0d never taken by frame_buffer", starts[0].value[11:0]));
+      void'(starts.pop_front());
+    end
+
+    // RECORDS
+    if (view_record_take) begin
+      if (records.size() == 0) begin
+        fail($sformatf("record %h taken by record_history with none outstanding", view_rec_data));
+      end else begin
+        entry = records.pop_front();
+        if (entry.value !== view_rec_data)
+          fail($sformatf("record_history took %h, burst_timing made %h", view_rec_data, entry.value));
+      end
+    end
+    if (ticked && view_record_load) begin
+      records.push_back('{rec_data, cycles});
+      records_made++;
+    end
+    if (records.size() > 0 && cycles - records[0].stamp > UNGATED_WAIT) begin
+      fail($sformatf("record %h never taken by record_history", records[0].value));
+      void'(records.pop_front());
+    end
+
+    // CLOSE REPORTS
+    if (view_fc_valid && !(last_fc_valid && view_fc_seq == last_fc_seq)) begin
+      reports.push_back('{64'(view_fc_seq), ticks});
+      reports_made++;
+    end
+    if (view_fc_valid && ticked) begin
+      if (reports.size() > 0 && reports[0].value[11:0] == view_fc_seq) begin
+        void'(reports.pop_front());
+        reports_taken++;
+      end else begin
+        fail($sformatf("close report %0d taken a second time by burst_timing", view_fc_seq));
+      end
+    end
+    if (reports.size() > 0 && ticks - reports[0].stamp > GATED_WAIT) begin
+      fail($sformatf("close report %0d from frame_buffer never taken by burst_timing", reports[0].value[11:0]));
+      void'(reports.pop_front());
+    end
+
+    // BUFFER REUSE
+    if (view_reused && !last_reused) begin
+      reuses.push_back('{64'(view_reused_id), ticks});
+      reuses_made++;
+    end
+    if (view_reused && ticked && reuses.size() > 0) begin
+      void'(reuses.pop_front());
+      reuses_seen++;
+    end
+    if (reuses.size() > 0 && ticks - reuses[0].stamp > GATED_WAIT) begin
+      fail($sformatf("buffer_reused of buffer %0d never seen by burst_timing", reuses[0].value[0]));
+      void'(reuses.pop_front());
+    end
+
+    // REREAD WAIT
+    // The engine asks for a word again three cycles after a grant whose data has not come.
+    if (ticked) begin
+      read_wait_run = view_state == 3'(READ_WAIT) ? read_wait_run + 1 : 0;
+      if (read_wait_run > read_wait_longest) read_wait_longest = read_wait_run;
+      if (read_wait_run == READ_WAIT_LIMIT + 1)
+        fail($sformatf("burst_timing waits for reread data for more than %0d datapath cycles", READ_WAIT_LIMIT));
+    end
+
+    // RECORD ORDER AT THE HISTORY OUTPUT
+    if (view_out_valid) begin
+      number = view_out_data[55:44];
+      if (verbose) $display("RECORD at %t reader %0d: %h", $realtime, CHANNEL, view_out_data);
+      if (view_out_data[63:62] == 2'b01) begin
+        if (frame_seen && number != last_frame_seq + 12'd1)
+          fail($sformatf("frame record %0d follows frame record %0d", number, last_frame_seq));
+        frame_seen = 1;
+        last_frame_seq = number;
+        last_was_frame = 1;
+        frame_records++;
+        refined_records += int'(!view_out_data[59]);
+      end else if (view_out_data[63:62] == 2'b10) begin
+        if (!last_was_frame || number != last_frame_seq)
+          fail($sformatf("LPOS record %0d does not follow its frame record (last frame record %0d)", number, last_frame_seq));
+        last_was_frame = 0;
+        lpos_records++;
+      end else begin
+        fail($sformatf("record %h is neither a frame nor an LPOS record", view_out_data));
+      end
+    end
+  endfunction
+
+  function automatic void final_check();
+    foreach (starts[i]) fail($sformatf("frame start %0d still outstanding at the end", starts[i].value[11:0]));
+    foreach (records[i]) fail($sformatf("record %h still outstanding at the end", records[i].value));
+    foreach (reports[i]) fail($sformatf("close report %0d still outstanding at the end", reports[i].value[11:0]));
+    foreach (reuses[i]) fail($sformatf("buffer_reused %0d still outstanding at the end", reuses[i].value[0]));
+  endfunction
+
+  function automatic void report();
+    string prefix = $sformatf("reader%0d_", CHANNEL);
+    $display("FIGURE %ssamples_taken %0d", prefix, samples_taken);
+    $display("FIGURE %sframe_starts %0d", prefix, starts_made);
+    $display("FIGURE %srecords_made %0d", prefix, records_made);
+    $display("FIGURE %sclose_reports %0d", prefix, reports_made);
+    $display("FIGURE %sclose_reports_taken %0d", prefix, reports_taken);
+    $display("FIGURE %sbuffer_reuses %0d", prefix, reuses_made);
+    $display("FIGURE %sbuffer_reuses_seen %0d", prefix, reuses_seen);
+    $display("FIGURE %sframe_records %0d", prefix, frame_records);
+    $display("FIGURE %srefined_frame_records %0d", prefix, refined_records);
+    $display("FIGURE %slpos_records %0d", prefix, lpos_records);
+    $display("FIGURE %sread_wait_longest %0d", prefix, read_wait_longest);
+  endfunction
+
+endmodule
