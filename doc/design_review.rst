@@ -106,10 +106,11 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - minor
      - A reset acts in another domain only as a level through a
        synchronizer, applied synchronously there.
-     - bench runs ``adc_reset`` and ``adc_reset +seed=2`` (four ADC resets at
-       random phases of both clocks, each in a short pause of valid samples so
-       that every record is compared exactly; at least one invalid frame per
-       reset). No reset yet falls on a sample in flight
+     - bench run ``adc_reset`` (four ADC resets at random phases of both
+       clocks, each in a short pause of valid samples so that every record is
+       compared exactly; at least one invalid frame per reset) and the same
+       test on the ``adc_boundary`` case (R16). No reset yet falls on a sample
+       in flight
    * - R11
      - A 3:2 core with a 10 um margin is not a 3:2 die, and the taps were
        left out of the starting utilization.
@@ -117,3 +118,84 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - The die is 3:2, and the starting utilization counts cells, taps and
        macros over the core.
      - floorplan check in CI (``make check-floorplan``)
+
+Second review
+-------------
+
+The plan was reviewed again after RTL freeze, from the statement of work and
+the plan alone. Five more cases held for the plan. Each was first run on the
+frozen design as a directed test, and the design was changed only where
+that test failed. The directed runs are in ``tests/directed`` (``make
+directed``), and the bench runs are selected as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The grid is spatial, so a frame stays 960 grid samples whatever the
+       tape speed. A velocity counted on the grid would not fall when the
+       tape slows (at step 2.2 it should fall by 9%), and a loop correction
+       between bursts moves the grid under the position intervals.
+     - serious
+     - The frame period is taken from the grid samples' time stamps, which
+       count input samples, and the velocity is the frame's grid samples over
+       that period. Position stays a ratio of grid intervals, which a speed
+       change inside a frame does not disturb. The loop correction between
+       bursts remains in the position (34 of 65,536 for half a sample) and
+       is listed as open.
+     - bench case ``speed_change`` (run ``regmap``): readers ramp from step
+       2.0 to 2.1 and 1.92, and the velocity follows the step ratio within
+       0.5%. The frozen design passed it
+   * - R13
+     - A disable stops the datapath clock with a strobe high. An ungated
+       unit that takes it every cycle repeats a sample or a record, and a
+       strobe into the stopped units (close report, buffer reuse) is lost,
+       so a frame's record goes missing or a reread buffer that was reused
+       is not seen as late.
+     - serious
+     - Strobes out of the gated units are taken only after a gated edge or on
+       a rising edge. The close report and the buffer-reuse strobe are held
+       until the gated clock runs. A reread word lost to the disable is asked
+       for again.
+     - directed run ``disable_inflight`` (disables aimed at each strobe)
+   * - R14
+     - A core reset while a frame-buffer read waits behind a frame write
+       clears the read, and the bridge, which the core reset does not reach,
+       waits for an answer that never comes.
+     - serious
+     - The bridge sees the core reset through a synchronizer while its access
+       is pending, drops the access and issues it again after the reset, so
+       the request is acknowledged once.
+     - directed run ``core_reset_frame_read`` (reset stepped through the
+       read during traffic). The frozen design passed it
+   * - R15
+     - A register-port reset clears the address and data of a write that the
+       core is carrying out, so a wrong register may be written.
+     - serious
+     - The core side of the bridge is reset with the assertion, so no access
+       is issued after it. The direction, address and write-data registers
+       on both sides have no reset, so an access that the core has taken is
+       carried out as requested.
+     - directed run ``reg_reset_write`` (reset stepped in 0.5 ns through
+       channel and shared register writes, with an assertion that the access
+       registers hold while the core carries out an access)
+   * - R16
+     - A flush level marks the frame that burst timing is finishing as
+       invalid, while the gap lies in the next frame, which is then reported
+       valid with a wrong position.
+     - serious
+     - The gap flag rides on the first sample after the gap, and the frame
+       that holds it is invalid. A flagged first sample of a frame also
+       invalidates the frame before, whose period it ends. A gap just before
+       a frame start places that start later on the tape, and the velocity,
+       which counts the frame's grid samples, stays exact.
+     - bench case ``adc_boundary`` (run ``adc_reset +seed=2``): ADC resets
+       whose first flagged sample is one before, at and one after a frame
+       start. The frozen design failed the reset at the frame start
+
