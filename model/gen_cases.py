@@ -23,6 +23,12 @@ EVENT_KIND = {
     "unfreeze": 7,
 }
 
+# An event can hold the core clock (its "hold" entry, 0 when absent), which events.hex carries in the high
+# nibble of the kind byte. The model ignores it. On an ADC reset it gives the number of core edges that see
+# the reset level (1 or 2), and on a disable (1) it asks for the disable to land as the reader's last sample
+# before its pause reaches the timing loop.
+HOLD_LIMIT = {"adc_reset": 2, "disable": 1}
+
 # Margins in ADC cycles around an event. A record is made some hundred cycles after its frame ends
 # (reread and divisions), and a register write reaches the core some ten cycles after it is issued.
 EVENT_MARGIN = 32
@@ -311,6 +317,13 @@ def place_events(scenario, stimulus, config, cycles):
     return events, notes
 
 
+def event_hold(event):
+    hold = int(event.get("hold", 0))
+    if not 0 <= hold <= HOLD_LIMIT.get(event["kind"], 0):
+        raise CaseError(f"{event['kind']} at cycle {event['cycle']} cannot hold the core clock for {hold}")
+    return hold
+
+
 def paused(valid, first, last):
     valid = valid.copy()
     valid[first:last] = False
@@ -398,7 +411,7 @@ def generate(case_dir):
 
     event_lines = []
     for event in sorted(events, key=lambda item: item["cycle"]):
-        kind = EVENT_KIND[event["kind"]]
+        kind = EVENT_KIND[event["kind"]] | event_hold(event) << 4
         event_lines.append(f"{int(event['cycle']) & 0xFFFFFFFF:08x}{kind:02x}"
                            f"{int(event.get('reader', 0)) & 0xFF:02x}{int(event.get('length', 0)) & 0xFFFF:04x}")
     write_lines(case_dir / "events.hex", event_lines)

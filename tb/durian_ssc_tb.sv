@@ -226,14 +226,20 @@ module durian_ssc_tb;
   endtask
 
   // CLOCKS
-  real adc_offset, reg_offset;
-  bit  core_clock_held = 0;       // holds clk_core low from its next falling edge
+  real  adc_offset, reg_offset;
+  bit   core_clock_held = 0;      // holds clk_core low from its next falling edge
+  event core_rising_slot;         // each rising edge of the free-running clock, taken or held
 
+  // A held clock restarts on a rising edge of its free-running phase, so a hold never shifts the grid of
+  // clk_core edges against clk_adc.
   initial begin
+    bit phase = 0;
     wait (clocks_on);
     forever begin
       #(core_period / 2.0);
-      if (clk_core || !core_clock_held) clk_core = ~clk_core;
+      phase = !phase;
+      if (!phase || !core_clock_held) clk_core = phase;
+      if (phase) -> core_rising_slot;
     end
   end
 
@@ -644,6 +650,60 @@ module durian_ssc_tb;
     port_put();
   endtask
 
+  // The core clock is held through the reset and restarts `edges` rising edges before the reset level
+  // falls, so the read side sees the reset for one or two cycles, as it would behind a slow synchronizer.
+  // The level falls at the third rising clk_adc edge after rst_adc_n rises (two synchronizer stages and the
+  // level flop), and two core edges fall between the second and the third.
+  task automatic held_adc_reset_event(int length, int edges);
+    port_get();
+    core_clock_held = 1;
+    @(core_rising_slot);
+    #(real'(rand_range(0, 240)) / 10.0);
+    rst_adc_n = 0;
+    expect_quiet(adc_cycle - EVENT_QUIET, adc_cycle, "as rst_adc_n falls");
+    #(real'(length) * ADC_PERIOD);
+    @(negedge clk_adc);
+    #(real'(rand_range(0, 100)) / 10.0);
+    rst_adc_n = 1;
+    repeat (2) @(posedge clk_adc);
+    if (edges < 2) @(core_rising_slot);
+    core_clock_held = 0;
+    expect_quiet(adc_cycle, adc_cycle + EVENT_QUIET, "as the core clock restarts after rst_adc_n");
+    expect_reg(A_ID, ID_VALUE, "ID after rst_adc_n with the core clock held");
+    adc_resets_done++;
+    for (int ch = 0; ch < 2; ch++) valid_after_mark[ch] = 0;
+    port_put();
+  endtask
+
+  function automatic int last_sample(int reader, int latest);
+    int c = latest;
+    while (c > 0 && !stim[c][reader ? 22 : 10]) c--;
+    return c;
+  endfunction
+
+  // Called as the reader's last sample before its pause is driven. The FIFO writes it at the second
+  // clk_adc edge, and the read side can take it after four more core edges. The core clock stops there and
+  // restarts once the disabling write has crossed into the bridge, so the sample reaches the timing loop at
+  // the fourth core edge after the restart, the edge that clears the enable. Its interpolation step then
+  // waits behind the closed clock gate until the channel comes back.
+  task automatic in_step_disable(int reader, int last);
+    logic [31:0] data;
+    port_get();
+    if (adc_cycle != last) fail($sformatf("disable of reader %0d started at adc cycle %0d, after its sample of cycle %0d",
+                                          reader, adc_cycle, last));
+    repeat (2) @(posedge clk_adc);
+    repeat (4) @(posedge clk_core);
+    core_clock_held = 1;
+    @(negedge clk_reg);
+    raise_request(1, A_CONFIG, config_shadow & ~(32'h1 << reader));
+    repeat (3) @(posedge clk_reg);
+    core_clock_held = 0;
+    complete_access(data);
+    note_write(A_CONFIG, config_shadow & ~(32'h1 << reader));
+    expect_quiet(last + 1, adc_cycle + EVENT_QUIET, "around the disable", 2'b01 << reader);
+    port_put();
+  endtask
+
   task automatic reg_reset_event(int length);
     logic [31:0] data;
     port_get();
@@ -686,21 +746,31 @@ module durian_ssc_tb;
   task automatic play_events();
     for (int i = 0; i < event_count; i++) begin
       int cycle  = int'(event_list[i][63:32]);
-      int kind   = int'(event_list[i][31:24]);
+      int hold   = int'(event_list[i][31:28]);
+      int kind   = int'(event_list[i][27:24]);
       int reader = int'(event_list[i][23:16]) & 1;
       int length = int'(event_list[i][15:0]);
-      wait_adc(cycle);
-      $display("EVENT at adc cycle %0d (%t): kind %0d reader %0d length %0d", cycle, $realtime, kind, reader, length);
+      int last   = last_sample(reader, cycle - EVENT_QUIET);
+      wait_adc(kind == 4 && hold > 0 ? last : cycle);
+      $display("EVENT at adc cycle %0d (%t): kind %0d reader %0d length %0d hold %0d", adc_cycle, $realtime, kind, reader,
+               length, hold);
       case (kind)
-        1: adc_reset_event(length);
+        1: begin
+          if (hold > 0) held_adc_reset_event(length, hold);
+          else adc_reset_event(length);
+        end
         2: core_reset_event(cycle, length);
         3: reg_reset_event(length);
         4, 5: begin
-          port_get();
-          write_reg(A_CONFIG, kind == 4 ? (config_shadow & ~(32'h1 << reader)) : (config_shadow | (32'h1 << reader)));
-          expect_quiet(cycle - EVENT_QUIET, adc_cycle + EVENT_QUIET, kind == 4 ? "around the disable" : "around the enable",
-                       2'b01 << reader);
-          port_put();
+          if (hold > 0) begin
+            in_step_disable(reader, last);
+          end else begin
+            port_get();
+            write_reg(A_CONFIG, kind == 4 ? (config_shadow & ~(32'h1 << reader)) : (config_shadow | (32'h1 << reader)));
+            expect_quiet(cycle - EVENT_QUIET, adc_cycle + EVENT_QUIET, kind == 4 ? "around the disable" : "around the enable",
+                         2'b01 << reader);
+            port_put();
+          end
         end
         6, 7: begin
           port_get();
@@ -1076,7 +1146,7 @@ module durian_ssc_tb;
 
     // the gap bit is set by every ADC reset
     for (int k = 0; k < event_count; k++) begin
-      if (int'(event_list[k][31:24]) != 1) continue;
+      if (int'(event_list[k][27:24]) != 1) continue;
       wait_adc(int'(event_list[k][63:32]) + int'(event_list[k][15:0]) + 200);
       port_get();
       for (int ch = 0; ch < 2; ch++) begin
@@ -1123,8 +1193,8 @@ module durian_ssc_tb;
     logic [31:0] data;
     int freeze_at = -1, unfreeze_at = -1;
     for (int k = 0; k < event_count; k++) begin
-      if (int'(event_list[k][31:24]) == 6) freeze_at = int'(event_list[k][63:32]);
-      if (int'(event_list[k][31:24]) == 7) unfreeze_at = int'(event_list[k][63:32]);
+      if (int'(event_list[k][27:24]) == 6) freeze_at = int'(event_list[k][63:32]);
+      if (int'(event_list[k][27:24]) == 7) unfreeze_at = int'(event_list[k][63:32]);
     end
     if (freeze_at < 0 || unfreeze_at < 0) begin
       fail("freeze case without freeze and unfreeze events");

@@ -187,3 +187,33 @@ def check_adc_boundary(case):
 
 def test_adc_boundary():
     check_adc_boundary(run_case(CASES / "adc_boundary"))
+
+
+# EVENTS WITH THE CORE CLOCK HELD
+
+def test_hold_only_on_events_that_take_it():
+    assert gen_cases.event_hold({"kind": "adc_reset", "cycle": 10, "hold": 2}) == 2
+    assert gen_cases.event_hold({"kind": "freeze", "cycle": 10}) == 0
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.event_hold({"kind": "adc_reset", "cycle": 10, "hold": 3})
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.event_hold({"kind": "enable", "cycle": 10, "hold": 1})
+
+
+def test_in_step_disable_before_the_last_frame_start():
+    """The sample of the held disable makes a grid sample after the boundary that fixes the next frame start
+    is known and before that start, and that frame is the last one with a record, whose buffer the testbench
+    reads at the end. A step lost at the disable then moves every stored sample of that frame by one."""
+    decision_delay = 2  # burst_timing takes each decision two indices late
+    case = run_case(CASES / "disable")
+    event, = [event for event in case.events if event["kind"] == "disable" and event.get("hold")]
+    reader = event["reader"]
+    valid, _ = case.stimulus[reader]
+    last = int(np.flatnonzero(valid[:event["cycle"] - gen_cases.EVENT_QUIET + 1])[-1])
+    segment = case.segments[reader][-1]
+    m = segment.grid_cycles.index(last)
+    frames = segment.channel.frames
+    following = next(frame for frame in frames if frame.start > m)
+    assert following is frames[-1]
+    known = following.start - model.Channel.FRAME_LEAD + model.Detector.LATENCY + decision_delay
+    assert known <= m < following.start
