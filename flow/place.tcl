@@ -13,6 +13,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # GLOBAL PLACEMENT
+# The SRAM read nets are kept from every repair, from timing-driven placement on, because a repair
+# buffers the weak output and leaves the register far from the pin.
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    foreach iterm [$macro getITerms] {
+      if {[string match dout0* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 global_placement -timing_driven -density 0.6
 
 # SRAM READ REGISTERS
@@ -20,6 +31,7 @@ global_placement -timing_driven -density 0.6
 # register is put beside its dout0 pin, just outside the macro's halo, before legalization. A read
 # register left where the placer puts it loads the SRAM's output beyond its capacitance limit.
 set halo_reach [ord::microns_to_dbu 12.0]
+set read_registers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -43,9 +55,11 @@ foreach macro [$block getInsts] {
         set x [expr {[$outline xMin] - $halo_reach - [[$register getMaster] getWidth]}]
       }
       $register setLocation $x $pin_y
+      lappend read_registers $register
     }
   }
 }
+puts "read registers beside their SRAM pins: [llength $read_registers]"
 
 # PORT BUFFERS
 # Every switching port gets a buffer beside it. A net driven by an input port alone has no diffusion
@@ -60,6 +74,11 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 detailed_placement
 improve_placement
 check_placement
+
+# Legal now, the read registers stay where they are through the tree and routing.
+foreach register $read_registers {
+  $register setPlacementStatus FIRM
+}
 
 file mkdir $build/place
 write_db $build/place/place.odb

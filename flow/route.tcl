@@ -88,19 +88,68 @@ estimate_parasitics -global_routing
 report_corners repaired
 
 # ANTENNAS
+# The router's antenna check counts a diode's diffusion in the gate area as well as in the allowed
+# ratio, so it sees a protected net at a quarter or less of the ratio that the sign-off check reads,
+# and one diode leaves nets up to 6% over. Each diode that the repair inserts gets two partners on the
+# same net beside it, which raises the allowed ratio by about 12%.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+proc add_diode_partners {} {
+  global block diode_master
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getMaster] ne $diode_master || [string match *_partner* $name]} {
+      continue
+    }
+    if {[$block findInst ${name}_partner1] ne "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set location [$inst getLocation]
+    foreach index {1 2} {
+      set partner [odb::dbInst_create $block $diode_master ${name}_partner$index]
+      [$partner findITerm DIODE] connect $net
+      $partner setLocation [lindex $location 0] [lindex $location 1]
+      $partner setPlacementStatus PLACED
+      incr added
+    }
+  }
+  if {$added} {
+    detailed_placement
+  }
+  puts "antenna diode partners added: $added"
+  return $added
+}
+
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+add_diode_partners
 check_placement
 
 # DECAP AND FILL
 # Decap and fill go in before detailed routing, because cells added after it can break spacing to wires.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fillers
 global_connect
 check_placement
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
+# The detailed router inserts diodes of its own, which get their partners and another detailed route.
+remove_fillers
+if {[add_diode_partners]} {
+  filler_placement $fillers
+  global_connect
+  check_placement
+  detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+} else {
+  filler_placement $fillers
+  global_connect
+}
 
 # Long wires found only on the detailed routes get diodes or repeaters in further rounds, each followed by
 # another detailed route of the nets it touched.
@@ -108,6 +157,10 @@ set antennas [check_antennas]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   puts "antenna round $round: $antennas nets"
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  remove_fillers
+  add_diode_partners
+  filler_placement $fillers
+  global_connect
   check_placement
   detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
   set antennas [check_antennas]
