@@ -111,11 +111,10 @@ foreach group [split_by_location $logic_items 6] {
 }
 
 # CLOCK GATE COPIES
-# A unit's gate is copied until every copy clocks at most 32 registers of one region, so that a gate
-# drives its registers directly like a leaf buffer and no gated branch crosses from one tap to
-# another. Each copy shares the enable and scan enable of its unit's gate and sits at the centre of
-# its registers.
-set leaf_loads 32
+# A unit's gate is copied until every copy clocks at most 32 registers of one region, so that no gated
+# branch crosses from one tap to another. Each copy shares the enable and scan enable of its unit's
+# gate and sits at the centre of its registers.
+set gate_loads 32
 set gate_copies 0
 foreach gate $gates {
   set groups [dict create]
@@ -125,7 +124,7 @@ foreach gate $gates {
   }
   set first 1
   dict for {region items} $groups {
-    foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($leaf_loads)))}]] {
+    foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($gate_loads)))}]] {
       set loads [lmap item $group {lindex $item 2}]
       if {$first} {
         set inst $gate
@@ -161,7 +160,7 @@ puts "clock gates: [llength $gates] in the netlist, $gate_copies copies"
 # has four inverter stages ahead of the leaves: the entry, a hub at the centre of the channel logic,
 # one tap for each region and mid inverters below the taps. The band taps hang on a band hub, a
 # buffer, which keeps their polarity. Each mid inverter drives either leaf buffers or gates, and each
-# leaf buffer or gate at most 32 registers. Inverters switch faster than buffers of the same drive and
+# gate drives leaf buffers of its own. Inverters switch faster than buffers of the same drive and
 # see both edges in turn, so the slow rising edge of the buffers at the slow corner is not compounded.
 # At the slow corner a stage takes about 0.45 ns to drive 1 mm of trunk and 0.6 ns to drive 1.5 mm, so
 # a trunk path gets repeaters only beyond 2.25 mm.
@@ -245,27 +244,66 @@ proc middle_of {points} {
 }
 
 # LEAVES AND MID INVERTERS
-# Registers outside the gates are grouped like the gated ones, at most 32 to a leaf buffer.
-set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+# Every register hangs on a clkbuf_16 leaf, behind a gate or not. The sign-off limit on clock-pin slew
+# is 150 ps at the typical corner, and there a clkbuf_16 reaches 110 ps at about 90 fF. A register's
+# clock pin loads up to 2.4 fF, and a leaf net's wire about 0.2 fF for each micron of its bounding box
+# (half perimeter) by the placement estimate, so a leaf takes at most 16 registers and a wide group is
+# split in two until its estimate fits. The estimate decides rather than a width limit, because such
+# a limit put single far registers on leaves of their own and slowed their gates.
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_loads 16
+set leaf_limit 90.0
 set leaf_count 0
+
+proc leaf_groups {items} {
+  global leaf_loads leaf_limit
+  set count [llength $items]
+  if {$count > $leaf_loads} {
+    set parts [expr {int(ceil($count / double($leaf_loads)))}]
+  } else {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$count == 1 || 2.4 * $count + 0.2 * $span <= $leaf_limit} {
+      return [list $items]
+    }
+    set parts 2
+  }
+  set groups {}
+  foreach part [split_by_location $items $parts] {
+    lappend groups {*}[leaf_groups $part]
+  }
+  return $groups
+}
+
+proc add_leaves {input items} {
+  global leaf_master leaf_count
+  set inputs {}
+  foreach group [leaf_groups $items] {
+    set loads [lmap item $group {lindex $item 2}]
+    set inst [add_clock_buffer $leaf_master clock_leaf_$leaf_count $input $loads [centroid $loads]]
+    lassign [centre [$inst findITerm A]] x y
+    lappend inputs [list $x $y [$inst findITerm A]]
+    incr leaf_count
+  }
+  return $inputs
+}
+
 set drivers [dict create]
 foreach iterm [clock_loads $root] {
   set region [dict get $region_of $iterm]
   lassign [centre $iterm] x y
   if {[is_clock_gate [$iterm getInst]]} {
     dict lappend drivers $region,gate [list $x $y $iterm]
+    set output [[[$iterm getInst] findITerm GCLK] getNet]
+    add_leaves $output [lmap load [clock_loads $output] {list {*}[centre $load] $load}]
   } else {
     dict lappend free $region [list $x $y $iterm]
   }
 }
 dict for {region items} $free {
-  foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($leaf_loads)))}]] {
-    set loads [lmap item $group {lindex $item 2}]
-    set inst [add_clock_buffer $leaf_master clock_leaf_$leaf_count $root $loads [centroid $loads]]
-    lassign [centre [$inst findITerm A]] x y
-    dict lappend drivers $region,buffer [list $x $y [$inst findITerm A]]
-    incr leaf_count
-  }
+  dict lappend drivers $region,buffer {*}[add_leaves $root $items]
 }
 
 # A mid inverter drives either gates or leaf buffers, never both, because the router takes a net that
@@ -414,18 +452,24 @@ proc separate_leaves {} {
 separate_leaves
 
 # BALANCE
-# The leaves are balanced by buffers on the early ones. A leaf counts by the latest arrival at its
-# registers and is held against the latest leaf of the first round. A clkbuf_2 goes ahead of a leaf
-# buffer and a clkbuf_4 behind a clock gate, so that no net with a gate or register on it drives a
-# buffer. Each delay buffer abuts its leaf, so that the net between them is only a pin-access stub:
-# a few microns apart, the router joined them on met1 and met2, which the trunk rule does not allow.
-# A leaf gets one more when it is early by over half the delay that such a buffer added in the round
-# before.
+# The tree is balanced by buffers ahead of its early stages, first the mid inverters and then the
+# leaves. A stage counts by the latest arrival at its registers and is held against the latest of the
+# first round. Mid inverters of free leaves miss the gate's delay, and one buffer ahead of the mid
+# serves all its leaves. Each delay buffer abuts its stage, so that the net between them is only a
+# pin-access stub: a few microns apart, the router joined them on met1 and met2, which the trunk rule
+# does not allow. A leaf gets one more while it is early by over the mean delay that such a buffer
+# added in the round before, and a mid inverter while it is early by over twice that. A buffer ahead
+# of a mid inverter added from 0.15 to 0.3 ns, by the slew of the tap's wire, and a closer rule put
+# the latest registers 0.1 ns past the target.
 set ::clock_tree_built 1
 read_sdc constraints/durian_ssc.sdc
 
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc sta_pin {iterm} {
-  return [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
 proc timer_pins {names what} {
@@ -445,10 +489,10 @@ proc driver_of {net} {
 }
 
 set delay_count 0
-proc balance {branches} {
+proc balance {label branches master reach} {
   global block delay_count
   set target {}
-  set step [dict create ahead 0.2 behind 0.3]
+  set step 0.2
   set added_to [dict create]
   for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
@@ -459,66 +503,42 @@ proc balance {branches} {
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     }
-
-    # The step of each kind of buffer is the mean delay that it added in the round before.
-    foreach kind {ahead behind} {
-      set gains {}
-      dict for {name entry} $added_to {
-        lassign $entry entry_kind before
-        if {$entry_kind eq $kind} {
-          lappend gains [expr {[dict get $arrivals $name] - $before}]
-        }
-      }
-      if {[llength $gains]} {
-        dict set step $kind [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
-      }
+    if {[dict size $added_to]} {
+      set gains [lmap {name before} $added_to {expr {[dict get $arrivals $name] - $before}}]
+      set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
     }
     set added_to [dict create]
 
     dict for {name arrival} $arrivals {
-      set inst [$block findInst $name]
-      set kind [expr {[is_clock_gate $inst] ? "behind" : "ahead"}]
-      if {$target - $arrival <= [dict get $step $kind] / 2} {
+      if {$target - $arrival <= $reach * $step} {
         continue
       }
+      set inst [$block findInst $name]
       lassign [$inst getLocation] x y
-      set location [list [um $x] [um $y]]
-      if {$kind eq "behind"} {
-        set output [get_nets [[[$inst findITerm GCLK] getNet] getName]]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $output \
-          -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location $location
-        set delay [[lindex [clock_loads [[$inst findITerm GCLK] getNet]] 0] getInst]
-        set x [[$inst getBBox] xMax]
-      } else {
-        set dont_touch [list [get_nets [[[$inst findITerm A] getNet] getName]] [get_cells [sta_name $name]]]
-        unset_dont_touch $dont_touch
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [sta_name $name]/A] \
-          -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location $location
-        set_dont_touch $dont_touch
-        set delay [[driver_of [[$inst findITerm A] getNet]] getInst]
-        set x [expr {[[$inst getBBox] xMin] - [[$delay getMaster] getWidth]}]
-      }
+      set dont_touch [list [get_nets [[[$inst findITerm A] getNet] getName]] [get_cells [sta_name $name]]]
+      unset_dont_touch $dont_touch
+      insert_buffer -buffer_cell $master -load_pins [get_pins [sta_name $name]/A] \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location [list [um $x] [um $y]]
+      set_dont_touch $dont_touch
+      set delay [[driver_of [[$inst findITerm A] getNet]] getInst]
       $delay setOrient [$inst getOrient]
-      $delay setLocation $x $y
+      $delay setLocation [expr {[[$inst getBBox] xMin] - [[$delay getMaster] getWidth]}] $y
       $delay setPlacementStatus PLACED
-      dict set added_to $name [list $kind $arrival]
+      dict set added_to $name $arrival
       incr delay_count
     }
-    puts [format "balance round %d: %d leaves, target %.3f ns, %.3f to %.3f ns, steps %.3f and %.3f ns, %d buffers added" \
-      $round [dict size $branches] $target [tcl::mathfunc::min {*}[dict values $arrivals]] \
-      [tcl::mathfunc::max {*}[dict values $arrivals]] [dict get $step ahead] [dict get $step behind] [dict size $added_to]]
+    puts [format "balance %s round %d: %d stages, target %.3f ns, %.3f to %.3f ns, step %.3f ns, %d buffers added" \
+      $label $round [dict size $branches] $target [tcl::mathfunc::min {*}[dict values $arrivals]] \
+      [tcl::mathfunc::max {*}[dict values $arrivals]] $step [dict size $added_to]]
     if {[dict size $added_to] == 0} {
       break
     }
     detailed_placement
   }
 }
-proc sta_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
-# The branches are the leaf buffers and gates, each with the registers that it drives directly.
-set branches [dict create]
+# Leaves with the registers that each drives, and mid inverters with the registers of their leaves.
+set leaves [dict create]
 set frontier [list $root]
 while {[llength $frontier]} {
   set net [lindex $frontier 0]
@@ -533,11 +553,23 @@ while {[llength $frontier]} {
     }
   }
   if {[llength $registers]} {
-    set driver [[[driver_of $net] getInst] getName]
-    dict set branches $driver [timer_pins $registers $driver]
+    set driver [[driver_of $net] getInst]
+    if {[is_clock_gate $driver]} {
+      error "[$driver getName] drives registers without a leaf buffer"
+    }
+    dict set leaves [$driver getName] [timer_pins $registers [$driver getName]]
   }
 }
-balance $branches
+set mids [dict create]
+dict for {name pins} $leaves {
+  set stage [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
+  if {[is_clock_gate $stage]} {
+    set stage [[driver_of [[$stage findITerm CLK] getNet]] getInst]
+  }
+  dict lappend mids [$stage getName] {*}$pins
+}
+balance mid $mids sky130_fd_sc_hd__clkbuf_4 2
+balance leaf $leaves sky130_fd_sc_hd__clkbuf_2 1
 puts "clock delay buffers: $delay_count"
 
 # TIMING REPAIR
