@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -19,7 +20,7 @@ technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 
