@@ -463,22 +463,27 @@ the falling one, and a repeater trunk with the tree builder below each tap
 reached 4.0 to 4.8 ns. The tree is therefore built as follows:
 
 * An inverter tree of four stages feeds the leaves: the entry inverter 30 um
-  below the pin, a hub, eight taps (``clkinv_16``) and 38 mid inverters
+  below the pin, a hub, eight taps (``clkinv_16``) and 48 mid inverters
   (``clkinv_8``). A mid inverter drives either clock gates or leaf buffers,
   never both.
 * Every clock gate is copied until each copy clocks at most 32 registers of
-  one region, so one gate of the plan becomes several copies (146 for the
+  one region, so one gate of the plan becomes several copies (145 for the
   21 gates), each with the same enable and test enable. No register is
   behind two gates.
-* Registers outside the gates are grouped 32 to a ``clkbuf_8`` leaf.
-* Early leaves are delayed by ``clkbuf_2`` or ``clkbuf_4`` cells abutted to
-  them, until the skew is within its limit.
+* Every register, behind a gate copy or not, hangs on a ``clkbuf_16`` leaf.
+  The sign-off limit on clock-pin slew is 150 ps at the typical corner, and
+  there a ``clkbuf_16`` reaches 110 ps at about 90 fF. A clock pin loads up
+  to 2.4 fF and a leaf net about 0.2 fF for each micron of its half
+  perimeter, so a leaf takes at most 16 registers, and a wider group is
+  split until its estimate fits under 90 fF (489 leaves).
+* Early mid inverters and then early leaves are delayed by ``clkbuf_4`` and
+  ``clkbuf_2`` cells abutted to them, until the skew is within its limit.
 
 The trunk nets (from the port to the last buffer ahead of registers and
 clock gates) carry a non-default rule on met3 and met4 at twice the minimum
-spacing. With the 5% late derate the measured insertion delay is 3.20 ns
-against the 3.5 ns limit, and the skew 0.54 ns against 0.6 ns (run
-route-03).
+spacing. With the 5% late derate the measured insertion delay is 3.31 ns
+against the 3.5 ns limit, and the skew 0.31 ns against 0.6 ns (run
+route-08). The worst clock-pin slew at the typical corner is 116 ps.
 
 Size
 ----
@@ -527,3 +532,20 @@ die (3:2), core inset 10 um                   2,627.52 x 1,751.68 um
 
 The outline is derived by ``flow/floorplan.tcl`` from the synthesized
 netlist, and these are the figures that the limits take at freeze.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ==========================================  ========================
+commit   change and reason                           cells after synthesis
+=======  ==========================================  ========================
+801c109  close report and buffer-reuse strobe held   45,770 (7,174 flops)
+         across a disable; bridge access registers
+         without reset; a gap on a frame's first
+         sample invalidates the frame before; the
+         velocity counts the frame's grid samples
+         (design review R13, R15, R16)
+=======  ==========================================  ========================
+
+The outline derived from that netlist is the frozen one (46.07% starting
+utilization on the same die).
