@@ -38,8 +38,9 @@ if top is None:
     sys.exit(f"no top cell {args.top} in {args.def_file}")
 
 # MACRO PLACEMENT
-# The DEF reader puts a turned macro's origin at the DEF point, where the DEF means the lower-left corner
-# of the turned outline. Every block macro is moved so that its outline starts at that point.
+# The DEF point of a turned macro is the lower-left corner of its turned outline. A reader that knows
+# the macro's LEF size puts the outline there, and one that does not puts the macro's origin there, so
+# such a macro is moved until its outline starts at the point. Any other place stops the merge.
 blocks = set()
 for path in args.lef:
     name = None
@@ -50,16 +51,32 @@ for path in args.lef:
                 name = words[1]
             elif words[:2] == ["CLASS", "BLOCK"] and name:
                 blocks.add(name)
+
+points = set()
+with open(args.def_file) as def_file:
+    units = 1000
+    for line in def_file:
+        words = line.split()
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            units = int(words[3])
+        elif len(words) > 2 and words[0] == "-" and words[2] in blocks and "(" in words:
+            at = words.index("(")
+            x = int(words[at + 1]) / units
+            y = int(words[at + 2]) / units
+            points.add((round(x / layout.dbu), round(y / layout.dbu)))
+
 moved = 0
 for instance in list(top.each_inst()):
     if layout.cell(instance.cell_index).name not in blocks:
         continue
     box = instance.bbox()
     point = instance.trans.disp
-    shift = db.Vector(point.x - box.left, point.y - box.bottom)
-    if shift.x or shift.y:
-        instance.transform(db.Trans(shift))
-        moved += 1
+    if (box.left, box.bottom) in points:
+        continue
+    if (point.x, point.y) not in points:
+        sys.exit(f"{layout.cell(instance.cell_index).name} at {box} matches no DEF point of a block")
+    instance.transform(db.Trans(db.Vector(point.x - box.left, point.y - box.bottom)))
+    moved += 1
 
 # MISSING CELLS
 # Every instantiated cell must come with its layout from one of the GDS files.

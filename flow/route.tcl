@@ -139,17 +139,16 @@ check_placement
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
-# The detailed router inserts diodes of its own, which get their partners and another detailed route.
+# The detailed routes are repaired once more with the same margin, because the checker passes a net
+# that is just at its limit, which sign-off reads as over. The diodes of that repair and of the
+# detailed router get their partners, and the touched nets another detailed route.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 remove_fillers
-if {[add_diode_partners]} {
-  filler_placement $fillers
-  global_connect
-  check_placement
-  detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-} else {
-  filler_placement $fillers
-  global_connect
-}
+add_diode_partners
+filler_placement $fillers
+global_connect
+check_placement
+detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 # Long wires found only on the detailed routes get diodes or repeaters in further rounds, each followed by
 # another detailed route of the nets it touched.
