@@ -8,33 +8,33 @@ behind it is in the specification (``doc/spec.rst``).
 Ports
 -----
 
-==================  ===  =====  ===========  ============================================
-port                dir  width  clock        function
-==================  ===  =====  ===========  ============================================
-``clk_core``        in   1                   core clock, 80 MHz
-``rst_core_n``      in   1      async        core reset, active low
-``clk_adc``         in   1                   ADC clock, 40 MHz
-``rst_adc_n``       in   1      async        ADC-side reset, active low
-``adc0_data``       in   10     ``clk_adc``  reader 0 sample, signed
-``adc0_valid``      in   1      ``clk_adc``  reader 0 sample valid
-``adc1_data``       in   10     ``clk_adc``  reader 1 sample, signed
-``adc1_valid``      in   1      ``clk_adc``  reader 1 sample valid
-``clk_reg``         in   1                   register-port clock, 25 MHz
-``rst_reg_n``       in   1      async        register-port reset, active low
-``reg_req``         in   1      ``clk_reg``  request level
-``reg_write``       in   1      ``clk_reg``  1 for a write
-``reg_addr``        in   12     ``clk_reg``  word address
-``reg_wdata``       in   32     ``clk_reg``  write data
-``reg_rdata``       out  32     ``clk_reg``  read data, valid with ``reg_ack``
-``reg_ack``         out  1      ``clk_reg``  acknowledge level
-``pos_valid``       out  1      ``clk_core`` record offered
-``pos_data``        out  64     ``clk_core`` record
-``pos_ready``       in   1      ``clk_core`` record taken at this edge if valid
-``scan_en``         in   1                   scan shift enable (0 in operation)
-``test_mode``       in   1                   test mode (0 in operation)
-``scan_in``         in   10                  scan chain inputs
-``scan_out``        out  10                  scan chain outputs (0 until stitched)
-==================  ===  =====  ===========  ============================================
+==================  ===  =====  ============  ============================================
+port                dir  width  clock         function
+==================  ===  =====  ============  ============================================
+``clk_core``        in   1                    core clock, 80 MHz
+``rst_core_n``      in   1      async         core reset, active low
+``clk_adc``         in   1                    ADC clock, 40 MHz
+``rst_adc_n``       in   1      async         ADC-side reset, active low
+``adc0_data``       in   10     ``clk_adc``   reader 0 sample, signed
+``adc0_valid``      in   1      ``clk_adc``   reader 0 sample valid
+``adc1_data``       in   10     ``clk_adc``   reader 1 sample, signed
+``adc1_valid``      in   1      ``clk_adc``   reader 1 sample valid
+``clk_reg``         in   1                    register-port clock, 25 MHz
+``rst_reg_n``       in   1      async         register-port reset, active low
+``reg_req``         in   1      ``clk_reg``   request level
+``reg_write``       in   1      ``clk_reg``   1 for a write
+``reg_addr``        in   12     ``clk_reg``   word address
+``reg_wdata``       in   32     ``clk_reg``   write data
+``reg_rdata``       out  32     ``clk_reg``   read data, valid with ``reg_ack``
+``reg_ack``         out  1      ``clk_reg``   acknowledge level
+``pos_valid``       out  1      ``clk_core``  record offered
+``pos_data``        out  64     ``clk_core``  record
+``pos_ready``       in   1      ``clk_core``  record taken at this edge if valid
+``scan_en``         in   1                    scan shift enable (0 in operation)
+``test_mode``       in   1                    test mode (0 in operation)
+``scan_in``         in   10                   scan chain inputs
+``scan_out``        out  10                   scan chain outputs (0 until stitched)
+==================  ===  =====  ============  ============================================
 
 ADC input
 ---------

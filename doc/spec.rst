@@ -421,16 +421,16 @@ of them, and records leave on the east edge. Until RTL freeze the outline
 comes from the planned figures below, and it is fixed at freeze from the
 synthesized area.
 
-=======================================  ==================
-item                                     area (um2)
-=======================================  ==================
-four frame SRAMs, 416.54 x 683.1 turned  1,138,162
-two history SRAMs, 397.5 x 479.78 turned 381,426
-standard cells after scan, planned       470,000
-taps                                     30,000
-total                                    2,019,588
-core at 46% starting utilization         4,390,000
-=======================================  ==================
+========================================  ==================
+item                                      area (um2)
+========================================  ==================
+four frame SRAMs, 416.54 x 683.1 turned   1,138,162
+two history SRAMs, 397.5 x 479.78 turned  381,426
+standard cells after scan, planned        470,000
+taps                                      30,000
+total                                     2,019,588
+core at 46% starting utilization          4,390,000
+========================================  ==================
 
 A 3:2 die of width ``1.5 H`` with the core inset 10 um on each side gives
 ``(1.5 H - 20) (H - 20) = 4.39 mm2``, so ``H = 1,727 um`` and the die is

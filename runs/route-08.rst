@@ -1,10 +1,13 @@
-route-08: clkbuf_16 leaves for the clock-pin slew limit
-=======================================================
+route-08 and route-09: clkbuf_16 leaves, macro places in the GDS, one more antenna repair
+=========================================================================================
 
 route-08 is built by the committed flow at commit 1b023ed in ``build/flow``,
 from synthesis to GDS. It carries the RTL of route-06, the read-net and
-antenna changes of route-07, a new clock tree and the GDS merge fix. It is
-the layout of the whole sign-off run `signoff-04 <signoff-04.rst>`_.
+antenna changes of route-07 and a new clock tree. A whole sign-off run on
+it (`signoff-03 <signoff-03.rst>`_) found the SRAMs misplaced in the GDS
+and one antenna net, and route-09 (commit c85f98c, the same tree and
+placement) fixes both. route-09 is the layout of the whole sign-off run
+`signoff-04 <signoff-04.rst>`_.
 
 Clock tree
 ----------
@@ -35,23 +38,42 @@ own and pushed insertion to 3.48 ns, so the capacitance estimate decides.
 GDS merge
 ---------
 
-route-06's GDS had the six SRAMs away from their places, which sign-off LVS
-reported. The merge passed the build folder's SRAM LEFs by relative path,
-and the layout reader counts such a path from the DEF's folder, so it made
-dummy macros with only a warning. The paths are now absolute.
+route-06 and route-08 had the six SRAMs away from their places in the GDS,
+which sign-off LVS reported. The merge passed the SRAM LEFs by a path
+relative to the checkout, which the layout reader counts from the DEF's
+folder, so it made dummy macros with only a warning and put each turned
+macro's origin at its DEF point, and the merge then moved the macro onto
+its outline. With absolute paths (commit 1b023ed) the reader found the
+LEFs and placed the outlines itself, and the same move then shifted every
+turned SRAM by its own size. The merge now reads the block points from the
+DEF, moves only a macro whose origin sits at its point, and stops on any
+other place. It gives the same GDS with either kind of path.
+
+Antennas
+--------
+
+Sign-off read one net of route-08 at exactly its limit::
+
+    net5831 on met3 at u_channel1.u_lms_equalizer.error[4]$_DFFE_PP0P_/SCD
+      (ratio 400.00, at most 400.00)
+
+The router's final check passes a net at its limit, and its repairs with a
+margin run only before detailed routing. The detailed routes now get one
+more repair at the 30% margin, which put 357 jumpers on 340 nets, before the
+last detailed route, and sign-off's antenna check passes on route-09.
 
 Results
 -------
 
 =================================  ==============  ==============
-figure                             route-05        route-08
+figure                             route-05        route-09
 =================================  ==============  ==============
 cells after synthesis              45,708          45,770
 slow corner WNS, hold (router)     +0.498, +0.634  +0.801, +0.663
-fast corner WNS, hold (router)     +4.619, +0.173  +4.818, +0.167
-clk_core insertion, skew           3.273, 0.343    3.312, 0.307
-latest late less earliest early    0.622 ns        0.593 ns
-leaves, mid inverters, delay cells 75, 38, 471     489, 48, 615
+fast corner WNS, hold (router)     +4.619, +0.173  +4.817, +0.167
+clk_core insertion, skew           3.273, 0.343    3.312, 0.306
+latest late less earliest early    0.622 ns        0.592 ns
+leaves, mids, delay cells          75, 38, 471     489, 48, 615
 antenna diodes                     not counted     81
 router DRC, antennas (router)      0, 0            0, 0
 trunk segments off met3/met4       322             402
