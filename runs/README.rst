@@ -91,7 +91,49 @@ are estimated from placement.
      - 45,708
      - 46.5%
 
+   * - `route-06 <route-06.rst>`_
+     - 801c109 (flow ceed866)
+     - GDS
+     - +0.598
+     - 0
+     - +0.173 (fast)
+     - 0
+     - 0
+     - 45,770
+     - 47%
+   * - `route-07 <route-06.rst>`_
+     - d5215d1
+     - GDS
+     - +0.548
+     - 0
+     - +0.166 (fast)
+     - 0
+     - 0
+     - 45,770
+     - 47%
+   * - `route-08 <route-08.rst>`_
+     - 1b023ed
+     - GDS
+     - +0.801
+     - 0
+     - +0.167 (fast)
+     - 0
+     - 0
+     - 45,770
+     - 47.3%
+   * - `route-09 <route-08.rst>`_
+     - c85f98c
+     - GDS
+     - +0.801
+     - 0
+     - +0.167 (fast)
+     - 0
+     - 0
+     - 45,770
+     - 47.3%
+
 The model runs that fixed the loop, equalizer and detector formulas before
 any layout are recorded in `model-01 <model-01.rst>`_, and the whole
-sign-off runs in `signoff-01 <signoff-01.rst>`_ and
-`signoff-02 <signoff-02.rst>`_.
+sign-off runs in `signoff-01 <signoff-01.rst>`_,
+`signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_ and
+`signoff-04 <signoff-04.rst>`_.
