@@ -81,7 +81,7 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
        vertical edge, placed in a gap between reserved tracks.
      - pin-access trial of one turned SRAM (``flow/pin_access_trial.tcl``),
        then the rule report on every routed run (0 shapes on the 572
-       reserved tracks of route-05)
+       reserved tracks of route-09)
    * - R8
      - Sinks far from the north-east clock entry and a single large gated
        branch overrun the 3.5 ns insertion cap.
@@ -90,15 +90,15 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
        the access channel mouths, no flop behind two gates, the channel
        enable folded into bank gates.
      - ``flow/clock_report.tcl`` on every routed run, at the slow corner with
-       derates: 3.27 ns insertion and 0.34 ns skew on route-05
+       derates: 3.31 ns insertion and 0.31 ns skew on route-09
    * - R9
      - IR drop judged at the typical corner understates the drop at the slow
        corner by about 1.27 times for the SRAMs.
      - serious
      - Power and drop are judged at ``ss_100C_1v60``, 3% per rail, with 6 mW
        per SRAM.
-     - sign-off ``ir`` check at ``ss_100C_1v60``: 1.24% on the worst rail
-       (signoff-02)
+     - sign-off ``ir`` check at ``ss_100C_1v60``: 1.25% on the worst rail
+       (signoff-04)
    * - R10
      - An ADC reset cleared core-side FIFO flops asynchronously while the
        conditioner and loop kept running, so a mixed word could enter the

@@ -483,7 +483,7 @@ The trunk nets (from the port to the last buffer ahead of registers and
 clock gates) carry a non-default rule on met3 and met4 at twice the minimum
 spacing. With the 5% late derate the measured insertion delay is 3.31 ns
 against the 3.5 ns limit, and the skew 0.31 ns against 0.6 ns (run
-route-08). The worst clock-pin slew at the typical corner is 116 ps.
+route-09). The worst clock-pin slew at the typical corner is 116 ps.
 
 Size
 ----
