@@ -109,3 +109,11 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 499
+
+# OUTLINE, FROZEN WITH THE RTL
+# 3:2 die of 2,627.52 x 1,751.68 um, sized for 46% starting utilization of the frozen netlist;
+# the bounds allow one placement row either way
+[[goal]]
+figure = "die_area_um2"
+min = 4579000
+max = 4626000
