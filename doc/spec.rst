@@ -545,6 +545,11 @@ commit   change and reason                           cells after synthesis
          sample invalidates the frame before; the
          velocity counts the frame's grid samples
          (design review R13, R15, R16)
+(next)   port 1 of every SRAM tied inactive (clk1    45,770 (7,174 flops)
+         low, addr1 zero, csb1 high), because a
+         floating clock leaves the port's select
+         state undefined and a floating input can
+         draw crowbar current
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

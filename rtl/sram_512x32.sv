@@ -14,8 +14,8 @@ module sram_512x32 (
 
   // MACRO
   // Chip select is held inactive in test mode so that scan shifting never reaches the array.
-  // Port 1 is disabled by csb1 alone. Its clock and address pins are left open, because they are met4
-  // pins on the edge opposite the port-0 column, where no placement keeps both clear of reserved tracks.
+  // Port 1 is unused. Its select, clock and address are tied inactive, because a floating clock leaves
+  // the select state undefined and a floating input can draw crowbar current.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (~(cs & ~test_mode)),
@@ -24,9 +24,9 @@ module sram_512x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (macro_dout),
-    .clk1   (),
+    .clk1   (1'b0),
     .csb1   (1'b1),
-    .addr1  (),
+    .addr1  ('0),
     .dout1  (unused_dout)
   );
 
