@@ -545,7 +545,7 @@ commit   change and reason                           cells after synthesis
          sample invalidates the frame before; the
          velocity counts the frame's grid samples
          (design review R13, R15, R16)
-(next)   port 1 of every SRAM tied inactive (clk1    45,770 (7,174 flops)
+7a4c1fb  port 1 of every SRAM tied inactive (clk1    45,770 (7,174 flops)
          low, addr1 zero, csb1 high), because a
          floating clock leaves the port's select
          state undefined and a floating input can
