@@ -10,12 +10,22 @@ foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 read_def $def_file
 
 # VIEW
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/met1" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/met5" visible false
-gui::set_display_controls "Layers/met4" visible false
-save_image -resolution 2.5 $png_file
+# Only the clock nets are drawn, over the SRAMs and the logic cells. The supply grid and the signal
+# wires would cover everything else at this size. A session without a window takes the display
+# settings with the image command only.
+set options {}
+foreach {control visible} {
+  "Nets/Signal" false
+  "Nets/Power" false
+  "Nets/Ground" false
+  "Nets/Reset" false
+  "Nets/Tie off" false
+  "Nets/Scan" false
+  "Nets/Clock" true
+  "Layers/li1" false
+  "Layers/met5" false
+  "Instances/Physical/*" false
+} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -width 900 {*}$options $png_file
