@@ -550,6 +550,12 @@ commit   change and reason                           cells after synthesis
          floating clock leaves the port's select
          state undefined and a floating input can
          draw crowbar current
+(next)   the reread reads the stripe offsets of       46,003 (7,174 flops)
+         ``burst_timing`` only within the six
+         slots, because a read past the array in
+         an unreachable state gave an unknown value
+         that the equivalence proof had to accept
+         as any value
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

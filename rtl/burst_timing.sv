@@ -363,12 +363,26 @@ module burst_timing (
   logic [15:0] sample_before;
   logic [15:0] sample_centre;
   logic [15:0] sample_after;
+  logic [2:0]  slot_bounded;
   logic        slot_odd;
   logic [9:0]  next_slot_offset;
   logic [8:0]  next_slot_address;
 
-  assign slot_odd = summary_offset[slot][0];
-  assign next_slot_offset = (slot == 3'd5) ? summary_offset[0] : summary_offset[slot + 3'd1];
+  // The slot never passes 5, but every read of the offsets is kept within the six slots, so that the
+  // RTL gives no unknown value for the netlist to match.
+  assign slot_bounded = (slot > 3'd5) ? 3'd5 : slot;
+  assign slot_odd = summary_offset[slot_bounded][0];
+
+  always_comb begin
+    case (slot)
+      3'd0: next_slot_offset = summary_offset[1];
+      3'd1: next_slot_offset = summary_offset[2];
+      3'd2: next_slot_offset = summary_offset[3];
+      3'd3: next_slot_offset = summary_offset[4];
+      3'd4: next_slot_offset = summary_offset[5];
+      default: next_slot_offset = summary_offset[0];
+    endcase
+  end
   assign next_slot_address = 9'((next_slot_offset - 10'd1) >> 1);
 
   // JOB AND LPOS WORD
