@@ -67,8 +67,8 @@ for port in scan_outputs:
 shutil.copytree(stages, inputs / "stages")
 
 # JOB
-# golden_x: dont_care lets the netlist take any value where the RTL gives x (the findings above), and it
-# needs free registers, so they are not paired by name. With several clocks control_rule is off, so
+# golden_x keeps its default, so an x of the RTL (the findings above) is never taken for whatever value
+# the netlist gives. Registers are free in mode replace. With several clocks control_rule is off, so
 # glitches on clocks and resets are not looked for.
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
@@ -81,7 +81,6 @@ job = [
     f"verilog_design2_top: '{top}'",
     f"liberty_files: {quoted(libraries)}",
     "mode: replace",
-    "golden_x: dont_care",
     "coarse_cells: true",
     f"clock: {quoted(clocks)}",
     "control_rule: off",
