@@ -181,8 +181,8 @@ LMS adaptation. Taps ``w[i]`` are signed 16-bit with 12 fractional bits. With
     a[m]   = z > (EQ_LEVEL >> 1) ? EQ_LEVEL : z < -(EQ_LEVEL >> 1) ? -EQ_LEVEL : 0
     err[m] = sat_16(a[m] - z[m])
 
-and then, if ``adapt_enable``, every tap moves by the error of four samples
-earlier::
+and then, if ``adapt_enable`` and the adaptation is not held (below), every
+tap moves by the error of four samples earlier::
 
     w[i] = sat_16(w[i] + ((err[m-4] * y[m-4-i] + r) >>> EQ_MU_SHIFT))
 
@@ -190,7 +190,31 @@ with ``r = 2^(EQ_MU_SHIFT-1)`` (0 when ``EQ_MU_SHIFT`` is 0), so that
 ``z[m+1]`` uses the taps after this update. The update is rounded
 rather than truncated, because a truncated update drifts every tap downward
 by half an LSB per sample. Samples and errors before
-the reset count as 0. The equalized sample ``z[m]`` keeps the lock, gap and
+the reset count as 0.
+
+Adaptation hold. A grid sample is a fault if it carries the gap flag, if its
+lock flag is clear, or if its decision and the one before are both nonzero.
+A fault holds the taps for the next 255 samples::
+
+    fault[m] = gap[m] or not lock[m] or (a[m] != 0 and a[m-1] != 0)
+    hold[m]  = fault[m] ? 255 : max(hold[m-1] - 1, 0)
+
+The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
+before the reset count as faults, with ``a = 0``.
+
+The hold exists because a decision-directed update is only as good as its
+decisions. After a gap or a phase jump the loop can stay for thousands of
+grid samples half a grid sample away from its usual point with the lock
+flag set, because the phase error is small there too. The equalized samples
+of a stripe then give two nonzero decisions in a row, which isolated
+stripes never give. Updates on such decisions drove the taps to a set that
+gives exactly that pair, and from which they did not return once the loop
+was back. In the directed run of repeated disables, reader 0 then found
+few frames, and those it found were invalid. The 255 samples outlast the
+longest stretch without a stripe inside a frame (240 samples between
+bursts), so a loop that stays off its point keeps the taps held from one
+burst to the next. The taps also stay where they are while the loop
+acquires and for 255 samples after a gap. The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
 the pipeline advances with the grid-sample strobe, not every core cycle.
 
@@ -556,6 +580,13 @@ commit   change and reason                           cells after synthesis
          an unreachable state gave an unknown value
          that the equivalence proof had to accept
          as any value
+(next)   equalizer adaptation held for 255 grid       46,015 (7,192 flops)
+         samples after a gap, a clear lock or two
+         nonzero decisions in a row, because
+         repeated disables of a reader left the
+         loop half a grid sample off its point
+         with lock set, and the updates drove the
+         taps to a wrong set (directed run)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

@@ -200,13 +200,19 @@ class TimingLoop:
 # EQUALIZER
 
 class Equalizer:
+    ADAPT_HOLD = 255
+    HOLD_DELAY = 3
+
     def __init__(self, taps=None):
         self.taps = list(taps) if taps is not None else reset_taps()
         count = len(self.taps)
         self.y_history = deque([0] * (count + 4), maxlen=count + 4)
         self.error_history = deque([0] * 4, maxlen=4)
+        self.previous_decision = 0
+        # samples before the reset count as faults
+        self.hold_history = deque([self.ADAPT_HOLD] * self.HOLD_DELAY, maxlen=self.HOLD_DELAY)
 
-    def step(self, y, level, adapt_enable, mu_shift):
+    def step(self, y, level, adapt_enable, mu_shift, gap, lock):
         taps = self.taps
         history = self.y_history
         history.appendleft(y)
@@ -218,7 +224,13 @@ class Equalizer:
         decision = level if z > half else -level if z < -half else 0
         error = sat(decision - z, 16)
 
-        if adapt_enable:
+        fault = gap or not lock or (decision != 0 and self.previous_decision != 0)
+        self.previous_decision = decision
+        delayed_hold = self.hold_history[0]
+        previous_hold = self.hold_history[-1]
+        self.hold_history.append(self.ADAPT_HOLD if fault else max(previous_hold - 1, 0))
+
+        if adapt_enable and delayed_hold == 0:
             old_error = self.error_history[0]
             rounding = (1 << (mu_shift - 1)) if mu_shift else 0
             for i in range(len(taps)):
@@ -424,7 +436,8 @@ class Channel:
         m = self.grid_index
         self.grid_index += 1
         level = registers[EQ_LEVEL]
-        z = self.equalizer.step(sample.y, level, registers[CH_CONTROL] & 4, registers[EQ_MU_SHIFT])
+        z = self.equalizer.step(sample.y, level, registers[CH_CONTROL] & 4, registers[EQ_MU_SHIFT], sample.gap,
+                                sample.lock)
         self.z_stream.append(z)
         self.lock_stream.append(sample.lock)
 

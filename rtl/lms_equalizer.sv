@@ -35,6 +35,7 @@ module lms_equalizer #(
   localparam logic signed [15:0] WORD_MINIMUM = 16'sh8000;
   localparam logic signed [17:0] STEP_MAXIMUM = 18'sh1FFFF;
   localparam logic signed [17:0] STEP_MINIMUM = 18'sh20000;
+  localparam logic [7:0]         ADAPT_HOLD = 8'd255;
 
   logic                            gated_clk;
   logic                            tap_clk;
@@ -225,6 +226,32 @@ module lms_equalizer #(
     end
   end
 
+  // ADAPTATION HOLD
+  // Isolated stripes never give two nonzero decisions in a row. A pair shows a stripe sampled between
+  // its lobes, whose decisions are wrong, and updates on them drive the taps to a wrong solution that
+  // they do not leave. Such a pair, a gap or a clear lock holds the taps for the next 255 samples.
+  logic       decision_nonzero;
+  logic       previous_nonzero;
+  logic       adapt_fault;
+  logic [7:0] adapt_hold;
+
+  assign decision_nonzero = (equalized > half_level) || (equalized < -half_level);
+  assign adapt_fault = sum_gap || !sum_lock || (decision_nonzero && previous_nonzero);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_nonzero <= 1'b0;
+      adapt_hold <= '0;
+    end else if (grid_valid) begin
+      previous_nonzero <= decision_nonzero;
+      if (adapt_fault) begin
+        adapt_hold <= ADAPT_HOLD;
+      end else if (adapt_hold != 8'd0) begin
+        adapt_hold <= adapt_hold - 8'd1;
+      end
+    end
+  end
+
   // UPDATE PRODUCTS
   logic signed [PRODUCT_WIDTH-1:0] update_product [EQ_TAPS];
   logic                            adapt_pending;
@@ -239,7 +266,7 @@ module lms_equalizer #(
       for (int i = 0; i < EQ_TAPS; i++) begin
         update_product[i] <= error * history[i + 3];
       end
-      adapt_pending <= cfg_adapt_enable;
+      adapt_pending <= cfg_adapt_enable && !adapt_fault && (adapt_hold <= 8'd1);
     end
   end
 

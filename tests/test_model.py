@@ -81,6 +81,47 @@ def test_divider_saturation():
     assert model.refine_fraction(20, 100, 40) == 32
 
 
+# EQUALIZER ADAPTATION HOLD
+# The centre tap delays a sample by two, and an update uses the error of four samples earlier, so a lone
+# stripe sample moves the centre tap six samples after it enters.
+
+def equalizer_run(samples):
+    """Runs (y, gap, lock) samples through a reset equalizer at level 256 and a shift of 4."""
+    equalizer = model.Equalizer()
+    for y, gap, lock in samples:
+        equalizer.step(y, 256, True, 4, gap, lock)
+    return equalizer.taps
+
+
+def zeros(count):
+    return [(0, False, True)] * count
+
+
+LONE = [(300, False, True)] + zeros(6)
+MOVED = [0, 0, 4096 + ((-44 * 300 + 8) >> 4), 0, 0, 0]
+
+
+def test_lone_stripe_sample_adapts():
+    assert equalizer_run(zeros(251) + LONE) == MOVED
+
+
+def test_reset_holds_adaptation():
+    assert equalizer_run(zeros(250) + LONE) == model.reset_taps()
+
+
+# A gap or a clear lock is a fault at its own sample, and a pair of stripe samples at the second
+# decision, two samples after it enters.
+@pytest.mark.parametrize("fault, held", [
+    ([(0, True, True)], 250),
+    ([(0, False, False)], 250),
+    ([(300, False, True), (300, False, True)], 252),
+])
+def test_fault_holds_adaptation_for_255_samples(fault, held):
+    start = zeros(300)
+    assert equalizer_run(start + fault + zeros(held) + LONE) == model.reset_taps()
+    assert equalizer_run(start + fault + zeros(held + 1) + LONE) == MOVED
+
+
 # CASE HELPERS
 
 class FlaggedChannel(model.Channel):

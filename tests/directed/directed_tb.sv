@@ -495,12 +495,6 @@ module directed_tb;
       end
     end
 
-    // Adaptation stops once the taps have settled. Left on, the gaps of many trials walked reader 0's
-    // equalizer to a wrong solution, after which it found few frames, which has nothing to do with the
-    // strobes under test.
-    write_reg(ch_addr(0, O_CONTROL), 32'h2);
-    write_reg(ch_addr(1, O_CONTROL), 32'h2);
-
     for (int round = 0; round < ROUNDS; round++) begin
       for (int kind = 0; kind < KINDS; kind++) begin
         forced_trial((round / 4 + kind) % 2, kind, round % 4, rand_range(1, 60));
