@@ -154,7 +154,9 @@ The lock detector keeps a score (0 to 63, reset 0). For each valid error, the
 score rises by 1 if ``|e| < LOCK_THR`` and falls by 4 (not below 0)
 otherwise. Lock is set when the score reaches 48 and cleared when it falls
 below 16. The lock flag of a grid sample is the lock state after that
-sample's error.
+sample's error. The frame-length check (section Burst timing) can also
+clear the score. It then reads 0, and lock is clear, before the error of
+grid sample ``F + 4``, where ``F`` is the first sample of the next frame.
 
 Timing-loop budget. The loop from the interpolator's window to the NCO
 phase that selects the next window is 8 cycles at most. We plan 7:
@@ -265,12 +267,40 @@ A frame ``f`` runs from ``F[f]`` to ``F[f+1]``, and its sequence number is
 the count of boundaries before ``F[f]``, modulo 2^12 (the first frame is 0).
 The frame is invalid if its format is not correct, or if any of its samples
 ``m`` in ``[F[f], F[f+1])`` has the lock flag clear or the gap flag set, or
-if it holds more than 1024 samples (overrun). It is also invalid if sample
+if its length ``L = F[f+1] - F[f]`` lies outside the window of 958 to 962
+grid samples (below), which also covers a frame of more than 1024 samples. It is also invalid if sample
 ``F[f+1]``, the first of the next frame, has the gap flag set, because the
 frame's period ends at that sample's time stamp and a gap just before it
 shortens the period. A gap flag therefore invalidates the frame that holds
 the flagged sample, and also the frame before when the flagged sample is the
 first of its frame.
+
+Frame length. The loop holds the grid to the pattern, so a frame spans the
+960 grid samples of one pattern repeat, give or take what moves its two
+frame starts. Each start lies 104 samples after the last D stripe, so it
+moves with the lateral offset ``d``, and the length changes by the change
+of ``d`` between the two D bursts. We take the lateral offset to move by at
+most one grid sample from one frame to the next. A stripe index is the
+stripe's position rounded onto the grid, which adds at most one sample to
+the difference of two indices. At a constant speed error the integrator
+carries the error and the phase error does not grow. During a speed ramp
+that the loop follows, its phase lag is constant, and it changes by less
+than half a grid sample within a frame while the loop holds lock. So a
+frame of a locked loop spans ``960 +/- 2.5`` grid samples, and the window is
+958 to 962. A loop that does not follow a speed change slips whole grid
+samples in the long stretches without stripes. One slip between bursts A
+and B already moves ``position`` by about 136 of 65,536, and each slip
+changes ``L`` by one. Samples lost in the 64 samples before a frame start
+move that start along the tape, so the frame that it opens is also outside
+the window when more than two grid samples are lost there.
+
+Three frames in a row outside the window clear the lock score. One gap or
+phase jump puts at most two frames in a row outside the window (a gap
+across the end of a D burst shortens the frame before it and moves the
+start of the next), so only a loop that keeps slipping reaches three. The
+count starts again at 0 after the clear and after a frame inside the
+window. The lock then falls for the loop to acquire again (at least 48
+valid errors), and the filter keeps its state.
 
 PPM bit. From the stripe indices of a frame with correct format::
 
@@ -322,8 +352,8 @@ about 34 of 65,536.
 64 samples after the last D burst, so it moves with the reader's lateral
 offset, and a gap in those samples places it later on the tape. The frame
 then spans fewer or more grid samples than a pattern repeat, and the rate
-over the samples that it does span stays exact (a gap of 17 grid samples
-there would otherwise raise the velocity by 1.8%).
+over the samples that it does span stays exact. Within the window this is
+worth up to 0.2% of velocity, and a frame moved further is invalid.
 
 LPOS words. Each valid frame shifts its PPM bit into a 36-bit register.
 After a sync pattern the next 28 bits complete a word, which is emitted as an
@@ -587,6 +617,12 @@ commit   change and reason                           cells after synthesis
          loop half a grid sample off its point
          with lock set, and the updates drove the
          taps to a wrong set (directed run)
+(next)   a frame outside 958 to 962 grid samples     45,902 (7,198 flops)
+         invalid, and three such frames in a row
+         clear the lock score, because a loop that
+         did not follow a speed ramp slipped grid
+         samples and frames of 975 to 1,056 samples
+         were reported valid (model run)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

@@ -133,6 +133,7 @@ class GridSample:
 
 class TimingLoop:
     FILTER_DELAY = 4
+    CLEAR_DELAY = 4
 
     def __init__(self):
         self.phase = 0
@@ -146,6 +147,11 @@ class TimingLoop:
         self.s_previous = 0
         self.score = 0
         self.lock = False
+        self.clear_countdown = 0
+
+    def clear_lock(self):
+        """Clears the lock score before the error of the fourth grid sample from now."""
+        self.clear_countdown = self.CLEAR_DELAY
 
     def update_lock(self, error, lock_thr):
         if abs(error) < lock_thr:
@@ -179,6 +185,11 @@ class TimingLoop:
             valid = s != 0 or self.s_previous != 0
             self.y_previous = y
             self.s_previous = s
+            if self.clear_countdown:
+                self.clear_countdown -= 1
+                if not self.clear_countdown:
+                    self.score = 0
+                    self.lock = False
             if valid:
                 self.update_lock(error, lock_thr)
             if valid and loop_enable:
@@ -370,6 +381,9 @@ class Channel:
     BURST_GAP = 40
     FRAME_LEAD = 64
     BUFFER_SAMPLES = 1024
+    FRAME_SHORTEST = 958
+    FRAME_LONGEST = 962
+    SLIPS_TO_UNLOCK = 3
 
     def __init__(self, channel_id, registers=None, taps=None):
         self.channel_id = channel_id
@@ -393,6 +407,7 @@ class Channel:
         self.pending_starts = deque()
         self.boundary_count = 0
         self.frame = None
+        self.slips = 0
 
         self.buffers = [[None] * self.BUFFER_SAMPLES, [None] * self.BUFFER_SAMPLES]
         self.tags = [None, None]
@@ -514,7 +529,12 @@ class Channel:
         self.frames.append(frame)
         channel = self.channel_id
         sizes = [len(burst) for burst in frame.bursts]
-        invalid = frame.bad or sizes != [5, 5, 4, 4] or frame.length > self.BUFFER_SAMPLES
+        outside = not self.FRAME_SHORTEST <= frame.length <= self.FRAME_LONGEST
+        self.slips = self.slips + 1 if outside else 0
+        if self.slips == self.SLIPS_TO_UNLOCK:
+            self.slips = 0
+            self.loop.clear_lock()
+        invalid = frame.bad or sizes != [5, 5, 4, 4] or outside
         records = []
         if invalid:
             self.lpos.abort()

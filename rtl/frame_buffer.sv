@@ -26,6 +26,7 @@ module frame_buffer (
   output logic        fc_buffer,
   output logic        buffer_reused,
   output logic        buffer_reused_id,
+  output logic        lock_clear,
 
   // REREAD PORT
   input  logic        rv_req,
@@ -58,6 +59,9 @@ module frame_buffer (
   input  logic [31:0] ram0_rdata,
   input  logic [31:0] ram1_rdata
 );
+
+  localparam logic [10:0] FRAME_SHORTEST = 11'd958;
+  localparam logic [10:0] FRAME_LONGEST = 11'd962;
 
   // STROBE QUALIFICATION
   // Strobes from the datapath leave flops behind the channel clock gate and hold their last value once
@@ -144,9 +148,11 @@ module frame_buffer (
   logic        sample_bad;
   logic        store_start;
   logic        store_word;
+  logic        frame_close;
 
   assign sample_bad = ~eq_lock | eq_gap;
   assign store_start = start_hit & ~cfg_freeze;
+  assign frame_close = start_hit & frame_open;
   assign store_word = sample_take & ~start_hit & frame_open & frame_stored & frame_count[0] & ~frame_count[10];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,7 +173,7 @@ module frame_buffer (
         last_ram <= ~last_ram;
       end
     end else if (sample_take && frame_open) begin
-      frame_invalid <= frame_invalid | sample_bad | frame_count[10];
+      frame_invalid <= frame_invalid | sample_bad;
       if (!frame_count[10]) begin
         frame_count <= frame_count + 11'd1;
       end
@@ -186,6 +192,41 @@ module frame_buffer (
     end
   end
 
+  // FRAME LENGTH
+  // A frame of more than 1024 samples leaves the count at 1024, outside the window as well.
+  logic       length_outside;
+  logic [1:0] slip_count;
+  logic       slip_unlock;
+  logic       unlock_held;
+
+  assign length_outside = (frame_count < FRAME_SHORTEST) | (frame_count > FRAME_LONGEST);
+  assign slip_unlock = frame_close & length_outside & (slip_count == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slip_count <= '0;
+    end else if (frame_close) begin
+      if (!length_outside || slip_unlock) begin
+        slip_count <= '0;
+      end else begin
+        slip_count <= slip_count + 2'd1;
+      end
+    end
+  end
+
+  // The lock score must be cleared before the error of the fourth grid sample after the frame start,
+  // which can reach the phase detector in the next cycle, so the clear goes to it without a register.
+  // It is held until a cycle in which the datapath clock runs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unlock_held <= 1'b0;
+    end else begin
+      unlock_held <= (slip_unlock | unlock_held) & ~channel_enable;
+    end
+  end
+
+  assign lock_clear = slip_unlock | unlock_held;
+
   // CLOSE REPORT AND TAGS
   // The close report and the reuse strobe go to burst_timing behind the channel clock gate. Each is held
   // until a cycle with channel_enable high, whose edge reaches burst_timing, so a disable cannot swallow
@@ -201,9 +242,9 @@ module frame_buffer (
       fc_stored <= 1'b0;
       fc_buffer <= 1'b0;
     end else begin
-      fc_valid <= (start_hit & frame_open) | (fc_valid & ~channel_enable);
+      fc_valid <= frame_close | (fc_valid & ~channel_enable);
       if (start_hit) begin
-        fc_invalid <= frame_invalid | eq_gap;
+        fc_invalid <= frame_invalid | eq_gap | length_outside;
         fc_stored <= frame_stored;
         fc_buffer <= frame_ram;
       end

@@ -12,6 +12,7 @@ module phase_detector (
   input  logic               interpolated_gap,
   input  logic [10:0]        cfg_slice_thr,
   input  logic [12:0]        cfg_lock_thr,
+  input  logic               lock_clear,
   output logic               filter_valid,         // one strobe per input sample
   output logic               filter_update,        // grid sample with a valid error
   output logic signed [13:0] filter_error,
@@ -125,19 +126,22 @@ module phase_detector (
   logic [12:0] error_magnitude;
   logic        error_small;
   logic [5:0]  score;
+  logic [5:0]  score_base;
   logic [5:0]  score_next;
   logic        lock_next;
 
   assign error_magnitude = filter_error[13] ? 13'(-filter_error) : 13'(filter_error);
   assign error_small = (error_magnitude < cfg_lock_thr);
 
+  assign score_base = lock_clear ? 6'd0 : score;
+
   always_comb begin
     if (!filter_update) begin
-      score_next = score;
+      score_next = score_base;
     end else if (error_small) begin
-      score_next = (score == SCORE_MAXIMUM) ? score : score + 6'd1;
+      score_next = (score_base == SCORE_MAXIMUM) ? score_base : score_base + 6'd1;
     end else begin
-      score_next = (score < 6'd4) ? 6'd0 : score - 6'd4;
+      score_next = (score_base < 6'd4) ? 6'd0 : score_base - 6'd4;
     end
   end
 
@@ -155,7 +159,7 @@ module phase_detector (
     if (!rst_n) begin
       score <= 6'd0;
       lock <= 1'b0;
-    end else if (check_valid) begin
+    end else if (check_valid || lock_clear) begin
       score <= score_next;
       lock <= lock_next;
     end

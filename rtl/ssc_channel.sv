@@ -109,6 +109,7 @@ module ssc_channel #(
   );
 
   // TIMING LOOP
+  logic        lock_clear;
   logic        grid_valid;
   logic [11:0] grid_sample;
   logic [25:0] grid_time;
@@ -129,6 +130,7 @@ module ssc_channel #(
     .cfg_ki          (cfg_ki),
     .cfg_slice_thr   (cfg_slice_thr),
     .cfg_lock_thr    (cfg_lock_thr),
+    .lock_clear      (lock_clear),
     .grid_valid      (grid_valid),
     .grid_sample     (grid_sample),
     .grid_time       (grid_time),
@@ -289,6 +291,7 @@ module ssc_channel #(
     .fc_buffer        (fc_buffer),
     .buffer_reused    (buffer_reused),
     .buffer_reused_id (buffer_reused_id),
+    .lock_clear       (lock_clear),
     .rv_req           (rv_req),
     .rv_buffer        (rv_buffer),
     .rv_addr          (rv_addr),

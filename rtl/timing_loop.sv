@@ -13,6 +13,7 @@ module timing_loop (
   input  logic [4:0]         cfg_ki,
   input  logic [10:0]        cfg_slice_thr,
   input  logic [12:0]        cfg_lock_thr,
+  input  logic               lock_clear,
   output logic               grid_valid,
   output logic signed [11:0] grid_sample,
   output logic [25:0]        grid_time,        // {n[15:0], mu}
@@ -98,6 +99,7 @@ module timing_loop (
     .interpolated_gap    (interpolated_gap),
     .cfg_slice_thr       (cfg_slice_thr),
     .cfg_lock_thr        (cfg_lock_thr),
+    .lock_clear          (lock_clear),
     .filter_valid        (filter_valid),
     .filter_update       (filter_update),
     .filter_error        (filter_error),

@@ -200,6 +200,36 @@ def test_speed_change():
     check_speed_change(run_case(CASES / "speed_change"))
 
 
+def test_unfollowed_ramp_gives_no_wrong_valid_frame():
+    """A ramp from step 2.0 to 2.2 that the loop does not follow slips grid samples in every frame. Such
+    frames are invalid, every valid frame keeps its position, and every third slipped frame in a row clears
+    the lock."""
+    reader = {"step": 2.0, "lateral": 6.0, "start": 100, "lpos_start": 31, "speed_changes": [[9000, 2.2, 30000]]}
+    cycles = 60000
+    valid, data = waveform.reader_signal(reader, cycles, np.random.default_rng([11, 0]))
+    channel = model.Channel(0, {model.LOOP_GAIN: 0x0B11})
+    clears = []
+    clear_lock = channel.loop.clear_lock
+    channel.loop.clear_lock = lambda: clears.append(len(channel.frames)) or clear_lock()
+    gap = True
+    for cycle in range(cycles):
+        if valid[cycle]:
+            channel.push(int(data[cycle]), gap)
+            gap = False
+
+    expected = (240 + reader["lateral"]) / 480 * 65536
+    fields = [frame_fields(record) for record in channel.records]
+    frames = [entry for entry in fields if entry["frame"]]
+    lengths = [frame.length for frame in channel.frames]
+    assert max(lengths) > 1040
+    assert sum(entry["invalid"] for entry in frames) >= 20
+    for entry, length in zip(frames, lengths):
+        if not entry["invalid"]:
+            assert abs(entry["position"] - expected) <= 64, f"frame {entry['seq']} of {length} samples"
+            assert abs(length - waveform.FRAME) <= 2
+    assert len(clears) >= 5
+
+
 def test_speed_profile_ramps_and_holds():
     reader = waveform.reader_settings({"step": 2.0, "speed_changes": [[100, 2.2, 200]]})
     step = waveform.step_profile(reader, np.array([0.0, 100.0, 200.0, 300.0, 400.0]))
@@ -209,7 +239,11 @@ def test_speed_profile_ramps_and_holds():
 # ADC RESET AT A FRAME BOUNDARY
 
 def check_adc_boundary(case):
-    """The gap flag lands on F[k] + offset, and the frames on either side are valid as the rule says."""
+    """The gap flag lands on F[k] + offset, and the frames on either side are valid as the rule says.
+
+    Samples lost just before F[k] move that frame start along the tape, so frame k then spans fewer grid
+    samples and is also invalid when its length leaves the window.
+    """
     placed = [event for event in case.scenario["events"] if "frame_start" in event]
     resets = sorted(event["cycle"] for event in case.events if event["kind"] == "adc_reset")
     assert len(placed) == len(resets)
@@ -222,6 +256,8 @@ def check_adc_boundary(case):
         assert flagged == channel.frames[k].start + offset
 
         invalid = {-1: {k - 1}, 0: {k - 1, k}, 1: {k}}[offset]
+        invalid |= {frame.seq for frame in channel.frames[k - 2:k + 2]
+                    if not model.Channel.FRAME_SHORTEST <= frame.length <= model.Channel.FRAME_LONGEST}
         for seq in range(k - 2, k + 2):
             assert records[seq]["invalid"] == (seq in invalid), f"frame {seq} around F[{k}] {offset:+d}"
 
