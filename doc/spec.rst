@@ -623,6 +623,10 @@ commit   change and reason                           cells after synthesis
          did not follow a speed ramp slipped grid
          samples and frames of 975 to 1,056 samples
          were reported valid (model run)
+(next)   the reread's odd-slot bit of                 45,706 (7,198 flops)
+         ``burst_timing`` read through a full case
+         as well, because the bounded index still
+         gave the reference an unknown value
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

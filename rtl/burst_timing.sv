@@ -363,15 +363,22 @@ module burst_timing (
   logic [15:0] sample_before;
   logic [15:0] sample_centre;
   logic [15:0] sample_after;
-  logic [2:0]  slot_bounded;
   logic        slot_odd;
   logic [9:0]  next_slot_offset;
   logic [8:0]  next_slot_address;
 
-  // The slot never passes 5, but every read of the offsets is kept within the six slots, so that the
-  // RTL gives no unknown value for the netlist to match.
-  assign slot_bounded = (slot > 3'd5) ? 3'd5 : slot;
-  assign slot_odd = summary_offset[slot_bounded][0];
+  // The slot never passes 5, but the offsets are read through full cases rather than by index, so that
+  // the RTL gives no unknown value for the netlist to match.
+  always_comb begin
+    case (slot)
+      3'd0: slot_odd = summary_offset[0][0];
+      3'd1: slot_odd = summary_offset[1][0];
+      3'd2: slot_odd = summary_offset[2][0];
+      3'd3: slot_odd = summary_offset[3][0];
+      3'd4: slot_odd = summary_offset[4][0];
+      default: slot_odd = summary_offset[5][0];
+    endcase
+  end
 
   always_comb begin
     case (slot)
