@@ -604,26 +604,26 @@ commit   change and reason                           cells after synthesis
          floating clock leaves the port's select
          state undefined and a floating input can
          draw crowbar current
-(next)   the reread reads the stripe offsets of       46,003 (7,174 flops)
+30ca76c  the reread reads the stripe offsets of       46,003 (7,174 flops)
          ``burst_timing`` only within the six
          slots, because a read past the array in
          an unreachable state gave an unknown value
          that the equivalence proof had to accept
          as any value
-(next)   equalizer adaptation held for 255 grid       46,015 (7,192 flops)
+5697144  equalizer adaptation held for 255 grid       46,015 (7,192 flops)
          samples after a gap, a clear lock or two
          nonzero decisions in a row, because
          repeated disables of a reader left the
          loop half a grid sample off its point
          with lock set, and the updates drove the
          taps to a wrong set (directed run)
-(next)   a frame outside 958 to 962 grid samples     45,902 (7,198 flops)
+0caf2fb  a frame outside 958 to 962 grid samples     45,902 (7,198 flops)
          invalid, and three such frames in a row
          clear the lock score, because a loop that
          did not follow a speed ramp slipped grid
          samples and frames of 975 to 1,056 samples
          were reported valid (model run)
-(next)   the reread's odd-slot bit of                 45,706 (7,198 flops)
+bcf260c  the reread's odd-slot bit of                 45,706 (7,198 flops)
          ``burst_timing`` read through a full case
          as well, because the bounded index still
          gave the reference an unknown value
