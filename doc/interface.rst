@@ -94,8 +94,9 @@ An invalid frame has bit 59 set as well, and PPM, position and velocity 0.
 A frame is also invalid when the number of grid samples that it spans lies
 outside the window of the specification (``doc/spec.rst``, section Burst
 timing), as when the loop slips grid samples in a speed change. Three such
-frames in a row clear the channel's lock bit (``STATUS``, ``CH_STATUS``),
-which is set again once the loop has locked again.
+frames in a row that hold no sample gap clear the channel's lock bit
+(``STATUS``, ``CH_STATUS``), which is set again once the loop has locked
+again.
 
 Register port
 -------------

@@ -294,13 +294,14 @@ changes ``L`` by one. Samples lost in the 64 samples before a frame start
 move that start along the tape, so the frame that it opens is also outside
 the window when more than two grid samples are lost there.
 
-Three frames in a row outside the window clear the lock score. One gap or
-phase jump puts at most two frames in a row outside the window (a gap
-across the end of a D burst shortens the frame before it and moves the
-start of the next), so only a loop that keeps slipping reaches three. The
-count starts again at 0 after the clear and after a frame inside the
-window. The lock then falls for the loop to acquire again (at least 48
-valid errors), and the filter keeps its state.
+A frame that holds a gap flag (its own, or that of the sample that ends
+it) is short by the lost samples and is invalid anyway, so it is not
+counted as slipped. Three slipped frames in a row, outside the window and
+without a gap, clear the lock score. One gap or phase jump leaves at most
+one such frame (the one whose start it moved), so only a loop that keeps
+slipping reaches three. The count starts again at 0 after the clear and
+after any other frame. The lock then falls for the loop to acquire again
+(at least 48 valid errors), and the filter keeps its state.
 
 PPM bit. From the stripe indices of a frame with correct format::
 
@@ -627,6 +628,11 @@ bcf260c  the reread's odd-slot bit of                 45,706 (7,198 flops)
          ``burst_timing`` read through a full case
          as well, because the bounded index still
          gave the reference an unknown value
+(next)   only frames without a gap count toward      46,069 (7,200 flops)
+         the lock clear, because three frames with
+         ADC resets cleared the lock and the frame
+         after them was invalid (bench run
+         ``adc_reset``)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

@@ -356,7 +356,7 @@ TIMING_STRIPES = ((0, 0), (0, 2), (1, 0), (1, 2), (2, 0), (2, 2))
 
 
 class Frame:
-    __slots__ = ("seq", "start", "length", "bad", "time", "stored", "buffer", "end_time",
+    __slots__ = ("seq", "start", "length", "bad", "gap", "time", "stored", "buffer", "end_time",
                  "stripes", "bursts", "start_input", "end_input", "record_index")
 
     def __init__(self, seq, start, time, input_index):
@@ -364,6 +364,7 @@ class Frame:
         self.start = start
         self.length = 0
         self.bad = False
+        self.gap = False
         self.time = time
         self.stored = False
         self.buffer = None
@@ -466,6 +467,8 @@ class Channel:
             frame.length += 1
             if sample.gap or not sample.lock:
                 frame.bad = True
+            if sample.gap:
+                frame.gap = True
 
         decision = self.detector.step(z, level)
         self.burst_timing(m - Detector.LATENCY, decision)
@@ -494,6 +497,7 @@ class Channel:
             # The period ends at this sample's time stamp, which a gap before it makes short.
             if sample.gap:
                 previous.bad = True
+                previous.gap = True
             self.finish_frame(previous)
 
     # burst timing
@@ -530,7 +534,7 @@ class Channel:
         channel = self.channel_id
         sizes = [len(burst) for burst in frame.bursts]
         outside = not self.FRAME_SHORTEST <= frame.length <= self.FRAME_LONGEST
-        self.slips = self.slips + 1 if outside else 0
+        self.slips = self.slips + 1 if outside and not frame.gap else 0
         if self.slips == self.SLIPS_TO_UNLOCK:
             self.slips = 0
             self.loop.clear_lock()

@@ -141,6 +141,7 @@ module frame_buffer (
   logic        frame_stored;
   logic        frame_ram;          // SRAM that the frame is written to
   logic        frame_invalid;
+  logic        frame_gap;
   logic [10:0] frame_count;        // local index of the next sample, held at 1024
   logic [25:0] frame_start_time;
   logic        last_ram;           // SRAM of the last stored frame
@@ -161,12 +162,14 @@ module frame_buffer (
       frame_stored <= 1'b0;
       frame_ram <= 1'b0;
       frame_invalid <= 1'b0;
+      frame_gap <= 1'b0;
       frame_count <= '0;
       last_ram <= 1'b1;
     end else if (start_hit) begin
       frame_open <= 1'b1;
       frame_stored <= store_start;
       frame_invalid <= sample_bad;
+      frame_gap <= eq_gap;
       frame_count <= 11'd1;
       if (store_start) begin
         frame_ram <= ~last_ram;
@@ -174,6 +177,7 @@ module frame_buffer (
       end
     end else if (sample_take && frame_open) begin
       frame_invalid <= frame_invalid | sample_bad;
+      frame_gap <= frame_gap | eq_gap;
       if (!frame_count[10]) begin
         frame_count <= frame_count + 11'd1;
       end
@@ -193,20 +197,23 @@ module frame_buffer (
   end
 
   // FRAME LENGTH
-  // A frame of more than 1024 samples leaves the count at 1024, outside the window as well.
+  // A frame of more than 1024 samples leaves the count at 1024, outside the window as well. A frame that
+  // holds a gap has lost samples, so only a frame without one counts as slipped.
   logic       length_outside;
+  logic       slipped;
   logic [1:0] slip_count;
   logic       slip_unlock;
   logic       unlock_held;
 
   assign length_outside = (frame_count < FRAME_SHORTEST) | (frame_count > FRAME_LONGEST);
-  assign slip_unlock = frame_close & length_outside & (slip_count == 2'd2);
+  assign slipped = length_outside & ~frame_gap & ~eq_gap;
+  assign slip_unlock = frame_close & slipped & (slip_count == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_count <= '0;
     end else if (frame_close) begin
-      if (!length_outside || slip_unlock) begin
+      if (!slipped || slip_unlock) begin
         slip_count <= '0;
       end else begin
         slip_count <= slip_count + 2'd1;

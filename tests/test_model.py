@@ -266,6 +266,17 @@ def test_adc_boundary():
     check_adc_boundary(run_case(CASES / "adc_boundary"))
 
 
+def test_frames_with_gaps_do_not_clear_the_lock():
+    """Three frames in a row that hold ADC resets are outside the window, but a gap explains their length,
+    so the lock stays and the frame after them is valid."""
+    case = run_case(CASES / "adc_reset")
+    channel = case.segments[0][-1].channel
+    gapped = [frame.gap and not model.Channel.FRAME_SHORTEST <= frame.length <= model.Channel.FRAME_LONGEST
+              for frame in channel.frames]
+    assert any(all(gapped[index:index + 3]) for index in range(len(gapped) - 2))
+    assert not frame_records(case, 0)[channel.frames[-1].seq]["invalid"]
+
+
 # EVENTS WITH THE CORE CLOCK HELD
 
 def test_hold_only_on_events_that_take_it():
