@@ -628,7 +628,7 @@ bcf260c  the reread's odd-slot bit of                 45,706 (7,198 flops)
          ``burst_timing`` read through a full case
          as well, because the bounded index still
          gave the reference an unknown value
-(next)   only frames without a gap count toward      46,069 (7,200 flops)
+ccab3ce  only frames without a gap count toward      46,069 (7,200 flops)
          the lock clear, because three frames with
          ADC resets cleared the lock and the frame
          after them was invalid (bench run
