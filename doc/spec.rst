@@ -154,7 +154,9 @@ The lock detector keeps a score (0 to 63, reset 0). For each valid error, the
 score rises by 1 if ``|e| < LOCK_THR`` and falls by 4 (not below 0)
 otherwise. Lock is set when the score reaches 48 and cleared when it falls
 below 16. The lock flag of a grid sample is the lock state after that
-sample's error.
+sample's error. The frame-length check (section Burst timing) can also
+clear the score. It then reads 0, and lock is clear, before the error of
+grid sample ``F + 4``, where ``F`` is the first sample of the next frame.
 
 Timing-loop budget. The loop from the interpolator's window to the NCO
 phase that selects the next window is 8 cycles at most. We plan 7:
@@ -181,8 +183,8 @@ LMS adaptation. Taps ``w[i]`` are signed 16-bit with 12 fractional bits. With
     a[m]   = z > (EQ_LEVEL >> 1) ? EQ_LEVEL : z < -(EQ_LEVEL >> 1) ? -EQ_LEVEL : 0
     err[m] = sat_16(a[m] - z[m])
 
-and then, if ``adapt_enable``, every tap moves by the error of four samples
-earlier::
+and then, if ``adapt_enable`` and the adaptation is not held (below), every
+tap moves by the error of four samples earlier::
 
     w[i] = sat_16(w[i] + ((err[m-4] * y[m-4-i] + r) >>> EQ_MU_SHIFT))
 
@@ -190,7 +192,31 @@ with ``r = 2^(EQ_MU_SHIFT-1)`` (0 when ``EQ_MU_SHIFT`` is 0), so that
 ``z[m+1]`` uses the taps after this update. The update is rounded
 rather than truncated, because a truncated update drifts every tap downward
 by half an LSB per sample. Samples and errors before
-the reset count as 0. The equalized sample ``z[m]`` keeps the lock, gap and
+the reset count as 0.
+
+Adaptation hold. A grid sample is a fault if it carries the gap flag, if its
+lock flag is clear, or if its decision and the one before are both nonzero.
+A fault holds the taps for the next 255 samples::
+
+    fault[m] = gap[m] or not lock[m] or (a[m] != 0 and a[m-1] != 0)
+    hold[m]  = fault[m] ? 255 : max(hold[m-1] - 1, 0)
+
+The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
+before the reset count as faults, with ``a = 0``.
+
+The hold exists because a decision-directed update is only as good as its
+decisions. After a gap or a phase jump the loop can stay for thousands of
+grid samples half a grid sample away from its usual point with the lock
+flag set, because the phase error is small there too. The equalized samples
+of a stripe then give two nonzero decisions in a row, which isolated
+stripes never give. Updates on such decisions drove the taps to a set that
+gives exactly that pair, and from which they did not return once the loop
+was back. In the directed run of repeated disables, reader 0 then found
+few frames, and those it found were invalid. The 255 samples outlast the
+longest stretch without a stripe inside a frame (240 samples between
+bursts), so a loop that stays off its point keeps the taps held from one
+burst to the next. The taps also stay where they are while the loop
+acquires and for 255 samples after a gap. The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
 the pipeline advances with the grid-sample strobe, not every core cycle.
 
@@ -241,12 +267,41 @@ A frame ``f`` runs from ``F[f]`` to ``F[f+1]``, and its sequence number is
 the count of boundaries before ``F[f]``, modulo 2^12 (the first frame is 0).
 The frame is invalid if its format is not correct, or if any of its samples
 ``m`` in ``[F[f], F[f+1])`` has the lock flag clear or the gap flag set, or
-if it holds more than 1024 samples (overrun). It is also invalid if sample
+if its length ``L = F[f+1] - F[f]`` lies outside the window of 958 to 962
+grid samples (below), which also covers a frame of more than 1024 samples. It is also invalid if sample
 ``F[f+1]``, the first of the next frame, has the gap flag set, because the
 frame's period ends at that sample's time stamp and a gap just before it
 shortens the period. A gap flag therefore invalidates the frame that holds
 the flagged sample, and also the frame before when the flagged sample is the
 first of its frame.
+
+Frame length. The loop holds the grid to the pattern, so a frame spans the
+960 grid samples of one pattern repeat, give or take what moves its two
+frame starts. Each start lies 104 samples after the last D stripe, so it
+moves with the lateral offset ``d``, and the length changes by the change
+of ``d`` between the two D bursts. We take the lateral offset to move by at
+most one grid sample from one frame to the next. A stripe index is the
+stripe's position rounded onto the grid, which adds at most one sample to
+the difference of two indices. At a constant speed error the integrator
+carries the error and the phase error does not grow. During a speed ramp
+that the loop follows, its phase lag is constant, and it changes by less
+than half a grid sample within a frame while the loop holds lock. So a
+frame of a locked loop spans ``960 +/- 2.5`` grid samples, and the window is
+958 to 962. A loop that does not follow a speed change slips whole grid
+samples in the long stretches without stripes. One slip between bursts A
+and B already moves ``position`` by about 136 of 65,536, and each slip
+changes ``L`` by one. Samples lost in the 64 samples before a frame start
+move that start along the tape, so the frame that it opens is also outside
+the window when more than two grid samples are lost there.
+
+A frame that holds a gap flag (its own, or that of the sample that ends
+it) is short by the lost samples and is invalid anyway, so it is not
+counted as slipped. Three slipped frames in a row, outside the window and
+without a gap, clear the lock score. One gap or phase jump leaves at most
+one such frame (the one whose start it moved), so only a loop that keeps
+slipping reaches three. The count starts again at 0 after the clear and
+after any other frame. The lock then falls for the loop to acquire again
+(at least 48 valid errors), and the filter keeps its state.
 
 PPM bit. From the stripe indices of a frame with correct format::
 
@@ -298,8 +353,8 @@ about 34 of 65,536.
 64 samples after the last D burst, so it moves with the reader's lateral
 offset, and a gap in those samples places it later on the tape. The frame
 then spans fewer or more grid samples than a pattern repeat, and the rate
-over the samples that it does span stays exact (a gap of 17 grid samples
-there would otherwise raise the velocity by 1.8%).
+over the samples that it does span stays exact. Within the window this is
+worth up to 0.2% of velocity, and a frame moved further is invalid.
 
 LPOS words. Each valid frame shifts its PPM bit into a 36-bit register.
 After a sync pattern the next 28 bits complete a word, which is emitted as an
@@ -550,6 +605,34 @@ commit   change and reason                           cells after synthesis
          floating clock leaves the port's select
          state undefined and a floating input can
          draw crowbar current
+30ca76c  the reread reads the stripe offsets of       46,003 (7,174 flops)
+         ``burst_timing`` only within the six
+         slots, because a read past the array in
+         an unreachable state gave an unknown value
+         that the equivalence proof had to accept
+         as any value
+5697144  equalizer adaptation held for 255 grid       46,015 (7,192 flops)
+         samples after a gap, a clear lock or two
+         nonzero decisions in a row, because
+         repeated disables of a reader left the
+         loop half a grid sample off its point
+         with lock set, and the updates drove the
+         taps to a wrong set (directed run)
+0caf2fb  a frame outside 958 to 962 grid samples     45,902 (7,198 flops)
+         invalid, and three such frames in a row
+         clear the lock score, because a loop that
+         did not follow a speed ramp slipped grid
+         samples and frames of 975 to 1,056 samples
+         were reported valid (model run)
+bcf260c  the reread's odd-slot bit of                 45,706 (7,198 flops)
+         ``burst_timing`` read through a full case
+         as well, because the bounded index still
+         gave the reference an unknown value
+ccab3ce  only frames without a gap count toward      46,069 (7,200 flops)
+         the lock clear, because three frames with
+         ADC resets cleared the lock and the frame
+         after them was invalid (bench run
+         ``adc_reset``)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

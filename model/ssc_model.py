@@ -133,6 +133,7 @@ class GridSample:
 
 class TimingLoop:
     FILTER_DELAY = 4
+    CLEAR_DELAY = 4
 
     def __init__(self):
         self.phase = 0
@@ -146,6 +147,11 @@ class TimingLoop:
         self.s_previous = 0
         self.score = 0
         self.lock = False
+        self.clear_countdown = 0
+
+    def clear_lock(self):
+        """Clears the lock score before the error of the fourth grid sample from now."""
+        self.clear_countdown = self.CLEAR_DELAY
 
     def update_lock(self, error, lock_thr):
         if abs(error) < lock_thr:
@@ -179,6 +185,11 @@ class TimingLoop:
             valid = s != 0 or self.s_previous != 0
             self.y_previous = y
             self.s_previous = s
+            if self.clear_countdown:
+                self.clear_countdown -= 1
+                if not self.clear_countdown:
+                    self.score = 0
+                    self.lock = False
             if valid:
                 self.update_lock(error, lock_thr)
             if valid and loop_enable:
@@ -200,13 +211,19 @@ class TimingLoop:
 # EQUALIZER
 
 class Equalizer:
+    ADAPT_HOLD = 255
+    HOLD_DELAY = 3
+
     def __init__(self, taps=None):
         self.taps = list(taps) if taps is not None else reset_taps()
         count = len(self.taps)
         self.y_history = deque([0] * (count + 4), maxlen=count + 4)
         self.error_history = deque([0] * 4, maxlen=4)
+        self.previous_decision = 0
+        # samples before the reset count as faults
+        self.hold_history = deque([self.ADAPT_HOLD] * self.HOLD_DELAY, maxlen=self.HOLD_DELAY)
 
-    def step(self, y, level, adapt_enable, mu_shift):
+    def step(self, y, level, adapt_enable, mu_shift, gap, lock):
         taps = self.taps
         history = self.y_history
         history.appendleft(y)
@@ -218,7 +235,13 @@ class Equalizer:
         decision = level if z > half else -level if z < -half else 0
         error = sat(decision - z, 16)
 
-        if adapt_enable:
+        fault = gap or not lock or (decision != 0 and self.previous_decision != 0)
+        self.previous_decision = decision
+        delayed_hold = self.hold_history[0]
+        previous_hold = self.hold_history[-1]
+        self.hold_history.append(self.ADAPT_HOLD if fault else max(previous_hold - 1, 0))
+
+        if adapt_enable and delayed_hold == 0:
             old_error = self.error_history[0]
             rounding = (1 << (mu_shift - 1)) if mu_shift else 0
             for i in range(len(taps)):
@@ -333,7 +356,7 @@ TIMING_STRIPES = ((0, 0), (0, 2), (1, 0), (1, 2), (2, 0), (2, 2))
 
 
 class Frame:
-    __slots__ = ("seq", "start", "length", "bad", "time", "stored", "buffer", "end_time",
+    __slots__ = ("seq", "start", "length", "bad", "gap", "time", "stored", "buffer", "end_time",
                  "stripes", "bursts", "start_input", "end_input", "record_index")
 
     def __init__(self, seq, start, time, input_index):
@@ -341,6 +364,7 @@ class Frame:
         self.start = start
         self.length = 0
         self.bad = False
+        self.gap = False
         self.time = time
         self.stored = False
         self.buffer = None
@@ -358,6 +382,9 @@ class Channel:
     BURST_GAP = 40
     FRAME_LEAD = 64
     BUFFER_SAMPLES = 1024
+    FRAME_SHORTEST = 958
+    FRAME_LONGEST = 962
+    SLIPS_TO_UNLOCK = 3
 
     def __init__(self, channel_id, registers=None, taps=None):
         self.channel_id = channel_id
@@ -381,6 +408,7 @@ class Channel:
         self.pending_starts = deque()
         self.boundary_count = 0
         self.frame = None
+        self.slips = 0
 
         self.buffers = [[None] * self.BUFFER_SAMPLES, [None] * self.BUFFER_SAMPLES]
         self.tags = [None, None]
@@ -424,7 +452,8 @@ class Channel:
         m = self.grid_index
         self.grid_index += 1
         level = registers[EQ_LEVEL]
-        z = self.equalizer.step(sample.y, level, registers[CH_CONTROL] & 4, registers[EQ_MU_SHIFT])
+        z = self.equalizer.step(sample.y, level, registers[CH_CONTROL] & 4, registers[EQ_MU_SHIFT], sample.gap,
+                                sample.lock)
         self.z_stream.append(z)
         self.lock_stream.append(sample.lock)
 
@@ -438,6 +467,8 @@ class Channel:
             frame.length += 1
             if sample.gap or not sample.lock:
                 frame.bad = True
+            if sample.gap:
+                frame.gap = True
 
         decision = self.detector.step(z, level)
         self.burst_timing(m - Detector.LATENCY, decision)
@@ -466,6 +497,7 @@ class Channel:
             # The period ends at this sample's time stamp, which a gap before it makes short.
             if sample.gap:
                 previous.bad = True
+                previous.gap = True
             self.finish_frame(previous)
 
     # burst timing
@@ -501,7 +533,12 @@ class Channel:
         self.frames.append(frame)
         channel = self.channel_id
         sizes = [len(burst) for burst in frame.bursts]
-        invalid = frame.bad or sizes != [5, 5, 4, 4] or frame.length > self.BUFFER_SAMPLES
+        outside = not self.FRAME_SHORTEST <= frame.length <= self.FRAME_LONGEST
+        self.slips = self.slips + 1 if outside and not frame.gap else 0
+        if self.slips == self.SLIPS_TO_UNLOCK:
+            self.slips = 0
+            self.loop.clear_lock()
+        invalid = frame.bad or sizes != [5, 5, 4, 4] or outside
         records = []
         if invalid:
             self.lpos.abort()

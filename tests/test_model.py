@@ -81,6 +81,47 @@ def test_divider_saturation():
     assert model.refine_fraction(20, 100, 40) == 32
 
 
+# EQUALIZER ADAPTATION HOLD
+# The centre tap delays a sample by two, and an update uses the error of four samples earlier, so a lone
+# stripe sample moves the centre tap six samples after it enters.
+
+def equalizer_run(samples):
+    """Runs (y, gap, lock) samples through a reset equalizer at level 256 and a shift of 4."""
+    equalizer = model.Equalizer()
+    for y, gap, lock in samples:
+        equalizer.step(y, 256, True, 4, gap, lock)
+    return equalizer.taps
+
+
+def zeros(count):
+    return [(0, False, True)] * count
+
+
+LONE = [(300, False, True)] + zeros(6)
+MOVED = [0, 0, 4096 + ((-44 * 300 + 8) >> 4), 0, 0, 0]
+
+
+def test_lone_stripe_sample_adapts():
+    assert equalizer_run(zeros(251) + LONE) == MOVED
+
+
+def test_reset_holds_adaptation():
+    assert equalizer_run(zeros(250) + LONE) == model.reset_taps()
+
+
+# A gap or a clear lock is a fault at its own sample, and a pair of stripe samples at the second
+# decision, two samples after it enters.
+@pytest.mark.parametrize("fault, held", [
+    ([(0, True, True)], 250),
+    ([(0, False, False)], 250),
+    ([(300, False, True), (300, False, True)], 252),
+])
+def test_fault_holds_adaptation_for_255_samples(fault, held):
+    start = zeros(300)
+    assert equalizer_run(start + fault + zeros(held) + LONE) == model.reset_taps()
+    assert equalizer_run(start + fault + zeros(held + 1) + LONE) == MOVED
+
+
 # CASE HELPERS
 
 class FlaggedChannel(model.Channel):
@@ -159,6 +200,36 @@ def test_speed_change():
     check_speed_change(run_case(CASES / "speed_change"))
 
 
+def test_unfollowed_ramp_gives_no_wrong_valid_frame():
+    """A ramp from step 2.0 to 2.2 that the loop does not follow slips grid samples in every frame. Such
+    frames are invalid, every valid frame keeps its position, and every third slipped frame in a row clears
+    the lock."""
+    reader = {"step": 2.0, "lateral": 6.0, "start": 100, "lpos_start": 31, "speed_changes": [[9000, 2.2, 30000]]}
+    cycles = 60000
+    valid, data = waveform.reader_signal(reader, cycles, np.random.default_rng([11, 0]))
+    channel = model.Channel(0, {model.LOOP_GAIN: 0x0B11})
+    clears = []
+    clear_lock = channel.loop.clear_lock
+    channel.loop.clear_lock = lambda: clears.append(len(channel.frames)) or clear_lock()
+    gap = True
+    for cycle in range(cycles):
+        if valid[cycle]:
+            channel.push(int(data[cycle]), gap)
+            gap = False
+
+    expected = (240 + reader["lateral"]) / 480 * 65536
+    fields = [frame_fields(record) for record in channel.records]
+    frames = [entry for entry in fields if entry["frame"]]
+    lengths = [frame.length for frame in channel.frames]
+    assert max(lengths) > 1040
+    assert sum(entry["invalid"] for entry in frames) >= 20
+    for entry, length in zip(frames, lengths):
+        if not entry["invalid"]:
+            assert abs(entry["position"] - expected) <= 64, f"frame {entry['seq']} of {length} samples"
+            assert abs(length - waveform.FRAME) <= 2
+    assert len(clears) >= 5
+
+
 def test_speed_profile_ramps_and_holds():
     reader = waveform.reader_settings({"step": 2.0, "speed_changes": [[100, 2.2, 200]]})
     step = waveform.step_profile(reader, np.array([0.0, 100.0, 200.0, 300.0, 400.0]))
@@ -168,7 +239,11 @@ def test_speed_profile_ramps_and_holds():
 # ADC RESET AT A FRAME BOUNDARY
 
 def check_adc_boundary(case):
-    """The gap flag lands on F[k] + offset, and the frames on either side are valid as the rule says."""
+    """The gap flag lands on F[k] + offset, and the frames on either side are valid as the rule says.
+
+    Samples lost just before F[k] move that frame start along the tape, so frame k then spans fewer grid
+    samples and is also invalid when its length leaves the window.
+    """
     placed = [event for event in case.scenario["events"] if "frame_start" in event]
     resets = sorted(event["cycle"] for event in case.events if event["kind"] == "adc_reset")
     assert len(placed) == len(resets)
@@ -181,12 +256,25 @@ def check_adc_boundary(case):
         assert flagged == channel.frames[k].start + offset
 
         invalid = {-1: {k - 1}, 0: {k - 1, k}, 1: {k}}[offset]
+        invalid |= {frame.seq for frame in channel.frames[k - 2:k + 2]
+                    if not model.Channel.FRAME_SHORTEST <= frame.length <= model.Channel.FRAME_LONGEST}
         for seq in range(k - 2, k + 2):
             assert records[seq]["invalid"] == (seq in invalid), f"frame {seq} around F[{k}] {offset:+d}"
 
 
 def test_adc_boundary():
     check_adc_boundary(run_case(CASES / "adc_boundary"))
+
+
+def test_frames_with_gaps_do_not_clear_the_lock():
+    """Three frames in a row that hold ADC resets are outside the window, but a gap explains their length,
+    so the lock stays and the frame after them is valid."""
+    case = run_case(CASES / "adc_reset")
+    channel = case.segments[0][-1].channel
+    gapped = [frame.gap and not model.Channel.FRAME_SHORTEST <= frame.length <= model.Channel.FRAME_LONGEST
+              for frame in channel.frames]
+    assert any(all(gapped[index:index + 3]) for index in range(len(gapped) - 2))
+    assert not frame_records(case, 0)[channel.frames[-1].seq]["invalid"]
 
 
 # EVENTS WITH THE CORE CLOCK HELD
