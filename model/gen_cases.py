@@ -150,9 +150,10 @@ class Segment:
         self.first_cycle = first_cycle
         self.exact = exact
         self.grid_cycles = []
+        self.taps = {}
 
 
-def run_reader(reader, valid, data, registers, events, cycles):
+def run_reader(reader, valid, data, registers, events, cycles, tap_cycles=()):
     windows = drop_windows(events, reader, cycles)
     dropped = np.zeros(cycles, dtype=bool)
     for start, end in windows:
@@ -176,6 +177,8 @@ def run_reader(reader, valid, data, registers, events, cycles):
             gap = True
         if segment is None:
             continue
+        if cycle in tap_cycles:
+            segment.taps[cycle] = list(segment.channel.equalizer.taps)
         if cycle in freezes:
             control = segment.channel.registers[model.CH_CONTROL]
             control = control | 8 if freezes[cycle] else control & ~8
@@ -338,6 +341,56 @@ def placed_run(stimulus, config, events, cycles):
     return segments[0]
 
 
+# TAP SNAPSHOTS
+
+def disable_cycles(events, reader):
+    return {int(event["cycle"]) for event in events if event["kind"] == "disable" and event.get("reader") == reader}
+
+
+def tap_snapshots(case):
+    """Taps of the disabled reader at each disable, in event order, tap 0 in the low 16 bits."""
+    lines = []
+    for event in sorted(case.events, key=lambda item: item["cycle"]):
+        if event["kind"] != "disable":
+            continue
+        reader = int(event.get("reader", 0))
+        taps = None
+        for segment in case.segments[reader]:
+            taps = segment.taps.get(int(event["cycle"]), taps)
+        if taps is None:
+            raise CaseError(f"reader {reader} is not running at its disable on cycle {event['cycle']}")
+        word = 0
+        for index, tap in enumerate(taps):
+            word |= (tap & 0xFFFF) << (16 * index)
+        lines.append(f"{word:0{4 * len(taps)}x}")
+    return lines
+
+
+# TRUE POSITION AND VELOCITY
+
+def true_values(case, index):
+    """Position and velocity that the pattern and the tape motion give each frame record (0 for LPOS).
+
+    The position comes from the lateral offset d at the frame start, (480 + 2 d) / 960 with 16
+    fractional bits. The velocity is the tape's mean speed over the frame's ADC cycles in grid samples
+    per input sample, with 14 fractional bits.
+    """
+    reader = waveform.reader_settings(case.readers[index])
+    tape = waveform.tape_position(reader, case.cycles)
+    lateral = waveform.lateral_offset(reader, case.cycles)
+    lines = []
+    for segment in case.segments[index]:
+        for record, frame in zip(segment.channel.records, segment.channel.record_frames):
+            if record >> 62 != 1:
+                lines.append("00000000")
+                continue
+            start, end = frame_span(segment, frame)
+            position = int(round((480 + 2 * lateral[start]) * 65536 / 960))
+            velocity = int(round((tape[end] - tape[start]) / (end - start) * 16384))
+            lines.append(f"{min(position, 0xFFFF):04x}{min(velocity, 0xFFFF):04x}")
+    return lines
+
+
 # SPEED CHANGES
 
 def speed_summary(reader, segment):
@@ -377,7 +430,7 @@ class Case:
         self.classes = [[], []]
         for index, (valid, data) in enumerate(self.stimulus):
             self.segments[index] = run_reader(index, valid, data, RegisterState(self.config), self.events,
-                                              self.cycles)
+                                              self.cycles, disable_cycles(self.events, index))
             self.classes[index] = record_classes(self.segments[index], self.events, index, valid)
 
     def records(self, index):
@@ -440,9 +493,20 @@ def generate(case_dir):
         counts["z"][index] = len(z_stream)
         counts["frames"][index] = len(frames)
 
+    # taps read back at each disable, and the true position and velocity of every record
+    snapshots = []
+    if case.scenario.get("read_taps"):
+        snapshots = tap_snapshots(case)
+        write_lines(case_dir / "taps.hex", snapshots)
+    truth = bool(case.scenario.get("truth"))
+    if truth:
+        for index in range(2):
+            write_lines(case_dir / f"truth{index}.hex", true_values(case, index) if index < len(stimulus) else [])
+
     meta = [cycles, counts["records"][0], counts["records"][1], len(config), counts["z"][0],
             counts["z"][1], counts["frames"][0], counts["frames"][1], len(events),
-            speed[0][0], speed[1][0], speed[0][1], speed[1][1]]
+            speed[0][0], speed[1][0], speed[0][1], speed[1][1], len(snapshots), int(truth),
+            int(bool(case.scenario.get("disables_in_traffic")))]
     meta += [0] * (16 - len(meta))
     write_lines(case_dir / "meta.hex", [f"{value & 0xFFFFFFFF:08x}" for value in meta])
     counts["notes"] = case.notes

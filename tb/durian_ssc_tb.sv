@@ -7,13 +7,27 @@ module durian_ssc_tb;
 
   localparam int STIM_MAX  = 131072;
   localparam int REC_MAX   = 4096;
-  localparam int Z_MAX     = 65536;
+  localparam int Z_MAX     = 131072;
   localparam int FRAME_MAX = 2048;
   localparam int EVENT_MAX = 64;
   localparam int CFG_MAX   = 64;
+  localparam int TAPS_MAX  = 64;
 
   localparam int TOL_POSITION  = 64;     // same as "tolerance" in every scenario.json
   localparam int TOL_VELOCITY  = 32;
+
+  // Taps read back at a disable in traffic. The write lands a few samples away from the model's fixed drop
+  // window, and each grid sample more or less moves a tap by one update, at most about 50 for the largest
+  // sample (400) and error (128, half the level) of a locked channel at EQ_MU_SHIFT 10. Two such updates,
+  // rounded up, give the tolerance.
+  localparam int TOL_TAP       = 128;
+
+  // A valid frame record against the pattern's true values. One grid sample of phase correction between
+  // bursts A and B moves the position by about 68 (twice the 34 that the spec gives for half a sample),
+  // and frames that the loop follows stay within 56 in the model. One grid sample that the loop slips
+  // inside a frame raises the velocity by 1/960, 7.8 at step 2.2, and followed frames stay within 3.
+  localparam int TRUE_POSITION = 68;
+  localparam int TRUE_VELOCITY = 6;
   localparam int ACK_TIMEOUT   = 2000;   // clk_reg cycles
   localparam int DRAIN_TIMEOUT = 40000;  // clk_core cycles
   localparam int EVENT_QUIET   = 8;      // ADC cycles of valid low around an exact event, as in gen_cases.py
@@ -167,6 +181,9 @@ module durian_ssc_tb;
   logic [15:0] z1         [0:Z_MAX-1];
   logic [47:0] frames0    [0:FRAME_MAX-1];
   logic [47:0] frames1    [0:FRAME_MAX-1];
+  logic [95:0] taps_expected [0:TAPS_MAX-1];
+  logic [31:0] truth0     [0:REC_MAX-1];
+  logic [31:0] truth1     [0:REC_MAX-1];
 
   int adc_cycles, cfg_count, event_count;
   int expect_count [2];
@@ -174,6 +191,9 @@ module durian_ssc_tb;
   int frame_count  [2];
   int speed_ratio  [2];   // velocity at the end over velocity at the start, 16 fractional bits (0: constant speed)
   int settled_seq  [2];   // first frame that starts after the reader's last speed ramp
+  int taps_count;         // tap sets read back at the disables
+  bit truth_present;      // true position and velocity of every record
+  bit traffic_disables;   // disables and enables fall between samples, outside a valid gap
 
   function automatic logic [63:0] expected_record(int ch, int index);
     return ch == 0 ? rec0[index] : rec1[index];
@@ -206,7 +226,10 @@ module durian_ssc_tb;
     speed_ratio[1]  = int'(meta[10]);
     settled_seq[0]  = int'(meta[11]);
     settled_seq[1]  = int'(meta[12]);
-    if (adc_cycles <= 0 || adc_cycles > STIM_MAX || cfg_count > CFG_MAX || event_count > EVENT_MAX ||
+    taps_count      = int'(meta[13]);
+    truth_present   = meta[14] != 0;
+    traffic_disables = meta[15] != 0;
+    if (adc_cycles <= 0 || adc_cycles > STIM_MAX || cfg_count > CFG_MAX || event_count > EVENT_MAX || taps_count > TAPS_MAX ||
         expect_count[0] > REC_MAX || expect_count[1] > REC_MAX || z_count[0] > Z_MAX || z_count[1] > Z_MAX ||
         frame_count[0] > FRAME_MAX || frame_count[1] > FRAME_MAX) begin
       fail($sformatf("case %s: meta.hex missing or out of the bench's sizes", case_dir));
@@ -223,6 +246,9 @@ module durian_ssc_tb;
     if (z_count[1] > 0)      $readmemh({case_dir, "/z1.hex"}, z1, 0, z_count[1] - 1);
     if (frame_count[0] > 0)  $readmemh({case_dir, "/frames0.hex"}, frames0, 0, frame_count[0] - 1);
     if (frame_count[1] > 0)  $readmemh({case_dir, "/frames1.hex"}, frames1, 0, frame_count[1] - 1);
+    if (taps_count > 0)      $readmemh({case_dir, "/taps.hex"}, taps_expected, 0, taps_count - 1);
+    if (truth_present && expect_count[0] > 0) $readmemh({case_dir, "/truth0.hex"}, truth0, 0, expect_count[0] - 1);
+    if (truth_present && expect_count[1] > 0) $readmemh({case_dir, "/truth1.hex"}, truth1, 0, expect_count[1] - 1);
   endtask
 
   // CLOCKS
@@ -410,6 +436,11 @@ module durian_ssc_tb;
   int          valid_after_mark    [2] = '{0, 0};
   int          valid_velocity [2][REC_MAX];   // velocity and sequence number of each valid frame record
   int          valid_seq      [2][REC_MAX];
+  bit          interval_checks = 0;           // frame records between the events of a reader are counted
+  int          interval_valid    [2] = '{0, 0};
+  int          interval_invalid  [2] = '{0, 0};
+  int          intervals_closed  [2] = '{0, 0};
+  int          truth_checked     [2] = '{0, 0};
 
   function automatic int distance(logic [15:0] a, logic [15:0] b);
     return a > b ? int'(a) - int'(b) : int'(b) - int'(a);
@@ -451,6 +482,27 @@ module durian_ssc_tb;
       made_class[ch][made[ch]]  = cls;
     end
     made[ch]++;
+  endfunction
+
+  function automatic void check_truth(int ch, int index, logic [63:0] got);
+    logic [31:0] truth = ch == 0 ? truth0[index] : truth1[index];
+    truth_checked[ch]++;
+    if (distance(got[31:16], truth[31:16]) > TRUE_POSITION || distance(got[15:0], truth[15:0]) > TRUE_VELOCITY)
+      fail($sformatf("reader %0d valid frame %0d: position %0d and velocity %0d, where the pattern gives %0d and %0d", ch,
+                     int'(got[55:44]), got[31:16], got[15:0], truth[31:16], truth[15:0]));
+  endfunction
+
+  // An event of a reader (a disable with its enable, or an ADC reset) leaves the frame that holds its
+  // flagged sample invalid, with the frame before it or one whose bursts the gap cut. Every later frame
+  // is valid once the channel has acquired again.
+  function automatic void close_interval(int ch, string what);
+    if (interval_valid[ch] == 0)
+      fail($sformatf("reader %0d: no valid frame record since its previous event, before %s", ch, what));
+    if (interval_invalid[ch] > 2)
+      fail($sformatf("reader %0d: %0d invalid frame records since its previous event, before %s", ch, interval_invalid[ch], what));
+    interval_valid[ch] = 0;
+    interval_invalid[ch] = 0;
+    intervals_closed[ch]++;
   endfunction
 
   function automatic void take_record(logic [63:0] got);
@@ -514,8 +566,11 @@ module durian_ssc_tb;
     note_made(ch, got, 1, expected_class(ch, index));
     expect_ptr[ch] = index + 1;
     received[ch]++;
+    if (truth_present && got[63:62] == 2'b01 && !got[60]) check_truth(ch, index, got);
 
     if (got[63:62] == 2'b01) begin
+      if (got[60]) interval_invalid[ch]++;
+      else interval_valid[ch]++;
       last_frame_seq[ch] = int'(got[55:44]);
       if (!got[60]) begin
         if (valid_frames[ch] < REC_MAX) begin
@@ -675,6 +730,29 @@ module durian_ssc_tb;
     port_put();
   endtask
 
+  // reads the taps of a disabled reader, whose datapath clock is stopped, against the model's at the disable
+  int taps_read = 0;
+
+  task automatic check_taps(int reader);
+    logic [31:0] data;
+    logic [15:0] expected;
+    int          worst = 0;
+    if (taps_read >= taps_count) begin
+      fail($sformatf("disable of reader %0d beyond the %0d tap sets in taps.hex", reader, taps_count));
+      return;
+    end
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      read_reg(ch_addr(reader, O_EQ_TAP + i), data);
+      expected = taps_expected[taps_read][16 * i +: 16];
+      if (distance(data[15:0] ^ 16'h8000, expected ^ 16'h8000) > worst) worst = distance(data[15:0] ^ 16'h8000, expected ^ 16'h8000);
+      if (distance(data[15:0] ^ 16'h8000, expected ^ 16'h8000) > TOL_TAP || data[31:16] !== {16{data[15]}})
+        fail($sformatf("reader %0d EQ_TAP%0d at disable %0d: expected %0d, got %0d", reader, i, taps_read,
+                       $signed(expected), $signed(data)));
+    end
+    $display("NOTE reader %0d taps at disable %0d: largest difference from the model %0d", reader, taps_read, worst);
+    taps_read++;
+  endtask
+
   function automatic int last_sample(int reader, int latest);
     int c = latest;
     while (c > 0 && !stim[c][reader ? 22 : 10]) c--;
@@ -756,6 +834,8 @@ module durian_ssc_tb;
                length, hold);
       case (kind)
         1: begin
+          if (interval_checks)
+            for (int ch = 0; ch < 2; ch++) close_interval(ch, $sformatf("the ADC reset at adc cycle %0d", cycle));
           if (hold > 0) held_adc_reset_event(length, hold);
           else adc_reset_event(length);
         end
@@ -767,8 +847,11 @@ module durian_ssc_tb;
           end else begin
             port_get();
             write_reg(A_CONFIG, kind == 4 ? (config_shadow & ~(32'h1 << reader)) : (config_shadow | (32'h1 << reader)));
-            expect_quiet(cycle - EVENT_QUIET, adc_cycle + EVENT_QUIET, kind == 4 ? "around the disable" : "around the enable",
-                         2'b01 << reader);
+            if (!traffic_disables)
+              expect_quiet(cycle - EVENT_QUIET, adc_cycle + EVENT_QUIET, kind == 4 ? "around the disable" : "around the enable",
+                           2'b01 << reader);
+            if (kind == 4 && taps_count > 0) check_taps(reader);
+            if (kind == 4 && interval_checks) close_interval(reader, $sformatf("the disable at adc cycle %0d", cycle));
             port_put();
           end
         end
@@ -806,10 +889,13 @@ module durian_ssc_tb;
     end
     start  = int'(frame_entry(ch, frame)[31:16]);
     length = int'(frame_entry(ch, frame)[15:0]);
+
+    // the grid index wraps at 2^16, and a checked frame lies within the last 2^16 samples of the case
+    while (start + 'h10000 < z_count[ch]) start += 'h10000;
     words  = (length > 1024 ? 1024 : length) / 2;
     if (last >= words) last = words - 1;
     for (int w = first; w <= last; w++) begin
-      int m = (start + 2 * w) & 'hFFFF;
+      int m = start + 2 * w;
       if (m + 1 >= z_count[ch]) begin
         fail($sformatf("reader %0d frame %0d word %0d lies beyond z%0d.hex", ch, seq, w, ch));
         return;
@@ -1285,9 +1371,22 @@ module durian_ssc_tb;
       "workload":
         for (int ch = 0; ch < 2; ch++)
           if (valid_frames[ch] == 0 || refined_frames[ch] == 0) fail($sformatf("no valid refined frame record of reader %0d", ch));
+      "adapt_disable": begin
+        for (int ch = 0; ch < 2; ch++) close_interval(ch, "the end of the run");
+        if (intervals_closed[0] < 16) fail($sformatf("reader 0: %0d event intervals, the case needs at least 16", intervals_closed[0]));
+        if (taps_read < 15) fail($sformatf("%0d tap sets read back, the case needs at least 15 disables", taps_read));
+      end
+      "speed_slip":
+        for (int ch = 0; ch < 2; ch++) begin
+          if (truth_checked[ch] == 0) fail($sformatf("reader %0d: no valid frame record checked against the pattern", ch));
+          if (((last_frame_seq[ch] - settled_seq[ch]) & 'hFFF) >= 'h800)
+            fail($sformatf("reader %0d: frame records end at %0d, before the ramp ends at frame %0d", ch, last_frame_seq[ch], settled_seq[ch]));
+        end
       default: ;
     endcase
-    if (speed_ratio[0] != 0 || speed_ratio[1] != 0) after_speed_change();
+
+    // a case with true values is held to them instead, since its ramp need not be followed
+    if ((speed_ratio[0] != 0 || speed_ratio[1] != 0) && !truth_present) after_speed_change();
   endtask
 
   // REGISTER MAP TEST
@@ -1505,6 +1604,8 @@ module durian_ssc_tb;
       "stress":      case_dir = "tests/cases/stress";
       "speed_change": case_dir = "tests/cases/speed_change";
       "adc_boundary": case_dir = "tests/cases/adc_boundary";
+      "adapt_disable": case_dir = "tests/cases/adapt_disable";
+      "speed_slip":  case_dir = "tests/cases/speed_slip";
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -1529,6 +1630,7 @@ module durian_ssc_tb;
       stall_count = 2;
     end
     if (test_name == "workload") history_depth = 128;
+    if (test_name == "adapt_disable") interval_checks = 1;
 
     adc_offset = 0.5 + real'(rand_range(0, 240)) / 10.0;
     reg_offset = 0.5 + real'(rand_range(0, 390)) / 10.0;
