@@ -204,8 +204,10 @@ def frame_span(segment, frame):
     return start, end
 
 
-def record_classes(segments, events, reader, valid):
-    # each window gives the class of the frames that overlap it and of those after it
+def record_classes(segments, events, reader, valid, in_traffic=False):
+    # Each window gives the class of the frames that overlap it and of those after it. After a disable
+    # in traffic the loop acquires again from a phase that the model does not know, so class 3 keeps
+    # only the record type and the frame sequence number.
     disruptive = []
     for event in events:
         kind = event["kind"]
@@ -221,7 +223,12 @@ def record_classes(segments, events, reader, valid):
             disruptive.append((low, high, 2, 0 if exact else 1))
         elif kind in ("disable", "enable") and event.get("reader") == reader:
             exact = quiet(valid, cycle - EVENT_QUIET, cycle + ENABLE_TAIL + EVENT_QUIET)
-            disruptive.append((cycle, cycle + ENABLE_TAIL, 0 if exact else 2, 0 if exact else 1))
+            if exact:
+                disruptive.append((cycle, cycle + ENABLE_TAIL, 0, 0))
+            elif in_traffic:
+                disruptive.append((cycle, cycle + ENABLE_TAIL, 3, 3))
+            else:
+                disruptive.append((cycle, cycle + ENABLE_TAIL, 2, 1))
     freezes = [int(event["cycle"]) for event in events
                if event["kind"] in ("freeze", "unfreeze") and event.get("reader") == reader]
 
@@ -431,7 +438,8 @@ class Case:
         for index, (valid, data) in enumerate(self.stimulus):
             self.segments[index] = run_reader(index, valid, data, RegisterState(self.config), self.events,
                                               self.cycles, disable_cycles(self.events, index))
-            self.classes[index] = record_classes(self.segments[index], self.events, index, valid)
+            self.classes[index] = record_classes(self.segments[index], self.events, index, valid,
+                                                 bool(self.scenario.get("disables_in_traffic")))
 
     def records(self, index):
         return [record for segment in self.segments[index] for record in segment.channel.records]
