@@ -249,3 +249,11 @@ sources.VSS = [
   ["met5", 10.92, 1683.68], ["met5", 2616.60, 1683.68],
   ["met5", 10.92, 1710.88], ["met5", 2616.60, 1710.88],
 ]
+
+# BENCH RUNS BEYOND DESIGN.JSON
+# Both fail on the present design and stand in signoff/pending: adapt_disable for the tap adaptation
+# under repeated disables in traffic, speed_slip for slipped frames reported valid.
+[[extra_bench]]
+top = "durian_ssc_tb"
+files = ["tb/durian_ssc_tb.sv"]
+plusargs = ["+test=adapt_disable", "+test=speed_slip"]
