@@ -256,42 +256,85 @@ clock-report-route: $(BUILD)/route/route.odb
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_route/clock_report_route.log
 
 # HAND-OFF VIEWS
-# The views come from the final layout, or from the routed one while no final layout exists. Without a
-# final GDS the routed DEF is merged here, with the kit's SRAM LEFs because a routing run rewrites the
-# build's copies. VIEWS_FROM can name a copy of either folder.
+# The views come from the final layout, which a clean checkout builds first. VIEWS_FROM can name a copy
+# of the final folder.
 VIEWS        := build/views
-VIEWS_FROM   ?= $(if $(wildcard $(BUILD)/final/$(TOP).gds),$(BUILD)/final,$(BUILD)/route)
+VIEWS_FROM   ?= $(BUILD)/final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_STEPS   := layout func shift $(VIEW_CORNERS)
 
-.PHONY: views
+VIEWS_BAD    := build/views_bad
+LIBERTY_BAD  := $(VIEWS)/$(TOP)_ss_100C_1v60.lib
 
-# The layout session writes the abstract, netlist, parasitics and constraints, and each corner's timing
-# model follows in a session of its own.
-views:
+export VIEWS_DIR  := $(VIEWS)
+export VIEWS_WORK := build/views_work
+
+.PHONY: views views-bad
+
+# Run a views script, keep its log and stop on a failure.
+define view_step
+	VIEWS_FROM=$(VIEWS_FROM) $(1) > $(VIEWS)/log/$(2).log 2>&1 || { tail -20 $(VIEWS)/log/$(2).log; exit 1; }
+endef
+
+# The layout session writes the abstract, netlists and parasitics, each mode's constraints follow, and
+# each corner's timing model is written in a session of its own. The project's own checks then judge
+# the abstract against the layout and each model against the netlist, and the rule compliance report is
+# written from the rule report. Every check runs, and the target fails if any did.
+views: $(if $(wildcard $(VIEWS_FROM)/$(TOP).gds),,$(BUILD)/final/$(TOP).gds)
 	@test -f $(VIEWS_FROM)/$(TOP).def || { echo "no layout in $(VIEWS_FROM)"; exit 1; }
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/log
-	@for step in layout $(VIEW_CORNERS); do \
-	  VIEWS_DIR=$(VIEWS) VIEWS_FROM=$(VIEWS_FROM) VIEWS_STEP=$$step $(PNR) flow/views.tcl > $(VIEWS)/log/$$step.log 2>&1 \
-	    || { tail -20 $(VIEWS)/log/$$step.log; exit 1; }; \
-	  grep -E '^(views|no final|reserved|met4|abstract|parasitics|constraints|timing model)' $(VIEWS)/log/$$step.log; \
+	@rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS)/log $(VIEWS_WORK)
+	@for step in $(VIEW_STEPS); do \
+	  $(call view_step,VIEWS_STEP=$$step $(PNR) flow/views.tcl,$$step); \
+	  grep -E '^(views|reserved|met4|abstract|parasitics|constraints|timing model)' $(VIEWS)/log/$$step.log; \
 	done
-	@tclsh flow/check_abstract.tcl $(VIEWS)/$(TOP).lef $(VIEWS_FROM)/$(TOP).def $(BUILD)/rules/rules.tcl \
-	  > $(VIEWS)/log/check_abstract.log; status=$$?; cat $(VIEWS)/log/check_abstract.log; exit $$status
-	@if [ -f $(VIEWS_FROM)/$(TOP).gds ]; then \
-	  cp $(VIEWS_FROM)/$(TOP).gds $(VIEWS)/$(TOP).gds && echo "gds: copied from $(VIEWS_FROM)"; \
-	else \
-	  echo "gds: no final GDS in $(VIEWS_FROM), merged from its routed DEF"; \
-	  $(PYTHON_EXE) flow/gds_merge.py --def $(VIEWS_FROM)/$(TOP).def --top $(TOP) \
-	    --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	    --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-	    $(foreach name,$(SRAMS),--lef $(KIT)/sky130_sram_macros/lef/$(name).lef) \
-	    --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
-	    $(foreach name,$(SRAMS),--gds $(KIT)/sky130_sram_macros/gds/$(name).gds) --out $(VIEWS)/$(TOP).gds \
-	    > $(VIEWS)/log/gds.log 2>&1 || { tail -20 $(VIEWS)/log/gds.log; exit 1; }; \
-	  cat $(VIEWS)/log/gds.log; \
-	fi
-	@rm -rf $(VIEWS)/work
-	@ls -l $(VIEWS)
+	@cp $(VIEWS_FROM)/$(TOP).gds $(VIEWS)/$(TOP).gds && cmp -s $(VIEWS_FROM)/$(TOP).gds $(VIEWS)/$(TOP).gds && \
+	  echo "gds: $(VIEWS)/$(TOP).gds, the final GDS merged with the cells' and SRAMs' layouts"
+	@status=0; \
+	$(PNR) flow/check_abstract.tcl > $(VIEWS)/log/check_abstract.log 2>&1 || status=1; \
+	grep -E '^(outline|pins|met[1-4]|reserved|block|u_|FAIL|ABSTRACT)' $(VIEWS)/log/check_abstract.log; \
+	grep -q '^ABSTRACT PASS' $(VIEWS)/log/check_abstract.log || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	  for view in netlist model; do \
+	    CHECK_CORNER=$$corner CHECK_VIEW=$$view $(PNR) flow/check_liberty.tcl \
+	      > $(VIEWS)/log/check_liberty_$${view}_$$corner.log 2>&1 || status=1; \
+	  done; \
+	  grep -E '^(FAIL|clock|arcs|liberty|LIBERTY)' $(VIEWS)/log/check_liberty_model_$$corner.log; \
+	  grep -q "^LIBERTY PASS $$corner" $(VIEWS)/log/check_liberty_model_$$corner.log || status=1; \
+	done; \
+	RULE_STAGE=route $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
+	python3 flow/compliance_report.py --log $(VIEWS)/log/rule_report.log --rules $(BUILD)/rules/rules.tcl \
+	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --out $(VIEWS)/rule_compliance.rst || status=1; \
+	ls -l $(VIEWS); \
+	if [ $$status -ne 0 ]; then echo "VIEWS FAIL"; exit 1; fi; \
+	echo "VIEWS PASS"
+
+# Each view check must fail on a damaged copy of its view, with its own message.
+define expect_failure
+	@if $(2) > $(VIEWS_BAD)/$(1).log 2>&1; then echo "$(1): the check passed the bad case"; exit 1; fi; \
+	grep -q "$(3)" $(VIEWS_BAD)/$(1).log || { echo "$(1): the check failed, but not with '$(3)'"; exit 1; }; \
+	echo "$(1): fails with '$(3)'"
+endef
+
+views-bad:
+	@test -f $(VIEWS_WORK)/layout.odb || { echo "no views work folder, run make views first"; exit 1; }
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@python3 flow/damage_views.py lef-drop-pin $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/drop_pin.lef pos_valid
+	$(call expect_failure,drop_pin,CHECK_LEF=$(VIEWS_BAD)/drop_pin.lef $(PNR) flow/check_abstract.tcl,FAIL: pin pos_valid is missing)
+	@python3 flow/damage_views.py lef-drop-strip $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/drop_strip.lef
+	$(call expect_failure,drop_strip,CHECK_LEF=$(VIEWS_BAD)/drop_strip.lef $(PNR) flow/check_abstract.tcl,met4 shapes of the block are not covered)
+	@python3 flow/damage_views.py lef-block-track $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/block_track.lef
+	$(call expect_failure,block_track,CHECK_LEF=$(VIEWS_BAD)/block_track.lef $(PNR) flow/check_abstract.tcl,blocked in the abstract where the layout leaves them open)
+	@python3 flow/damage_views.py lib-drop-arcs $(LIBERTY_BAD) $(VIEWS_BAD)/drop_arcs.lib pos_ready
+	$(call expect_failure,drop_arcs,CHECK_LIBERTY=$(VIEWS_BAD)/drop_arcs.lib CHECK_CORNER=ss_100C_1v60 CHECK_VIEW=model \
+	  $(PNR) flow/check_liberty.tcl,FAIL: pin pos_ready has no setup_rising arc)
+	@python3 flow/damage_views.py lib-shift-latency $(LIBERTY_BAD) $(VIEWS_BAD)/shift_latency.lib clk_core 0.05
+	$(call expect_failure,shift_latency,CHECK_LIBERTY=$(VIEWS_BAD)/shift_latency.lib CHECK_CORNER=ss_100C_1v60 CHECK_VIEW=model \
+	  $(PNR) flow/check_liberty.tcl,FAIL: clk_core late latency differs)
+	@python3 flow/damage_views.py log-drop-line $(VIEWS)/log/rule_report.log $(VIEWS_BAD)/rule_report.log "padding violations:"
+	$(call expect_failure,drop_line,python3 flow/compliance_report.py --log $(VIEWS_BAD)/rule_report.log \
+	  --rules $(BUILD)/rules/rules.tcl --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --out $(VIEWS_BAD)/rule_compliance.rst,no line of the form padding violations)
+	@echo "every view check fails on its bad case"
 
 # SIGN-OFF
 # Rebuilds the layout and the hand-off views, runs the project's own checks and then the sign-off

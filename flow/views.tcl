@@ -4,7 +4,7 @@ set top        durian_ssc
 set build      $::env(FLOW_BUILD)
 set views      $::env(VIEWS_DIR)
 set step       $::env(VIEWS_STEP)
-set work       $views/work
+set work       $::env(VIEWS_WORK)
 set kit        $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib   $kit/sky130_fd_sc_hd
 set sram_names {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
@@ -74,13 +74,15 @@ if {$step eq "layout"} {
     error "[llength $clashes] nets share their names with instances: [join $clashes]"
   }
 
-  # NETLIST
-  # Fill and tap cells have no timing view, so they are left out.
+  # NETLISTS
+  # Fill and tap cells have no timing view, so they are left out of the timing netlist. The netlist with
+  # supplies keeps every cell, as LVS at the top needs.
   write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_*} $views/$top.v
+  write_verilog -include_pwr_gnd $views/${top}_power.v
 
   # RESERVED TRACK CORRIDORS
   # A corridor is the track's wire with its spacing on both sides. Any block met4 shape that reaches into
-  # it, and every macro outline across it, blocks the corridor over its height.
+  # it blocks the corridor over its height.
   set reserved [reserved_tracks]
   set clearance [reserved_clearance]
   set first [lindex $reserved 0]
@@ -117,11 +119,29 @@ if {$step eq "layout"} {
     }
   }
 
+  # An SRAM blocks a corridor only under its own met4, obstructions and pins, so that the top keeps the
+  # track between them.
+  set rect [odb::Rect]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      block_corridors [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach part $boxes {
+      if {[$part getTechLayer] eq "NULL" || [[$part getTechLayer] getName] ne "met4"} {
+        continue
+      }
+      $rect init [$part xMin] [$part yMin] [$part xMax] [$part yMax]
+      [$inst getTransform] apply $rect
+      block_corridors [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1
     }
   }
 
@@ -268,10 +288,10 @@ if {$step eq "layout"} {
     puts "parasitics $corner: $rc_rules($corner) rules, $views/${top}_$corner.spef"
   }
 
-  # CONSTRAINTS
-  # The views take the block constraints without set_driving_cell, which names a slow-corner cell and
-  # would be counted into every arc of the model. The flow mode is kept, with scan_en and test_mode free,
-  # so that the scan ports keep their arcs.
+  # MODEL CONSTRAINTS
+  # The timing models take the block constraints without set_driving_cell, which names a slow-corner
+  # cell and would be counted into every arc. The flow mode is kept, with scan_en and test_mode free, so
+  # that the scan ports keep their arcs.
   set in [open constraints/$top.sdc]
   set lines [split [read $in] \n]
   close $in
@@ -282,14 +302,21 @@ if {$step eq "layout"} {
   set out [open $work/model.sdc w]
   puts -nonewline $out [join $kept \n]
   close $out
+  exit
+}
 
+# MODE CONSTRAINTS
+# Each mode is read in a session of its own, on the slow corner's parasitics, so that the port budgets
+# are written against this layout's clock arrival.
+if {$step in {func shift}} {
+  read_db $work/layout.odb
   read_timing_libraries ss_100C_1v60
   read_spef $views/${top}_ss_100C_1v60.spef
   set ::clock_tree_built 1
-  read_sdc $work/model.sdc
-  write_sdc $views/$top.sdc
-  restamp $views/$top.sdc
-  puts "constraints: $views/$top.sdc"
+  read_sdc constraints/$step.sdc
+  write_sdc $views/${top}_$step.sdc
+  restamp $views/${top}_$step.sdc
+  puts "constraints $step: $views/${top}_$step.sdc"
   exit
 }
 
