@@ -42,9 +42,6 @@ if {$step eq "layout"} {
   # LAYOUT
   set source $::env(VIEWS_FROM)
   puts "views from $source/$top.def"
-  if {![file exists $source/$top.gds]} {
-    puts "no final layout: $source holds the routed DEF without a GDS, so the views come from the routed layout"
-  }
   read_lef $cell_lib/techlef/sky130_fd_sc_hd__nom.tlef
   read_lef $cell_lib/lef/sky130_fd_sc_hd.lef
   # The kit's SRAM LEFs are read, because the run-time copies in the build are rewritten by every
