@@ -340,9 +340,9 @@ views-bad:
 # Rebuilds the layout and the hand-off views, runs the project's own checks and then the sign-off
 # command. Every step runs even after one fails, and the target fails if any did.
 .PHONY: signoff
-signoff: final views
+signoff: final
 	@status=0; \
-	for target in rule-report-route clock-report-route check-floorplan scan-sim xcheck; do \
+	for target in views rule-report-route clock-report-route check-floorplan scan-sim xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	signoff run signoff/$(TOP).toml -j 8 || status=1; \
