@@ -530,8 +530,54 @@ core at 46% starting utilization              4,513,824 um2
 die (3:2), core inset 10 um                   2,627.52 x 1,751.68 um
 ============================================  ==========================
 
-The outline is derived by ``flow/floorplan.tcl`` from the synthesized
-netlist, and these are the figures that the limits take at freeze.
+The outline was derived from the synthesized netlist as follows, and these
+are the figures that the limits take at freeze.
+
+* Standard cells count at their placed size, flip-flops at the size of
+  their scan twins, which replace them before placement.
+* A tap (0.46 um) every two tap distances (2 x 14 um) along each row takes
+  1.64% of the rows. The rows cut by the SRAMs and their halos, about
+  ``(h + 2 x 10) (w + 10)`` for each turned SRAM of ``w x h`` on a core
+  edge, get no taps.
+* The core is ``(cells + SRAMs - 0.0164 x rows lost) / (0.46 - 0.0164)``.
+* A 3:2 die with the core inset 10 um on each side gives
+  ``(1.5 H - 20) (H - 20) = core``, so ``H = (50 + sqrt(100 + 6 core)) / 3``
+  = 1,751.38 um, rounded to 644 whole rows of 2.72 um.
+
+The outline is fixed in ``flow/floorplan.tcl``: die 2,627.52 x 1,751.68 um,
+core 10.12 to 2,617.40 um by 10.88 to 1,740.80 um (2,607.28 x 1,729.92 um,
+4,510,386 um2) after the core is cut to whole sites and rows.
+
+The floorplan check reports the starting utilization that a netlist gives
+on this outline and fails outside 46% +/- 1 point:
+
+==================================================  ==================
+figure                                              value
+==================================================  ==================
+one point of starting utilization                   45,104 um2
+cell area at freeze, flops at scan size             509,226 um2
+one point as share of the cell area                 8.9%, about 4,000
+                                                    cells
+largest change after freeze so far                  +62 cells, +0.02
+                                                    points
+growth from starting to final utilization           +1.2 points
+(route-09)
+==================================================  ==================
+
+A point either way is the tolerance for these reasons:
+
+* Downward, a netlist a point smaller has lost about 4,000 cells. No fix
+  removes that much, so synthesis has dropped logic.
+* Upward, a point is more than sixty times the largest change after freeze
+  so far, so ordinary fixes stay well inside it. A change of that size is a
+  new unit, and the plan should be reviewed before it goes in.
+* At the upper bound the final utilization would be about 48.3%. The
+  channel logic is placed at a target density of 0.6 in a region about
+  1,170 um wide that holds it with room to spare, so more logic widens the
+  region rather than its density, and the routed layouts leave every layer
+  below 30% average use. What the larger region costs is clock insertion
+  delay, whose margin is small (see Clock tree), so the bound is kept at
+  one point rather than set by routing.
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~

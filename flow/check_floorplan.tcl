@@ -25,23 +25,39 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # OUTLINE
+# The outline is frozen with the RTL.
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [ord::microns_to_dbu 2627.52] \
+  && [$die yMax] == [ord::microns_to_dbu 1751.68]}] [format "die %.2f x %.2f um (frozen 2627.52 x 1751.68 um)" \
+  [um [$die dx]] [um [$die dy]]]
 set ratio [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($ratio - 1.5) < 0.002}] [format "die %.1f x %.1f um, ratio %.4f (3:2)" [um [$die dx]] [um [$die dy]] $ratio]
+check [expr {abs($ratio - 1.5) < 0.002}] [format "die ratio %.4f (3:2)" $ratio]
 set insets [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
 check [expr {[tcl::mathfunc::min {*}$insets] >= [ord::microns_to_dbu 10.0] && [tcl::mathfunc::max {*}$insets] < [ord::microns_to_dbu 11.0]}] \
   "core inset [lmap inset $insets {um $inset}] um (10 um)"
 
 # UTILIZATION
-# Starting utilization counts cells, taps and macros over the core. The outline is rounded to whole
-# rows from an estimate of the taps, so half a point either way is allowed.
-set area 0.0
+# Starting utilization counts cells, taps and macros over the core. The frozen outline was sized for 46%,
+# and a netlist more than one point away from it is not the frozen design.
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match *__tapvpwrvgnd_* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-check [expr {abs($utilization - 46.0) <= 0.5}] [format "starting utilization %.2f%% (46%% within 0.5 points)" $utilization]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+puts [format "utilization: cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2" \
+  $cell_area $tap_area $macro_area $core_area]
+check [expr {abs($utilization - 46.0) <= 1.0}] [format "starting utilization %.2f%% (46%% within 1 point)" $utilization]
 
 # MACROS
 set reserved [reserved_tracks]

@@ -13,50 +13,17 @@ proc dbu {microns} {
 }
 
 # OUTLINE
-# The die is 3:2, with its core sized for 46% starting utilization by the synthesized cells, the taps
-# and the six SRAMs. Flip-flops count at the size of their scan twins, which replace them before
-# placement. Taps are estimated from the rows left outside the SRAM halos.
-set utilization 0.46
+# The outline is frozen with the RTL and no longer follows the netlist.
+set die_width 2627.52
+set die_height 1751.68
 set core_inset 10.0
-set halo 10.0
-set tap_distance 14
-set db [ord::get_db]
-
-set cell_area 0.0
-set macro_area 0.0
-set macro_rows_lost 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
-  set height [ord::dbu_to_microns [$master getHeight]]
-  if {[$master isBlock]} {
-    # Turned and flush with the north or south core edge, so the halo takes rows on three sides.
-    set macro_area [expr {$macro_area + $width * $height}]
-    set macro_rows_lost [expr {$macro_rows_lost + ($height + 2 * $halo) * ($width + $halo)}]
-    continue
-  }
-  if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> kind]} {
-    set width [ord::dbu_to_microns [[$db findMaster sky130_fd_sc_hd__s$kind] getWidth]]
-  }
-  set cell_area [expr {$cell_area + $width * $height}]
-}
-
-# A tap every two tap distances along each row.
-set tap_master [$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-set tap_share [expr {[ord::dbu_to_microns [$tap_master getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area - $tap_share * $macro_rows_lost) / ($utilization - $tap_share)}]
-
-# (1.5 H - 2 inset) (H - 2 inset) = core area, with H rounded to whole rows.
-set row_height [ord::dbu_to_microns [[$tap_master getSite] getHeight]]
-set die_height [expr {(5 * $core_inset + sqrt($core_inset ** 2 + 6 * $core_area)) / 3}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width  [expr {1.5 * $die_height}]
-puts [format "outline: cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2, die %.2f x %.2f um" \
-  $cell_area [expr {$tap_share * ($core_area - $macro_rows_lost)}] $macro_area $core_area $die_width $die_height]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 make_tracks
+
+set halo 10.0
+set tap_distance 14
 
 set core [$block getCoreArea]
 
