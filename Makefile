@@ -115,6 +115,17 @@ equiv: $(BUILD)/$(EQUIV_FROM)/$(EQUIV_FROM).odb
 	  EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_DIR=$(BUILD)/equiv $(EQUIVALENCE))
 	@grep -E '^(reference finding|equivalence)|Verdict' $(BUILD)/equiv/equiv.log
 
+# PIN-ACCESS TRIAL
+# One turned frame SRAM routed alone with its port-0 pins on registers and its port-1 pins tied, placed as
+# the floorplan places it (gap) and with its pin column on a reserved track (track).
+.PHONY: pin-trial
+pin-trial: $(BUILD)/rules/rules.tcl
+	@for placement in gap track; do \
+	  TRIAL_DIR=$(BUILD)/pin_trial TRIAL_PLACEMENT=$$placement $(PNR) flow/pin_access_trial.tcl \
+	    > $(BUILD)/pin_trial_$$placement.log 2>&1 || { tail -20 $(BUILD)/pin_trial_$$placement.log; exit 1; }; \
+	  grep -E '^(column shift|pin trial)' $(BUILD)/pin_trial_$$placement.log; \
+	done
+
 # CONTINUOUS INTEGRATION
 # A sign-off step passes on SIGNOFF PASS or PARTIAL. OPEN exits 0 as well, so the verdict line is read
 # beside the exit code.
@@ -232,6 +243,12 @@ rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_
 	  { echo "rule report failed, but not on $$net"; exit 1; }; \
 	echo "rule report fails on $$net as it must"
 
+# Every port-1 pin of the six SRAMs must be driven by a tie cell and touched by a routed wire of its net.
+.PHONY: check-ties
+check-ties: $(BUILD)/route/route.odb
+	$(call run_stage,check_ties,$(PNR) flow/check_ties.tcl)
+	@grep -E '^(port-1|  |TIES)' $(BUILD)/check_ties/check_ties.log
+
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 	@mkdir -p $(BUILD)/final
 	cp $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def
@@ -299,7 +316,7 @@ views:
 .PHONY: signoff
 signoff: final views
 	@status=0; \
-	for target in rule-report-route clock-report-route check-floorplan scan-sim xcheck; do \
+	for target in rule-report-route clock-report-route check-floorplan check-ties scan-sim xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	signoff run signoff/$(TOP).toml -j 8 || status=1; \

@@ -438,17 +438,66 @@ about 2,591 x 1,727 um (core about 2,571 x 1,707 um).
 
 Each row holds, from the west edge, frame SRAM 0 (pins east), a 120 um
 access channel, frame SRAM 1 (pins west), a 60 um channel and the history
-SRAM (pins east), ending about 1,411 um into the core. Reader 1's row lies
+SRAM (pins east), ending about 1,440 um into the core. Reader 1's row lies
 along the north edge and reader 0's along the south edge as its mirror
-image. The band between the rows is 1,707 - 2 x 683.1 = 341 um high under
-the frame SRAMs and 1,707 - 2 x 479.78 = 747 um under the histories. The
-channel logic fills the region east of the rows, about 1,160 um wide, reader
-1 in the north half and reader 0 in the south half.
+image. The band between the rows is 1,729.92 - 2 x (683.1 + 26.32) = 311 um
+high under the frame SRAMs and 1,729.92 - 2 x (479.78 + 26.32) = 718 um
+under the histories. The channel logic fills the region east of the rows,
+about 1,170 um wide, reader 1 in the north half and reader 0 in the south
+half.
 
 The SRAMs are turned a quarter so that their port-0 pins form one column on
 a vertical edge. Every fifth met4 track (4.6 um apart) is reserved, and each
 macro is placed so that its pin column and the met4 stubs that reach it lie
 in a gap between two reserved tracks.
+
+Port 1 of every SRAM is tied inactive, and its pins lie on the other three
+edges of the turned macro:
+
+==============================  ===============  ==========================
+pins (frame SRAM / history)     layer            edge
+==============================  ===============  ==========================
+``clk1``, ``addr1[1:0]`` /      met4             far vertical edge
+``clk1``, ``addr1[0]``
+``csb1``, ``addr1[6:2]`` /      met3             edge along the core edge
+``csb1``, ``addr1[3:1]``
+``addr1[8:7]`` / ``addr1[7:4]`` met4             port-0 edge, core end
+==============================  ===============  ==========================
+
+Each group of port-1 pins on one edge gets a tie cell of its own, placed
+just outside the 10 um halo facing the group, and its net is kept from
+repair (24 tie cells). A tie cell needs a row beside its group, so no macro
+is flush with a core edge that faces port-1 pins:
+
+* Each row lies 26.32 um from its north or south core edge, the 10 um halo
+  and six placement rows.
+* Frame SRAM 0 lies 26.2 um from the west core edge, which leaves rows of
+  16.2 um beside its halo. Rows narrower than 14 um beside a macro get no
+  tap.
+
+The far-edge met4 pins are reached by a met3 stub and a via at the macro
+edge, because the macro's met3 obstruction 0.62 um inside the edge leaves no
+room for the via further in. The via's met4 landing (0.33 um) must be clear
+of the reserved tracks, whether it sits on the pin or straddles the edge.
+The two edges of a frame SRAM are 416.54 um apart, 2.54 um more than a whole
+number of gaps, so the column with its 1.5 um stubs and the far-edge
+landings can both be clear only within a window of about 0.25 um. The
+floorplan takes the shift with the widest margin in that window:
+
+==============  =========================  ==============
+macro           shift from the row plan    least margin
+==============  =========================  ==============
+frame SRAM 0    -1.765 um                  0.125 um
+frame SRAM 1    -0.835 um                  0.125 um
+history SRAM    -1.260 um                  0.065 um
+==============  =========================  ==============
+
+Before this placement the far-edge pins of the frame SRAMs sat on a
+reserved track, and the router reached the history SRAMs' far-edge pins with
+vias that shorted to the macro's met3 obstruction (four violations). The
+pin-access trial (``make pin-trial``) routes one frame SRAM placed as above
+with 0 violations and every pin wired, and 28 violations with its column
+moved onto a reserved track.
 
 Clock tree
 ----------

@@ -60,44 +60,113 @@ puts [format "utilization: cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %
 check [expr {abs($utilization - 46.0) <= 1.0}] [format "starting utilization %.2f%% (46%% within 1 point)" $utilization]
 
 # MACROS
+# A macro is flush with a core edge or leaves rows of at least 14 um beside its halo, because narrower rows
+# get no tap. An edge with routed pins is never flush, so that each port-1 group gets its tie cell beside it.
 set reserved [reserved_tracks]
 set clearance [reserved_clearance]
 set halo [ord::microns_to_dbu 10.0]
+set least_margin [expr {$halo + [ord::microns_to_dbu 14.0]}]
+set landing [ord::microns_to_dbu $rule_via_landing]
+set stub [ord::microns_to_dbu 1.5]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
+
+proc routed {iterm} {
+  set net [$iterm getNet]
+  if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+
+proc pin_layer {iterm} {
+  return [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+}
+
+# Least distance from a span to the edge of a reserved track's footprint, negative on an overlap.
+proc track_margin {low high} {
+  global reserved clearance
+  set margin {}
+  foreach centre $reserved {
+    set distance [expr {max($low - ($centre + $clearance), ($centre - $clearance) - $high)}]
+    if {$margin eq "" || $distance < $margin} {
+      set margin $distance
+    }
+  }
+  return $margin
+}
+
 check [expr {[llength $macros] == 6}] "[llength $macros] SRAM macros (6)"
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   check [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90}}] "$name turned a quarter ([$inst getOrient])"
-  check [expr {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}] "$name flush with the south or north core edge"
 
-  # Every met4 signal or clock pin that will be routed, widened by the layer's spacing, lies between
-  # reserved tracks. A pin whose net has no other terminal gets no wire.
-  set hits 0
-  set hit_pins {}
+  set distances [dict create west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]]
+  set pin_edges {}
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {![routed $iterm]} {
       continue
     }
     set pin [$iterm getBBox]
-    foreach centre $reserved {
-      if {$centre + $clearance > [$pin xMin] && $centre - $clearance < [$pin xMax] \
-          && [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] eq [$tech findLayer met4]} {
-        incr hits
-        lappend hit_pins [[$iterm getMTerm] getName]
+    foreach {edge touches} [list west [expr {[$pin xMin] == [$box xMin]}] east [expr {[$pin xMax] == [$box xMax]}] \
+        south [expr {[$pin yMin] == [$box yMin]}] north [expr {[$pin yMax] == [$box yMax]}]] {
+      if {$touches && $edge ni $pin_edges} {
+        lappend pin_edges $edge
       }
     }
   }
-  check [expr {$hits == 0}] "$name: $hits met4 pins within spacing of a reserved track $hit_pins"
+  set bad_edges {}
+  dict for {edge distance} $distances {
+    if {($distance != 0 || $edge in $pin_edges) && $distance < $least_margin} {
+      lappend bad_edges "$edge [um $distance]"
+    }
+  }
+  check [expr {[llength $bad_edges] == 0}] \
+    "$name: core margins [lmap {edge distance} $distances {format %s\ %.2f $edge [um $distance]}] um, pins on [lsort $pin_edges], too close: $bad_edges"
+
+  # Every routed met4 pin on the port-0 edge, with the 1.5 um stub that reaches it from outside, lies
+  # between reserved tracks with the layer's spacing. A routed met4 pin on another edge is reached by a
+  # via at the macro edge, so a via landing at its outer end, on the pin or straddling the edge, must be
+  # clear.
+  set column {}
+  foreach iterm [$inst getITerms] {
+    if {[string match dout0* [[$iterm getMTerm] getName]]} {
+      set column [expr {[[$iterm getBBox] xMax] == [$box xMax] ? "east" : "west"}]
+      break
+    }
+  }
+  set hits {}
+  set least {}
+  foreach iterm [$inst getITerms] {
+    if {![routed $iterm] || [pin_layer $iterm] ne "met4"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMax] == [$box xMax]} {
+      set span [expr {$column eq "east" ? [list [$pin xMin] [expr {[$pin xMax] + $stub}]] \
+        : [list [expr {[$pin xMax] - $landing}] [expr {[$pin xMax] + $landing / 2}]]}]
+    } elseif {[$pin xMin] == [$box xMin]} {
+      set span [expr {$column eq "west" ? [list [expr {[$pin xMin] - $stub}] [$pin xMax]] \
+        : [list [expr {[$pin xMin] - $landing / 2}] [expr {[$pin xMin] + $landing}]]}]
+    } else {
+      set span [list [$pin xMin] [$pin xMax]]
+    }
+    set margin [track_margin {*}$span]
+    if {$least eq "" || $margin < $least} {
+      set least $margin
+    }
+    if {$margin < 0} {
+      lappend hits [[$iterm getMTerm] getName]
+    }
+  }
+  check [expr {[llength $hits] == 0}] [format "%s: %d routed met4 pins or their landings within spacing of a reserved track, least margin %.3f um %s" \
+    $name [llength $hits] [um $least] $hits]
 
   # No standard cell within the 10 um halo.
   set intruders 0

@@ -22,27 +22,35 @@ initialize_floorplan -site unithd \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 make_tracks
 
-set halo 10.0
-set tap_distance 14
-
 set core [$block getCoreArea]
 
 # SRAM ROWS
 # Every SRAM is turned a quarter so that its port-0 pins form one column on a vertical edge. The
-# orientation also puts the met3 pins (clock, chip select, upper address bits) on the band side.
+# orientation also puts the port-0 met3 pins (clock, chip select, upper address bits) on the band side.
 #   reader 0, south row: pins east MYR90, pins west R270
 #   reader 1, north row: pins east R90,   pins west MXR90
 array set orientation {
   south,east MYR90  south,west R270
   north,east R90    north,west MXR90
 }
+
+# Port 1 is tied off, and its pins lie on the three other edges: clock and low address bits on the far
+# vertical edge, chip select and middle address bits along the core edge, high address bits at the
+# core end of the column. Each group needs a tie cell in a row beside it, so no SRAM is flush with a
+# core edge that faces port-1 pins. Six rows lie between the halo and the north or south core edge. At
+# the west end 28 um leaves rows of at least 14 um beside the halo after a column shift of up to 2.3 um,
+# because narrower rows get no tap.
+set halo 10.0
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set edge_margin [expr {$halo + 6 * $row_height}]
+set west_margin 28.0
+
 # From the west edge: frame SRAM 0 (pins east), 120 um channel, frame SRAM 1 (pins west), 60 um channel,
 # history SRAM (pins east).
-set row_plan {
-  u_frame_ram0  east 0
-  u_frame_ram1  west 120
-  u_history_ram east 60
-}
+set row_plan [list \
+  u_frame_ram0  east $west_margin \
+  u_frame_ram1  west 120 \
+  u_history_ram east 60]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -70,7 +78,7 @@ foreach inst $macros {
     set x [expr {$x + [[[$block findInst u_channel$channel.$name.u_macro] getMaster] getHeight]}]
   }
   set height [[$inst getMaster] getWidth]
-  set y [expr {$row eq "south" ? [$core yMin] : [$core yMax] - $height}]
+  set y [expr {$row eq "south" ? [$core yMin] + [dbu $edge_margin] : [$core yMax] - [dbu $edge_margin] - $height}]
 
   $inst setOrient $orientation($row,$side)
   $inst setLocation $x $y
@@ -101,7 +109,7 @@ foreach channel {0 1} {
   }
 }
 
-tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
 
 # PINS
@@ -111,7 +119,7 @@ set south_top   0
 set north_bottom [$core yMax]
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
     set south_top [expr {max($south_top, [$box yMax])}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]

@@ -27,10 +27,10 @@ set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set first_gap [expr {[ord::dbu_to_microns [lindex $reserved 0]] + $gap / 2}]
 set strap_offset [expr {fmod($first_gap - $core_left + 10 * $strap_pitch, $strap_pitch)}]
 
-# Every SRAM lies flush with the core's south or north edge. On a turned SRAM the met4 supply bars run
-# east-west along both its long edges, VSS outside and VDD inside, only 1.66 um apart. The grid builder
-# drops one strap of a met5 pair laid over both bars, so each net gets its own edge: a VDD strap over the
-# inner bar along the core edge, and a VSS strap over the outer bar on the band side of every SRAM.
+# Every SRAM lies in the south or north row. On a turned SRAM the met4 supply bars run east-west along
+# both its long edges, VSS outside and VDD inside, only 1.66 um apart. The grid builder drops one strap of
+# a met5 pair laid over both bars, so each net gets its own edge: a VDD strap over the inner bar on the
+# core edge side, and a VSS strap over the outer bar on the band side of every SRAM.
 proc supply_bars {inst net} {
   set bars {}
   foreach iterm [$inst getITerms] {
@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set south [expr {[[$inst getBBox] yMin] == [$core yMin]}]
+  set south [expr {[[$inst getBBox] yMax] < ([$core yMin] + [$core yMax]) / 2}]
   set vdd [supply_bars $inst VDD]
   set vss [supply_bars $inst VSS]
   lappend edge_straps VDD [lindex $vdd [expr {$south ? 0 : "end"}]]

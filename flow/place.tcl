@@ -61,6 +61,67 @@ foreach macro [$block getInsts] {
 }
 puts "read registers beside their SRAM pins: [llength $read_registers]"
 
+# SRAM PORT-1 TIES
+# Port 1 of every SRAM is tied off: clk1 and addr1 low, csb1 high. Synthesis gives one tie net to all six
+# macros, which repair would buffer across the core. Each group of port-1 pins on one macro edge instead
+# gets a tie cell of its own, put just outside the halo facing the group, and its net is kept from repair.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_cells {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set outline [$macro getBBox]
+  set groups [dict create]
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^(clk1|csb1|addr1\[\d+\])$} $name]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$outline xMin]} {
+      set edge west
+    } elseif {[$pin xMax] == [$outline xMax]} {
+      set edge east
+    } elseif {[$pin yMin] == [$outline yMin]} {
+      set edge south
+    } else {
+      set edge north
+    }
+    dict lappend groups $edge,[expr {$name eq "csb1" ? "HI" : "LO"}] $iterm
+  }
+
+  dict for {key iterms} $groups {
+    lassign [split $key ,] edge output
+    set tie [odb::dbInst_create $block $tie_master [$macro getName]_tie_${edge}_$output]
+    set net [odb::dbNet_create $block [$tie getName]_net]
+    [$tie findITerm $output] connect $net
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      set pin [$iterm getBBox]
+      incr x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      incr y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    switch $edge {
+      west  { set x [expr {[$outline xMin] - $halo_reach - [$tie_master getWidth]}] }
+      east  { set x [expr {[$outline xMax] + $halo_reach}] }
+      south { set y [expr {[$outline yMin] - $halo_reach - [$tie_master getHeight]}] }
+      north { set y [expr {[$outline yMax] + $halo_reach}] }
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    lappend tie_cells $tie
+  }
+}
+global_connect
+puts "port-1 tie cells beside their SRAM pins: [llength $tie_cells]"
+
 # PORT BUFFERS
 # Every switching port gets a buffer beside it. A net driven by an input port alone has no diffusion
 # to protect the gates it reaches, so without the buffer a long port route breaks the antenna rule.
@@ -75,8 +136,8 @@ detailed_placement
 improve_placement
 check_placement
 
-# Legal now, the read registers stay where they are through the tree and routing.
-foreach register $read_registers {
+# Legal now, the read registers and port-1 ties stay where they are through the tree and routing.
+foreach register [concat $read_registers $tie_cells] {
   $register setPlacementStatus FIRM
 }
 

@@ -24,52 +24,69 @@ proc reserved_clearance {} {
   return [ord::microns_to_dbu [expr {$rule_track_width / 2.0 + $rule_track_spacing}]]
 }
 
-# Shift that centres the macro's met4 pin column, with the stubs that reach it from outside, in the gap
-# between two reserved tracks. The stubs are taken to reach 1.5 um out of the macro.
+# Shift that puts the macro's port-0 met4 column, with the stubs that reach it from outside, in a gap
+# between two reserved tracks, and keeps a via landing clear at the outer end of every other met4 pin.
+# Those pins are reached by a met3 stub and a via at the macro edge, because the macro's met3 obstruction
+# 0.62 um inside leaves no room for the via further in, so the landing may sit on the pin or straddle the
+# edge. The stubs are taken to reach 1.5 um out of the macro. Of the shifts within one gap that keep the macro inside the core, the one with the widest
+# margin wins, and a frame SRAM, whose two edges lie 416.54 um apart, has only about 0.25 um of choice.
 proc column_shift {inst side core} {
   set reserved [reserved_tracks]
   set clearance [reserved_clearance]
-  set reserved_pitch [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
+  set first [lindex $reserved 0]
+  set pitch [expr {[lindex $reserved 1] - $first}]
   set stub [ord::microns_to_dbu 1.5]
+  set landing [ord::microns_to_dbu $::rule_via_landing]
   set box [$inst getBBox]
-  set low {}
-  set high {}
+
+  # Spans that must stay clear, as the low and high x of each.
+  set spans {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getName] ne "met4"} {
       continue
     }
     set pin [$iterm getBBox]
-    set on_edge [expr {$side eq "east" ? [$pin xMax] == [$box xMax] : [$pin xMin] == [$box xMin]}]
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    if {!$on_edge || [$layer getName] ne "met4"} {
-      continue
+    if {$side eq "east" && [$pin xMax] == [$box xMax]} {
+      lappend spans [list [$pin xMin] [expr {[$pin xMax] + $stub}]]
+    } elseif {$side eq "west" && [$pin xMin] == [$box xMin]} {
+      lappend spans [list [expr {[$pin xMin] - $stub}] [$pin xMax]]
+    } elseif {[$pin xMin] == [$box xMin]} {
+      lappend spans [list [expr {[$pin xMin] - $landing / 2}] [expr {[$pin xMin] + $landing}]]
+    } elseif {[$pin xMax] == [$box xMax]} {
+      lappend spans [list [expr {[$pin xMax] - $landing}] [expr {[$pin xMax] + $landing / 2}]]
     }
-    lappend low [$pin xMin]
-    lappend high [$pin xMax]
   }
-  set low [tcl::mathfunc::min {*}$low]
-  set high [tcl::mathfunc::max {*}$high]
-  if {$side eq "east"} {
-    set high [expr {$high + $stub}]
-  } else {
-    set low [expr {$low - $stub}]
-  }
-  set middle [expr {($low + $high) / 2}]
-  set free [expr {$reserved_pitch - 2 * $clearance}]
-  if {$high - $low > $free} {
-    error "[$inst getName]: pin column of [ord::dbu_to_microns [expr {$high - $low}]] um does not fit a gap"
-  }
+  set spans [lsort -unique $spans]
 
-  # Nearest gap centre that keeps the macro inside the core.
   set best {}
-  foreach centre $reserved {
-    set shift [expr {$centre + $reserved_pitch / 2 - $middle}]
+  set best_margin {}
+  for {set shift [expr {-$pitch / 2}]} {$shift < $pitch / 2} {incr shift [ord::microns_to_dbu 0.005]} {
     if {[$box xMin] + $shift < [$core xMin] || [$box xMax] + $shift > [$core xMax]} {
       continue
     }
-    if {$best eq "" || abs($shift) < abs($best)} {
+    set margin $pitch
+    foreach span $spans {
+      lassign $span low high
+      set low [expr {$low + $shift}]
+      set high [expr {$high + $shift}]
+      set gap [expr {int(floor(double($low - $first) / $pitch))}]
+      set left [expr {$first + $gap * $pitch + $clearance}]
+      set right [expr {$first + ($gap + 1) * $pitch - $clearance}]
+      set margin [expr {min($margin, $low - $left, $right - $high)}]
+    }
+    if {$best eq "" || $margin > $best_margin} {
       set best $shift
+      set best_margin $margin
     }
   }
+  if {$best eq "" || $best_margin < 0} {
+    error "[$inst getName]: no shift keeps its met4 pins clear of the reserved tracks"
+  }
+  puts [format "column shift %-32s %7.3f um, margin %.3f um" [$inst getName] \
+    [ord::dbu_to_microns $best] [ord::dbu_to_microns $best_margin]]
   return $best
 }

@@ -55,6 +55,18 @@ puts $out "set rule_track_pitch [ord::dbu_to_microns [$layer getPitch]]"
 puts $out "set rule_track_offset [ord::dbu_to_microns [$layer getOffset]]"
 puts $out "set rule_track_width [ord::dbu_to_microns [$layer getWidth]]"
 puts $out "set rule_track_spacing [ord::dbu_to_microns [$layer getSpacing]]"
+
+# VIA LANDING
+# The met4 landing of the default via from met3, the least length of a pin that a via reaches.
+set via [$tech findVia M3M4_PR]
+if {$via eq "NULL"} {
+  error "no M3M4_PR via in the technology"
+}
+foreach box [$via getBoxes] {
+  if {[[$box getTechLayer] getName] eq "met4"} {
+    puts $out "set rule_via_landing [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]"
+  }
+}
 close $out
 
 puts "rules: [llength $padded] padded masters, written to $rules_file"
