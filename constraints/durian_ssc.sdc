@@ -37,12 +37,6 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
-# SRAM PORT 1
-# Port 1 of every SRAM is held off by csb1, and its clock and address pins are left open because they
-# cannot be reached clear of the reserved met4 tracks. Holding them at 0 leaves no unclocked register pin
-# or open endpoint.
-set_case_analysis 0 [get_pins -hierarchical {*.u_macro/clk1 *.u_macro/addr1*}]
-
 # SLEW LIMIT
 # The SRAM views give addr0 and wmask0 a 0.04 ns slew limit, the edge of their tables, which no cell can
 # drive. The design's limit of 1.5 ns, the cell library's own, holds those pins instead, so their timing

@@ -72,12 +72,6 @@ output_ns = [0.0, 18.0]
 name = ["u_channel*.u_frame_ram*.u_macro/addr0*", "u_channel*.u_frame_ram*.u_macro/wmask0*", "u_channel*.u_history_ram.u_macro/addr0*", "u_channel*.u_history_ram.u_macro/wmask0*"]
 reason = "the SRAM views limit addr0 and wmask0 to 0.04 ns of slew, the edge of their tables, which no cell can drive; the constraints hold them to the design limit of 1.5 ns"
 
-# STRUCTURE
-[[allow]]
-what = "undriven"
-names = ["u_channel*.u_frame_ram*.u_macro.addr1*", "u_channel*.u_frame_ram*.u_macro.clk1", "u_channel*.u_history_ram.u_macro.addr1*", "u_channel*.u_history_ram.u_macro.clk1"]
-reason = "port 1 of every SRAM is held off by csb1, and its clock and address pins lie where no stub can reach them clear of the reserved met4 tracks"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -118,8 +112,7 @@ reason = "asynchronous resets, released through a synchronizer in each domain"
 [power]
 # The top feeds both rails at the two ends of every met5 strap, where its own straps meet the block's.
 sources.VDD = [
-  ["met5", 10.92, 16.51], ["met5", 2616.60, 16.51],
-  ["met5", 10.92, 38.08], ["met5", 2616.60, 38.08],
+  ["met5", 10.92, 42.83], ["met5", 2616.60, 42.83],
   ["met5", 10.92, 65.28], ["met5", 2616.60, 65.28],
   ["met5", 10.92, 92.48], ["met5", 2616.60, 92.48],
   ["met5", 10.92, 119.68], ["met5", 2616.60, 119.68],
@@ -143,7 +136,7 @@ sources.VDD = [
   ["met5", 10.92, 609.28], ["met5", 2616.60, 609.28],
   ["met5", 10.92, 636.48], ["met5", 2616.60, 636.48],
   ["met5", 10.92, 663.68], ["met5", 2616.60, 663.68],
-  ["met5", 10.92, 718.08], ["met5", 2616.60, 718.08],
+  ["met5", 10.92, 690.88], ["met5", 2616.60, 690.88],
   ["met5", 10.92, 745.28], ["met5", 2616.60, 745.28],
   ["met5", 10.92, 772.48], ["met5", 2616.60, 772.48],
   ["met5", 10.92, 799.68], ["met5", 2616.60, 799.68],
@@ -162,7 +155,7 @@ sources.VDD = [
   ["met5", 10.92, 1153.28], ["met5", 2616.60, 1153.28],
   ["met5", 10.92, 1180.48], ["met5", 2616.60, 1180.48],
   ["met5", 10.92, 1207.68], ["met5", 2616.60, 1207.68],
-  ["met5", 10.92, 1234.88], ["met5", 2616.60, 1234.88],
+  ["met5", 10.92, 1262.08], ["met5", 2616.60, 1262.08],
   ["met5", 10.92, 1289.28], ["met5", 2616.60, 1289.28],
   ["met5", 10.92, 1316.48], ["met5", 2616.60, 1316.48],
   ["met5", 10.92, 1343.68], ["met5", 2616.60, 1343.68],
@@ -179,8 +172,8 @@ sources.VDD = [
   ["met5", 10.92, 1642.88], ["met5", 2616.60, 1642.88],
   ["met5", 10.92, 1670.08], ["met5", 2616.60, 1670.08],
   ["met5", 10.92, 1697.28], ["met5", 2616.60, 1697.28],
+  ["met5", 10.92, 1708.85], ["met5", 2616.60, 1708.85],
   ["met5", 10.92, 1724.48], ["met5", 2616.60, 1724.48],
-  ["met5", 10.92, 1735.17], ["met5", 2616.60, 1735.17],
 ]
 sources.VSS = [
   ["met5", 10.92, 24.48], ["met5", 2616.60, 24.48],
@@ -200,16 +193,16 @@ sources.VSS = [
   ["met5", 10.92, 405.28], ["met5", 2616.60, 405.28],
   ["met5", 10.92, 432.48], ["met5", 2616.60, 432.48],
   ["met5", 10.92, 459.68], ["met5", 2616.60, 459.68],
-  ["met5", 10.92, 488.43], ["met5", 2616.60, 488.43],
-  ["met5", 10.92, 514.08], ["met5", 2616.60, 514.08],
+  ["met5", 10.92, 486.88], ["met5", 2616.60, 486.88],
+  ["met5", 10.92, 514.75], ["met5", 2616.60, 514.75],
   ["met5", 10.92, 541.28], ["met5", 2616.60, 541.28],
   ["met5", 10.92, 568.48], ["met5", 2616.60, 568.48],
   ["met5", 10.92, 595.68], ["met5", 2616.60, 595.68],
   ["met5", 10.92, 622.88], ["met5", 2616.60, 622.88],
   ["met5", 10.92, 650.08], ["met5", 2616.60, 650.08],
   ["met5", 10.92, 677.28], ["met5", 2616.60, 677.28],
-  ["met5", 10.92, 691.75], ["met5", 2616.60, 691.75],
   ["met5", 10.92, 704.48], ["met5", 2616.60, 704.48],
+  ["met5", 10.92, 718.07], ["met5", 2616.60, 718.07],
   ["met5", 10.92, 731.68], ["met5", 2616.60, 731.68],
   ["met5", 10.92, 758.88], ["met5", 2616.60, 758.88],
   ["met5", 10.92, 786.08], ["met5", 2616.60, 786.08],
@@ -221,16 +214,16 @@ sources.VSS = [
   ["met5", 10.92, 949.28], ["met5", 2616.60, 949.28],
   ["met5", 10.92, 976.48], ["met5", 2616.60, 976.48],
   ["met5", 10.92, 1003.68], ["met5", 2616.60, 1003.68],
-  ["met5", 10.92, 1030.88], ["met5", 2616.60, 1030.88],
-  ["met5", 10.92, 1059.93], ["met5", 2616.60, 1059.93],
+  ["met5", 10.92, 1033.61], ["met5", 2616.60, 1033.61],
+  ["met5", 10.92, 1058.08], ["met5", 2616.60, 1058.08],
   ["met5", 10.92, 1085.28], ["met5", 2616.60, 1085.28],
   ["met5", 10.92, 1112.48], ["met5", 2616.60, 1112.48],
   ["met5", 10.92, 1139.68], ["met5", 2616.60, 1139.68],
   ["met5", 10.92, 1166.88], ["met5", 2616.60, 1166.88],
   ["met5", 10.92, 1194.08], ["met5", 2616.60, 1194.08],
   ["met5", 10.92, 1221.28], ["met5", 2616.60, 1221.28],
+  ["met5", 10.92, 1236.93], ["met5", 2616.60, 1236.93],
   ["met5", 10.92, 1248.48], ["met5", 2616.60, 1248.48],
-  ["met5", 10.92, 1263.25], ["met5", 2616.60, 1263.25],
   ["met5", 10.92, 1275.68], ["met5", 2616.60, 1275.68],
   ["met5", 10.92, 1302.88], ["met5", 2616.60, 1302.88],
   ["met5", 10.92, 1330.08], ["met5", 2616.60, 1330.08],
@@ -247,5 +240,5 @@ sources.VSS = [
   ["met5", 10.92, 1629.28], ["met5", 2616.60, 1629.28],
   ["met5", 10.92, 1656.48], ["met5", 2616.60, 1656.48],
   ["met5", 10.92, 1683.68], ["met5", 2616.60, 1683.68],
-  ["met5", 10.92, 1710.88], ["met5", 2616.60, 1710.88],
+  ["met5", 10.92, 1738.08], ["met5", 2616.60, 1738.08],
 ]
