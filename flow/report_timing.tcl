@@ -42,6 +42,25 @@ foreach channel {0 1} {
       [get_property $path slack] [get_full_name [get_property $path startpoint]]]
   }
 }
+
+# POSITION LINK
+# Worst setup slack of the link ports against their budgets.
+foreach {label from to} {
+  "pos_ready in " pos_ready {}
+  "pos_valid out" {} pos_valid
+  "pos_data out " {} pos_data*
+} {
+  if {$from ne ""} {
+    set path [lindex [find_timing_paths -path_delay max -from [get_ports $from] -sort_by_slack -group_path_count 1] 0]
+  } else {
+    set path [lindex [find_timing_paths -path_delay max -to [get_ports $to] -sort_by_slack -group_path_count 1] 0]
+  }
+  if {$path eq ""} {
+    error "no timed path at link port $from$to"
+  }
+  puts $summary [format "link %s %8.3f ns, %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
