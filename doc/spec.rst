@@ -454,23 +454,24 @@ in a gap between two reserved tracks.
 Port 1 of every SRAM is tied inactive, and its pins lie on the other three
 edges of the turned macro:
 
-==============================  ===============  ==========================
-pins (frame SRAM / history)     layer            edge
-==============================  ===============  ==========================
-``clk1``, ``addr1[1:0]`` /      met4             far vertical edge
-``clk1``, ``addr1[0]``
-``csb1``, ``addr1[6:2]`` /      met3             edge along the core edge
-``csb1``, ``addr1[3:1]``
-``addr1[8:7]`` / ``addr1[7:4]`` met4             port-0 edge, core end
-==============================  ===============  ==========================
+=====================  =====================  ==================  =====
+edge                   frame SRAM             history SRAM        layer
+=====================  =====================  ==================  =====
+far vertical edge      ``clk1``,              ``clk1``,           met4
+                       ``addr1[1:0]``         ``addr1[0]``
+along the core edge    ``csb1``,              ``csb1``,           met3
+                       ``addr1[6:2]``         ``addr1[3:1]``
+port-0 edge, core end  ``addr1[8:7]``         ``addr1[7:4]``      met4
+=====================  =====================  ==================  =====
 
 Each group of port-1 pins on one edge gets a tie cell of its own, placed
 just outside the 10 um halo facing the group, and its net is kept from
 repair (24 tie cells). A tie cell needs a row beside its group, so no macro
 is flush with a core edge that faces port-1 pins:
 
-* Each row lies 26.32 um from its north or south core edge, the 10 um halo
-  and six placement rows.
+* Each row lies 26.32 um from its north or south core edge: the 10 um halo
+  and six placement rows of 2.72 um, 16.32 um, no less than the 14 um that
+  rows beside a macro need.
 * Frame SRAM 0 lies 26.2 um from the west core edge, which leaves rows of
   16.2 um beside its halo. Rows narrower than 14 um beside a macro get no
   tap.
@@ -609,8 +610,7 @@ one point as share of the cell area                 8.9%, about 4,000
                                                     cells
 largest change after freeze so far                  +62 cells, +0.02
                                                     points
-growth from starting to final utilization           +1.2 points
-(route-09)
+growth to final utilization (route-09)              +1.2 points
 ==================================================  ==================
 
 A point either way is the tolerance for these reasons:

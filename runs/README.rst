@@ -131,9 +131,30 @@ are estimated from placement.
      - 0
      - 45,770
      - 47.3%
+   * - `route-10 <route-10-floorplan.rst>`_
+     - f3d3a3c
+     - GDS
+     - +0.664
+     - 0
+     - +0.157 (fast)
+     - 0
+     - 0
+     - 45,770
+     - 47.1%
+   * - `place-03 <route-10-floorplan.rst>`_
+     - f3d3a3c + logic moved east
+     - clock tree
+     - +0.371 (placement)
+     - 0
+     - +0.634 (placement)
+     - not run
+     - not run
+     - 45,770
+     - 46.4%
 
-The model runs that fixed the loop, equalizer and detector formulas before
-any layout are recorded in `model-01 <model-01.rst>`_, and the whole
+place-03 moved the channel logic toward the clock entry and stopped at the
+clock tree; it is recorded with route-10. The model runs that fixed the
+loop, equalizer and detector formulas before any layout are recorded in `model-01 <model-01.rst>`_, and the whole
 sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_ and
 `signoff-04 <signoff-04.rst>`_.
