@@ -120,13 +120,21 @@ slack                           45 of 45     setup +0.677 ns (func, ss),
                                 pass         hold +0.099 ns (ff)
 ir                              2 of 2 pass  VDD 1.07% (17.1 mV), VSS 0.88%
 grid                            7 of 7 pass  both nets fed and in one piece
+placement, macros, routing      4, 11, 6     all pass
+                                pass
+electrical, clocks              19, 22 pass  clock-pin slew 100.7 ps (tt)
+antenna                         fails        ``clock_mid_27_clock`` at ratio
+                                             616 of 400 (base: 5 clock nets)
 ==============================  ===========  ===============================
 
 Open and unchecked
 ------------------
 
-* The remaining antenna net of the router's check is ``clock_mid_27_clock``,
-  a clock trunk net, as on base. The clock flow owns it.
+* The sign-off antenna check fails on one clock trunk net,
+  ``clock_mid_27_clock`` (ratio 616 of 400), which the router's own check
+  also reports. Base fails the same check on five clock trunk nets, this
+  one among them, so the fault came before this change. Why the routing
+  stage's antenna repair leaves these nets was not looked into.
 * The insertion delay at the tree stage is 3.512 ns, over the 3.5 ns limit,
   and 3.487 ns routed. The margin is 13 ps.
 * The far-edge via landings clear the reserved tracks by 0.125 um on the
@@ -137,4 +145,6 @@ Open and unchecked
   The grid builder also left one VDD met5 strap short (y = 18.7 um, x = 15.8
   to 1,480.2 um) and one met4-met5 via out at the south-west corner. Both
   nets stay in one piece.
-* No whole sign-off run was made on route-10.
+* No whole sign-off run was made on route-10: lock, design, bench,
+  coverage, mutants, gatesim, equiv, rtl, crossings, drc, lvs, power,
+  timing constraints and goals were not run on it.
