@@ -8,6 +8,26 @@ the case analysis on those pins out of the constraints. The run before it,
 called base below, is the same flow at commit 72bb9c4 built in the same
 folder: the tie-off RTL of commit 7a4c1fb on the old floorplan.
 
+Outline
+-------
+
+The floorplan now sets the frozen die (2,627.52 x 1,751.68 um, core inset
+10 um) instead of deriving it, and the floorplan check reports the starting
+utilization that the netlist gives on it. The check was run on two bad
+databases and failed on both:
+
+=================================  ===================================
+database                           floorplan check
+=================================  ===================================
+route-10 scan stage                0 failed, 46.07%
+8-tap equalizer netlist            1 failed: starting utilization
+                                   47.33% (cells 567,257 um2)
+base scan stage                    12 failed: core margins of 0 and
+                                   3.7 um at port-1 edges, far-edge
+                                   pins within spacing of a reserved
+                                   track
+=================================  ===================================
+
 Port 1
 ------
 
