@@ -93,7 +93,7 @@ $(BUILD)/place/place.odb: $(BUILD)/place.stamp
 # CHECKS
 check-floorplan: $(BUILD)/scan/scan.odb
 	$(call run_stage,check_floorplan,CHECK_STAGE=scan $(PNR) flow/check_floorplan.tcl)
-	@cat $(BUILD)/check_floorplan/check_floorplan.log | grep -E '^(PASS|FAIL|floorplan)'
+	@cat $(BUILD)/check_floorplan/check_floorplan.log | grep -E '^(PASS|FAIL|floorplan|utilization)'
 
 timing: $(BUILD)/place/place.odb
 	$(call run_stage,timing_func,SDC_MODE=func $(PNR) flow/report_timing.tcl)
