@@ -34,11 +34,10 @@ Port 1
 The wrappers tie ``clk1`` and ``addr1`` low and ``csb1`` high, and synthesis
 gives all six SRAMs one tie net. On the base floorplan each port-1 pin got
 a tie cell of its own, but the router reached the history SRAMs' far-edge
-met4 pins with vias that shorted to the macro's met3 obstruction::
-
-    violation type: Short
-        srcs: net:net4796 inst:u_channel0.u_history_ram.u_macro
-        bbox = (1022.4600, 40.3000) - (1022.5400, 40.6200) on Layer met3
+met4 pins with vias that shorted to the macro's met3 obstruction: four
+shorts on met3, each 0.08 um wide, 0.62 to 0.70 um inside the west edge of
+a history SRAM at its ``clk1`` and ``addr1[0]`` pins (the router's lines are
+in ``tools/README.rst``, Log excerpts).
 
 The far-edge pins lay within spacing of a reserved track (0.46 um into it
 on the frame SRAMs, 0.18 um short of clear on the histories), so the only
@@ -153,8 +152,9 @@ Open and unchecked
 * The sign-off antenna check fails on one clock trunk net,
   ``clock_mid_27_clock`` (ratio 616 of 400), which the router's own check
   also reports. Base fails the same check on five clock trunk nets, this
-  one among them, so the fault came before this change. Why the routing
-  stage's antenna repair leaves these nets was not looked into.
+  one among them, so the fault came before this change. The routing log
+  says why: the antenna repair keeps the violations of nets under
+  dont_touch, as the trunk nets are (``tools/README.rst``, Log excerpts).
 * The insertion delay at the tree stage is 3.512 ns, over the 3.5 ns limit,
   and 3.487 ns routed. The margin is 13 ps.
 * The far-edge via landings clear the reserved tracks by 0.125 um on the
