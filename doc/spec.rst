@@ -493,17 +493,67 @@ about 2,591 x 1,727 um (core about 2,571 x 1,707 um).
 
 Each row holds, from the west edge, frame SRAM 0 (pins east), a 120 um
 access channel, frame SRAM 1 (pins west), a 60 um channel and the history
-SRAM (pins east), ending about 1,411 um into the core. Reader 1's row lies
+SRAM (pins east), ending about 1,440 um into the core. Reader 1's row lies
 along the north edge and reader 0's along the south edge as its mirror
-image. The band between the rows is 1,707 - 2 x 683.1 = 341 um high under
-the frame SRAMs and 1,707 - 2 x 479.78 = 747 um under the histories. The
-channel logic fills the region east of the rows, about 1,160 um wide, reader
-1 in the north half and reader 0 in the south half.
+image. The band between the rows is 1,729.92 - 2 x (683.1 + 26.32) = 311 um
+high under the frame SRAMs and 1,729.92 - 2 x (479.78 + 26.32) = 718 um
+under the histories. The channel logic fills the region east of the rows,
+about 1,170 um wide, reader 1 in the north half and reader 0 in the south
+half.
 
 The SRAMs are turned a quarter so that their port-0 pins form one column on
 a vertical edge. Every fifth met4 track (4.6 um apart) is reserved, and each
 macro is placed so that its pin column and the met4 stubs that reach it lie
 in a gap between two reserved tracks.
+
+Port 1 of every SRAM is tied inactive, and its pins lie on the other three
+edges of the turned macro:
+
+=====================  =====================  ==================  =====
+edge                   frame SRAM             history SRAM        layer
+=====================  =====================  ==================  =====
+far vertical edge      ``clk1``,              ``clk1``,           met4
+                       ``addr1[1:0]``         ``addr1[0]``
+along the core edge    ``csb1``,              ``csb1``,           met3
+                       ``addr1[6:2]``         ``addr1[3:1]``
+port-0 edge, core end  ``addr1[8:7]``         ``addr1[7:4]``      met4
+=====================  =====================  ==================  =====
+
+Each group of port-1 pins on one edge gets a tie cell of its own, placed
+just outside the 10 um halo facing the group, and its net is kept from
+repair (24 tie cells). A tie cell needs a row beside its group, so no macro
+is flush with a core edge that faces port-1 pins:
+
+* Each row lies 26.32 um from its north or south core edge: the 10 um halo
+  and six placement rows of 2.72 um, 16.32 um, no less than the 14 um that
+  rows beside a macro need.
+* Frame SRAM 0 lies 26.2 um from the west core edge, which leaves rows of
+  16.2 um beside its halo. Rows narrower than 14 um beside a macro get no
+  tap.
+
+The far-edge met4 pins are reached by a met3 stub and a via at the macro
+edge, because the macro's met3 obstruction 0.62 um inside the edge leaves no
+room for the via further in. The via's met4 landing (0.33 um) must be clear
+of the reserved tracks, whether it sits on the pin or straddles the edge.
+The two edges of a frame SRAM are 416.54 um apart, 2.54 um more than a whole
+number of gaps, so the column with its 1.5 um stubs and the far-edge
+landings can both be clear only within a window of about 0.25 um. The
+floorplan takes the shift with the widest margin in that window:
+
+==============  =========================  ==============
+macro           shift from the row plan    least margin
+==============  =========================  ==============
+frame SRAM 0    -1.765 um                  0.125 um
+frame SRAM 1    -0.835 um                  0.125 um
+history SRAM    -1.260 um                  0.065 um
+==============  =========================  ==============
+
+Before this placement the far-edge pins of the frame SRAMs sat on a
+reserved track, and the router reached the history SRAMs' far-edge pins with
+vias that shorted to the macro's met3 obstruction (four violations). The
+pin-access trial (``make pin-trial``) routes one frame SRAM placed as above
+with 0 violations and every pin wired, and 28 violations with its column
+moved onto a reserved track.
 
 Clock tree
 ----------
@@ -585,8 +635,53 @@ core at 46% starting utilization              4,513,824 um2
 die (3:2), core inset 10 um                   2,627.52 x 1,751.68 um
 ============================================  ==========================
 
-The outline is derived by ``flow/floorplan.tcl`` from the synthesized
-netlist, and these are the figures that the limits take at freeze.
+The outline was derived from the synthesized netlist as follows, and these
+are the figures that the limits take at freeze.
+
+* Standard cells count at their placed size, flip-flops at the size of
+  their scan twins, which replace them before placement.
+* A tap (0.46 um) every two tap distances (2 x 14 um) along each row takes
+  1.64% of the rows. The rows cut by the SRAMs and their halos, about
+  ``(h + 2 x 10) (w + 10)`` for each turned SRAM of ``w x h`` on a core
+  edge, get no taps.
+* The core is ``(cells + SRAMs - 0.0164 x rows lost) / (0.46 - 0.0164)``.
+* A 3:2 die with the core inset 10 um on each side gives
+  ``(1.5 H - 20) (H - 20) = core``, so ``H = (50 + sqrt(100 + 6 core)) / 3``
+  = 1,751.38 um, rounded to 644 whole rows of 2.72 um.
+
+The outline is fixed in ``flow/floorplan.tcl``: die 2,627.52 x 1,751.68 um,
+core 10.12 to 2,617.40 um by 10.88 to 1,740.80 um (2,607.28 x 1,729.92 um,
+4,510,386 um2) after the core is cut to whole sites and rows.
+
+The floorplan check reports the starting utilization that a netlist gives
+on this outline and fails outside 46% +/- 1 point:
+
+==================================================  ==================
+figure                                              value
+==================================================  ==================
+one point of starting utilization                   45,104 um2
+cell area at freeze, flops at scan size             509,226 um2
+one point as share of the cell area                 8.9%, about 4,000
+                                                    cells
+largest change after freeze so far                  +62 cells, +0.02
+                                                    points
+growth to final utilization (route-09)              +1.2 points
+==================================================  ==================
+
+A point either way is the tolerance for these reasons:
+
+* Downward, a netlist a point smaller has lost about 4,000 cells. No fix
+  removes that much, so synthesis has dropped logic.
+* Upward, a point is more than sixty times the largest change after freeze
+  so far, so ordinary fixes stay well inside it. A change of that size is a
+  new unit, and the plan should be reviewed before it goes in.
+* At the upper bound the final utilization would be about 48.3%. The
+  channel logic is placed at a target density of 0.6 in a region about
+  1,170 um wide that holds it with room to spare, so more logic widens the
+  region rather than its density, and the routed layouts leave every layer
+  below 30% average use. What the larger region costs is clock insertion
+  delay, whose margin is small (see Clock tree), so the bound is kept at
+  one point rather than set by routing.
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~

@@ -13,46 +13,10 @@ proc dbu {microns} {
 }
 
 # OUTLINE
-# The die is 3:2, with its core sized for 46% starting utilization by the synthesized cells, the taps
-# and the six SRAMs. Flip-flops count at the size of their scan twins, which replace them before
-# placement. Taps are estimated from the rows left outside the SRAM halos.
-set utilization 0.46
+# The outline is frozen with the RTL and no longer follows the netlist.
+set die_width 2627.52
+set die_height 1751.68
 set core_inset 10.0
-set halo 10.0
-set tap_distance 14
-set db [ord::get_db]
-
-set cell_area 0.0
-set macro_area 0.0
-set macro_rows_lost 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
-  set height [ord::dbu_to_microns [$master getHeight]]
-  if {[$master isBlock]} {
-    # Turned and flush with the north or south core edge, so the halo takes rows on three sides.
-    set macro_area [expr {$macro_area + $width * $height}]
-    set macro_rows_lost [expr {$macro_rows_lost + ($height + 2 * $halo) * ($width + $halo)}]
-    continue
-  }
-  if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> kind]} {
-    set width [ord::dbu_to_microns [[$db findMaster sky130_fd_sc_hd__s$kind] getWidth]]
-  }
-  set cell_area [expr {$cell_area + $width * $height}]
-}
-
-# A tap every two tap distances along each row.
-set tap_master [$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-set tap_share [expr {[ord::dbu_to_microns [$tap_master getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area - $tap_share * $macro_rows_lost) / ($utilization - $tap_share)}]
-
-# (1.5 H - 2 inset) (H - 2 inset) = core area, with H rounded to whole rows.
-set row_height [ord::dbu_to_microns [[$tap_master getSite] getHeight]]
-set die_height [expr {(5 * $core_inset + sqrt($core_inset ** 2 + 6 * $core_area)) / 3}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width  [expr {1.5 * $die_height}]
-puts [format "outline: cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2, die %.2f x %.2f um" \
-  $cell_area [expr {$tap_share * ($core_area - $macro_rows_lost)}] $macro_area $core_area $die_width $die_height]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
@@ -62,20 +26,31 @@ set core [$block getCoreArea]
 
 # SRAM ROWS
 # Every SRAM is turned a quarter so that its port-0 pins form one column on a vertical edge. The
-# orientation also puts the met3 pins (clock, chip select, upper address bits) on the band side.
+# orientation also puts the port-0 met3 pins (clock, chip select, upper address bits) on the band side.
 #   reader 0, south row: pins east MYR90, pins west R270
 #   reader 1, north row: pins east R90,   pins west MXR90
 array set orientation {
   south,east MYR90  south,west R270
   north,east R90    north,west MXR90
 }
+
+# Port 1 is tied off, and its pins lie on the three other edges: clock and low address bits on the far
+# vertical edge, chip select and middle address bits along the core edge, high address bits at the
+# core end of the column. Each group needs a tie cell in a row beside it, so no SRAM is flush with a
+# core edge that faces port-1 pins. Six rows lie between the halo and the north or south core edge. At
+# the west end 28 um leaves rows of at least 14 um beside the halo after a column shift of up to 2.3 um,
+# because narrower rows get no tap.
+set halo 10.0
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set edge_margin [expr {$halo + 6 * $row_height}]
+set west_margin 28.0
+
 # From the west edge: frame SRAM 0 (pins east), 120 um channel, frame SRAM 1 (pins west), 60 um channel,
 # history SRAM (pins east).
-set row_plan {
-  u_frame_ram0  east 0
-  u_frame_ram1  west 120
-  u_history_ram east 60
-}
+set row_plan [list \
+  u_frame_ram0  east $west_margin \
+  u_frame_ram1  west 120 \
+  u_history_ram east 60]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -103,7 +78,7 @@ foreach inst $macros {
     set x [expr {$x + [[[$block findInst u_channel$channel.$name.u_macro] getMaster] getHeight]}]
   }
   set height [[$inst getMaster] getWidth]
-  set y [expr {$row eq "south" ? [$core yMin] : [$core yMax] - $height}]
+  set y [expr {$row eq "south" ? [$core yMin] + [dbu $edge_margin] : [$core yMax] - [dbu $edge_margin] - $height}]
 
   $inst setOrient $orientation($row,$side)
   $inst setLocation $x $y
@@ -134,7 +109,7 @@ foreach channel {0 1} {
   }
 }
 
-tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo
 
 # PINS
@@ -144,7 +119,7 @@ set south_top   0
 set north_bottom [$core yMax]
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
     set south_top [expr {max($south_top, [$box yMax])}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
