@@ -506,7 +506,8 @@ a vertical edge. Every fifth met4 track (4.6 um apart) is reserved, and each
 macro is placed so that its pin column and the met4 stubs that reach it lie
 in a gap between two reserved tracks.
 
-Port 1 of every SRAM is tied inactive, and its pins lie on the other three
+Port 1 of every SRAM is tied inactive (clock and select high, address
+zero), and its pins lie on the other three
 edges of the turned macro:
 
 =====================  =====================  ==================  =====
@@ -728,6 +729,12 @@ ccab3ce  only frames without a gap count toward      46,069 (7,200 flops)
          ADC resets cleared the lock and the frame
          after them was invalid (bench run
          ``adc_reset``)
+(next)   SRAM port-1 clock tied high instead of      46,069 (7,200 flops)
+         low, because the port loads its select
+         register only on a clock edge, and with
+         the clock low the word-line enable follows
+         that register's power-up state (design
+         review R17)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

@@ -50,7 +50,7 @@ foreach clock {clk_core clk_adc clk_reg} {
     set name [get_full_name $pin]
     set max [number [get_property $pin arrival_max_rise] $name]
     set min [number [get_property $pin arrival_min_rise] $name]
-    # The SRAMs' port-1 clocks are tied low and have no arrival.
+    # The SRAMs' port-1 clocks are tied high and have no arrival.
     if {abs($max) > 1e10} {
       if {![string match */clk1 $name]} {
         error "$name: no arrival time ($max)"
@@ -83,7 +83,7 @@ foreach clock {clk_core clk_adc clk_reg} {
   puts [format "%-8s %5d sinks  insertion %6.3f ns  skew %6.3f ns  latest late less earliest early %6.3f ns" \
     $clock [llength $all_late] $insertion $skew $late_early]
   if {[llength $held]} {
-    puts "         [llength $held] SRAM port-1 clock pins tied low, not counted"
+    puts "         [llength $held] SRAM port-1 clock pins tied high, not counted"
   }
   if {[llength $macro_late]} {
     set macro_mean [expr {[tcl::mathop::+ {*}$macro_late] / [llength $macro_late]}]

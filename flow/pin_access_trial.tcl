@@ -29,9 +29,9 @@ foreach mterm [[[ord::get_db] findMaster $macro_name] getMTerms] {
   set net [string map {[ _ ] {}} $pin]
   if {$pin eq "clk0"} {
     set net clk
-  } elseif {$pin eq "csb1"} {
+  } elseif {$pin in {clk1 csb1}} {
     lappend body "  sky130_fd_sc_hd__conb_1 tie_$net (.HI($net));"
-  } elseif {[regexp {^(clk1|addr1)} $pin]} {
+  } elseif {[string match addr1* $pin]} {
     lappend body "  sky130_fd_sc_hd__conb_1 tie_$net (.LO($net));"
   } elseif {[string match dout0* $pin]} {
     lappend ports "output q_$net"

@@ -62,7 +62,7 @@ foreach macro [$block getInsts] {
 puts "read registers beside their SRAM pins: [llength $read_registers]"
 
 # SRAM PORT-1 TIES
-# Port 1 of every SRAM is tied off: clk1 and addr1 low, csb1 high. Synthesis gives one tie net to all six
+# Port 1 of every SRAM is tied off: clk1 and csb1 high, addr1 low. Synthesis gives one tie net to all six
 # macros, which repair would buffer across the core. Each group of port-1 pins on one macro edge instead
 # gets a tie cell of its own, put just outside the halo facing the group, and its net is kept from repair.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
@@ -88,7 +88,16 @@ foreach macro [$block getInsts] {
     } else {
       set edge north
     }
-    dict lappend groups $edge,[expr {$name eq "csb1" ? "HI" : "LO"}] $iterm
+    set constant {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [[$other getInst] getMaster] eq $tie_master} {
+        set constant [[$other getMTerm] getName]
+      }
+    }
+    if {$constant eq ""} {
+      error "[$macro getName]/$name is not driven by a tie cell"
+    }
+    dict lappend groups $edge,$constant $iterm
   }
 
   dict for {key iterms} $groups {

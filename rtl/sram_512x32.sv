@@ -14,8 +14,9 @@ module sram_512x32 (
 
   // MACRO
   // Chip select is held inactive in test mode so that scan shifting never reaches the array.
-  // Port 1 is unused. Its select, clock and address are tied inactive, because a floating clock leaves
-  // the select state undefined and a floating input can draw crowbar current.
+  // Port 1 is unused, and its inputs are tied. The clock is held high, because the port samples its
+  // select only on a clock edge, and a high clock holds the word line and sense enables off whatever
+  // state the select register powers up in.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (~(cs & ~test_mode)),
@@ -24,7 +25,7 @@ module sram_512x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (macro_dout),
-    .clk1   (1'b0),
+    .clk1   (1'b1),
     .csb1   (1'b1),
     .addr1  ('0),
     .dout1  (unused_dout)
