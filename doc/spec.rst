@@ -729,7 +729,7 @@ ccab3ce  only frames without a gap count toward      46,069 (7,200 flops)
          ADC resets cleared the lock and the frame
          after them was invalid (bench run
          ``adc_reset``)
-(next)   SRAM port-1 clock tied high instead of      46,069 (7,200 flops)
+4a644ff  SRAM port-1 clock tied high instead of      46,069 (7,200 flops)
          low, because the port loads its select
          register only on a clock edge, and with
          the clock low the word-line enable follows
