@@ -366,10 +366,35 @@ def tap_snapshots(case):
             taps = segment.taps.get(int(event["cycle"]), taps)
         if taps is None:
             raise CaseError(f"reader {reader} is not running at its disable on cycle {event['cycle']}")
-        word = 0
-        for index, tap in enumerate(taps):
-            word |= (tap & 0xFFFF) << (16 * index)
-        lines.append(f"{word:0{4 * len(taps)}x}")
+        lines.append(tap_word(taps))
+    return lines
+
+
+def tap_word(taps):
+    word = 0
+    for index, tap in enumerate(taps):
+        word |= (tap & 0xFFFF) << (16 * index)
+    return f"{word:0{4 * len(taps)}x}"
+
+
+def tap_travel(case, snapshots):
+    start = RegisterState(case.config).taps[0]
+    travel = 0
+    for line in snapshots:
+        word = int(line, 16)
+        taps = [model.signed(word >> (16 * index) & 0xFFFF, 16) for index in range(len(start))]
+        travel = max(travel, max(abs(tap - first) for tap, first in zip(taps, start)))
+    return travel
+
+
+def end_taps(case):
+    """Taps of each reader at the end of the run, after its last sample."""
+    lines = []
+    for index in range(2):
+        segments = case.segments[index]
+        if not segments:
+            raise CaseError(f"reader {index} has no run to read its taps at the end")
+        lines.append(tap_word(segments[-1].channel.equalizer.taps))
     return lines
 
 
@@ -501,11 +526,13 @@ def generate(case_dir):
         counts["z"][index] = len(z_stream)
         counts["frames"][index] = len(frames)
 
-    # taps read back at each disable, and the true position and velocity of every record
+    # taps read back at each disable and at the end, and the true position and velocity of every record
     snapshots = []
     if case.scenario.get("read_taps"):
         snapshots = tap_snapshots(case)
-        write_lines(case_dir / "taps.hex", snapshots)
+        write_lines(case_dir / "taps.hex", snapshots + end_taps(case))
+        case.notes.append(f"taps of reader 0 at its disables move by up to {tap_travel(case, snapshots)} "
+                          f"from the set written at the start")
     truth = bool(case.scenario.get("truth"))
     if truth:
         for index in range(2):

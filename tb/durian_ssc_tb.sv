@@ -16,11 +16,12 @@ module durian_ssc_tb;
   localparam int TOL_POSITION  = 64;     // same as "tolerance" in every scenario.json
   localparam int TOL_VELOCITY  = 32;
 
-  // Taps read back at a disable in traffic. The write lands a few samples away from the model's fixed drop
-  // window, and each grid sample more or less moves a tap by one update, at most about 50 for the largest
-  // sample (400) and error (128, half the level) of a locked channel at EQ_MU_SHIFT 10. Two such updates,
-  // rounded up, give the tolerance.
-  localparam int TOL_TAP       = 128;
+  // Taps read back at a disable in traffic. After each such disable the loop comes back at a phase that the
+  // model does not know, and may hold its taps for an interval half a grid sample off its point. The model's
+  // own taps, with every disable and enable of adapt_disable moved by up to 16 ADC cycles, stay within 245 of
+  // its nominal run, and the design's within 214 over seeds 1 to 24. The outer taps move by about 1,100 from
+  // the written start set, so a channel that stops adapting leaves the tolerance.
+  localparam int TOL_TAP       = 320;
 
   // A valid frame record against the pattern's true values. One grid sample of phase correction between
   // bursts A and B moves the position by about 68 (twice the 34 that the spec gives for half a sample),
@@ -229,7 +230,7 @@ module durian_ssc_tb;
     taps_count      = int'(meta[13]);
     truth_present   = meta[14] != 0;
     traffic_disables = meta[15] != 0;
-    if (adc_cycles <= 0 || adc_cycles > STIM_MAX || cfg_count > CFG_MAX || event_count > EVENT_MAX || taps_count > TAPS_MAX ||
+    if (adc_cycles <= 0 || adc_cycles > STIM_MAX || cfg_count > CFG_MAX || event_count > EVENT_MAX || taps_count > TAPS_MAX - 2 ||
         expect_count[0] > REC_MAX || expect_count[1] > REC_MAX || z_count[0] > Z_MAX || z_count[1] > Z_MAX ||
         frame_count[0] > FRAME_MAX || frame_count[1] > FRAME_MAX) begin
       fail($sformatf("case %s: meta.hex missing or out of the bench's sizes", case_dir));
@@ -246,7 +247,7 @@ module durian_ssc_tb;
     if (z_count[1] > 0)      $readmemh({case_dir, "/z1.hex"}, z1, 0, z_count[1] - 1);
     if (frame_count[0] > 0)  $readmemh({case_dir, "/frames0.hex"}, frames0, 0, frame_count[0] - 1);
     if (frame_count[1] > 0)  $readmemh({case_dir, "/frames1.hex"}, frames1, 0, frame_count[1] - 1);
-    if (taps_count > 0)      $readmemh({case_dir, "/taps.hex"}, taps_expected, 0, taps_count - 1);
+    if (taps_count > 0)      $readmemh({case_dir, "/taps.hex"}, taps_expected, 0, taps_count + 1);
     if (truth_present && expect_count[0] > 0) $readmemh({case_dir, "/truth0.hex"}, truth0, 0, expect_count[0] - 1);
     if (truth_present && expect_count[1] > 0) $readmemh({case_dir, "/truth1.hex"}, truth1, 0, expect_count[1] - 1);
   endtask
@@ -753,6 +754,46 @@ module durian_ssc_tb;
     end
     $display("NOTE reader %0d taps at disable %0d: largest difference from the model %0d", reader, taps_read, worst);
     taps_read++;
+  endtask
+
+  // Taps of both readers at the end, tap sets taps_count and taps_count + 1 of taps.hex. Reader 1, whose
+  // events all fall in valid gaps, must match the model exactly.
+  task automatic check_end_taps();
+    logic [31:0] data;
+    logic [15:0] expected;
+    int          tolerance;
+    int          worst;
+    for (int reader = 0; reader < 2; reader++) begin
+      worst = 0;
+      tolerance = traffic_disables && reader == 0 ? TOL_TAP : 0;
+      for (int i = 0; i < EQ_TAPS; i++) begin
+        read_reg(ch_addr(reader, O_EQ_TAP + i), data);
+        expected = taps_expected[taps_count + reader][16 * i +: 16];
+        if (distance(data[15:0] ^ 16'h8000, expected ^ 16'h8000) > worst) worst = distance(data[15:0] ^ 16'h8000, expected ^ 16'h8000);
+        if (distance(data[15:0] ^ 16'h8000, expected ^ 16'h8000) > tolerance || data[31:16] !== {16{data[15]}})
+          fail($sformatf("reader %0d EQ_TAP%0d at the end: expected %0d, got %0d", reader, i, $signed(expected), $signed(data)));
+      end
+      $display("NOTE reader %0d taps at the end: largest difference from the model %0d", reader, worst);
+    end
+  endtask
+
+  // The model's taps of reader 0 at its last disable must have left the written start set by more than
+  // twice the tolerance when adaptation is on, so that the tap checks see adaptation and not a held set.
+  task automatic check_taps_moved();
+    logic [15:0] start [EQ_TAPS];
+    logic [15:0] last;
+    int          moved = 0;
+    for (int i = 0; i < EQ_TAPS; i++) start[i] = i == (EQ_TAPS - 1) / 2 ? 16'd4096 : 16'd0;
+    for (int k = 0; k < cfg_count; k++)
+      for (int i = 0; i < EQ_TAPS; i++)
+        if (cfg[k][43:32] == ch_addr(0, O_EQ_TAP + i)) start[i] = cfg[k][15:0];
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      last = taps_expected[taps_count - 1][16 * i +: 16];
+      if (distance(last ^ 16'h8000, start[i] ^ 16'h8000) > moved) moved = distance(last ^ 16'h8000, start[i] ^ 16'h8000);
+    end
+    $display("NOTE reader 0 taps of the model at the last disable: %0d from the start set", moved);
+    if (moved <= 2 * TOL_TAP)
+      fail($sformatf("the model's taps of reader 0 move by %0d from the start set, not more than %0d", moved, 2 * TOL_TAP));
   endtask
 
   function automatic int last_sample(int reader, int latest);
@@ -1378,6 +1419,10 @@ module durian_ssc_tb;
         for (int ch = 0; ch < 2; ch++) close_interval(ch, "the end of the run");
         if (intervals_closed[0] < 16) fail($sformatf("reader 0: %0d event intervals, the case needs at least 16", intervals_closed[0]));
         if (taps_read < 15) fail($sformatf("%0d tap sets read back, the case needs at least 15 disables", taps_read));
+        if (taps_count > 0) begin
+          check_end_taps();
+          if (control_shadow[0] & 32'h4) check_taps_moved();
+        end
       end
       "speed_slip":
         for (int ch = 0; ch < 2; ch++) begin
