@@ -172,9 +172,9 @@ xcheck:
 	  tests/xcheck/reset_x_tb.sv)
 	@grep -E '^(all resets|rst_|reset x check)' $(BUILD)/xcheck/xcheck.log
 
-# Channel disable, core reset and register-port reset hazards, each run with its own log. The target
-# fails unless every log holds its pass line.
-DIRECTED_TESTS := disable_inflight core_reset_frame_read reg_reset_write
+# Channel disable, core reset and register-port reset hazards, and a link drop count past bit 13, each run
+# with its own log. The target fails unless every log holds its pass line.
+DIRECTED_TESTS := disable_inflight core_reset_frame_read reg_reset_write link_drop_count
 
 directed:
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \

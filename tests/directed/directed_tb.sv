@@ -1,4 +1,5 @@
-// Directed runs of the channel disable, core reset and register-port reset hazards, checked inside the RTL.
+// Directed runs of the channel disable, core reset and register-port reset hazards, checked inside the RTL,
+// and of the link drop count.
 `timescale 1ns/1ps
 
 module directed_tb;
@@ -31,15 +32,28 @@ module directed_tb;
   localparam real WRITE_SWEEP_END = 140.0;  // ns from the request, three and a half clk_reg periods
   localparam real WRITE_STEP      = 0.5;
 
+  // LINK DROP RUN
+  // One four-stripe burst every DROP_PERIOD grid samples marks a frame boundary after each burst, so every
+  // period makes one invalid frame record. 8,193 drops set bit 13 of LINK_DROP0.
+  localparam int  DROP_PERIOD = 120;
+  localparam int  DROP_TARGET = 8193;
+  localparam real DROP_LEVEL  = 520.0;    // a stripe's grid sample at the PR4 level 256
+  localparam int  SEQ_POLL    = 200;      // frames between FRAME_SEQ reads, far below the 4,096 of a wrap
+
   // REGISTER MAP
   localparam logic [11:0] A_ID      = 12'h000;
   localparam logic [11:0] A_CONFIG  = 12'h001;
   localparam logic [11:0] A_SCRATCH = 12'h003;
 
+  localparam logic [11:0] A_LINK_DROP0 = 12'h004;
+  localparam logic [11:0] A_LINK_DROP1 = 12'h005;
+
   localparam int O_CONTROL   = 'h00;
   localparam int O_GAIN      = 'h02;
+  localparam int O_DC_SHIFT  = 'h03;
   localparam int O_STEP      = 'h04;
   localparam int O_LOOP_GAIN = 'h05;
+  localparam int O_FRAME_SEQ = 'h0B;
   localparam int O_EQ_TAP    = 'h10;
   localparam int EQ_TAPS     = 6;
 
@@ -784,6 +798,109 @@ module directed_tb;
     if (reset_in_access == 0) fail("no rst_reg_n assertion fell while register_file carried out the write");
   endtask
 
+  // RUN 4: LINK DROP COUNT
+  logic [9:0] burst_period [DROP_PERIOD];
+  bit         bursts_on = 0;
+
+  function automatic real transition(real u);
+    return 1.0 / (1.0 + (2.0 * u / 1.5) ** 2);
+  endfunction
+
+  // four dibits 17 grid samples apart at step 1.0, the loop off, so each stripe lands on a grid sample
+  task automatic build_bursts();
+    int stripes [4] = '{10, 27, 44, 61};
+    real x;
+    for (int k = 0; k < DROP_PERIOD; k++) begin
+      x = 0.0;
+      for (int n = -1; n <= 1; n++)
+        foreach (stripes[i]) begin
+          real u = real'(k - stripes[i] - n * DROP_PERIOD);
+          x += DROP_LEVEL * (transition(u - 0.5) - transition(u - 1.5));
+        end
+      burst_period[k] = 10'(int'(x));
+    end
+  endtask
+
+  task automatic play_bursts();
+    int c = 0;
+    forever begin
+      @(negedge clk_adc);
+      adc0_data  = burst_period[c];
+      adc0_valid = bursts_on;
+      adc1_valid = 0;
+      c = c == DROP_PERIOD - 1 ? 0 : c + 1;
+    end
+  endtask
+
+  // Frame records made so far, from FRAME_SEQ read often enough to follow its wraps.
+  int seq_last = 0, seq_wraps = 0;
+
+  task automatic follow_frame_seq(output int made);
+    logic [31:0] data;
+    read_reg(ch_addr(0, O_FRAME_SEQ), data);
+    if (int'(data[11:0]) < seq_last) seq_wraps++;
+    seq_last = int'(data[11:0]);
+    made = seq_wraps * 4096 + seq_last + 1;
+  endtask
+
+  task automatic run_link_drop_count();
+    logic [31:0] data;
+    int          made = 0;
+    int          received = 0;
+    int          waited = 0;
+    logic [63:0] drained [$];
+
+    pos_ready = 0;
+    disable_checks = 1;
+    build_bursts();
+    fork play_bursts(); join_none
+    write_reg(ch_addr(0, O_CONTROL), 32'h0);
+    write_reg(ch_addr(0, O_DC_SHIFT), 32'h0);
+    write_reg(ch_addr(0, O_STEP), 32'h2000_0000);
+    write_reg(A_CONFIG, 32'h1);
+    bursts_on = 1;
+
+    // records with pos_ready low
+    while (made < DROP_TARGET + 8) begin
+      repeat (SEQ_POLL * DROP_PERIOD) @(posedge clk_adc);
+      follow_frame_seq(made);
+    end
+    bursts_on = 0;
+    repeat (4 * DROP_PERIOD) @(posedge clk_adc);
+    follow_frame_seq(made);
+    if (made != records_made(0))
+      fail($sformatf("FRAME_SEQ gives %0d frame records, the channel offered %0d", made, records_made(0)));
+    expect_reg(A_LINK_DROP1, 32'd0, "LINK_DROP1 with reader 1 disabled");
+
+    // the records that the link holds are the first ones, offered once each
+    pos_ready = 1;
+    while (waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+      if (pos_valid) begin
+        drained.push_back(pos_data);
+        received++;
+      end
+    end
+    foreach (drained[i])
+      if (drained[i][63:62] != 2'b01 || drained[i][61] || drained[i][58] || drained[i][55:44] != 12'(i))
+        fail($sformatf("record %0d taken after the drops: %h, expected frame %0d of reader 0 without overflow", i,
+                       drained[i], i));
+
+    // the count is every record that found the link full
+    read_reg(A_LINK_DROP0, data);
+    figure("records_made", made);
+    figure("records_received", received);
+    figure("link_drop0", int'(data));
+    if (data !== 32'(made - received))
+      fail($sformatf("LINK_DROP0 reads %0d after %0d records with %0d taken, expected %0d", data, made, received,
+                     made - received));
+    if (made - received < DROP_TARGET)
+      fail($sformatf("%0d records dropped, the run needs %0d", made - received, DROP_TARGET));
+    write_reg(A_LINK_DROP0, 32'h0);
+    expect_reg(A_LINK_DROP0, 32'd0, "LINK_DROP0 after a write");
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -797,6 +914,7 @@ module directed_tb;
       "disable_inflight":      watchdog_ns = 6.0e7;
       "core_reset_frame_read": watchdog_ns = 1.0e8;
       "reg_reset_write":       watchdog_ns = 6.0e7;
+      "link_drop_count":       watchdog_ns = 4.0e7;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -824,10 +942,11 @@ module directed_tb;
     rst_core_n = 1;
     repeat (8) @(posedge clk_reg);
 
-    if (test_name != "reg_reset_write") fork play_stimulus(); join_none
+    if (test_name != "reg_reset_write" && test_name != "link_drop_count") fork play_stimulus(); join_none
     case (test_name)
       "disable_inflight":      run_disable_inflight();
       "core_reset_frame_read": run_core_reset_frame_read();
+      "link_drop_count":       run_link_drop_count();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
