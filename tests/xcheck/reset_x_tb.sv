@@ -1,4 +1,5 @@
-// Four-state check that no control output is unknown once a reset has acted.
+// Four-state check that no control output, strobe between channel units or register is unknown once a
+// reset has acted.
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -94,16 +95,44 @@ module reset_x_tb;
   int    samples [PHASES];
   int    unknown [PHASES];
 
+  // The valid strobes between the units of each channel count as control outputs too. A strobe that a
+  // reset leaves unknown can stay hidden behind a known partner in the next unit, on the gated clock that
+  // stops with the channel.
+  localparam int STROBES = 9;
+  string strobe_name [STROBES] = '{"grid_valid", "eq_valid", "det_valid", "fs_valid", "fc_valid", "rv_req",
+                                   "rv_rdata_valid", "rec_valid", "frame_rd_req"};
+
+  function automatic logic [STROBES-1:0] channel_strobes(int channel);
+    if (channel == 0) begin
+      return {dut.u_channel0.grid_valid, dut.u_channel0.eq_valid, dut.u_channel0.det_valid, dut.u_channel0.fs_valid,
+              dut.u_channel0.fc_valid, dut.u_channel0.rv_req, dut.u_channel0.rv_rdata_valid, dut.u_channel0.rec_valid,
+              dut.u_channel0.frame_rd_req};
+    end
+    return {dut.u_channel1.grid_valid, dut.u_channel1.eq_valid, dut.u_channel1.det_valid, dut.u_channel1.fs_valid,
+            dut.u_channel1.fc_valid, dut.u_channel1.rv_req, dut.u_channel1.rv_rdata_valid, dut.u_channel1.rec_valid,
+            dut.u_channel1.frame_rd_req};
+  endfunction
+
   task automatic sample_outputs();
+    logic [STROBES-1:0] strobes [2];
     if (!checking) begin
       return;
     end
     samples[phase]++;
-    if ($isunknown({reg_ack, pos_valid, scan_out})) begin
+    strobes[0] = channel_strobes(0);
+    strobes[1] = channel_strobes(1);
+    if ($isunknown({reg_ack, pos_valid, scan_out, strobes[0], strobes[1]})) begin
       unknown[phase]++;
       if (unknown[phase] <= 3) begin
         $display("%t  %s: reg_ack %b  pos_valid %b  scan_out %b", $realtime, phase_name[phase],
                  reg_ack, pos_valid, scan_out);
+        for (int channel = 0; channel < 2; channel++) begin
+          for (int index = 0; index < STROBES; index++) begin
+            if ($isunknown(strobes[channel][STROBES - 1 - index])) begin
+              $display("%t  %s: channel %0d %s unknown", $realtime, phase_name[phase], channel, strobe_name[index]);
+            end
+          end
+        end
       end
     end
   endtask
@@ -139,6 +168,31 @@ module reset_x_tb;
     end
   endtask
 
+  // REGISTER VALUES
+  // After the readers have run, every shared and channel register reads known, so that a flop that a reset
+  // leaves unknown and that feeds the channel state is seen even where no control output shows it.
+  localparam int REGISTER_SPAN = 'h16;
+
+  int unknown_reads [PHASES];
+
+  task automatic read_known(logic [11:0] address);
+    logic [31:0] read_data;
+    access(1'b0, address, '0, read_data);
+    if ($isunknown(read_data)) begin
+      unknown_reads[phase]++;
+      if (unknown_reads[phase] <= 3) begin
+        $display("%t  %s: register %h reads %h", $realtime, phase_name[phase], address, read_data);
+      end
+    end
+  endtask
+
+  task automatic register_sweep();
+    for (int offset = 0; offset < 6; offset++) read_known(12'(offset));
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int offset = 0; offset < REGISTER_SPAN; offset++) read_known(12'('h40 * (channel + 1) + offset));
+    end
+  endtask
+
   // Enables both readers, reads the identifier and touches a register and a history word.
   task automatic traffic();
     logic [31:0] read_data;
@@ -171,6 +225,7 @@ module reset_x_tb;
     rst_reg_n = 1'b1;
     traffic();
     #(SETTLE);
+    register_sweep();
   endtask
 
   // The outputs must be unknown before the first reset, or the run did not start from X.
@@ -189,14 +244,15 @@ module reset_x_tb;
 
     failed_phases = 0;
     for (int index = 0; index < PHASES; index++) begin
-      $display("%s  %5d samples  %5d unknown", phase_name[index], samples[index], unknown[index]);
-      if (unknown[index] != 0 || samples[index] == 0) begin
+      $display("%s  %5d samples  %5d unknown  %3d unknown register reads", phase_name[index], samples[index],
+               unknown[index], unknown_reads[index]);
+      if (unknown[index] != 0 || samples[index] == 0 || unknown_reads[index] != 0) begin
         failed_phases++;
       end
     end
     $display("reset x check: %0d passed, %0d failed", PHASES - failed_phases, failed_phases);
     if (failed_phases != 0) begin
-      $error("control outputs unknown after %0d of %0d resets", failed_phases, PHASES);
+      $error("control outputs or registers unknown after %0d of %0d resets", failed_phases, PHASES);
     end
     if (!started_unknown) begin
       $error("reg_ack and pos_valid were known before any reset");
