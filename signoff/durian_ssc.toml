@@ -251,8 +251,7 @@ sources.VSS = [
 ]
 
 # BENCH RUNS BEYOND DESIGN.JSON
-# Both fail on the present design and stand in signoff/pending: adapt_disable for the tap adaptation
-# under repeated disables in traffic, speed_slip for slipped frames reported valid.
+# speed_slip fails on the present design and stands in signoff/pending, for a slipped frame reported valid.
 [[extra_bench]]
 top = "durian_ssc_tb"
 files = ["tb/durian_ssc_tb.sv"]
