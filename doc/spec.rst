@@ -520,9 +520,9 @@ along the core edge    ``csb1``,              ``csb1``,           met3
 port-0 edge, core end  ``addr1[8:7]``         ``addr1[7:4]``      met4
 =====================  =====================  ==================  =====
 
-Each group of port-1 pins on one edge gets a tie cell of its own, placed
+Each group of port-1 pins on one edge and at one level gets a tie cell of its own, placed
 just outside the 10 um halo facing the group, and its net is kept from
-repair (24 tie cells). A tie cell needs a row beside its group, so no macro
+repair (30 tie cells). A tie cell needs a row beside its group, so no macro
 is flush with a core edge that faces port-1 pins:
 
 * Each row lies 26.32 um from its north or south core edge: the 10 um halo
