@@ -249,6 +249,23 @@ check-ties: $(BUILD)/route/route.odb
 	$(call run_stage,check_ties,$(PNR) flow/check_ties.tcl)
 	@grep -E '^(port-1|  |TIES)' $(BUILD)/check_ties/check_ties.log
 
+# SRAM PORT 1
+# Port 1 samples its select only on a clock edge, so a tied clock leaves the select register as it powered
+# up. The port's control is taken from the kit's SPICE netlist and simulated with the register at 0 and
+# at 1: with clk1 and csb1 as the wrappers tie them, wl_en and s_en must stay off at every corner, and
+# with clk1 low the check must fail.
+SRAM_PORT1 := python3 tests/sram_port1/port1_idle.py --ngspice $(CIRCUIT_SIMULATOR)
+
+.PHONY: sram-port1
+sram-port1:
+	@mkdir -p build/sram_port1
+	@$(SRAM_PORT1) --rtl $(filter rtl/sram_%,$(RTL)) --out build/sram_port1 > build/sram_port1/tied.log 2>&1; \
+	status=$$?; cat build/sram_port1/tied.log; [ $$status -eq 0 ]
+	@$(SRAM_PORT1) --clock low --out build/sram_port1/clock_low > build/sram_port1/clock_low.log 2>&1; \
+	status=$$?; grep -E '^(sky130|  |SRAM)' build/sram_port1/clock_low.log; \
+	if [ $$status -ne 1 ]; then echo "sram-port1: clk1 low ends with exit $$status, not a failure"; exit 1; fi; \
+	echo "sram-port1: fails with clk1 low as it must"
+
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 	@mkdir -p $(BUILD)/final
 	cp $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def

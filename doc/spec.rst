@@ -520,6 +520,17 @@ along the core edge    ``csb1``,              ``csb1``,           met3
 port-0 edge, core end  ``addr1[8:7]``         ``addr1[7:4]``      met4
 =====================  =====================  ==================  =====
 
+The clock is held high, not low, because port 1 loads its select register
+from ``csb1`` only on a clock edge, which a tied clock never gives, so the
+register keeps its power-up state. The port gates its word-line and sense
+enables with the inverted clock: a high clock holds both off whatever the
+register holds, whereas with a low clock ``wl_en`` and ``s_en`` rise to VDD
+whenever the register powers up selected. ``make sram-port1`` shows both
+from the kit's SPICE netlist of each macro: it simulates the port-1 control
+at the tt, ss and ff corners with the register set to either state, passes
+only if both enables stay below 0.1 VDD with the wrappers' ties, and requires
+the same check to fail with ``clk1`` low.
+
 Each group of port-1 pins on one edge gets a tie cell of its own, placed
 just outside the 10 um halo facing the group, and its net is kept from
 repair (24 tie cells). A tie cell needs a row beside its group, so no macro
