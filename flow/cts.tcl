@@ -110,11 +110,42 @@ foreach group [split_by_location $logic_items 6] {
   incr index
 }
 
+# LOAD GROUPS
+# The sign-off limit on clock-pin slew is 150 ps at the typical corner. A register's clock pin loads up
+# to 2.4 fF, and a net's wire about 0.2 fF for each micron of its bounding box (half perimeter) by the
+# placement estimate. Each driver of registers gets a load at which its typical slew is about 110 ps,
+# and a group is split in two until its estimate fits. The estimate decides rather than a width limit,
+# because such a limit put single far registers on drivers of their own and slowed them.
+set load_limit [dict create \
+  sky130_fd_sc_hd__clkbuf_16 90.0 sky130_fd_sc_hd__clkbuf_8 56.0 sky130_fd_sc_hd__clkbuf_4 32.0 \
+  sky130_fd_sc_hd__sdlclkp_4 31.0 sky130_fd_sc_hd__sdlclkp_2 18.0 sky130_fd_sc_hd__sdlclkp_1 9.5]
+
+proc load_estimate {items {pin_load 2.4}} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {$pin_load * [llength $items] + 0.2 * $span}]
+}
+
+proc load_groups {items limit {pin_load 2.4}} {
+  if {[llength $items] == 1 || [load_estimate $items $pin_load] <= $limit} {
+    return [list $items]
+  }
+  set groups {}
+  foreach part [split_by_location $items 2] {
+    lappend groups {*}[load_groups $part $limit $pin_load]
+  }
+  return $groups
+}
+
 # CLOCK GATE COPIES
-# A unit's gate is copied until every copy clocks at most 32 registers of one region, so that no gated
-# branch crosses from one tap to another. Each copy shares the enable and scan enable of its unit's
-# gate and sits at the centre of its registers.
-set gate_loads 32
+# A unit's gate is copied until every copy clocks the registers of one load group in one region, and
+# each copy drives its registers directly. Its output is then a leaf net, which the trunk rule leaves to
+# the signal layers, where a leaf buffer a few microns from the gate made a short trunk net that the
+# router joined on met1 and met2. Each copy shares the enable and scan enable of its unit's gate and
+# sits at the centre of its registers.
+set gate_limit [dict get $load_limit sky130_fd_sc_hd__sdlclkp_4]
 set gate_copies 0
 foreach gate $gates {
   set groups [dict create]
@@ -124,7 +155,7 @@ foreach gate $gates {
   }
   set first 1
   dict for {region items} $groups {
-    foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($gate_loads)))}]] {
+    foreach group [load_groups $items $gate_limit] {
       set loads [lmap item $group {lindex $item 2}]
       if {$first} {
         set inst $gate
@@ -244,35 +275,16 @@ proc middle_of {points} {
 }
 
 # LEAVES AND MID INVERTERS
-# Every register hangs on a clkbuf_16 leaf, behind a gate or not. The sign-off limit on clock-pin slew
-# is 150 ps at the typical corner, and there a clkbuf_16 reaches 110 ps at about 90 fF. A register's
-# clock pin loads up to 2.4 fF, and a leaf net's wire about 0.2 fF for each micron of its bounding box
-# (half perimeter) by the placement estimate, so a leaf takes at most 16 registers and a wide group is
-# split in two until its estimate fits. The estimate decides rather than a width limit, because such
-# a limit put single far registers on leaves of their own and slowed their gates.
+# Every register that no gate copy drives hangs on a clkbuf_16 leaf of one load group, and at most 16.
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_loads 16
-set leaf_limit 90.0
 set leaf_count 0
 
 proc leaf_groups {items} {
-  global leaf_loads leaf_limit
-  set count [llength $items]
-  if {$count > $leaf_loads} {
-    set parts [expr {int(ceil($count / double($leaf_loads)))}]
-  } else {
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {$count == 1 || 2.4 * $count + 0.2 * $span <= $leaf_limit} {
-      return [list $items]
-    }
-    set parts 2
-  }
+  global leaf_loads load_limit leaf_master
   set groups {}
-  foreach part [split_by_location $items $parts] {
-    lappend groups {*}[leaf_groups $part]
+  foreach part [split_by_location $items [expr {int(ceil([llength $items] / double($leaf_loads)))}]] {
+    lappend groups {*}[load_groups $part [dict get $load_limit [$leaf_master getName]]]
   }
   return $groups
 }
@@ -296,8 +308,6 @@ foreach iterm [clock_loads $root] {
   lassign [centre $iterm] x y
   if {[is_clock_gate [$iterm getInst]]} {
     dict lappend drivers $region,gate [list $x $y $iterm]
-    set output [[[$iterm getInst] findITerm GCLK] getNet]
-    add_leaves $output [lmap load [clock_loads $output] {list {*}[centre $load] $load}]
   } else {
     dict lappend free $region [list $x $y $iterm]
   }
@@ -307,13 +317,20 @@ dict for {region items} $free {
 }
 
 # A mid inverter drives either gates or leaf buffers, never both, because the router takes a net that
-# reaches a gate as a leaf and would route it on the signal layers.
-set mid_loads 8
+# reaches a gate as a leaf and would route it on the signal layers. It takes at most 16 loads, and its
+# load group is held to 90 fF with 7.4 fF for a leaf's input and 4.3 fF for a gate's.
+set mid_loads 16
+set mid_limit 90.0
 set mid_count 0
 set clusters [dict create]
 dict for {key items} $drivers {
-  set region [lindex [split $key ,] 0]
-  foreach group [split_by_location $items [expr {int(ceil([llength $items] / double($mid_loads)))}]] {
+  lassign [split $key ,] region kind
+  set pin_load [expr {$kind eq "gate" ? 4.3 : 7.4}]
+  set groups {}
+  foreach part [split_by_location $items [expr {int(ceil([llength $items] / double($mid_loads)))}]] {
+    lappend groups {*}[load_groups $part $mid_limit $pin_load]
+  }
+  foreach group $groups {
     set loads [lmap item $group {lindex $item 2}]
     set inst [add_clock_buffer $mid_master clock_mid_$mid_count $root $loads [centroid $loads]]
     dict lappend clusters $region [$inst findITerm A]
@@ -322,7 +339,7 @@ dict for {key items} $drivers {
 }
 global_connect
 detailed_placement
-puts "clock leaves: $leaf_count leaf buffers and the gates under $mid_count mid inverters"
+puts "clock leaves: $leaf_count leaf buffers and $gate_copies gate copies under $mid_count mid inverters"
 
 # TRUNK AND TAPS
 set taps [dict create]
@@ -452,15 +469,18 @@ proc separate_leaves {} {
 separate_leaves
 
 # BALANCE
-# The tree is balanced by buffers ahead of its early stages, first the mid inverters and then the
-# leaves. A stage counts by the latest arrival at its registers and is held against the latest of the
-# first round. Mid inverters of free leaves miss the gate's delay, and one buffer ahead of the mid
-# serves all its leaves. Each delay buffer abuts its stage, so that the net between them is only a
-# pin-access stub: a few microns apart, the router joined them on met1 and met2, which the trunk rule
-# does not allow. A leaf gets one more while it is early by over the mean delay that such a buffer
-# added in the round before, and a mid inverter while it is early by over twice that. A buffer ahead
-# of a mid inverter added from 0.15 to 0.3 ns, by the slew of the tap's wire, and a closer rule put
-# the latest registers 0.1 ns past the target.
+# A delay cell abutted to its stage made a trunk net of a few microns that the router joined on met1 and
+# met2. A stage that is early by over 0.3 ns now gets a clkbuf_16 ahead of it, or ahead of the delay
+# buffers that it has, on the way to their driver, half way there and at least 40 um away, so that the
+# wire between them is routed like the rest of the trunk and adds to the delay. The taps are delayed
+# first and then the mid inverters, up to four buffers deep. The added buffers and the mid inverters are
+# then sized, and the steps are repeated once, because a smaller stage loads its driver less and speeds
+# its neighbours. The drivers of registers are sized last. The target of every step is the latest
+# arrival of the tree before balancing. A stage counts by the latest arrival at its registers, and it
+# takes the next smaller size while that stays at or below the latest arrival of the whole tree. A mid
+# inverter that drives gates keeps its size, because the gates' clock pins are held to the clock-pin
+# slew limit. Other mid inverters and the added buffers keep their output slew within 0.5 ns at the slow
+# corner, and a driver of registers keeps its load group within the new size's limit.
 set ::clock_tree_built 1
 read_sdc constraints/durian_ssc.sdc
 
@@ -488,56 +508,136 @@ proc driver_of {net} {
   }
 }
 
-set delay_count 0
-proc balance {label branches master reach} {
-  global block delay_count
-  set target {}
-  set step 0.2
-  set added_to [dict create]
-  for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [dict create]
-    dict for {name pins} $branches {
-      dict set arrivals $name [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-    }
-    if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    }
-    if {[dict size $added_to]} {
-      set gains [lmap {name before} $added_to {expr {[dict get $arrivals $name] - $before}}]
-      set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
-    }
-    set added_to [dict create]
+proc input_of {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
 
-    dict for {name arrival} $arrivals {
-      if {$target - $arrival <= $reach * $step} {
-        continue
-      }
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] x y
-      set dont_touch [list [get_nets [[[$inst findITerm A] getNet] getName]] [get_cells [sta_name $name]]]
-      unset_dont_touch $dont_touch
-      insert_buffer -buffer_cell $master -load_pins [get_pins [sta_name $name]/A] \
-        -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location [list [um $x] [um $y]]
-      set_dont_touch $dont_touch
-      set delay [[driver_of [[$inst findITerm A] getNet]] getInst]
-      $delay setOrient [$inst getOrient]
-      $delay setLocation [expr {[[$inst getBBox] xMin] - [[$delay getMaster] getWidth]}] $y
-      $delay setPlacementStatus PLACED
-      dict set added_to $name $arrival
-      incr delay_count
+proc latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+set smaller [dict create \
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 \
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1 \
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 \
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1]
+set stage_slew 0.5
+set resized 0
+
+proc fits {inst} {
+  global load_limit stage_slew
+  set name [[$inst getMaster] getName]
+  set loads [clock_loads [[output_of $inst] getNet]]
+  set stages [lmap iterm $loads {expr {[is_tree_stage $iterm] || [is_clock_gate [$iterm getInst]]}}]
+  if {1 ni $stages} {
+    set items [lmap iterm $loads {centre $iterm}]
+    return [expr {[dict exists $load_limit $name] && [load_estimate $items] <= [dict get $load_limit $name]}]
+  }
+  if {[is_clock_gate [[lindex $loads 0] getInst]]} {
+    return 0
+  }
+  set output [sta_name [$inst getName]]/[[[output_of $inst] getMTerm] getName]
+  return [expr {[get_property [get_pins $output] slew_max] <= $stage_slew}]
+}
+
+proc resize {inst master} {
+  global db
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+set delay_count 0
+set delay_reach 0.3
+set delay_distance [dbu 40]
+set delay_stage [dict create]
+
+# The first delay buffer ahead of a stage, or the stage itself.
+proc chain_head {inst} {
+  while {1} {
+    set driver [[driver_of [[input_of $inst] getNet]] getInst]
+    if {![string match clock_delay_* [$driver getName]]} {
+      return $inst
     }
-    puts [format "balance %s round %d: %d stages, target %.3f ns, %.3f to %.3f ns, step %.3f ns, %d buffers added" \
-      $label $round [dict size $branches] $target [tcl::mathfunc::min {*}[dict values $arrivals]] \
-      [tcl::mathfunc::max {*}[dict values $arrivals]] $step [dict size $added_to]]
-    if {[dict size $added_to] == 0} {
-      break
-    }
-    detailed_placement
+    set inst $driver
   }
 }
 
-# Leaves with the registers that each drives, and mid inverters with the registers of their leaves.
+proc add_delays {label stages target} {
+  global block delay_count delay_reach delay_distance delay_stage
+  estimate_parasitics -placement
+  set arrivals [dict map {name pins} $stages {latest $pins}]
+  set added 0
+  dict for {name arrival} $arrivals {
+    if {$target - $arrival <= $delay_reach} {
+      continue
+    }
+    set head [chain_head [$block findInst $name]]
+    set input [input_of $head]
+    lassign [centre $input] x y
+    lassign [centre [driver_of [$input getNet]]] from_x from_y
+    set length [expr {hypot($from_x - $x, $from_y - $y)}]
+    set along [expr {max($length / 2, $delay_distance)}]
+    set direction [expr {$length > 0 ? atan2($from_y - $y, $from_x - $x) : 0.0}]
+    set location [list [um [expr {round($x + $along * cos($direction))}]] [um [expr {round($y + $along * sin($direction))}]]]
+    set dont_touch [list [get_nets [sta_name [[$input getNet] getName]]] [get_cells [sta_name [$head getName]]]]
+    unset_dont_touch $dont_touch
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [sta_pin $input]] \
+      -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count -location $location
+    set_dont_touch $dont_touch
+    set delay [[driver_of [$input getNet]] getInst]
+    $delay setPlacementStatus PLACED
+    dict set delay_stage [$delay getName] $name
+    incr added
+    incr delay_count
+  }
+  detailed_placement
+  puts [format "delay %s: %d stages, target %.3f ns, %.3f to %.3f ns, %d buffers added" $label [dict size $stages] \
+    $target [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $added]
+  return $added
+}
+
+proc balance {label stages target} {
+  global block smaller resized
+  set held {}
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict map {name pins} $stages {latest $pins}]
+    set tried [dict create]
+    dict for {name arrival} $arrivals {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {$name in $held || $arrival >= $target || ![dict exists $smaller $master]} {
+        continue
+      }
+      resize $inst [dict get $smaller $master]
+      dict set tried $name $master
+    }
+    estimate_parasitics -placement
+    set kept 0
+    dict for {name master} $tried {
+      set inst [$block findInst $name]
+      if {[latest [dict get $stages $name]] > $target || ![fits $inst]} {
+        resize $inst $master
+        lappend held $name
+      } else {
+        incr kept
+      }
+    }
+    incr resized $kept
+    puts [format "balance %s round %d: %d stages, target %.3f ns, %.3f to %.3f ns, %d of %d smaller" \
+      $label $round [dict size $stages] $target [tcl::mathfunc::min {*}[dict values $arrivals]] \
+      [tcl::mathfunc::max {*}[dict values $arrivals]] $kept [dict size $tried]]
+    if {$kept == 0} {
+      break
+    }
+  }
+}
+
+# Drivers of registers with the registers that each drives, and the mid inverters and taps above them
+# with the registers below.
 set leaves [dict create]
 set frontier [list $root]
 while {[llength $frontier]} {
@@ -554,23 +654,31 @@ while {[llength $frontier]} {
   }
   if {[llength $registers]} {
     set driver [[driver_of $net] getInst]
-    if {[is_clock_gate $driver]} {
-      error "[$driver getName] drives registers without a leaf buffer"
-    }
     dict set leaves [$driver getName] [timer_pins $registers [$driver getName]]
   }
 }
 set mids [dict create]
 dict for {name pins} $leaves {
-  set stage [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
-  if {[is_clock_gate $stage]} {
-    set stage [[driver_of [[$stage findITerm CLK] getNet]] getInst]
-  }
+  set stage [[driver_of [[input_of [$block findInst $name]] getNet]] getInst]
   dict lappend mids [$stage getName] {*}$pins
 }
-balance mid $mids sky130_fd_sc_hd__clkbuf_4 2
-balance leaf $leaves sky130_fd_sc_hd__clkbuf_2 1
-puts "clock delay buffers: $delay_count"
+set taps [dict create]
+dict for {name pins} $mids {
+  set stage [[driver_of [[input_of [$block findInst $name]] getNet]] getInst]
+  dict lappend taps [$stage getName] {*}$pins
+}
+estimate_parasitics -placement
+set target [tcl::mathfunc::max {*}[dict values [dict map {name pins} $leaves {latest $pins}]]]
+foreach round {1 2} {
+  add_delays tap $taps $target
+  for {set chain 1} {$chain <= 4 && [add_delays mid $mids $target]} {incr chain} {}
+  set delays [dict map {name stage} $delay_stage {dict get [dict merge $taps $mids] $stage}]
+  balance delay $delays $target
+  balance mid $mids $target
+}
+balance leaf $leaves $target
+detailed_placement
+puts "clock delay buffers: $delay_count, clock stages resized: $resized"
 
 # TIMING REPAIR
 # Port budgets follow the mean arrival of the tree, so the constraints are read again once it stands.
