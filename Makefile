@@ -220,9 +220,10 @@ $(BUILD)/rule_report_route/pass: $(BUILD)/route/route.odb flow/rule_report.tcl
 	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
 	@touch $@
 
-# The rule report must fail once its trunk count sees a trunk net routed on met2.
+# The rule report must fail once its trunk count sees a trunk net routed on met2, and once its spacing
+# count sees a shape beside a trunk wire, which must raise the count of the routed design.
 rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_bad.tcl
-	$(call run_stage,rule_report_bad,$(PNR) flow/rule_report_bad.tcl)
+	$(call run_stage,rule_report_bad,BAD_CASE=layer $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
 	if RULE_STAGE=route RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
@@ -231,6 +232,18 @@ rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/report.log || \
 	  { echo "rule report failed, but not on $$net"; exit 1; }; \
 	echo "rule report fails on $$net as it must"
+	$(call run_stage,rule_report_bad_spacing,BAD_CASE=spacing $(PNR) flow/rule_report_bad.tcl)
+	@grep '^bad case: obstruction' $(BUILD)/rule_report_bad_spacing/rule_report_bad_spacing.log || { echo "bad case not made"; exit 1; }
+	@RULE_STAGE=route $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
+	if RULE_STAGE=route RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
+	  > $(BUILD)/rule_report_bad/spacing.log 2>&1; then echo "rule report passed the spacing case"; exit 1; fi; \
+	count='s/^trunk segments closer than twice minimum spacing: \([0-9]*\) of .*/\1/p'; \
+	routed=$$(sed -n "$$count" $(BUILD)/rule_report_bad/routed.log); \
+	bad=$$(sed -n "$$count" $(BUILD)/rule_report_bad/spacing.log); \
+	[ -n "$$routed" ] && [ -n "$$bad" ] || { echo "no spacing count in the reports"; exit 1; }; \
+	grep -E '^trunk segments closer|^RULES' $(BUILD)/rule_report_bad/spacing.log; \
+	[ "$$bad" -gt "$$routed" ] || { echo "spacing count $$bad with the obstruction, $$routed without"; exit 1; }; \
+	echo "rule report counts the obstruction: $$bad close trunk segments against $$routed on the routed design"
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 	@mkdir -p $(BUILD)/final

@@ -158,6 +158,176 @@ if {$routed == 0} {
   }
 }
 
+# TRUNK SPACING
+# Every wire segment of a trunk net on met3 or met4 must keep twice the layer's minimum spacing to every
+# other shape of the block on its layer: other nets' wires and vias, supply wires and vias, block
+# obstructions, pins of the block, and the pins and obstructions of the macros. The distance is taken
+# between edges, and at corners along the diagonal. The trunk net's own shapes are not counted against
+# it, and neither are its via pads, which land where the net drops to a cell pin and take the default
+# spacing of the pin access. Standard cells have no shapes on these layers.
+set bin [ord::microns_to_dbu 5]
+set trunk_of [dict create]
+foreach net $trunk_nets {
+  dict set trunk_of [$net getId] 1
+}
+set segments {}
+foreach net $trunk_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes $wire] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] in $rule_clock_layers} {
+      lappend segments [list [$net getId] [[$shape getTechLayer] getName] [box_of $shape]]
+    }
+  }
+}
+set reach [dict create]
+foreach layer $rule_clock_layers {
+  dict set reach $layer [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+}
+set bins [dict create]
+set index 0
+foreach segment $segments {
+  lassign $segment id layer box
+  lassign $box x_low y_low x_high y_high
+  set margin [dict get $reach $layer]
+  for {set i [expr {($x_low - $margin) / $bin}]} {$i <= ($x_high + $margin) / $bin} {incr i} {
+    for {set j [expr {($y_low - $margin) / $bin}]} {$j <= ($y_high + $margin) / $bin} {incr j} {
+      dict lappend bins $layer,$i,$j $index
+    }
+  }
+  incr index
+}
+proc distance {box other} {
+  lassign $box x_low y_low x_high y_high
+  lassign $other left bottom right top
+  set dx [expr {max(0, $left - $x_high, $x_low - $right)}]
+  set dy [expr {max(0, $bottom - $y_high, $y_low - $top)}]
+  return [expr {hypot($dx, $dy)}]
+}
+set close [dict create]
+proc near_trunk {layer box owner kind name} {
+  global bins bin segments reach close
+  if {![dict exists $reach $layer]} {
+    return
+  }
+  lassign $box x_low y_low x_high y_high
+  set seen {}
+  for {set i [expr {$x_low / $bin}]} {$i <= $x_high / $bin} {incr i} {
+    for {set j [expr {$y_low / $bin}]} {$j <= $y_high / $bin} {incr j} {
+      if {![dict exists $bins $layer,$i,$j]} {
+        continue
+      }
+      foreach index [dict get $bins $layer,$i,$j] {
+        if {$index in $seen || [dict exists $close $index]} {
+          continue
+        }
+        lappend seen $index
+        lassign [lindex $segments $index] id segment_layer segment_box
+        if {$id eq $owner} {
+          continue
+        }
+        set gap [distance $segment_box $box]
+        if {$gap < [dict get $reach $layer]} {
+          dict set close $index $kind
+          puts [format "  trunk segment closer than twice minimum spacing on %s: %s (%.2f %.2f) to (%.2f %.2f), %.3f um from %s" \
+            $layer [[odb::dbNet_getNet [ord::get_db_block] $id] getName] \
+            {*}[lmap value $segment_box {ord::dbu_to_microns $value}] [ord::dbu_to_microns [expr {round($gap)}]] "$kind of $name"]
+        }
+      }
+    }
+  }
+}
+proc via_boxes {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+    }
+  }
+  return $boxes
+}
+foreach net [$block getNets] {
+  set id [$net getId]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [wire_shapes $wire] {
+      if {[$shape isVia]} {
+        foreach item [via_boxes $shape] {
+          near_trunk {*}$item $id via [$net getName]
+        }
+      } else {
+        near_trunk [[$shape getTechLayer] getName] [box_of $shape] $id wire [$net getName]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        foreach via_box [$box getViaBoxes] {
+          near_trunk [[$via_box getTechLayer] getName] [box_of $via_box] -1 "supply via" [$net getName]
+        }
+      } else {
+        near_trunk [[$box getTechLayer] getName] [box_of $box] -1 "supply wire" [$net getName]
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  near_trunk [[$box getTechLayer] getName] [box_of $box] -1 obstruction block
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      near_trunk [[$box getTechLayer] getName] [box_of $box] [[$bterm getNet] getId] pin [$bterm getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || ![dict exists $reach [$layer getName]]} {
+      continue
+    }
+    set rect [odb::Rect]
+    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $transform apply $rect
+    near_trunk [$layer getName] [box_of $rect] -1 "macro shape" [$inst getName]
+  }
+}
+set close_count [dict size $close]
+set kinds [dict create]
+dict for {index kind} $close {
+  dict incr kinds $kind
+}
+dict for {kind count} $kinds {
+  puts "  trunk segments found close to a $kind: $count"
+}
+puts "trunk segments closer than twice minimum spacing: $close_count of [llength $segments] trunk segments on [join $rule_clock_layers /]"
+if {$close_count || ($routed == 0 && $stage ne "place")} {
+  set failed 1
+}
+
 # PADDING
 # A padded cell needs one free site on each side. Fill cells do not count as neighbours.
 set padded [dict create]

@@ -5,9 +5,11 @@ read_db $build/route/route.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# BAD CASE
-# The trunk net into the clock hub loses its routing and gets an L-shaped met2 wire from its driver to
-# the hub, which the rule report must count.
+# BAD CASES
+# In the layer case the trunk net into the clock hub loses its routing and gets an L-shaped met2 wire
+# from its driver to the hub. In the spacing case an obstruction 2 um long stands 1.5 times the minimum
+# spacing beside the middle of the net's longest wire on met3 or met4. The rule report must count each.
+set case $::env(BAD_CASE)
 set hub [$block findInst clock_hub]
 if {$hub eq "NULL"} {
   error "no clock_hub in the routed design"
@@ -22,6 +24,44 @@ foreach iterm [$net getITerms] {
 if {[$net getWire] eq "NULL" || $driver eq ""} {
   error "[$net getName] is not a routed, driven net"
 }
+file mkdir $build/rule_report_bad
+
+if {$case eq "spacing"} {
+  set longest {}
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {1} {
+    set shape [odb::dbShape]
+    if {![$iterator next $shape]} {
+      break
+    }
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met3 met4}} {
+      continue
+    }
+    if {$longest eq "" || [$shape getLength] > [$longest getLength]} {
+      set longest $shape
+    }
+  }
+  if {$longest eq ""} {
+    error "[$net getName] has no wire on met3 or met4"
+  }
+  set layer [$longest getTechLayer]
+  set gap [expr {3 * [$layer getSpacing] / 2}]
+  set half [ord::microns_to_dbu 1]
+  set x [expr {([$longest xMin] + [$longest xMax]) / 2}]
+  set y [expr {([$longest yMin] + [$longest yMax]) / 2}]
+  if {[$longest getDX] > [$longest getDY]} {
+    set bottom [expr {[$longest yMax] + $gap}]
+    odb::dbObstruction_create $block $layer [expr {$x - $half}] $bottom [expr {$x + $half}] [expr {$bottom + [$layer getWidth]}]
+  } else {
+    set left [expr {[$longest xMax] + $gap}]
+    odb::dbObstruction_create $block $layer $left [expr {$y - $half}] [expr {$left + [$layer getWidth]}] [expr {$y + $half}]
+  }
+  puts [format "bad case: obstruction on %s %.3f um beside %s" [$layer getName] [ord::dbu_to_microns $gap] [$net getName]]
+  write_db $build/rule_report_bad/bad_spacing.odb
+  exit
+}
+
 odb::dbWire_destroy [$net getWire]
 set wire [odb::dbWire_create $net]
 set from [$driver getBBox]
@@ -36,6 +76,4 @@ $encoder addPoint $x $y
 $encoder addPoint [expr {([$to xMin] + [$to xMax]) / 2}] $y
 $encoder end
 puts "bad case: [$net getName] routed on met2 alone"
-
-file mkdir $build/rule_report_bad
 write_db $build/rule_report_bad/bad.odb
