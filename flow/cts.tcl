@@ -471,8 +471,10 @@ separate_leaves
 # BALANCE
 # A delay cell abutted to its stage made a trunk net of a few microns that the router joined on met1 and
 # met2. A stage that is early by over 0.3 ns now gets a clkbuf_16 ahead of it, or ahead of the delay
-# buffers that it has, on the way to their driver, half way there and at least 40 um away, so that the
-# wire between them is routed like the rest of the trunk and adds to the delay. The taps are delayed
+# buffers that it has, 40 um away on the way to their driver, so that the wire between them is routed
+# like the rest of the trunk and adds to the delay. A driver closer than 80 um gets the buffer half way,
+# and at least 20 um from the stage. Placed half way to the tap, the buffers of a region gathered round
+# their tap, and the router joined the close inputs on its net on met1 and met2. The taps are delayed
 # first and then the mid inverters, up to four buffers deep. The added buffers and the mid inverters are
 # then sized, and the steps are repeated once, because a smaller stage loads its driver less and speeds
 # its neighbours. The drivers of registers are sized last. The target of every step is the latest
@@ -579,7 +581,7 @@ proc add_delays {label stages target} {
     lassign [centre $input] x y
     lassign [centre [driver_of [$input getNet]]] from_x from_y
     set length [expr {hypot($from_x - $x, $from_y - $y)}]
-    set along [expr {max($length / 2, $delay_distance)}]
+    set along [expr {$length >= 2 * $delay_distance ? $delay_distance : max($length / 2, $delay_distance / 2)}]
     set direction [expr {$length > 0 ? atan2($from_y - $y, $from_x - $x) : 0.0}]
     set location [list [um [expr {round($x + $along * cos($direction))}]] [um [expr {round($y + $along * sin($direction))}]]]
     set dont_touch [list [get_nets [sta_name [[$input getNet] getName]]] [get_cells [sta_name [$head getName]]]]

@@ -136,6 +136,58 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# TRUNK SPACING TO THE STRAPS
+# The router keeps the trunk rule's double spacing to other nets' wires but only the minimum spacing to
+# the supply straps, and put trunk wires on met4 0.43 um from them. Wherever a trunk net has a met4
+# guide beside a strap, an obstruction one minimum spacing wide lines the strap on both sides while the
+# detailed router runs, and is taken away before the database is written. The router also strays a
+# gcell from its guides, so the straps of the neighbouring gcells get them too.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set met4 [[ord::get_db_tech] findLayer met4]
+set halo [$met4 getSpacing]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $met4 && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set halos {}
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne $trunk_rule} {
+    continue
+  }
+  incr trunk_count
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] ne $met4} {
+      continue
+    }
+    set box [$guide getBox]
+    set reach [expr {[$box getDX] + $halo}]
+    foreach strap $straps {
+      lassign $strap left bottom right top
+      if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
+        continue
+      }
+      set low [expr {max($bottom, [$box yMin])}]
+      set high [expr {min($top, [$box yMax])}]
+      if {$low >= $high} {
+        continue
+      }
+      lappend halos [odb::dbObstruction_create $block $met4 [expr {$left - $halo}] $low $left $high]
+      lappend halos [odb::dbObstruction_create $block $met4 $right $low [expr {$right + $halo}] $high]
+    }
+  }
+}
+puts "strap halos: [llength $halos] obstructions beside [llength $straps] met4 straps along $trunk_count trunk nets"
+
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
@@ -163,6 +215,10 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   check_placement
   detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
   set antennas [check_antennas]
+}
+
+foreach obstruction $halos {
+  odb::dbObstruction_destroy $obstruction
 }
 
 write_db $report_dir/route.odb

@@ -321,7 +321,7 @@ dict for {index kind} $close {
   dict incr kinds $kind
 }
 dict for {kind count} $kinds {
-  puts "  trunk segments found close to a $kind: $count"
+  puts "  trunk segments found close to a shape of kind $kind: $count"
 }
 puts "trunk segments closer than twice minimum spacing: $close_count of [llength $segments] trunk segments on [join $rule_clock_layers /]"
 if {$close_count || ($routed == 0 && $stage ne "place")} {
