@@ -462,28 +462,36 @@ stage measured 0.43 to 0.77 ns, with the rising edge about 15% slower than
 the falling one, and a repeater trunk with the tree builder below each tap
 reached 4.0 to 4.8 ns. The tree is therefore built as follows:
 
-* An inverter tree of four stages feeds the leaves: the entry inverter 30 um
-  below the pin, a hub, eight taps (``clkinv_16``) and 48 mid inverters
-  (``clkinv_8``). A mid inverter drives either clock gates or leaf buffers,
-  never both.
-* Every clock gate is copied until each copy clocks at most 32 registers of
-  one region, so one gate of the plan becomes several copies (145 for the
-  21 gates), each with the same enable and test enable. No register is
+* An inverter tree of four stages feeds the drivers of the registers: the
+  entry inverter 30 um below the pin, a hub, eight taps (``clkinv_16``)
+  and 166 mid inverters (``clkinv_8`` and smaller). A mid inverter drives
+  either clock gates or leaf buffers, never both.
+* Every clock gate is copied until each copy clocks one group of registers
+  of one region whose load estimate fits 31 fF, where an ``sdlclkp_4``
+  reaches about 110 ps at the typical corner. A copy drives its registers
+  directly, so its output is a leaf net. The 21 gates of the plan become
+  870 copies, each with the same enable and test enable. No register is
   behind two gates.
-* Every register, behind a gate copy or not, hangs on a ``clkbuf_16`` leaf.
-  The sign-off limit on clock-pin slew is 150 ps at the typical corner, and
-  there a ``clkbuf_16`` reaches 110 ps at about 90 fF. A clock pin loads up
-  to 2.4 fF and a leaf net about 0.2 fF for each micron of its half
-  perimeter, so a leaf takes at most 16 registers, and a wider group is
-  split until its estimate fits under 90 fF (489 leaves).
-* Early mid inverters and then early leaves are delayed by ``clkbuf_4`` and
-  ``clkbuf_2`` cells abutted to them, until the skew is within its limit.
+* Every register that no gate drives hangs on a ``clkbuf_16`` leaf (162
+  leaves). A clock pin loads up to 2.4 fF and a leaf net about 0.2 fF for
+  each micron of its half perimeter, so a leaf takes at most 16 registers,
+  and a wider group is split until its estimate fits under 90 fF.
+* A tap or mid inverter that is early by over 0.3 ns gets a ``clkbuf_16``
+  40 um away on the way to its driver, up to four deep, so that every net
+  of the delay is a routed trunk wire. The added buffers, the mid
+  inverters that drive leaves and the drivers of registers are then sized
+  down while their latest registers stay at or below the tree's latest
+  arrival (299 buffers and 1,582 smaller stages in run route-11).
 
 The trunk nets (from the port to the last buffer ahead of registers and
 clock gates) carry a non-default rule on met3 and met4 at twice the minimum
-spacing. With the 5% late derate the measured insertion delay is 3.31 ns
-against the 3.5 ns limit, and the skew 0.31 ns against 0.6 ns (run
-route-09). The worst clock-pin slew at the typical corner is 116 ps.
+spacing. The router keeps that spacing to other nets' wires but not to the
+supply straps, so the straps beside the trunk nets' met4 guides are lined
+with obstructions while the detailed router runs. With the 5% late derate
+the measured insertion delay is 3.19 ns against the 3.5 ns limit, and the
+skew 0.53 ns against 0.6 ns (run route-11). The rule report still counts
+340 trunk segments off met3/met4 and 27 closer than twice the minimum
+spacing, as the record of runs route-10 and route-11 describes.
 
 Size
 ----

@@ -131,6 +131,26 @@ are estimated from placement.
      - 0
      - 45,770
      - 47.3%
+   * - `route-10 <route-10.rst>`_
+     - 2d18287
+     - GDS
+     - +0.469
+     - 0
+     - +0.164 (fast)
+     - 0
+     - 4
+     - 45,770
+     - 47%
+   * - `route-11 <route-10.rst>`_
+     - 40680dc
+     - GDS
+     - +0.139
+     - 0
+     - +0.163 (fast)
+     - 0
+     - 4
+     - 45,770
+     - 47.5%
 
 The model runs that fixed the loop, equalizer and detector formulas before
 any layout are recorded in `model-01 <model-01.rst>`_, and the whole
