@@ -212,7 +212,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,route,$(PNR) flow/route.tcl)
 
-# The three rule counts on the routed database must each be zero. The final views are written
+# The four rule counts on the routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 rule-report-route: $(BUILD)/rule_report_route/pass
 $(BUILD)/rule_report_route/pass: $(BUILD)/route/route.odb flow/rule_report.tcl

@@ -120,6 +120,11 @@ What is open
   with met3 as the lowest routing layer moved other nets onto met3 and met4
   and left 28,684 router violations after 12 minutes. It was dropped, and
   the flow has no ECO stage.
+* A trial on route-11 gave the trunk rule three times the width and twice
+  the spacing on met1 and met2, so that the router would keep long runs
+  off those layers. It read 513 segments off met3/met4 and 5 closer than
+  twice minimum spacing (all 0.43 um from signal wires on met3), so it was
+  not kept.
 * Skew is 0.528 ns against 0.6 ns, with less margin than before.
 * The four router violations are shorts of SRAM pin wires on met3 at the
   history SRAMs (``net4796`` and three more). The 72bb9c4 build has four as
