@@ -481,17 +481,18 @@ reached 4.0 to 4.8 ns. The tree is therefore built as follows:
   of the delay is a routed trunk wire. The added buffers, the mid
   inverters that drive leaves and the drivers of registers are then sized
   down while their latest registers stay at or below the tree's latest
-  arrival (299 buffers and 1,582 smaller stages in run route-11).
+  arrival (320 buffers and 1,129 smaller stages in run route-12). A
+  buffer goes no smaller than ``clkbuf_4``.
 
 The trunk nets (from the port to the last buffer ahead of registers and
 clock gates) carry a non-default rule on met3 and met4 at twice the minimum
 spacing. The router keeps that spacing to other nets' wires but not to the
 supply straps, so the straps beside the trunk nets' met4 guides are lined
 with obstructions while the detailed router runs. With the 5% late derate
-the measured insertion delay is 3.19 ns against the 3.5 ns limit, and the
-skew 0.53 ns against 0.6 ns (run route-11). The rule report still counts
-340 trunk segments off met3/met4 and 27 closer than twice the minimum
-spacing, as the record of runs route-10 and route-11 describes.
+the measured insertion delay is 3.17 ns against the 3.5 ns limit, and the
+skew 0.48 ns against 0.6 ns (run route-12). The rule report still counts
+304 trunk segments off met3/met4 and 26 closer than twice the minimum
+spacing, as the record of runs route-10 to route-12 describes.
 
 Size
 ----

@@ -151,6 +151,16 @@ are estimated from placement.
      - 4
      - 45,770
      - 47.5%
+   * - `route-12 <route-10.rst>`_
+     - d014c4c
+     - GDS
+     - +0.284
+     - 0
+     - +0.168 (fast)
+     - 0
+     - 4
+     - 45,770
+     - 47.5%
 
 The model runs that fixed the loop, equalizer and detector formulas before
 any layout are recorded in `model-01 <model-01.rst>`_, and the whole

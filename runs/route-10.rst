@@ -1,9 +1,9 @@
-route-10 and route-11: clock trunk on met3/met4
-===============================================
+route-10 to route-12: clock trunk on met3/met4
+==============================================
 
-Both runs are built by the committed flow from synthesis to GDS in a build
-folder of their own, route-10 at commit 2d18287 and route-11 at commit
-40680dc. The netlist is that of commit 72bb9c4 (45,770 cells), so the
+The runs are built by the committed flow from synthesis to GDS in a build
+folder of their own, route-10 at commit 2d18287, route-11 at commit 40680dc
+and route-12 at commit d014c4c. The netlist is that of commit 72bb9c4 (45,770 cells), so the
 reference is a fresh build of the flow at 72bb9c4, called 72bb9c4 below.
 That build does not repeat route-09: its insertion delay is 3.541 ns, over
 the 3.5 ns limit, against 3.312 ns on route-09. We did not look for the
@@ -61,6 +61,10 @@ Placed half way to the tap, the delay buffers of a region gathered round
 their tap, and the router joined those close inputs on met1 and met2.
 route-11 puts each buffer 40 um from its stage instead.
 
+route-12 sizes delay buffers no smaller than ``clkbuf_4``. In route-11,
+227 of the 340 segments off met3/met4 lay on delay nets, most of them at the
+small pins of ``clkbuf_1`` and ``clkbuf_2``.
+
 route-11 also keeps the trunk wires at twice minimum spacing from the
 supply straps. The trunk nets carry the ``clock_trunk`` rule (met3 and met4,
 0.3 um wide, 0.6 um spacing), and all 364 trunk nets have it, but the
@@ -78,27 +82,27 @@ Results
 Slow corner (``ss_100C_1v60``) unless stated. Timing is the router's
 extracted timing, and the clock figures come from ``make clock-report-route``.
 
-====================================================  =============  =============  =============
-figure                                                72bb9c4        route-10       route-11
-====================================================  =============  =============  =============
-trunk nets                                            906            399            364
-trunk segments off met3/met4                          574            538            340
-of them longer than 1.5 um                            415            not counted    not counted
-trunk segments closer than twice minimum spacing      3 of 1,517     300 of 2,138   27 of 1,937
-clk_core insertion, skew                              3.541, 0.359   3.439, 0.552   3.190, 0.528
-gate copies, leaves, mid inverters, delay cells       146, 497,      870, 162,      870, 162,
-                                                      48, 697        166, 334       166, 299
-WNS, hold                                             +0.011,        +0.469,        +0.139,
-                                                      +0.462         +0.477         +0.474
-fast corner WNS, hold                                 +5.023, +0.160 +4.943, +0.164 +4.960, +0.163
-router DRC, antenna nets (router)                     4, 4           4, 1           4, 1
-====================================================  =============  =============  =============
+====================================================  =============  =============  =============  =============
+figure                                                72bb9c4        route-10       route-11       route-12
+====================================================  =============  =============  =============  =============
+trunk nets                                            906            399            364            385
+trunk segments off met3/met4                          574            538            340            304
+of them longer than 1.5 um                            415            not counted    163            180
+trunk segments closer than twice minimum spacing      3 of 1,517     300 of 2,138   27 of 1,937    26 of 1,967
+clk_core insertion, skew                              3.541, 0.359   3.439, 0.552   3.190, 0.528   3.173, 0.482
+gate copies, leaves, mid inverters, delay cells       146, 497,      870, 162,      870, 162,      870, 162,
+                                                      48, 697        166, 334       166, 299       166, 320
+WNS, hold                                             +0.011,        +0.469,        +0.139,        +0.284,
+                                                      +0.462         +0.477         +0.474         +0.484
+fast corner WNS, hold                                 +5.023, +0.160 +4.943, +0.164 +4.960, +0.163 +4.976, +0.168
+router DRC, antenna nets (router)                     4, 4           4, 1           4, 1           4, 0
+====================================================  =============  =============  =============  =============
 
-The last lines of the rule report on route-11::
+The last lines of the rule report on route-12::
 
-    trunk nets: 364, leaf nets: 1187, pin-access shapes on met1/met2: 1295
-    trunk segments off met3/met4: 340 (364 of 364 trunk nets routed)
-    trunk segments closer than twice minimum spacing: 27 of 1937 trunk segments on met3/met4
+    trunk nets: 385, leaf nets: 1187, pin-access shapes on met1/met2: 1254
+    trunk segments off met3/met4: 304 (385 of 385 trunk nets routed)
+    trunk segments closer than twice minimum spacing: 26 of 1967 trunk segments on met3/met4
     RULES FAIL
 
 An intermediate run between the two, with the straps lined only in the
@@ -108,14 +112,14 @@ router violation.
 What is open
 ------------
 
-* Neither count is zero. Of the 333 segments off met3/met4 in the
-  intermediate run, 126 are shapes of at most 0.5 um and 46 of 0.5 to
-  1.5 um. Most sit beside a pin-access shape, such as the min-area patches
-  at a ``clkbuf_1`` input, but touch no pin, so the report does not take
-  them as pin access. The other 161 are met1 and met2 wires longer than
-  1.5 um near the pins of the delay chains and the taps.
-* 27 trunk segments stand 0.43 um from a met4 strap the obstructions missed,
-  or 0.44 um from the met3 pads of the supply vias.
+* Neither count is zero. Of the 304 segments off met3/met4 in route-12,
+  124 are shapes of at most 1.5 um that touch no pin. Most sit beside a
+  pin-access shape, such as the min-area patches at a via landing, so the
+  report does not take them as pin access. The other 180 are met1 and met2
+  wires longer than 1.5 um near the pins of the taps (136 segments on tap
+  nets in all) and of the delay buffers (134).
+* 26 trunk segments stand 0.43 um from a met4 strap that the obstructions
+  missed, or 0.44 um from the met3 pads of the supply vias.
 * An ECO that took the failing trunk nets' wires away and routed them again
   with met3 as the lowest routing layer moved other nets onto met3 and met4
   and left 28,684 router violations after 12 minutes. It was dropped, and
@@ -125,7 +129,7 @@ What is open
   off those layers. It read 513 segments off met3/met4 and 5 closer than
   twice minimum spacing (all 0.43 um from signal wires on met3), so it was
   not kept.
-* Skew is 0.528 ns against 0.6 ns, with less margin than before.
+* Skew is 0.48 ns against 0.6 ns, with less margin than before.
 * The four router violations are shorts of SRAM pin wires on met3 at the
   history SRAMs (``net4796`` and three more). The 72bb9c4 build has four as
   well. We did not look at them.
