@@ -164,7 +164,8 @@ if {$routed == 0} {
 # obstructions, pins of the block, and the pins and obstructions of the macros. The distance is taken
 # between edges, and at corners along the diagonal. The trunk net's own shapes are not counted against
 # it, and neither are its via pads, which land where the net drops to a cell pin and take the default
-# spacing of the pin access. Standard cells have no shapes on these layers.
+# spacing of the pin access. Standard cells have no shapes on these layers. The reach is twice the
+# layer's base minimum spacing, not the wider spacing that the rules ask beside wide metal.
 set bin [ord::microns_to_dbu 5]
 set trunk_of [dict create]
 foreach net $trunk_nets {
