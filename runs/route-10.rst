@@ -67,7 +67,7 @@ small pins of ``clkbuf_1`` and ``clkbuf_2``.
 
 route-11 also keeps the trunk wires at twice minimum spacing from the
 supply straps. The trunk nets carry the ``clock_trunk`` rule (met3 and met4,
-0.3 um wide, 0.6 um spacing), and all 364 trunk nets have it, but the
+0.3 um wide, 0.6 um spacing), and all 364 trunk nets have it (385 of 385 in route-12), but the
 router keeps only the minimum spacing to the straps. 295 of the 300 close
 segments of route-10 ran 0.43 um beside a met4 strap. ``flow/route.tcl``
 now lines each strap near a trunk net's met4 guides with an obstruction
@@ -137,18 +137,21 @@ What is open
 Sign-off
 --------
 
-``signoff run signoff/durian_ssc.toml --only slack,clocks -j 4 --out
-build/so-clk`` on route-11 (the final DEF and GDS):
+``signoff run signoff/durian_ssc.toml --only slack,clocks -j 4 --out DIR``
+on the final DEF and GDS of route-11 (``build/so-clk``) and route-12
+(``build/so-clk-12``):
 
-=============================================  ==========
-figure                                         route-11
-=============================================  ==========
-slack                                          45 of 45 passed
-clocks                                         22 of 22 passed
-setup slack, func at ss                        +0.124 ns
-hold slack, func at ff                         +0.050 ns
-clock-pin slew at tt                           122 ps
-clock skew, clk_core mean arrival at ss        0.589 ns, 3.030 ns
-=============================================  ==========
+=============================================  ===============  ===============
+figure                                         route-11         route-12
+=============================================  ===============  ===============
+slack                                          45 of 45 passed  45 of 45 passed
+clocks                                         22 of 22 passed  22 of 22 passed
+setup slack, func at ss                        +0.124 ns        +0.222 ns
+hold slack, func at ff                         +0.050 ns        +0.066 ns
+clock-pin slew at tt                           122 ps           122 ps
+clock skew                                     0.589 ns         0.514 ns
+clk_core mean arrival at ss                    3.030 ns         3.039 ns
+=============================================  ===============  ===============
 
-No other sign-off check was run on either layout.
+No other sign-off check was run on these layouts, and the project's other
+checks (scan-sim, equivalence, check-floorplan) were not run on them either.
