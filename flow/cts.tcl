@@ -191,7 +191,7 @@ puts "clock gates: [llength $gates] in the netlist, $gate_copies copies"
 # has four inverter stages ahead of the leaves: the entry, a hub at the centre of the channel logic,
 # one tap for each region and mid inverters below the taps. The band taps hang on a band hub, a
 # buffer, which keeps their polarity. Each mid inverter drives either leaf buffers or gates, and each
-# gate drives leaf buffers of its own. Inverters switch faster than buffers of the same drive and
+# gate drives its registers. Inverters switch faster than buffers of the same drive and
 # see both edges in turn, so the slow rising edge of the buffers at the slow corner is not compounded.
 # At the slow corner a stage takes about 0.45 ns to drive 1 mm of trunk and 0.6 ns to drive 1.5 mm, so
 # a trunk path gets repeaters only beyond 2.25 mm.
