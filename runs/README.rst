@@ -131,7 +131,37 @@ are estimated from placement.
      - 0
      - 45,770
      - 47.3%
-   * - `route-10 <route-10-floorplan.rst>`_
+   * - `route-10 <route-10.rst>`_
+     - 2d18287
+     - GDS
+     - +0.469
+     - 0
+     - +0.164 (fast)
+     - 0
+     - 4
+     - 45,770
+     - 47%
+   * - `route-11 <route-10.rst>`_
+     - 40680dc
+     - GDS
+     - +0.139
+     - 0
+     - +0.163 (fast)
+     - 0
+     - 4
+     - 45,770
+     - 47.5%
+   * - `route-12 <route-10.rst>`_
+     - d014c4c
+     - GDS
+     - +0.284
+     - 0
+     - +0.168 (fast)
+     - 0
+     - 4
+     - 45,770
+     - 47.5%
+   * - `route-13 <route-13.rst>`_
      - f3d3a3c
      - GDS
      - +0.664
@@ -141,7 +171,7 @@ are estimated from placement.
      - 0
      - 45,770
      - 47.1%
-   * - `place-03 <route-10-floorplan.rst>`_
+   * - `place-03 <route-13.rst>`_
      - f3d3a3c + logic moved east
      - clock tree
      - +0.371 (placement)
@@ -153,7 +183,7 @@ are estimated from placement.
      - 46.4%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
-clock tree; it is recorded with route-10. The model runs that fixed the
+clock tree; it is recorded with route-13. The model runs that fixed the
 loop, equalizer and detector formulas before any layout are recorded in `model-01 <model-01.rst>`_, and the whole
 sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_ and

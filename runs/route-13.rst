@@ -1,7 +1,7 @@
-route-10: frozen outline, SRAM port 1 reached, logic left in place
+route-13: frozen outline, SRAM port 1 reached, logic left in place
 ==================================================================
 
-route-10 is built by the committed flow in ``build/flow``, from synthesis
+route-13 is built by the committed flow in ``build/flow``, from synthesis
 to GDS. It fixes the outline at the frozen figures, moves the SRAM rows off
 the core edges so that every port-1 pin is wired to a tie cell, and takes
 the case analysis on those pins out of the constraints. The run before it,
@@ -19,7 +19,7 @@ databases and failed on both:
 =================================  ===================================
 database                           floorplan check
 =================================  ===================================
-route-10 scan stage                0 failed, 46.07%
+route-13 scan stage                0 failed, 46.07%
 8-tap equalizer netlist            1 failed: starting utilization
                                    47.33% (cells 567,257 um2)
 base scan stage                    12 failed: core margins of 0 and
@@ -85,7 +85,7 @@ logic about 260 um east, nearer the clock entry and the link pins, and
 judged it at placement and clock tree:
 
 =====================================  ===========  ================
-figure                                 route-10     place-03
+figure                                 route-13     place-03
 =====================================  ===========  ================
 placement HPWL                         2.16 m       2.30 m
 placement WNS, ideal clocks (func)     +0.461 ns    +0.371 ns
@@ -111,7 +111,7 @@ Results
 -------
 
 =================================  ================  ================
-figure                             base              route-10
+figure                             base              route-13
 =================================  ================  ================
 die, starting utilization          2,627.52 x        2,627.52 x
                                    1,751.68, 46.07%  1,751.68, 46.07%
@@ -128,7 +128,7 @@ trunk segments off met3/met4       574               471
 padding, reserved-track shapes     0, 0              0, 0
 =================================  ================  ================
 
-Sign-off checks run on route-10, each with its own output folder:
+Sign-off checks run on route-13, each with its own output folder:
 
 ==============================  ===========  ===============================
 ``signoff run --only``          result       figures
@@ -165,6 +165,6 @@ Open and unchecked
   The grid builder also left one VDD met5 strap short (y = 18.7 um, x = 15.8
   to 1,480.2 um) and one met4-met5 via out at the south-west corner. Both
   nets stay in one piece.
-* No whole sign-off run was made on route-10: lock, design, bench,
+* No whole sign-off run was made on route-13: lock, design, bench,
   coverage, mutants, gatesim, equiv, rtl, crossings, drc, lvs, power,
   timing constraints and goals were not run on it.
