@@ -22,6 +22,8 @@ foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reserved_tracks.tcl]
+# The tree is built, so the constraints propagate the clocks, and repair sees the tree's skew.
+set ::clock_tree_built 1
 read_design $build/cts/cts.odb
 
 set block [ord::get_db_block]
