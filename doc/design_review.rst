@@ -199,3 +199,59 @@ directed``), and the bench runs are selected as above.
        whose first flagged sample is one before, at and one after a frame
        start. The frozen design failed the reset at the frame start
 
+
+Review of the changes
+---------------------
+
+The changes made after freeze, the clock tree that replaced the plan's
+repeater trunk, and the tie-off of SRAM port 1 were reviewed in the same way,
+from the statement of work, the specification and the interface. Every case
+below was shown on the design as it then stood, by a model run, a bench run,
+a circuit simulation or a layout report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Port 1 of an SRAM loads its select register from ``csb1`` only on a
+       ``clk1`` edge. With ``clk1`` tied low the register keeps its power-up
+       state, and the port's word-line and sense enables follow it (1.8 V at
+       tt when the register powers up selected).
+     - serious
+     - ``clk1`` is tied high. The port gates both enables with the inverted
+       clock, so they stay off whatever the register holds.
+     - ``make sram-port1``: the port-1 control of both macros from the kit's
+       netlist at tt, ss and ff, with the register in either state, and the
+       same check failing with ``clk1`` low
+   * - R18
+     - With port 1 tied, the history SRAMs' far-edge port-1 pins gave four
+       met3 shorts in the router, because the macros stood flush with the
+       core edge and no row lay beside those pins.
+     - serious
+     - The SRAM rows stand 26.32 um from the north and south core edges and
+       frame SRAM 0 26.2 um from the west edge, each pin group gets its own
+       tie cell, and the macro columns are shifted so that the via landings
+       clear the reserved tracks.
+     - router DRC (0), ``make check-ties`` (64 pins reached), floorplan check
+   * - R19
+     - The clock tree's own structure gives trunk nets that the router joins
+       on met1 and met2: delay cells abutted to their stage and a leaf
+       buffer behind every gate copy.
+     - serious
+     - Each gate copy drives its registers, delay buffers stand 40 um or more
+       from their stage and are no smaller than ``clkbuf_4``. The rule is
+       still not met, see ``signoff/pending``.
+     - ``make rule-report-route``
+   * - R20
+     - The routing stage read the constraints with ideal clocks, so repair
+       after global routing did not see the tree's skew (hold at ff +0.174 ns
+       as the flow reported it, +0.078 ns with propagated clocks).
+     - minor
+     - The routing stage reads the constraints with the clocks propagated.
+     - timing lines of the routing log, sign-off slack check
