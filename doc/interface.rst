@@ -95,8 +95,9 @@ A frame is also invalid when the number of grid samples that it spans lies
 outside the window of the specification (``doc/spec.rst``, section Burst
 timing), as when the loop slips grid samples in a speed change. Three such
 frames in a row that hold no sample gap clear the channel's lock bit
-(``STATUS``, ``CH_STATUS``), which is set again once the loop has locked
-again.
+(``STATUS``, ``CH_STATUS``). The bit reads 0 from then on until two
+frames in a row have closed inside the window without a gap and the loop
+has locked again.
 
 Register port
 -------------

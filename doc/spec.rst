@@ -303,6 +303,15 @@ slipping reaches three. The count starts again at 0 after the clear and
 after any other frame. The lock then falls for the loop to acquire again
 (at least 48 valid errors), and the filter keeps its state.
 
+Lock bit after a clear. The score of a loop that keeps slipping recovers
+within a frame, because its phase error is small between slips. The lock
+bit of ``STATUS`` and ``CH_STATUS`` is therefore the lock state masked by a
+relock wait. The clear sets the wait, and it ends at the close of the
+second frame in a row that lies inside the window and holds no gap. A frame
+outside the window or with a gap starts the count again. The lock flag of
+the grid samples is not masked, so frame validity and the equalizer hold
+follow the score alone.
+
 PPM bit. From the stripe indices of a frame with correct format::
 
     e   = (A1 - A0) + (A3 - A2) + (B1 - B0) + (B3 - B2) - 80

@@ -385,6 +385,7 @@ class Channel:
     FRAME_SHORTEST = 958
     FRAME_LONGEST = 962
     SLIPS_TO_UNLOCK = 3
+    PASSES_TO_RELOCK = 2
 
     def __init__(self, channel_id, registers=None, taps=None):
         self.channel_id = channel_id
@@ -409,6 +410,8 @@ class Channel:
         self.boundary_count = 0
         self.frame = None
         self.slips = 0
+        self.relock_wait = False
+        self.relock_passes = 0
 
         self.buffers = [[None] * self.BUFFER_SAMPLES, [None] * self.BUFFER_SAMPLES]
         self.tags = [None, None]
@@ -429,6 +432,11 @@ class Channel:
             return
         if offset in FIELD_WIDTH:
             self.registers[offset] = value & ((1 << FIELD_WIDTH[offset]) - 1)
+
+    @property
+    def status_lock(self):
+        """Lock bit of STATUS and CH_STATUS."""
+        return self.loop.lock and not self.relock_wait
 
     @property
     def freeze(self):
@@ -538,6 +546,13 @@ class Channel:
         if self.slips == self.SLIPS_TO_UNLOCK:
             self.slips = 0
             self.loop.clear_lock()
+            self.relock_wait = True
+            self.relock_passes = 0
+        elif self.relock_wait:
+            passed = not outside and not frame.gap
+            self.relock_passes = self.relock_passes + 1 if passed else 0
+            if self.relock_passes == self.PASSES_TO_RELOCK:
+                self.relock_wait = False
         invalid = frame.bad or sizes != [5, 5, 4, 4] or outside
         records = []
         if invalid:

@@ -27,6 +27,7 @@ module frame_buffer (
   output logic        buffer_reused,
   output logic        buffer_reused_id,
   output logic        lock_clear,
+  output logic        relock_wait,
 
   // REREAD PORT
   input  logic        rv_req,
@@ -233,6 +234,29 @@ module frame_buffer (
   end
 
   assign lock_clear = slip_unlock | unlock_held;
+
+  // RELOCK
+  // The score recovers within a frame after a clear, so the lock bit of the status registers reads 0 from
+  // the clear until two frames in a row close inside the window without a gap.
+  logic       relock_pass;
+  logic       relock_passes;
+
+  assign relock_pass = ~length_outside & ~frame_gap & ~eq_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relock_wait <= 1'b0;
+      relock_passes <= 1'b0;
+    end else if (slip_unlock) begin
+      relock_wait <= 1'b1;
+      relock_passes <= 1'b0;
+    end else if (frame_close && relock_wait) begin
+      relock_passes <= relock_pass & ~relock_passes;
+      if (relock_pass && relock_passes) begin
+        relock_wait <= 1'b0;
+      end
+    end
+  end
 
   // CLOSE REPORT AND TAGS
   // The close report and the reuse strobe go to burst_timing behind the channel clock gate. Each is held

@@ -110,6 +110,8 @@ module ssc_channel #(
 
   // TIMING LOOP
   logic        lock_clear;
+  logic        relock_wait;
+  logic        loop_lock;
   logic        grid_valid;
   logic [11:0] grid_sample;
   logic [25:0] grid_time;
@@ -136,8 +138,10 @@ module ssc_channel #(
     .grid_time       (grid_time),
     .grid_gap        (grid_gap),
     .grid_lock       (grid_lock),
-    .lock            (lock)
+    .lock            (loop_lock)
   );
+
+  assign lock = loop_lock & ~relock_wait;
 
   // EQUALIZER
   logic [EQ_TAPS*16-1:0] taps;
@@ -292,6 +296,7 @@ module ssc_channel #(
     .buffer_reused    (buffer_reused),
     .buffer_reused_id (buffer_reused_id),
     .lock_clear       (lock_clear),
+    .relock_wait      (relock_wait),
     .rv_req           (rv_req),
     .rv_buffer        (rv_buffer),
     .rv_addr          (rv_addr),

@@ -305,3 +305,42 @@ def test_in_step_disable_before_the_last_frame_start():
     assert following is frames[-1]
     known = following.start - model.Channel.FRAME_LEAD + model.Detector.LATENCY + decision_delay
     assert known <= m < following.start
+
+
+def test_lock_bit_stays_clear_while_frames_slip():
+    """After the slip check clears the lock, the lock bit reads 0 at every frame end until two frames in a
+    row pass the check, however soon the loop's score recovers."""
+    reader = {"step": 2.0, "lateral": 6.0, "start": 100, "lpos_start": 31, "speed_changes": [[9000, 2.2, 30000]]}
+    cycles = 60000
+    valid, data = waveform.reader_signal(reader, cycles, np.random.default_rng([11, 0]))
+    channel = model.Channel(0, {model.LOOP_GAIN: 0x0B11})
+    readings = []
+    finish_frame = channel.finish_frame
+
+    def finish_and_read(frame):
+        finish_frame(frame)
+        passed = model.Channel.FRAME_SHORTEST <= frame.length <= model.Channel.FRAME_LONGEST and not frame.gap
+        readings.append((passed, getattr(channel, "status_lock", channel.loop.lock)))
+
+    channel.finish_frame = finish_and_read
+    gap = True
+    for cycle in range(cycles):
+        if valid[cycle]:
+            channel.push(int(data[cycle]), gap)
+            gap = False
+
+    cleared = False
+    passes = 0
+    checked = 0
+    for index, (passed, lock) in enumerate(readings):
+        if index >= 2 and not any(passed for passed, _ in readings[index - 2:index + 1]):
+            cleared = True
+            passes = 0
+        elif cleared:
+            passes = passes + 1 if passed else 0
+            if passes >= 2:
+                cleared = False
+        if cleared:
+            assert not lock, f"lock bit set at the end of frame {index} while frames slip"
+            checked += 1
+    assert checked >= 20
