@@ -744,6 +744,12 @@ ccab3ce  only frames without a gap count toward      46,069 (7,200 flops)
          the clock low the word-line enable follows
          that register's power-up state (design
          review R17)
+b39df98  the lock bit of the status registers held   45,978 (7,204 flops)
+         at 0 after a slip clear until two frames
+         in a row pass the window without a gap,
+         because the score recovered within a frame
+         and the bit read 1 while every frame was
+         invalid (design review)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
