@@ -216,7 +216,32 @@ few frames, and those it found were invalid. The 255 samples outlast the
 longest stretch without a stripe inside a frame (240 samples between
 bursts), so a loop that stays off its point keeps the taps held from one
 burst to the next. The taps also stay where they are while the loop
-acquires and for 255 samples after a gap. The equalized sample ``z[m]`` keeps the lock, gap and
+acquires and for 255 samples after a gap.
+
+Limit of the hold. The phase detector has a second stable point half a
+grid sample off the usual one, where a stripe equalizes with the reset
+taps as four samples such as 126, 271, -283 and -122. At a step of 1.2506
+(bench case ``workload``) the loop settles there in normal operation, so
+every stripe gives a pair and the taps stay at their reset values. Holding
+on pairs is still the right choice there, because decisions taken at that
+point train the taps toward the wrong set. The model gives, for reader 0
+of ``workload`` from the reset taps:
+
+=============================  =========  ==============  ==============================
+rule                           updates    invalid frames  taps at the end
+=============================  =========  ==============  ==============================
+pair fault, hold 255           0          0 of 19         0, 0, 4096, 0, 0, 0
+no pair fault, hold 255        17,014     6 of 8          242, -1371, 3625, -1349, 249, -67
+no pair fault, hold 4095       3,991      13 of 19        314, -1123, 3681, -1122, 303, 91
+=============================  =========  ==============  ==============================
+
+At step 2.0 (``speed_change``) the loop sits at its usual point and the
+three rules give 25,830, 25,830 and 21,990 updates with every frame valid.
+A settling time alone therefore does not keep adaptation safe, and
+adaptation at the half-sample point needs a start set such as the one that
+``adapt_disable`` writes (0, 0, 2650, 2650, 0, 0).
+
+The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
 the pipeline advances with the grid-sample strobe, not every core cycle.
 
