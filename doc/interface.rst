@@ -91,10 +91,13 @@ bits       field
 =========  ==============================================
 
 An invalid frame has bit 59 set as well, and PPM, position and velocity 0.
-A frame is also invalid when the number of grid samples that it spans lies
-outside the window of the specification (``doc/spec.rst``, section Burst
-timing), as when the loop slips grid samples in a speed change. Three such
-frames in a row that hold no sample gap clear the channel's lock bit
+A frame is also invalid when the spacing from its first stripe to the next
+frame's first stripe, or the number of grid samples that it spans, lies
+outside its window in the specification (``doc/spec.rst``, section Burst
+timing), as when the loop slips grid samples in a speed change. The record
+of an otherwise valid frame is therefore made only after the next frame's
+first stripe. Three frames in a row whose length lies outside its window
+and that hold no sample gap clear the channel's lock bit
 (``STATUS``, ``CH_STATUS``). The bit reads 0 from then on until two
 frames in a row have closed inside the window without a gap and the loop
 has locked again.

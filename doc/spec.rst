@@ -292,37 +292,67 @@ A frame ``f`` runs from ``F[f]`` to ``F[f+1]``, and its sequence number is
 the count of boundaries before ``F[f]``, modulo 2^12 (the first frame is 0).
 The frame is invalid if its format is not correct, or if any of its samples
 ``m`` in ``[F[f], F[f+1])`` has the lock flag clear or the gap flag set, or
-if its length ``L = F[f+1] - F[f]`` lies outside the window of 958 to 962
-grid samples (below), which also covers a frame of more than 1024 samples. It is also invalid if sample
+if the spacing ``S = A0[f+1] - A0[f]`` from its first stripe to the next
+frame's first stripe lies outside 959 to 961 grid samples, or if its length
+``L = F[f+1] - F[f]`` lies outside 955 to 965 grid samples (both below). The
+length window also covers a frame of more than 1024 samples. The first
+stripe of a frame is the first one detected after its opening boundary,
+which is ``A0`` when the format is correct. It is also invalid if sample
 ``F[f+1]``, the first of the next frame, has the gap flag set, because the
 frame's period ends at that sample's time stamp and a gap just before it
 shortens the period. A gap flag therefore invalidates the frame that holds
 the flagged sample, and also the frame before when the flagged sample is the
-first of its frame.
+first of its frame. A gap before the first stripe of a frame shortens the
+spacing ``S`` of the frame before, which is then invalid as well.
 
-Frame length. The loop holds the grid to the pattern, so a frame spans the
-960 grid samples of one pattern repeat, give or take what moves its two
-frame starts. Each start lies 104 samples after the last D stripe, so it
-moves with the lateral offset ``d``, and the length changes by the change
-of ``d`` between the two D bursts. We take the lateral offset to move by at
-most one grid sample from one frame to the next. A stripe index is the
-stripe's position rounded onto the grid, which adds at most one sample to
-the difference of two indices. At a constant speed error the integrator
-carries the error and the phase error does not grow. During a speed ramp
-that the loop follows, its phase lag is constant, and it changes by less
-than half a grid sample within a frame while the loop holds lock. So a
-frame of a locked loop spans ``960 +/- 2.5`` grid samples, and the window is
-958 to 962. A loop that does not follow a speed change slips whole grid
-samples in the long stretches without stripes. One slip between bursts A
-and B already moves ``position`` by about 136 of 65,536, and each slip
-changes ``L`` by one. Samples lost in the 64 samples before a frame start
-move that start along the tape, so the frame that it opens is also outside
-the window when more than two grid samples are lost there.
+Stripe spacing. The loop holds the grid to the pattern, so the first
+stripes of two consecutive frames lie 960 grid samples apart on the tape.
+Bursts A and C do not move with the lateral offset ``d``, so neither does
+``S``. A stripe index is the stripe's position rounded onto the grid, which
+adds less than one sample to the difference of two indices. At a constant
+speed error the integrator carries the error and the phase error does not
+grow, and during a speed ramp that the loop follows its phase lag changes
+by less than half a grid sample within a frame. So ``S`` of a locked loop
+lies within ``960 +/- 1.5``, and the window is 959 to 961. A loop that does
+not follow a speed change slips whole grid samples in the long stretches
+without stripes, and each slip between the two first stripes changes ``S``
+by one. One slip between bursts A and B moves ``position`` by about 68 of
+65,536. Because ``S`` needs the next frame's first stripe, about 76 grid
+samples after ``F[f+1]``, the record of a frame that is otherwise valid
+waits for that stripe. A frame that is invalid for another reason is
+reported at once.
+
+The window passes a single slip that the index rounding hides. The model
+gives these frames, with the velocity of the record and of the tape:
+
+===============================  ===  ===  =====================
+run                              S    L    velocity, record/tape
+===============================  ===  ===  =====================
+ramp from step 2.0 to 2.06,      961  961  8,191 / 8,182
+reader 0, frame 4
+ramp from step 2.0 to 1.96,      959  959  8,193 / 8,204
+reader 1, frame 4
+===============================  ===  ===  =====================
+
+The next frame of each slips further and is invalid. The model's runs of
+``workload`` (step 1.2506 with speed ripple) give ``S`` of 959 to 961 and
+those of ``speed_change`` 960 in every frame.
+
+Frame length. ``L`` moves with the lateral offset, because each frame start
+lies 104 samples after the last D stripe, so the length changes by the
+change of ``d`` between the two D bursts. At the largest lateral motion that
+the bench uses (+/-40 grid samples at its ripple period) ``d`` moves by up
+to 3.2 grid samples per frame, and with the rounding of the two indices
+``L`` stays within ``960 +/- 5``, so the window is 955 to 965. The model's
+lateral run of that size gives 956 to 964 with every frame inside the
+spacing window. ``L`` catches a frame whose start a gap has moved, a frame
+longer than the frame store, and the frames of a loop that keeps slipping.
 
 A frame that holds a gap flag (its own, or that of the sample that ends
 it) is short by the lost samples and is invalid anyway, so it is not
 counted as slipped. Three slipped frames in a row, outside the window and
-without a gap, clear the lock score. One gap or phase jump leaves at most
+without a gap, clear the lock score. This count uses ``L``, so a clear
+lands before the error of grid sample ``F + 4`` as above. One gap or phase jump leaves at most
 one such frame (the one whose start it moved), so only a loop that keeps
 slipping reaches three. The count starts again at 0 after the clear and
 after any other frame. The lock then falls for the loop to acquire again
@@ -387,8 +417,8 @@ about 34 of 65,536.
 64 samples after the last D burst, so it moves with the reader's lateral
 offset, and a gap in those samples places it later on the tape. The frame
 then spans fewer or more grid samples than a pattern repeat, and the rate
-over the samples that it does span stays exact. Within the window this is
-worth up to 0.2% of velocity, and a frame moved further is invalid.
+over the samples that it does span stays exact. Within the length window
+this is worth up to 0.5% of velocity, and a frame moved further is invalid.
 
 LPOS words. Each valid frame shifts its PPM bit into a 36-bit register.
 After a sync pattern the next 28 bits complete a word, which is emitted as an

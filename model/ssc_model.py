@@ -357,7 +357,7 @@ TIMING_STRIPES = ((0, 0), (0, 2), (1, 0), (1, 2), (2, 0), (2, 2))
 
 class Frame:
     __slots__ = ("seq", "start", "length", "bad", "gap", "time", "stored", "buffer", "end_time",
-                 "stripes", "bursts", "start_input", "end_input", "record_index")
+                 "stripes", "bursts", "start_input", "end_input", "record_index", "measures")
 
     def __init__(self, seq, start, time, input_index):
         self.seq = seq
@@ -374,6 +374,7 @@ class Frame:
         self.start_input = input_index
         self.end_input = None
         self.record_index = None
+        self.measures = None
 
 
 # CHANNEL
@@ -382,8 +383,10 @@ class Channel:
     BURST_GAP = 40
     FRAME_LEAD = 64
     BUFFER_SAMPLES = 1024
-    FRAME_SHORTEST = 958
-    FRAME_LONGEST = 962
+    FRAME_SHORTEST = 955
+    FRAME_LONGEST = 965
+    SPACING_SHORTEST = 959
+    SPACING_LONGEST = 961
     SLIPS_TO_UNLOCK = 3
     PASSES_TO_RELOCK = 2
 
@@ -412,6 +415,10 @@ class Channel:
         self.slips = 0
         self.relock_wait = False
         self.relock_passes = 0
+        self.first_stripe = True
+        self.last_a0 = 0
+        self.spacing_inside = None
+        self.waiting = None
 
         self.buffers = [[None] * self.BUFFER_SAMPLES, [None] * self.BUFFER_SAMPLES]
         self.tags = [None, None]
@@ -514,6 +521,9 @@ class Channel:
         stripe = decision == 1 and self.previous_decision == 0
         self.previous_decision = decision
         if stripe:
+            if self.first_stripe:
+                self.first_stripe = False
+                self.first_stripe_found(p)
             if not self.burst_open:
                 self.burst_open = True
                 self.burst_stripes = []
@@ -529,7 +539,17 @@ class Channel:
             if boundary:
                 self.boundary(p)
 
+    def first_stripe_found(self, p):
+        spacing = (p - self.last_a0) & 0xFFFF
+        self.last_a0 = p
+        self.spacing_inside = self.SPACING_SHORTEST <= spacing <= self.SPACING_LONGEST
+        if self.waiting is not None:
+            frame, self.waiting = self.waiting, None
+            self.make_records(frame, self.spacing_inside)
+
     def boundary(self, j_b):
+        self.first_stripe = True
+        self.spacing_inside = None
         if self.boundary_count > 0:
             self.closed_bursts.append(self.pending_bursts)
         self.pending_bursts = []
@@ -554,16 +574,27 @@ class Channel:
             if self.relock_passes == self.PASSES_TO_RELOCK:
                 self.relock_wait = False
         invalid = frame.bad or sizes != [5, 5, 4, 4] or outside
-        records = []
         if invalid:
+            self.make_records(frame, False)
+            return
+        times, refined = self.stripe_times(frame)
+        period = ((frame.end_time - frame.time) & ((1 << 26) - 1)) >> 4
+        frame.measures = (ppm_bit(frame.bursts), refined, position_value(times),
+                          velocity_value(frame.length, period))
+        if self.spacing_inside is not None:
+            self.make_records(frame, self.spacing_inside)
+        else:
+            self.waiting = frame
+
+    def make_records(self, frame, valid):
+        """Frame and LPOS records of a closed frame, once the first stripe of the next frame gives its spacing."""
+        channel = self.channel_id
+        records = []
+        if not valid:
             self.lpos.abort()
             records.append(frame_record(channel, 1, 1, 0, frame.seq, 0, 0))
         else:
-            ppm = ppm_bit(frame.bursts)
-            times, refined = self.stripe_times(frame)
-            position = position_value(times)
-            period = ((frame.end_time - frame.time) & ((1 << 26) - 1)) >> 4
-            velocity = velocity_value(frame.length, period)
+            ppm, refined, position, velocity = frame.measures
             records.append(frame_record(channel, 0, 0 if refined else 1, ppm, frame.seq, position,
                                         velocity))
             word = self.lpos.shift(ppm)

@@ -43,6 +43,8 @@ module burst_timing (
   localparam logic [15:0] DECISION_DELAY = 16'd2;
   localparam logic [12:0] PPM_SPACING = 13'd80;
   localparam logic [9:0]  OFFSET_LAST = 10'd1022;           // highest j whose neighbours are stored
+  localparam logic [15:0] SPACING_SHORTEST = 16'd959;
+  localparam logic [15:0] SPACING_LONGEST = 16'd961;
   localparam int          SLOTS = 6;                        // timing stripes A0 A2 B0 B2 C0 C2
 
   // CLOCK GATES
@@ -275,6 +277,32 @@ module burst_timing (
     end
   end
 
+  // FIRST-STRIPE SPACING
+  // The first stripe of a frame (A0) is not moved by the lateral offset, so the spacing from one frame's
+  // first stripe to the next frame's is 960 grid samples within the rounding of the two indices. The
+  // record of a frame that is otherwise valid waits for that spacing, which the first stripe after the
+  // frame's closing boundary gives.
+  logic [15:0] first_index;
+  logic [15:0] spacing;
+  logic        spacing_ready;
+  logic        spacing_inside;
+
+  assign spacing = det_index - first_index;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_index <= '0;
+      spacing_ready <= 1'b0;
+      spacing_inside <= 1'b0;
+    end else if (boundary) begin
+      spacing_ready <= 1'b0;
+    end else if (stripe && stripe_number == 5'd0) begin
+      first_index <= det_index;
+      spacing_ready <= 1'b1;
+      spacing_inside <= (spacing >= SPACING_SHORTEST) & (spacing <= SPACING_LONGEST);
+    end
+  end
+
   // RECORD ENGINE STATE
   typedef enum logic [2:0] {
     IDLE,
@@ -410,6 +438,7 @@ module burst_timing (
   logic        reread_active;
   logic        late;
   logic        frame_emit;
+  logic        frame_valid;
   logic        lpos_emit;
   logic [35:0] lpos_register;
   logic        lpos_collecting;
@@ -456,7 +485,8 @@ module burst_timing (
   assign reread_active = (state == READ_REQUEST) | (state == READ_WAIT)
                          | ((state == FRACTION) & (slot != 3'd5));
   assign late = buffer_reused & (buffer_reused_id == job_buffer) & reread_active;
-  assign frame_emit = (state == FRAME_RECORD) & (holdoff == 2'd0) & divider_free;
+  assign frame_emit = (state == FRAME_RECORD) & (holdoff == 2'd0) & divider_free & (~job_valid | spacing_ready);
+  assign frame_valid = job_valid & spacing_inside;
   assign lpos_emit = (state == LPOS_RECORD) & (holdoff == 2'd0);
   assign record_load = frame_emit | lpos_emit;
 
@@ -676,7 +706,7 @@ module burst_timing (
   // LPOS WORD
   // After a word the search for the next sync goes on over the register as it stands.
   assign lpos_shifted = {lpos_register[34:0], summary_ppm};
-  assign lpos_complete = job_valid & lpos_collecting & (lpos_count == 5'd27);
+  assign lpos_complete = frame_valid & lpos_collecting & (lpos_count == 5'd27);
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -684,7 +714,7 @@ module burst_timing (
       lpos_collecting <= 1'b0;
       lpos_count <= '0;
     end else if (frame_emit) begin
-      if (!job_valid) begin
+      if (!frame_valid) begin
         lpos_register <= '0;
         lpos_collecting <= 1'b0;
       end else begin
@@ -708,7 +738,7 @@ module burst_timing (
   assign lpos_word = {2'b10, channel_id, 5'd0, job_seq, 8'd0, lpos_register};
 
   always_comb begin
-    if (job_valid) begin
+    if (frame_valid) begin
       frame_word = {2'b01, channel_id, 1'b0, ~job_refine, 1'b0, summary_ppm, 1'b0, job_seq, 12'd0,
                     divider_quotient, velocity};
     end else begin

@@ -61,8 +61,8 @@ module frame_buffer (
   input  logic [31:0] ram1_rdata
 );
 
-  localparam logic [10:0] FRAME_SHORTEST = 11'd958;
-  localparam logic [10:0] FRAME_LONGEST = 11'd962;
+  localparam logic [10:0] FRAME_SHORTEST = 11'd955;
+  localparam logic [10:0] FRAME_LONGEST = 11'd965;
 
   // STROBE QUALIFICATION
   // Strobes from the datapath leave flops behind the channel clock gate and hold their last value once

@@ -185,6 +185,8 @@ def check_speed_change(case):
         assert ratio == round(settings["step"] / final_step * 65536)
         settled = 0
         for frame, start, end in frame_cycles(case, reader):
+            if frame.seq not in records:
+                continue
             record = records[frame.seq]
             assert not record["invalid"], f"reader {reader} frame {frame.seq} invalid"
             if start >= ramp_start + ramp:
@@ -255,7 +257,8 @@ def check_adc_boundary(case):
         flagged = min(index for index in channel.gap_flags if case.segments[0][-1].grid_cycles[index] > cycle)
         assert flagged == channel.frames[k].start + offset
 
-        invalid = {-1: {k - 1}, 0: {k - 1, k}, 1: {k}}[offset]
+        # A gap before the first stripe of frame k shortens the spacing of frame k-1 as well.
+        invalid = {-1: {k - 1}, 0: {k - 1, k}, 1: {k - 1, k}}[offset]
         invalid |= {frame.seq for frame in channel.frames[k - 2:k + 2]
                     if not model.Channel.FRAME_SHORTEST <= frame.length <= model.Channel.FRAME_LONGEST}
         for seq in range(k - 2, k + 2):
@@ -344,3 +347,36 @@ def test_lock_bit_stays_clear_while_frames_slip():
             assert not lock, f"lock bit set at the end of frame {index} while frames slip"
             checked += 1
     assert checked >= 20
+
+
+def run_reader(reader, cycles, seed):
+    valid, data = waveform.reader_signal(reader, cycles, np.random.default_rng([seed, 0]))
+    channel = model.Channel(0)
+    gap = True
+    for cycle in range(cycles):
+        if valid[cycle]:
+            channel.push(int(data[cycle]), gap)
+            gap = False
+    return [entry for entry in map(frame_fields, channel.records) if entry["frame"]]
+
+
+def test_phase_jump_between_bursts_invalidates_its_frame():
+    """A jump of 2.5 grid samples between bursts A and B of one frame moves its position by about 165. The
+    frame's length stays inside the old window, but its first-stripe spacing does not."""
+    reader = {"step": 2.0, "lateral": 6.0, "start": 100, "lpos_start": 31, "phase_jumps": [[15400, 2.5]]}
+    frames = run_reader(reader, 40000, 13)
+    expected = (240 + reader["lateral"]) / 480 * 65536
+    assert len(frames) >= 15
+    for entry in frames:
+        if not entry["invalid"]:
+            assert abs(entry["position"] - expected) <= 68, f"frame {entry['seq']}"
+    assert sum(entry["invalid"] for entry in frames) >= 1
+
+
+def test_lateral_motion_alone_leaves_frames_valid():
+    """A lateral offset of +/-40 grid samples at the ripple period moves the D bursts by up to 3.2 grid
+    samples a frame, but not the first stripes, so every frame after acquisition is valid."""
+    reader = {"step": 2.0, "lateral_ripple": 40.0, "start": 100, "lpos_start": 31}
+    frames = run_reader(reader, 90000, 21)
+    assert len(frames) >= 40
+    assert not any(entry["invalid"] for entry in frames[1:])
