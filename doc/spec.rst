@@ -805,6 +805,14 @@ b39df98  the lock bit of the status registers held   45,978 (7,204 flops)
          because the score recovered within a frame
          and the bit read 1 while every frame was
          invalid (design review)
+fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
+         outside 959 to 961 grid samples before
+         the next frame's first stripe, and the
+         length window widened to 955 to 965,
+         because the length moves with the lateral
+         offset, so slipped frames passed and
+         frames under lateral motion failed
+         (design review)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
