@@ -320,7 +320,9 @@ by one. One slip between bursts A and B moves ``position`` by about 68 of
 65,536. Because ``S`` needs the next frame's first stripe, about 76 grid
 samples after ``F[f+1]``, the record of a frame that is otherwise valid
 waits for that stripe. A frame that is invalid for another reason is
-reported at once.
+reported at once. A record that has waited 16,383 core cycles while the
+channel is enabled is made invalid, so that a reader whose samples stop
+still reports the last frame that it closed.
 
 The window passes a single slip that the index rounding hides. The model
 gives these frames, with the velocity of the record and of the tape:

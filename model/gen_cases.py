@@ -193,6 +193,8 @@ def run_reader(reader, valid, data, registers, events, cycles, tap_cycles=()):
         gap = False
         if sample is not None:
             segment.grid_cycles.append(cycle)
+    if segment is not None and not dropped[-1]:
+        segment.channel.end_of_samples()
     return segments
 
 

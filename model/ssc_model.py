@@ -586,6 +586,12 @@ class Channel:
         else:
             self.waiting = frame
 
+    def end_of_samples(self):
+        """The samples stop for good. A record that waits for the next frame's first stripe times out invalid."""
+        if self.waiting is not None:
+            frame, self.waiting = self.waiting, None
+            self.make_records(frame, False)
+
     def make_records(self, frame, valid):
         """Frame and LPOS records of a closed frame, once the first stripe of the next frame gives its spacing."""
         channel = self.channel_id

@@ -439,6 +439,8 @@ module burst_timing (
   logic        late;
   logic        frame_emit;
   logic        frame_valid;
+  logic [13:0] spacing_wait;
+  logic        spacing_timeout;
   logic        lpos_emit;
   logic [35:0] lpos_register;
   logic        lpos_collecting;
@@ -485,8 +487,10 @@ module burst_timing (
   assign reread_active = (state == READ_REQUEST) | (state == READ_WAIT)
                          | ((state == FRACTION) & (slot != 3'd5));
   assign late = buffer_reused & (buffer_reused_id == job_buffer) & reread_active;
-  assign frame_emit = (state == FRAME_RECORD) & (holdoff == 2'd0) & divider_free & (~job_valid | spacing_ready);
-  assign frame_valid = job_valid & spacing_inside;
+  assign spacing_timeout = &spacing_wait;
+  assign frame_emit = (state == FRAME_RECORD) & (holdoff == 2'd0) & divider_free
+                      & (~job_valid | spacing_ready | spacing_timeout);
+  assign frame_valid = job_valid & spacing_ready & spacing_inside;
   assign lpos_emit = (state == LPOS_RECORD) & (holdoff == 2'd0);
   assign record_load = frame_emit | lpos_emit;
 
@@ -676,6 +680,19 @@ module burst_timing (
       end else begin
         ac_fraction <= ac_fraction + fraction_term;
       end
+    end
+  end
+
+  // SPACING WAIT
+  // A record waits at most 16,383 cycles for the next frame's first stripe, and is then made invalid, so
+  // that a reader whose samples stop still reports the last frame that it closed.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spacing_wait <= '0;
+    end else if ((state == FRAME_RECORD) && job_valid && !spacing_ready && !spacing_timeout) begin
+      spacing_wait <= spacing_wait + 14'd1;
+    end else if (state != FRAME_RECORD) begin
+      spacing_wait <= '0;
     end
   end
 

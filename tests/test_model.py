@@ -184,9 +184,8 @@ def check_speed_change(case):
         ratio, first_settled = gen_cases.speed_summary(case.readers[reader], case.segments[reader][-1])
         assert ratio == round(settings["step"] / final_step * 65536)
         settled = 0
-        for frame, start, end in frame_cycles(case, reader):
-            if frame.seq not in records:
-                continue
+        # The last frame closes without a next first stripe, so its record times out invalid.
+        for frame, start, end in list(frame_cycles(case, reader))[:-1]:
             record = records[frame.seq]
             assert not record["invalid"], f"reader {reader} frame {frame.seq} invalid"
             if start >= ramp_start + ramp:
