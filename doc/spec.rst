@@ -815,6 +815,13 @@ fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
          offset, so slipped frames passed and
          frames under lateral motion failed
          (design review)
+32b7767  a record that waits 16,383 core cycles      46,430 (7,268 flops)
+         for the next frame's first stripe is
+         made invalid, because a reader whose
+         samples stop otherwise never reported
+         the last frame that it closed (bench
+         runs ``regmap`` on ``speed_change``
+         and ``stress``)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
