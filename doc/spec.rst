@@ -843,6 +843,14 @@ fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
          the last frame that it closed (bench
          runs ``regmap`` on ``speed_change``
          and ``stress``)
+9444887  equalizer error against a target that       46,412 (7,282 flops)
+         reads a pair of opposite decisions as a
+         shifted stripe, pair fault dropped, hold
+         4,095 samples, because the pair fault
+         stopped adaptation at step 1.2506 and a
+         255-sample hold let the taps drift after
+         repeated disables (design review, model
+         runs)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
