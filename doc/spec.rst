@@ -203,11 +203,11 @@ whose second lobe comes one sample later::
     err[m] = sat_16(t[m] - z[m])
 
 Adaptation hold. A grid sample is a fault if it carries the gap flag or if
-its lock flag is clear. A fault holds the taps for the next 4,095
+its lock flag is clear. A fault holds the taps for the next 3,071
 samples::
 
     fault[m] = gap[m] or not lock[m]
-    hold[m]  = fault[m] ? 4095 : max(hold[m-1] - 1, 0)
+    hold[m]  = fault[m] ? 3071 : max(hold[m-1] - 1, 0)
 
 The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
 before the reset count as faults, with ``a = 0``.
@@ -234,9 +234,12 @@ case, reader          rule                            updates     invalid
 workload, 0           pair fault, hold 255            0           0 of 19
 workload, 0           decisions, hold 255             17,014      6 of 8
 workload, 0           target, hold 255                18,306      0 of 19
-workload, 0           target, hold 4095               14,466      0 of 19
-speed_change, 0       target, hold 4095               21,990      1 of 27
+workload, 0           target, hold 3071               15,490      0 of 19
+speed_change, 0       target, hold 3071               23,014      1 of 27
 adapt_disable, 0      target, hold 255                71,020      22 of 75
+adapt_disable, 0      target, hold 1023               54,892      22 of 75
+adapt_disable, 0      target, hold 2559               22,636      22 of 75
+adapt_disable, 0      target, hold 3071               13,085      22 of 75
 adapt_disable, 0      target, hold 4095               1,483       22 of 75
 ====================  ==============================  ==========  ==========
 
@@ -246,18 +249,23 @@ The taps at the end are:
 case, reader          rule                            taps
 ====================  ==============================  ====================================
 workload, 0           decisions, hold 255             242, -1371, 3625, -1349, 249, -67
-workload, 0           target, hold 4095               160, -1136, 2223, 2261, -1099, 161
-workload, 1           target, hold 4095               179, -1156, 2276, 2296, -1133, 166
-speed_change, 0       target, hold 4095               -306, -815, 4482, -843, -215, 30
+workload, 0           target, hold 3071               160, -1135, 2221, 2262, -1102, 164
+workload, 1           target, hold 3071               176, -1155, 2273, 2295, -1137, 168
+speed_change, 0       target, hold 3071               -304, -821, 4488, -852, -211, 25
 adapt_disable, 0      target, hold 255                -265, -1429, 701, 2559, 2595, -816
+adapt_disable, 0      target, hold 2559               -239, -1414, 705, 2630, 2544, -761
+adapt_disable, 0      target, hold 3071               146, -1044, 2263, 2297, -1045, 186
 adapt_disable, 0      target, hold 4095               157, -610, 2488, 2471, -591, 216
-adapt_disable, 1      target, hold 4095               151, -1115, 2302, 2221, -1144, 199
+adapt_disable, 1      target, hold 3071               150, -1116, 2301, 2221, -1146, 198
 ====================  ==============================  ====================================
 
-With the short hold the repeated disables of ``adapt_disable`` moved the
-response of reader 0 one tap later, toward the end of the filter. With
-4,095 samples it stays near the set of the other runs, and every disable
-of reader 0 falls within a hold, so it adapts little. The last frame of
+With holds up to 2,559 samples, one disable of ``adapt_disable`` left the
+loop of reader 0 at its other point while the hold ran out, and the taps
+moved the response one tap later, toward the end of the filter. With 3,071
+samples the taps leave the set for a while after that disable and come
+back, so the margin is small. With 4,095 samples they stay near the set,
+but reader 0 adapts too little for the bench, which asks its taps to move
+by more than 640 from the start set. The last frame of
 ``speed_change`` is invalid because its record times out at the end of the
 samples (section Burst timing). The row with plain decisions was run
 before the spacing check of that section.

@@ -211,7 +211,7 @@ class TimingLoop:
 # EQUALIZER
 
 class Equalizer:
-    ADAPT_HOLD = 4095
+    ADAPT_HOLD = 3071
     HOLD_DELAY = 3
 
     def __init__(self, taps=None):

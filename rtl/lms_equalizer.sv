@@ -35,7 +35,7 @@ module lms_equalizer #(
   localparam logic signed [15:0] WORD_MINIMUM = 16'sh8000;
   localparam logic signed [17:0] STEP_MAXIMUM = 18'sh1FFFF;
   localparam logic signed [17:0] STEP_MINIMUM = 18'sh20000;
-  localparam logic [11:0]        ADAPT_HOLD = 12'd4095;
+  localparam logic [11:0]        ADAPT_HOLD = 12'd3071;
 
   logic                            gated_clk;
   logic                            tap_clk;
@@ -252,7 +252,7 @@ module lms_equalizer #(
 
   // ADAPTATION HOLD
   // After a gap or a clear lock the loop can sit half a grid sample off its point for some 3,000 samples
-  // with lock set, so either holds the taps for the next 4,095 samples.
+  // with lock set, so either holds the taps for the next 3,071 samples.
   logic        adapt_fault;
   logic [11:0] adapt_hold;
 

@@ -102,19 +102,19 @@ MOVED = [0, 0, 4096 + ((-44 * 300 + 8) >> 4), 0, 0, 0]
 
 
 def test_lone_stripe_sample_adapts():
-    assert equalizer_run(zeros(4091) + LONE) == MOVED
+    assert equalizer_run(zeros(3067) + LONE) == MOVED
 
 
 def test_reset_holds_adaptation():
-    assert equalizer_run(zeros(4090) + LONE) == model.reset_taps()
+    assert equalizer_run(zeros(3066) + LONE) == model.reset_taps()
 
 
 # A gap or a clear lock is a fault at its own sample.
 @pytest.mark.parametrize("fault, held", [
-    ([(0, True, True)], 4090),
-    ([(0, False, False)], 4090),
+    ([(0, True, True)], 3066),
+    ([(0, False, False)], 3066),
 ])
-def test_fault_holds_adaptation_for_4095_samples(fault, held):
+def test_fault_holds_adaptation_for_3071_samples(fault, held):
     start = zeros(4200)
     assert equalizer_run(start + fault + zeros(held) + LONE) == model.reset_taps()
     assert equalizer_run(start + fault + zeros(held + 1) + LONE) == MOVED
