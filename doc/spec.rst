@@ -859,6 +859,10 @@ fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
          255-sample hold let the taps drift after
          repeated disables (design review, model
          runs)
+13da75e  equalizer hold shortened to 3,071           46,660 (7,282 flops)
+         samples, because at 4,095 reader 0 of
+         ``adapt_disable`` adapted too little for
+         the bench (model run)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
