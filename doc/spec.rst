@@ -181,6 +181,7 @@ LMS adaptation. Taps ``w[i]`` are signed 16-bit with 12 fractional bits. With
 
     z[m]   = sat_16((sum over i of w[i] * y[m-i]) >>> 12)
     a[m]   = z > (EQ_LEVEL >> 1) ? EQ_LEVEL : z < -(EQ_LEVEL >> 1) ? -EQ_LEVEL : 0
+    err[m] = sat_16(a[m] - z[m])
 
 and then, if ``adapt_enable`` and the adaptation is not held (below), every
 tap moves by the error of four samples earlier::
@@ -193,82 +194,52 @@ rather than truncated, because a truncated update drifts every tap downward
 by half an LSB per sample. Samples and errors before
 the reset count as 0.
 
-Target. The error is taken against a target ``t[m]`` rather than the
-decision itself. Two opposite decisions in a row are read as one stripe
-whose second lobe comes one sample later::
+Adaptation hold. A grid sample is a fault if it carries the gap flag, if its
+lock flag is clear, or if its decision and the one before are both nonzero.
+A fault holds the taps for the next 255 samples::
 
-    t[m]   = a[m-1]   if a[m-2] != 0 and a[m-1] = -a[m-2]
-             0        else if a[m-1] != 0 and a[m] = -a[m-1]
-             a[m]     otherwise
-    err[m] = sat_16(t[m] - z[m])
-
-Adaptation hold. A grid sample is a fault if it carries the gap flag or if
-its lock flag is clear. A fault holds the taps for the next 3,071
-samples::
-
-    fault[m] = gap[m] or not lock[m]
-    hold[m]  = fault[m] ? 3071 : max(hold[m-1] - 1, 0)
+    fault[m] = gap[m] or not lock[m] or (a[m] != 0 and a[m-1] != 0)
+    hold[m]  = fault[m] ? 255 : max(hold[m-1] - 1, 0)
 
 The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
 before the reset count as faults, with ``a = 0``.
 
-The phase detector has a second stable point half a grid sample off the
-usual one. There a stripe equalizes with the reset taps as four samples
-such as 126, 271, -283 and -122, whose decisions are a pair of opposite
-levels. At a step of 1.2506 (bench case ``workload``) the loop settles there
-in normal operation, and after a gap or a phase jump it can sit there for
-some 3,000 grid samples with the lock flag set. Updates on the plain
-decisions train the taps to a response with adjacent lobes, which gives
-exactly such pairs and from which they do not return. Against the target,
-the same updates train the half-sample shift that turns the stripe into
-``+L, 0, -L``. The hold keeps the taps out of the 3,000 samples after a
-gap or a lock clear, during which the loop may still change its point. The
-model gives, from the taps at reset (``workload``, ``speed_change``) and
-from the written start set 0, 0, 2650, 2650, 0, 0 (``adapt_disable``, 16
-disables of reader 0):
+The hold exists because a decision-directed update is only as good as its
+decisions. After a gap or a phase jump the loop can stay for thousands of
+grid samples half a grid sample away from its usual point with the lock
+flag set, because the phase error is small there too. The equalized samples
+of a stripe then give two nonzero decisions in a row, which isolated
+stripes never give. Updates on such decisions drove the taps to a set that
+gives exactly that pair, and from which they did not return once the loop
+was back. In the directed run of repeated disables, reader 0 then found
+few frames, and those it found were invalid. The 255 samples outlast the
+longest stretch without a stripe inside a frame (240 samples between
+bursts), so a loop that stays off its point keeps the taps held from one
+burst to the next. The taps also stay where they are while the loop
+acquires and for 255 samples after a gap.
 
-====================  ==============================  ==========  ==========
-case, reader          rule                            updates     invalid
-                                                                  frames
-====================  ==============================  ==========  ==========
-workload, 0           pair fault, hold 255            0           0 of 19
-workload, 0           decisions, hold 255             17,014      6 of 8
-workload, 0           target, hold 255                18,306      0 of 19
-workload, 0           target, hold 3071               15,490      0 of 19
-speed_change, 0       target, hold 3071               23,014      1 of 27
-adapt_disable, 0      target, hold 255                71,020      22 of 75
-adapt_disable, 0      target, hold 1023               54,892      22 of 75
-adapt_disable, 0      target, hold 2559               22,636      22 of 75
-adapt_disable, 0      target, hold 3071               13,085      22 of 75
-adapt_disable, 0      target, hold 4095               1,483       22 of 75
-====================  ==============================  ==========  ==========
+Limit of the hold. The phase detector has a second stable point half a
+grid sample off the usual one, where a stripe equalizes with the reset
+taps as four samples such as 126, 271, -283 and -122. At a step of 1.2506
+(bench case ``workload``) the loop settles there in normal operation, so
+every stripe gives a pair and the taps stay at their reset values. Holding
+on pairs is still the right choice there, because decisions taken at that
+point train the taps toward the wrong set. The model gives, for reader 0
+of ``workload`` from the reset taps:
 
-The taps at the end are:
+=============================  =========  ==============  ==============================
+rule                           updates    invalid frames  taps at the end
+=============================  =========  ==============  ==============================
+pair fault, hold 255           0          0 of 19         0, 0, 4096, 0, 0, 0
+no pair fault, hold 255        17,014     6 of 8          242, -1371, 3625, -1349, 249, -67
+no pair fault, hold 4095       3,991      13 of 19        314, -1123, 3681, -1122, 303, 91
+=============================  =========  ==============  ==============================
 
-====================  ==============================  ====================================
-case, reader          rule                            taps
-====================  ==============================  ====================================
-workload, 0           decisions, hold 255             242, -1371, 3625, -1349, 249, -67
-workload, 0           target, hold 3071               160, -1135, 2221, 2262, -1102, 164
-workload, 1           target, hold 3071               176, -1155, 2273, 2295, -1137, 168
-speed_change, 0       target, hold 3071               -304, -821, 4488, -852, -211, 25
-adapt_disable, 0      target, hold 255                -265, -1429, 701, 2559, 2595, -816
-adapt_disable, 0      target, hold 2559               -239, -1414, 705, 2630, 2544, -761
-adapt_disable, 0      target, hold 3071               146, -1044, 2263, 2297, -1045, 186
-adapt_disable, 0      target, hold 4095               157, -610, 2488, 2471, -591, 216
-adapt_disable, 1      target, hold 3071               150, -1116, 2301, 2221, -1146, 198
-====================  ==============================  ====================================
-
-With holds up to 2,559 samples, one disable of ``adapt_disable`` left the
-loop of reader 0 at its other point while the hold ran out, and the taps
-moved the response one tap later, toward the end of the filter. With 3,071
-samples the taps leave the set for a while after that disable and come
-back, so the margin is small. With 4,095 samples they stay near the set,
-but reader 0 adapts too little for the bench, which asks its taps to move
-by more than 640 from the start set. The last frame of
-``speed_change`` is invalid because its record times out at the end of the
-samples (section Burst timing). The row with plain decisions was run
-before the spacing check of that section.
+At step 2.0 (``speed_change``) the loop sits at its usual point and the
+three rules give 25,830, 25,830 and 21,990 updates with every frame valid.
+A settling time alone therefore does not keep adaptation safe, and
+adaptation at the half-sample point needs a start set such as the one that
+``adapt_disable`` writes (0, 0, 2650, 2650, 0, 0).
 
 The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
@@ -851,18 +822,6 @@ fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
          the last frame that it closed (bench
          runs ``regmap`` on ``speed_change``
          and ``stress``)
-9444887  equalizer error against a target that       46,412 (7,282 flops)
-         reads a pair of opposite decisions as a
-         shifted stripe, pair fault dropped, hold
-         4,095 samples, because the pair fault
-         stopped adaptation at step 1.2506 and a
-         255-sample hold let the taps drift after
-         repeated disables (design review, model
-         runs)
-13da75e  equalizer hold shortened to 3,071           46,660 (7,282 flops)
-         samples, because at 4,095 reader 0 of
-         ``adapt_disable`` adapted too little for
-         the bench (model run)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting

@@ -211,7 +211,7 @@ class TimingLoop:
 # EQUALIZER
 
 class Equalizer:
-    ADAPT_HOLD = 3071
+    ADAPT_HOLD = 255
     HOLD_DELAY = 3
 
     def __init__(self, taps=None):
@@ -220,7 +220,6 @@ class Equalizer:
         self.y_history = deque([0] * (count + 4), maxlen=count + 4)
         self.error_history = deque([0] * 4, maxlen=4)
         self.previous_decision = 0
-        self.earlier_decision = 0
         # samples before the reset count as faults
         self.hold_history = deque([self.ADAPT_HOLD] * self.HOLD_DELAY, maxlen=self.HOLD_DELAY)
 
@@ -234,19 +233,10 @@ class Equalizer:
         z = sat(accumulator >> 12, 16)
         half = level >> 1
         decision = level if z > half else -level if z < -half else 0
+        error = sat(decision - z, 16)
 
-        # a pair of opposite decisions is read as a stripe whose second lobe comes one sample later
-        previous = self.previous_decision
-        target = decision
-        if self.earlier_decision != 0 and previous == -self.earlier_decision:
-            target = previous
-        elif previous != 0 and decision == -previous:
-            target = 0
-        self.earlier_decision = previous
+        fault = gap or not lock or (decision != 0 and self.previous_decision != 0)
         self.previous_decision = decision
-        error = sat(target - z, 16)
-
-        fault = gap or not lock
         delayed_hold = self.hold_history[0]
         previous_hold = self.hold_history[-1]
         self.hold_history.append(self.ADAPT_HOLD if fault else max(previous_hold - 1, 0))

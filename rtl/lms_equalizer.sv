@@ -35,7 +35,7 @@ module lms_equalizer #(
   localparam logic signed [15:0] WORD_MINIMUM = 16'sh8000;
   localparam logic signed [17:0] STEP_MAXIMUM = 18'sh1FFFF;
   localparam logic signed [17:0] STEP_MINIMUM = 18'sh20000;
-  localparam logic [11:0]        ADAPT_HOLD = 12'd3071;
+  localparam logic [7:0]         ADAPT_HOLD = 8'd255;
 
   logic                            gated_clk;
   logic                            tap_clk;
@@ -164,13 +164,6 @@ module lms_equalizer #(
   logic signed [15:0] level;
   logic signed [15:0] half_level;
   logic signed [15:0] decision;
-  logic signed [15:0] target;
-  logic               decision_positive;
-  logic               decision_negative;
-  logic               previous_positive;
-  logic               previous_negative;
-  logic               earlier_positive;
-  logic               earlier_negative;
   logic signed [16:0] difference;
   logic signed [15:0] error_next;
   logic signed [15:0] error;
@@ -188,24 +181,7 @@ module lms_equalizer #(
     end
   end
 
-  // TARGET
-  // Two opposite decisions in a row come from a stripe sampled between its lobes. The pair is read as a
-  // stripe whose second lobe comes one sample later, so that the taps learn the half-sample shift rather
-  // than a response with adjacent lobes, from which they do not return.
-  assign decision_positive = equalized > half_level;
-  assign decision_negative = equalized < -half_level;
-
-  always_comb begin
-    if ((earlier_positive && previous_negative) || (earlier_negative && previous_positive)) begin
-      target = previous_positive ? level : -level;
-    end else if ((previous_positive && decision_negative) || (previous_negative && decision_positive)) begin
-      target = '0;
-    end else begin
-      target = decision;
-    end
-  end
-
-  assign difference = target - equalized;
+  assign difference = decision - equalized;
 
   always_comb begin
     if (difference > WORD_MAXIMUM) begin
@@ -251,29 +227,27 @@ module lms_equalizer #(
   end
 
   // ADAPTATION HOLD
-  // After a gap or a clear lock the loop can sit half a grid sample off its point for some 3,000 samples
-  // with lock set, so either holds the taps for the next 3,071 samples.
-  logic        adapt_fault;
-  logic [11:0] adapt_hold;
+  // Isolated stripes never give two nonzero decisions in a row. A pair shows a stripe sampled between
+  // its lobes, whose decisions are wrong, and updates on them drive the taps to a wrong solution that
+  // they do not leave. Such a pair, a gap or a clear lock holds the taps for the next 255 samples.
+  logic       decision_nonzero;
+  logic       previous_nonzero;
+  logic       adapt_fault;
+  logic [7:0] adapt_hold;
 
-  assign adapt_fault = sum_gap || !sum_lock;
+  assign decision_nonzero = (equalized > half_level) || (equalized < -half_level);
+  assign adapt_fault = sum_gap || !sum_lock || (decision_nonzero && previous_nonzero);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_positive <= 1'b0;
-      previous_negative <= 1'b0;
-      earlier_positive <= 1'b0;
-      earlier_negative <= 1'b0;
+      previous_nonzero <= 1'b0;
       adapt_hold <= '0;
     end else if (grid_valid) begin
-      previous_positive <= decision_positive;
-      previous_negative <= decision_negative;
-      earlier_positive <= previous_positive;
-      earlier_negative <= previous_negative;
+      previous_nonzero <= decision_nonzero;
       if (adapt_fault) begin
         adapt_hold <= ADAPT_HOLD;
-      end else if (adapt_hold != 12'd0) begin
-        adapt_hold <= adapt_hold - 12'd1;
+      end else if (adapt_hold != 8'd0) begin
+        adapt_hold <= adapt_hold - 8'd1;
       end
     end
   end
@@ -292,7 +266,7 @@ module lms_equalizer #(
       for (int i = 0; i < EQ_TAPS; i++) begin
         update_product[i] <= error * history[i + 3];
       end
-      adapt_pending <= cfg_adapt_enable && !adapt_fault && (adapt_hold <= 12'd1);
+      adapt_pending <= cfg_adapt_enable && !adapt_fault && (adapt_hold <= 8'd1);
     end
   end
 

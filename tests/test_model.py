@@ -102,20 +102,22 @@ MOVED = [0, 0, 4096 + ((-44 * 300 + 8) >> 4), 0, 0, 0]
 
 
 def test_lone_stripe_sample_adapts():
-    assert equalizer_run(zeros(3067) + LONE) == MOVED
+    assert equalizer_run(zeros(251) + LONE) == MOVED
 
 
 def test_reset_holds_adaptation():
-    assert equalizer_run(zeros(3066) + LONE) == model.reset_taps()
+    assert equalizer_run(zeros(250) + LONE) == model.reset_taps()
 
 
-# A gap or a clear lock is a fault at its own sample.
+# A gap or a clear lock is a fault at its own sample, and a pair of stripe samples at the second
+# decision, two samples after it enters.
 @pytest.mark.parametrize("fault, held", [
-    ([(0, True, True)], 3066),
-    ([(0, False, False)], 3066),
+    ([(0, True, True)], 250),
+    ([(0, False, False)], 250),
+    ([(300, False, True), (300, False, True)], 252),
 ])
-def test_fault_holds_adaptation_for_3071_samples(fault, held):
-    start = zeros(4200)
+def test_fault_holds_adaptation_for_255_samples(fault, held):
+    start = zeros(300)
     assert equalizer_run(start + fault + zeros(held) + LONE) == model.reset_taps()
     assert equalizer_run(start + fault + zeros(held + 1) + LONE) == MOVED
 
@@ -377,14 +379,3 @@ def test_lateral_motion_alone_leaves_frames_valid():
     frames = run_reader(reader, 90000, 21)
     assert len(frames) >= 40
     assert not any(entry["invalid"] for entry in frames[1:])
-
-
-def test_workload_adapts_from_reset_taps():
-    """At step 1.2506 the loop sits half a grid sample off its usual point. Read as a shifted stripe, the pairs
-    of opposite decisions there train the taps to the half-sample shift, with every frame valid."""
-    case = run_case(CASES / "workload")
-    for reader in range(2):
-        taps = case.segments[reader][-1].channel.equalizer.taps
-        assert taps[1] < -800 and taps[4] < -800, taps
-        assert abs(taps[2] - taps[3]) < 300, taps
-        assert not any(entry["invalid"] for entry in frame_records(case, reader).values())
