@@ -255,3 +255,55 @@ a circuit simulation or a layout report.
      - minor
      - The routing stage reads the constraints with the clocks propagated.
      - timing lines of the routing log, sign-off slack check
+   * - R21
+     - At the reset taps and the loop's usual point at step 1.25 (bench case
+       ``workload``), every stripe equalizes to two nonzero decisions in a
+       row, so the hold for such pairs stops adaptation altogether (0 tap
+       updates in 19,193 grid samples of reader 0).
+     - serious
+     - Not fixed. The loop settles there at a second stable point, half a
+       grid sample off, where adapting on plain decisions drives the taps to
+       a wrong set. Rules that read a pair as one shifted stripe adapted in
+       ``workload`` but moved reader 0 of ``adapt_disable`` by a tap. The
+       specification (section Equalizer) records the figures, and the
+       README lists it as open.
+     - bench case ``adapt_disable`` (start taps written, 16 disables in
+       traffic, taps within 320 of the model's)
+   * - R22
+     - The frame-length window of 958 to 962 grid samples still passed
+       slipped or jumped frames with a wrong position or velocity (a phase
+       jump of 2.5 samples between bursts A and B gave a frame of 958
+       samples and a position 165 low), because the length also moves with
+       the D burst's lateral offset.
+     - serious
+     - A frame is invalid unless the spacing from its first stripe to the
+       next frame's first stripe, which the lateral offset does not move, is
+       959 to 961 grid samples. A single slipped sample within the rounding
+       still passes and is stated as a limit.
+     - bench case ``speed_slip`` (valid frames held to the pattern's true
+       position and velocity), model tests
+   * - R23
+     - Lateral motion of 40 grid samples, which the documents allow, moved
+       the frame length by up to 3.2 samples a frame, so 24 of 46 good frames
+       were marked invalid and the lock was cleared six times.
+     - serious
+     - The spacing check above decides validity, and the length window for
+       the lock clear is widened to 955 to 965.
+     - model test with a lateral offset of 40 samples
+   * - R24
+     - After a lock clear the lock bit read 1 for about 80% of the time while
+       every frame was invalid, because the lock score recovers within a
+       frame.
+     - serious
+     - After a lock clear, the lock bit reads 0 until two frames in a row
+       close inside the length window without a gap.
+     - model test of the lock bit, bench comparison of ``STATUS`` and
+       ``CH_STATUS``
+
+Three cases were raised but not shown, and stay open:
+
+* The interface does not say whether a pause of ``adc*_valid`` means lost
+  time. A pause of three ADC cycles between bursts A and B sets no gap flag
+  and gave valid frames about 100 off in position in the model.
+* SRAM hold at the fast corner rests on the macros' typical view.
+* The lock clear held across a disable is exercised by no test.
