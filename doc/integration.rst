@@ -4,28 +4,37 @@ Integration notes
 ``durian_ssc`` is delivered as a hard block with its GDS, LEF abstract,
 Liberty timing model, netlist, SPEF and SDC, all built by ``make`` from this
 repository. These notes say what the controller top must provide around it.
-Port functions are in the interface document (``doc/interface.rst``).
+Port functions are in the interface document (``doc/interface.rst``). The
+figures are from the released layout (``runs/release-1.0.rst``).
 
-Clocks and resets
------------------
+Clocks
+------
 
-* ``clk_core`` (80 MHz) enters on the north edge within 20 um of the
-  north-east corner, where the controller's clock spine ends. The block's
-  insertion delay is at most 3.5 ns at the slow corner, so that it balances
-  with the servo controller, which is clocked from the same root.
-* ``clk_adc`` (40 MHz) comes with the ADC data on the west edge, and
-  ``clk_reg`` (25 MHz) with the register port on the north edge. The three
-  clocks are asynchronous and are constrained as such.
-* ``rst_core_n``, ``rst_adc_n`` and ``rst_reg_n`` are asserted
-  asynchronously and released inside the block through synchronizers. Each
-  may be asserted alone, as the interface document's reset section
-  describes.
+The three clocks are asynchronous to each other, and every crossing between
+them goes through the block's own synchronizers, so the top needs no timing
+relation between them.
 
-Port timing
------------
+=============  ========  ==========================================  ============================
+clock          period    entry                                       insertion, ss / tt / ff
+=============  ========  ==========================================  ============================
+``clk_core``   12.5 ns   met4, north edge, within 20 um of the       INSERTION_CORE
+                         north-east corner
+``clk_adc``    25 ns     met3, west edge, with the ADC data          INSERTION_ADC
+``clk_reg``    40 ns     met4, north edge, with the register port    INSERTION_REG
+=============  ========  ==========================================  ============================
 
-The block's constraints assume the specification's budgets, measured from
-the mean clock arrival at the block's registers:
+Insertion is the mean arrival at the block's registers, as the sign-off
+command reports it. The servo controller is clocked from the same root as
+``clk_core``, so the top balances its own registers to the block's insertion
+at each corner. The spread of arrivals inside the block is SKEW_CORE at the
+slow corner.
+
+Ports
+-----
+
+The block's constraints assume the specification's budgets. An external
+delay is measured from the mean clock arrival at the block's port registers,
+which lie within PORT_SKEW of the mean arrival of all registers.
 
 ===========================  ======  =========================
 ports                        clock   external delay
@@ -37,31 +46,80 @@ ports                        clock   external delay
 ``scan_*`` (shift only)      each    20 ns input and output
 ===========================  ======  =========================
 
-Every input is assumed driven by a ``sky130_fd_sc_hd__buf_4`` and every
-output loaded with 20 fF. ``pos_ready`` reaches the output register's load
-enable and the link queue through one gate level, so the controller must
-drive it from a flop.
+* Every input is assumed driven by a ``sky130_fd_sc_hd__buf_4`` and every
+  output loaded with 20 fF.
+* ``pos_ready`` reaches the output register's load enable and the link queue
+  through one gate level, so the controller must drive it from a flop.
+* Every switching port has a buffer placed beside its pin. A long route from
+  the top therefore ends on that buffer's input, and the top's antenna check
+  sees one gate at each input port.
+* The resets, ``scan_en`` and ``test_mode`` are bounded at 12.5 ns without
+  clock latency; see Views for how the timing model carries them.
+
+Resets and first access
+-----------------------
+
+``rst_core_n``, ``rst_adc_n`` and ``rst_reg_n`` are asserted asynchronously
+and released inside the block through synchronizers. Each may be asserted
+alone, as the interface document's reset section describes.
+
+* A register request raised during a reset is acknowledged once, after the
+  reset ends. A request cut by a core reset is issued again by the block.
+* The first request in the first register-port cycle after a reset is
+  carried out normally. Registers hold their reset values until written.
+* After a core reset both readers are disabled (``CONFIG`` is 0). Position
+  records begin once a reader is enabled and its timing loop has locked,
+  which takes a few frames (see Known weaknesses).
 
 Physical
 --------
 
-* Signals use met1 to met4 and power met4 and met5. The block's supply pins
-  (``VDD``, ``VSS``) are its met5 straps, to be joined by the top's grid.
+* Signals use met1 to met4. The block's supply pins (``VDD``, ``VSS``) are
+  its met5 straps, 1.6 um wide, running east to west over the whole core.
+  Each rail has a strap every 27.2 um, the two rails alternating, plus one
+  pair over the edge of each SRAM row. The top joins them at both ends, on
+  the west and east core edges, with its own straps.
+* The static drop inside the block, with the top feeding both ends of
+  every met5 strap and 6 mW in each SRAM, is IR_DROP at the slow corner,
+  against 3% per rail. The top's own grid adds to it, so the top has about
+  IR_LEFT of each rail left for its own drop to the block's edge.
 * One met4 track in five, evenly spread over the outline, is kept free of
-  the block's shapes for the controller's own nets. The LEF abstract shows
-  these tracks open. Over an SRAM a track is blocked only under the macro's
-  own met4, so short openings remain between its bars.
-* Static IR drop inside the block is held to 3% per rail at the slow corner
-  with 6 mW in each SRAM. The drop of the top's grid adds to this, so the
-  chip's own budget must allow for the sum.
+  the block's shapes for the controller's own nets: 572 tracks, of which
+  303 are open over the full die height. The other 269 are closed only over
+  the six SRAMs, where the macros' own met4 lies; the abstract check's log
+  lists each closed span.
 
 Test
 ----
 
 The block has 10 scan chains: 8 on ``clk_core``, one on ``clk_adc`` and one
 on ``clk_reg``. Shift runs every clock at 50 ns with ``scan_en`` and
-``test_mode`` high. ``test_mode`` bypasses the reset synchronizers and holds
-every SRAM chip select inactive, so the SRAMs are not tested by scan.
+``test_mode`` high.
+
+* ``test_mode`` bypasses the reset synchronizers and holds every SRAM chip
+  select inactive, so scan does not reach the SRAMs and does not test them.
+* Firmware can check the SRAMs through the register port instead. Every
+  frame buffer and record history is readable at its window
+  (``doc/interface.rst``, register port). With a known servo pattern on the
+  readers, the words read back can be compared with the expected equalized
+  samples and records, which covers the words that the pattern writes.
+* Port 1 of every SRAM is tied off, with its clock held high so that its
+  word-line and sense enables stay off.
+
+Known weaknesses
+----------------
+
+These affect the servo controller and are listed with their figures in the
+README.
+
+* The timing loop acquires from a speed error of about 1% at the reset loop
+  gains (up to about 25 frames). A larger speed step or ramp is not followed.
+  Frames are then marked invalid by the spacing check and the lock falls,
+  but the loop does not acquire again by itself, so the controller must
+  disable and re-enable the channel, or raise the loop gains, after a speed
+  change beyond that range.
+* A loop phase correction between bursts enters the position, up to 34 of
+  65,536 for half a grid sample.
 
 Views
 -----
