@@ -181,6 +181,16 @@ are estimated from placement.
      - not run
      - 45,770
      - 46.4%
+   * - `route-14 <route-14.rst>`_
+     - e4c0dab
+     - GDS
+     - +0.520
+     - 0
+     - +0.113 (fast)
+     - 0
+     - 0
+     - 46,430
+     - 47.7%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
