@@ -292,6 +292,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).gds flow/picture.tcl
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ \
 	  openroad -exit flow/picture.tcl)
+	convert $@ -colors 48 PNG8:$@
 
 # Insertion delay and skew at the slow corner against the specification's limits.
 clock-report: $(BUILD)/cts/cts.odb

@@ -28,4 +28,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 900 {*}$options $png_file
+save_image -width 1200 {*}$options $png_file
