@@ -151,6 +151,8 @@ class Segment:
         self.exact = exact
         self.grid_cycles = []
         self.taps = {}
+        self.status_lock = False
+        self.status_since = 0
 
 
 def run_reader(reader, valid, data, registers, events, cycles, tap_cycles=()):
@@ -193,6 +195,9 @@ def run_reader(reader, valid, data, registers, events, cycles, tap_cycles=()):
         gap = False
         if sample is not None:
             segment.grid_cycles.append(cycle)
+            if segment.channel.status_lock != segment.status_lock:
+                segment.status_lock = segment.channel.status_lock
+                segment.status_since = len(segment.grid_cycles)
     if segment is not None and not dropped[-1]:
         segment.channel.end_of_samples()
     return segments
@@ -400,6 +405,23 @@ def end_taps(case):
     return lines
 
 
+# LOCK BIT AT THE END
+
+def end_lock(case, index):
+    """Lock bit of STATUS and CH_STATUS at the end of the run, and for how many grid samples it has held.
+
+    The count is 0 when the reader is stopped at the end, or when the end of the samples moves the bit.
+    """
+    segments = case.segments[index]
+    if not segments:
+        return 0, 0
+    segment = segments[-1]
+    dropped = any(start <= case.cycles - 1 < end for start, end in drop_windows(case.events, index, case.cycles))
+    if dropped or segment.channel.status_lock != segment.status_lock:
+        return int(segment.channel.status_lock), 0
+    return int(segment.status_lock), len(segment.grid_cycles) - segment.status_since
+
+
 # TRUE POSITION AND VELOCITY
 
 def true_values(case, index):
@@ -527,6 +549,13 @@ def generate(case_dir):
         counts["records"][index] = len(records)
         counts["z"][index] = len(z_stream)
         counts["frames"][index] = len(frames)
+
+    # lock bit at the end, with the grid samples it has held
+    lock_lines = []
+    for index in range(2):
+        lock, held = end_lock(case, index) if index < len(stimulus) else (0, 0)
+        lock_lines.append(f"{lock:x}{min(held, 0xFFFFFFF):07x}")
+    write_lines(case_dir / "lock.hex", lock_lines)
 
     # taps read back at each disable and at the end, and the true position and velocity of every record
     snapshots = []
