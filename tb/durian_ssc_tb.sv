@@ -185,6 +185,7 @@ module durian_ssc_tb;
   logic [95:0] taps_expected [0:TAPS_MAX-1];
   logic [31:0] truth0     [0:REC_MAX-1];
   logic [31:0] truth1     [0:REC_MAX-1];
+  logic [31:0] lock_end   [0:1];
 
   int adc_cycles, cfg_count, event_count;
   int expect_count [2];
@@ -195,6 +196,9 @@ module durian_ssc_tb;
   int taps_count;         // tap sets read back at the disables
   bit truth_present;      // true position and velocity of every record
   bit traffic_disables;   // disables and enables fall between samples, outside a valid gap
+
+  // The lock bit at the end is checked once it has held this many grid samples in the model.
+  localparam int LOCK_HELD = 64;
 
   function automatic logic [63:0] expected_record(int ch, int index);
     return ch == 0 ? rec0[index] : rec1[index];
@@ -250,6 +254,10 @@ module durian_ssc_tb;
     if (taps_count > 0)      $readmemh({case_dir, "/taps.hex"}, taps_expected, 0, taps_count + 1);
     if (truth_present && expect_count[0] > 0) $readmemh({case_dir, "/truth0.hex"}, truth0, 0, expect_count[0] - 1);
     if (truth_present && expect_count[1] > 0) $readmemh({case_dir, "/truth1.hex"}, truth1, 0, expect_count[1] - 1);
+    lock_end = '{32'hx, 32'hx};
+    $readmemh({case_dir, "/lock.hex"}, lock_end);
+    if ($isunknown(lock_end[0]) || $isunknown(lock_end[1]) || lock_end[0][31:29] != 0 || lock_end[1][31:29] != 0)
+      fail($sformatf("case %s: lock.hex missing or malformed", case_dir));
   endtask
 
   // CLOCKS
@@ -1023,6 +1031,12 @@ module durian_ssc_tb;
       read_reg(ch_addr(ch, O_CH_STATUS), data);
       $display("NOTE reader %0d at the end: CH_STATUS %h, FRAME_SEQ %h, BUFFER_TAGS %h", ch, data, sequence_number, tags);
       if (data[0] !== status[ch]) fail($sformatf("STATUS bit %0d is %b, CH_STATUS%0d lock is %b", ch, status[ch], ch, data[0]));
+      if (int'(lock_end[ch][27:0]) >= LOCK_HELD) begin
+        if (data[0] !== lock_end[ch][28] || status[ch] !== lock_end[ch][28])
+          fail($sformatf("reader %0d lock at the end: STATUS %b, CH_STATUS %b, model %b for its last %0d grid samples",
+                         ch, status[ch], data[0], lock_end[ch][28], lock_end[ch][27:0]));
+      end else
+        $display("NOTE reader %0d: lock bit not checked at the end, the model's has held %0d grid samples", ch, lock_end[ch][27:0]);
       if (last_frame_seq[ch] >= 0) expect_reg(ch_addr(ch, O_FRAME_SEQ), 32'(last_frame_seq[ch]), "FRAME_SEQ");
       if (!drop_mode) expect_reg(A_LINK_DROP0 + 12'(ch), 0, "LINK_DROP");
       read_reg(ch_addr(ch, O_SAMPLE_COUNT), data);
