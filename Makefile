@@ -126,6 +126,14 @@ pin-trial: $(BUILD)/rules/rules.tcl
 	  grep -E '^(column shift|pin trial)' $(BUILD)/pin_trial_$$placement.log; \
 	done
 
+# The synthesized netlist against the RTL. With the sign-off equiv check, which proves the final netlist
+# against the synthesized one, it stands in for the sign-off rtl check (signoff/pending).
+.PHONY: equiv-synth
+equiv-synth: $(BUILD)/synth/$(TOP).v
+	$(call run_stage,equiv_synth,DESIGN_TOP=$(TOP) RTL_FILES="$(RTL)" EQUIV_NETLIST=$(BUILD)/synth/$(TOP).v \
+	  EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_DIR=$(BUILD)/equiv_synth $(EQUIVALENCE))
+	@grep -E '^(reference finding|equivalence)|Verdict' $(BUILD)/equiv_synth/equiv_synth.log
+
 # CONTINUOUS INTEGRATION
 # A sign-off step passes on SIGNOFF PASS or PARTIAL. OPEN exits 0 as well, so the verdict line is read
 # beside the exit code.
@@ -390,7 +398,7 @@ views-bad:
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	for target in views rule-report-route clock-report-route check-floorplan check-ties sram-port1 scan-sim xcheck; do \
+	for target in views rule-report-route clock-report-route check-floorplan check-ties sram-port1 equiv-synth scan-sim xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	signoff run signoff/$(TOP).toml -j 8 || status=1; \
