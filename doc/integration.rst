@@ -5,7 +5,8 @@ Integration notes
 Liberty timing model, netlist, SPEF and SDC, all built by ``make`` from this
 repository. These notes say what the controller top must provide around it.
 Port functions are in the interface document (``doc/interface.rst``). The
-figures are from the released layout (``runs/release-1.0.rst``).
+figures are from the layout of release 1.0, route-14, and its whole
+sign-off run (``runs/signoff-05.rst``).
 
 Clocks
 ------
@@ -17,16 +18,16 @@ relation between them.
 =============  ========  ==========================================  ============================
 clock          period    entry                                       insertion, ss / tt / ff
 =============  ========  ==========================================  ============================
-``clk_core``   12.5 ns   met4, north edge, within 20 um of the       INSERTION_CORE
+``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.080 / 1.711 / 1.154 ns
                          north-east corner
-``clk_adc``    25 ns     met3, west edge, with the ADC data          INSERTION_ADC
-``clk_reg``    40 ns     met4, north edge, with the register port    INSERTION_REG
+``clk_adc``    25 ns     met3, west edge, with the ADC data          1.977 / 1.120 / 0.752 ns
+``clk_reg``    40 ns     met4, north edge, with the register port    0.935 / 0.518 / 0.346 ns
 =============  ========  ==========================================  ============================
 
 Insertion is the mean arrival at the block's registers, as the sign-off
 command reports it. The servo controller is clocked from the same root as
 ``clk_core``, so the top balances its own registers to the block's insertion
-at each corner. The spread of arrivals inside the block is SKEW_CORE at the
+at each corner. The spread of arrivals inside the block is 0.499 ns at the
 slow corner.
 
 Ports
@@ -34,7 +35,7 @@ Ports
 
 The block's constraints assume the specification's budgets. An external
 delay is measured from the mean clock arrival at the block's port registers,
-which lie within PORT_SKEW of the mean arrival of all registers.
+which lie within 0.157 ns of the mean arrival of all registers.
 
 ===========================  ======  =========================
 ports                        clock   external delay
@@ -80,12 +81,12 @@ Physical
   pair over the edge of each SRAM row. The top joins them at both ends, on
   the west and east core edges, with its own straps.
 * The static drop inside the block, with the top feeding both ends of
-  every met5 strap and 6 mW in each SRAM, is IR_DROP at the slow corner,
+  every met5 strap and 6 mW in each SRAM, is 1.07% (17.1 mV) on VDD and 0.88% (14.1 mV) on VSS at the slow corner,
   against 3% per rail. The top's own grid adds to it, so the top has about
-  IR_LEFT of each rail left for its own drop to the block's edge.
+  1.9% on VDD and 2.1% on VSS of each rail left for its own drop to the block's edge.
 * One met4 track in five, evenly spread over the outline, is kept free of
   the block's shapes for the controller's own nets: 572 tracks, of which
-  303 are open over the full die height. The other 269 are closed only over
+  304 are open over the full die height. The other 268 are closed only over
   the six SRAMs, where the macros' own met4 lies; the abstract check's log
   lists each closed span.
 
@@ -120,6 +121,13 @@ README.
   change beyond that range.
 * A loop phase correction between bursts enters the position, up to 34 of
   65,536 for half a grid sample.
+* A single slipped grid sample that the rounding of the stripe indices
+  hides still goes out valid, with a velocity up to about 11 off.
+* The record of a valid frame leaves once the next frame's first stripe has
+  confirmed the frame's spacing, about 76 grid samples after the frame ends.
+* At some operating points the equalizer does not adapt from its reset taps
+  (step 1.25 in the bench). Frames are still found there, and firmware can
+  write a starting tap set from which it adapts.
 
 Views
 -----
