@@ -672,10 +672,12 @@ clock gates) carry a non-default rule on met3 and met4 at twice the minimum
 spacing. The router keeps that spacing to other nets' wires but not to the
 supply straps, so the straps beside the trunk nets' met4 guides are lined
 with obstructions while the detailed router runs. With the 5% late derate
-the measured insertion delay is 3.17 ns against the 3.5 ns limit, and the
-skew 0.48 ns against 0.6 ns (run route-12). The rule report still counts
-304 trunk segments off met3/met4 and 26 closer than twice the minimum
-spacing, as the record of runs route-10 to route-12 describes.
+the latest arrival is 3.23 ns against the 3.5 ns limit, and the skew
+0.49 ns against 0.6 ns (run route-14). The tree does not meet the trunk
+rule: the rule report counts 402 trunk segments off met3/met4 and 29 closer
+than twice the minimum spacing on route-14, where the detailed router joins
+close trunk pins on met1 and met2 (``runs/route-10.rst``,
+``runs/route-14.rst``).
 
 Size
 ----
