@@ -41,7 +41,9 @@ if {$count_only} {
 }
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# Bits of unpacked arrays are counted over the whole array (m[31], not m[3][7]), as the sign-off
+# register match reads the RTL, so that every register of an array pairs with its source by name.
+read_rtl -arrays bits -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates come from the wrapper and stay as instantiated, the always-open ones too.
