@@ -5,6 +5,10 @@ BURSTS = ((0, 5, False), (240, 5, True), (480, 4, False), (720, 4, True))
 PPM_SHIFT = 3
 PW50 = 1.5
 PULSE_REACH = 16
+BURST_END = 40
+REPLAY_GAP = 2
+REPLAY_LEAD = 2
+REPLAY_AFTER = 2
 SPEED_RIPPLE_PERIOD = 120000
 LATERAL_RIPPLE_PERIOD = 150000
 ADC_MAX = 511
@@ -25,6 +29,8 @@ READER_DEFAULTS = {
     "phase_jumps": [],
     "valid_gaps": [],
     "speed_changes": [],
+    "burst_replays": [],
+    "late_d_bursts": [],
 }
 
 
@@ -101,7 +107,60 @@ def tape_position(reader, cycles):
     position = reader["start"] + np.concatenate(([0.0], np.cumsum(speed[:-1])))
     for cycle, jump in reader["phase_jumps"]:
         position[int(cycle):] += jump
+    first = 0
+    for at, jump in pattern_jumps(reader):
+        reached = np.flatnonzero(position[first:] >= at)
+        if not reached.size:
+            raise ValueError(f"the tape never reaches position {at} for a jump of {jump}")
+        first += int(reached[0])
+        position[first:] += jump
     return position
+
+
+def pattern_jumps(reader):
+    """Whole-number jumps of the tape, in the order it meets them, as (position reached, jump).
+
+    A late D burst [first, last, delay] jumps back by delay grid samples in the gap before the D burst
+    of each of these frames, and forward by as much once the burst has ended, so the A stripes of the
+    next frame keep their places. The frame start, 104 samples after the last D stripe, then moves by
+    delay towards the next frame's A0, 76 - d samples away without it, and 78 - d puts it two or three
+    samples (with the rounding of the stripe indices) after that stripe.
+
+    A burst replay [frame, spacing] jumps back to just before the first D stripe of that frame as soon
+    as the burst has ended, and plays its four stripes again with spacing grid samples between them, by
+    a jump forward after each stripe. The replayed burst is a burst of four right after a burst of four,
+    so it marks a frame boundary, and the frame that it closes is about 100 grid samples long.
+
+    Every jump is a whole number of grid samples, so the grid keeps its phase.
+    """
+    moves = []
+    origin, count, _ = BURSTS[3]
+    d = reader["lateral"]
+    if (reader["late_d_bursts"] or reader["burst_replays"]) and reader["lateral_ripple"]:
+        raise ValueError("late D bursts and burst replays need a constant lateral offset")
+    for first_frame, last_frame, delay in reader["late_d_bursts"]:
+        if delay != int(delay) or not 0 < delay < 120 - d:
+            raise ValueError(f"late D bursts of frames {first_frame} to {last_frame}: delay {delay} is not "
+                             f"a whole number from 1 to {119 - d:g}")
+        for frame in range(first_frame, last_frame + 1):
+            stripes = [frame * FRAME + origin + 20 * i + d for i in range(count)]
+            moves.append((frame, 0, stripes[0] - 2 * PULSE_REACH, -int(delay)))
+            moves.append((frame, 1, stripes[-1] + BURST_END + 1, int(delay)))
+    for frame, spacing in reader["burst_replays"]:
+        if not 3 <= spacing <= 20:
+            raise ValueError(f"burst replay of frame {frame}: spacing {spacing} outside 3 to 20")
+        stripes = [frame * FRAME + origin + 20 * i + d for i in range(count)]
+        at = stripes[-1] + BURST_END + REPLAY_GAP - 1
+        moves.append((frame, 2, at, round(stripes[0] - REPLAY_LEAD - at)))
+        if spacing != 20:
+            for i in range(count - 1):
+                moves.append((frame, 3 + i, stripes[i] + REPLAY_AFTER, 20 - spacing))
+    frames = {}
+    for frame, kind, _, _ in moves:
+        frames.setdefault(frame, set()).add(kind > 1)
+    if any(len(kinds) > 1 for kinds in frames.values()):
+        raise ValueError("a frame can have a late D burst or a burst replay, not both")
+    return [(at, jump) for _, _, at, jump in sorted(moves)]
 
 
 def lateral_offset(reader, cycles):

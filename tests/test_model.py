@@ -379,3 +379,50 @@ def test_lateral_motion_alone_leaves_frames_valid():
     frames = run_reader(reader, 90000, 21)
     assert len(frames) >= 40
     assert not any(entry["invalid"] for entry in frames[1:])
+
+
+def run_frames(reader, cycles, seed):
+    """Frames of a reader's run with the frame record of each, the STEP register at the reader's step."""
+    valid, data = waveform.reader_signal(reader, cycles, np.random.default_rng([seed, 0]))
+    channel = model.Channel(0, {model.STEP: round(reader["step"] * (1 << 29))})
+    gap = True
+    for cycle in range(cycles):
+        if valid[cycle]:
+            channel.push(int(data[cycle]), gap)
+            gap = False
+    records = {entry["seq"]: entry for entry in map(frame_fields, channel.records) if entry["frame"]}
+    return [(frame, records.get(frame.seq)) for frame in channel.frames]
+
+
+def test_burst_replay_closes_a_short_invalid_frame():
+    """A D burst replayed with its stripes 10 grid samples apart is a burst of four after a burst of
+    four, so it closes a frame of about 70 grid samples. That frame and the one before it, whose first
+    stripe spacing the replay cuts, are invalid; the frame after it is valid again."""
+    reader = {"step": 1.25, "lateral": 4.0, "start": 100, "lpos_start": 31, "burst_replays": [[4, 10]]}
+    frames = run_frames(reader, 12000, 5)
+    short = [index for index, (frame, _) in enumerate(frames) if frame.length < 200]
+    assert len(short) == 1
+    index = short[0]
+    assert [len(burst) for burst in frames[index][0].bursts] == [4]
+    assert frames[index][1]["invalid"] and frames[index - 1][1]["invalid"]
+    assert not frames[index + 1][1]["invalid"]
+    assert frames[index + 1][0].length == pytest.approx(960, abs=1)
+
+
+def test_late_d_bursts_put_frame_starts_after_the_first_stripe():
+    """Late D bursts of 78 - d grid samples move every frame start to two or three samples after the A0
+    stripe that follows it, and leave the frames valid with their length and position, which the unrefined
+    stripe indices round by up to two grid samples. Only the frame whose end moves first and the last
+    frame, which ends on the first frame start not moved, are invalid."""
+    lateral = 4.0
+    reader = {"step": 1.25, "lateral": lateral, "start": 100, "lpos_start": 31,
+              "late_d_bursts": [[3, 12, 78 - lateral]]}
+    frames = run_frames(reader, 17000, 5)
+    expected = (240 + lateral) / 480 * 65536
+    moved = [(frame, record) for frame, record in frames if frame.bursts and frame.bursts[0][0] - frame.start in (-3, -2)]
+    assert len(moved) >= 9
+    for frame, record in moved[:-1]:
+        assert not record["invalid"], f"frame {frame.seq}"
+        assert frame.length == pytest.approx(960, abs=1)
+        assert abs(record["position"] - expected) <= 2 * 68
+    assert sum(record["invalid"] for _, record in frames if record) == 2
