@@ -1408,6 +1408,46 @@ module durian_ssc_tb;
     end
   endtask
 
+  // the record of the frame with this sequence number among those made since the last core reset
+  function automatic bit frame_record_made(int ch, int seq, bit valid);
+    for (int k = 0; k < made[ch] && k < REC_MAX; k++)
+      if (made_exact[ch][k] && made_record[ch][k][63:62] == 2'b01 && int'(made_record[ch][k][55:44]) == seq &&
+          made_record[ch][k][60] == !valid) return 1;
+    return 0;
+  endfunction
+
+  // A replayed D burst closes a frame of about 100 grid samples while the record of the frame before it
+  // is still being made. Its record must still come, invalid and with its own sequence number.
+  function automatic void check_short_frames(int ch);
+    int short_frames = 0;
+    for (int i = 0; i < frame_count[ch]; i++) begin
+      logic [47:0] entry = frame_entry(ch, i);
+      if (int'(entry[15:0]) >= 200) continue;
+      short_frames++;
+      if (!frame_record_made(ch, int'(entry[43:32]), 0))
+        fail($sformatf("reader %0d: no invalid record of frame %0d, %0d grid samples long", ch, int'(entry[43:32]), int'(entry[15:0])));
+    end
+    if (short_frames == 0) fail($sformatf("reader %0d: the case holds no frame shorter than 200 grid samples", ch));
+  endfunction
+
+  // A late D burst puts the frame start right after a stripe, where the loop corrects its phase, so the
+  // period of such a frame depends on taking the time stamps of the frame-start samples themselves.
+  function automatic void check_starts_after_stripes(int ch);
+    int half = int'(cfg_value(ch_addr(ch, O_EQ_LEVEL), channel_fields[8].reset_value)) >> 1;
+    int placed = 0;
+    for (int i = 0; i < frame_count[ch]; i++) begin
+      logic [47:0] entry = frame_entry(ch, i);
+      int start = int'(entry[31:16]);
+      bit near = 0;
+      while (start + 'h10000 < z_count[ch]) start += 'h10000;
+      for (int m = start - 4; m < start; m++)
+        if (m >= 0 && m < z_count[ch] && (int'($signed(z_sample(ch, m))) > half || int'($signed(z_sample(ch, m))) < -half)) near = 1;
+      if (near && frame_record_made(ch, int'(entry[43:32]), 1)) placed++;
+    end
+    $display("NOTE reader %0d: %0d valid frames start within 4 grid samples after a stripe", ch, placed);
+    if (placed < 20) fail($sformatf("reader %0d: %0d valid frames start within 4 grid samples after a stripe, the case needs 20", ch, placed));
+  endfunction
+
   // checks of the scenario itself, so that a run cannot pass without showing its point
   task automatic after_checks();
     case (test_name)
@@ -1425,6 +1465,10 @@ module durian_ssc_tb;
       "lpos": begin
         if (lpos_received[0] == 0) fail("no LPOS record of reader 0");
         if (invalid_frames[1] == 0) fail("no invalid frame record of reader 1 after its phase jump");
+        for (int ch = 0; ch < 2; ch++) begin
+          check_short_frames(ch);
+          check_starts_after_stripes(ch);
+        end
       end
       "workload":
         for (int ch = 0; ch < 2; ch++)
