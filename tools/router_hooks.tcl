@@ -1,0 +1,14 @@
+# ROUTER HOOKS
+# Procedures of the layout scripts that need the router's own commands.
+
+# The router's own layer range for each net: global and detailed routing and the repairs keep the
+# nets to it as far as they can, and only the ways into pins may leave it.
+proc keep_nets_on_layers {nets bottom top} {
+  if {[llength $nets] == 0} {
+    error "keep_nets_on_layers: no nets given"
+  }
+  set_net_routing -layers $bottom-$top [get_nets [lmap net $nets {$net getName}]]
+  puts "layer range $bottom-$top kept by the router on [llength $nets] nets"
+}
+
+
