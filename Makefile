@@ -218,12 +218,12 @@ route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 STAMP_cts   := flow/cts.tcl flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
-STAMP_route := flow/route.tcl flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
-STAMP_final := flow/gds_merge.py $(BUILD)/route/route.odb
+STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
+STAMP_final := flow/gds_merge.py $(BUILD)/eco/eco.odb
 
 $(BUILD)/cts.stamp:   | $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
 $(BUILD)/route.stamp: | $(BUILD)/cts/cts.odb
-$(BUILD)/final.stamp: | $(BUILD)/route/route.odb
+$(BUILD)/final.stamp: | $(BUILD)/eco/eco.odb
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,cts,CTS_FROM=$(CTS_FROM) $(PNR) flow/cts.tcl)
@@ -231,21 +231,36 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,route,$(PNR) flow/route.tcl)
 
-# The four rule counts on the routed database must each be zero. The final views are written
+# ECO
+# The routed design is mended where the trunk rule is missed (flow/eco.tcl), in rounds.
+STAMP_eco := flow/eco.tcl flow/eco_rounds.sh flow/trunk_keepouts.tcl flow/antennas.tcl flow/rule_report.tcl \
+  $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/route/route.odb
+$(BUILD)/eco.stamp: | $(BUILD)/route/route.odb
+
+.PHONY: eco
+eco: $(BUILD)/eco/eco.odb
+$(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
+	@start=$$(date +%s); \
+	PNR="$(PNR)" sh flow/eco_rounds.sh $(BUILD) > $(BUILD)/eco.log 2>&1; status=$$?; \
+	mv $(BUILD)/eco.log $(BUILD)/eco/eco.log 2>/dev/null; \
+	echo "eco $$(( $$(date +%s) - start )) s" > $(BUILD)/eco/runtime.txt; cat $(BUILD)/eco/runtime.txt; \
+	grep -E '^eco' $(BUILD)/eco/eco.log; exit $$status
+
+# The four rule counts on the final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 rule-report-route: $(BUILD)/rule_report_route/pass
-$(BUILD)/rule_report_route/pass: $(BUILD)/route/route.odb flow/rule_report.tcl
-	$(call run_stage,rule_report_route,RULE_STAGE=route $(PNR) flow/rule_report.tcl)
+$(BUILD)/rule_report_route/pass: $(BUILD)/eco/eco.odb flow/rule_report.tcl
+	$(call run_stage,rule_report_route,RULE_STAGE=eco $(PNR) flow/rule_report.tcl)
 	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
 	@touch $@
 
 # The rule report must fail once its trunk count sees a trunk net routed on met2, and once its spacing
 # count sees a shape beside a trunk wire, which must raise the count of the routed design.
-rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_bad.tcl
+rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/rule_report_bad.tcl
 	$(call run_stage,rule_report_bad,BAD_CASE=layer $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=route RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/report.log 2>&1; then echo "rule report passed the bad case"; exit 1; fi; \
 	grep -E '^(trunk|RULES)' $(BUILD)/rule_report_bad/report.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/report.log || \
@@ -253,8 +268,8 @@ rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_
 	echo "rule report fails on $$net as it must"
 	$(call run_stage,rule_report_bad_spacing,BAD_CASE=spacing $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction' $(BUILD)/rule_report_bad_spacing/rule_report_bad_spacing.log || { echo "bad case not made"; exit 1; }
-	@RULE_STAGE=route $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
-	if RULE_STAGE=route RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
+	@RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/spacing.log 2>&1; then echo "rule report passed the spacing case"; exit 1; fi; \
 	count='s/^trunk segments closer than twice minimum spacing: \([0-9]*\) of .*/\1/p'; \
 	routed=$$(sed -n "$$count" $(BUILD)/rule_report_bad/routed.log); \
@@ -266,7 +281,7 @@ rule-report-bad: $(BUILD)/route/route.odb flow/rule_report.tcl flow/rule_report_
 
 # Every port-1 pin of the six SRAMs must be driven by a tie cell and touched by a routed wire of its net.
 .PHONY: check-ties
-check-ties: $(BUILD)/route/route.odb
+check-ties: $(BUILD)/eco/eco.odb
 	$(call run_stage,check_ties,$(PNR) flow/check_ties.tcl)
 	@grep -E '^(port-1|  |TIES)' $(BUILD)/check_ties/check_ties.log
 
@@ -289,7 +304,7 @@ sram-port1:
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 	@mkdir -p $(BUILD)/final
-	cp $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def
+	cp $(BUILD)/eco/$(TOP).def $(BUILD)/final/$(TOP).def
 	$(call run_stage,final,$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -307,8 +322,8 @@ clock-report: $(BUILD)/cts/cts.odb
 	$(call run_stage,clock_report_cts,CLOCK_STAGE=cts $(PNR) flow/clock_report.tcl)
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_cts/clock_report_cts.log
 
-clock-report-route: $(BUILD)/route/route.odb
-	$(call run_stage,clock_report_route,CLOCK_STAGE=route $(PNR) flow/clock_report.tcl)
+clock-report-route: $(BUILD)/eco/eco.odb
+	$(call run_stage,clock_report_route,CLOCK_STAGE=eco $(PNR) flow/clock_report.tcl)
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_route/clock_report_route.log
 
 # HAND-OFF VIEWS
@@ -357,7 +372,7 @@ views: $(if $(wildcard $(VIEWS_FROM)/$(TOP).gds),,$(BUILD)/final/$(TOP).gds)
 	  grep -E '^(FAIL|clock|arcs|liberty|LIBERTY)' $(VIEWS)/log/check_liberty_model_$$corner.log; \
 	  grep -q "^LIBERTY PASS $$corner" $(VIEWS)/log/check_liberty_model_$$corner.log || status=1; \
 	done; \
-	RULE_STAGE=route $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
+	RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
 	python3 flow/compliance_report.py --log $(VIEWS)/log/rule_report.log --rules $(BUILD)/rules/rules.tcl \
 	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --out $(VIEWS)/rule_compliance.rst || status=1; \
 	ls -l $(VIEWS); \

@@ -20,7 +20,18 @@ set core_inset 10.0
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
-make_tracks
+
+# TRACKS
+# The layers keep their own pitches and offsets, but for the met3 rows, which lie on met1 tracks. On the
+# default offset every met3 track fell between two met1 tracks, so a via stack from a cell pin to met3
+# needed a met2 jog, and the clock trunk rule allows met2 at a pin only as a short piece that touches it.
+set met1 [[ord::get_db_tech] findLayer met1]
+foreach name {li1 met1 met2 met3 met4 met5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set y_offset [expr {$name eq "met3" ? [$met1 getOffsetY] : [$layer getOffsetY]}]
+  make_tracks $name -x_offset [ord::dbu_to_microns [$layer getOffsetX]] -x_pitch [ord::dbu_to_microns [$layer getPitchX]] \
+    -y_offset [ord::dbu_to_microns $y_offset] -y_pitch [ord::dbu_to_microns [$layer getPitchY]]
+}
 
 set core [$block getCoreArea]
 

@@ -63,6 +63,20 @@ if {$kept != [llength $reserved]} {
 }
 puts "reserved tracks: $kept obstructed"
 
+# TRUNK LAYERS
+# The clock layer range of the routing layers binds only global routing, and the detailed router
+# joined close trunk pins on met1 and met2 outside the guides. Every trunk net is also held to met3-met4
+# by the router itself, which leaves only the way into each pin.
+source $::env(ROUTER_HOOKS)
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $trunk_rule} {
+    lappend trunk_nets $net
+  }
+}
+keep_nets_on_layers $trunk_nets [lindex $rule_clock_layers 0] [lindex $rule_clock_layers end]
+
 # GLOBAL ROUTE
 # Lower layers lose capacity to pin access and the rails. met4 already loses a fifth of its tracks to
 # the reservation and its share to the straps, so it keeps the rest.
@@ -90,41 +104,7 @@ estimate_parasitics -global_routing
 report_corners repaired
 
 # ANTENNAS
-# The router's antenna check counts a diode's diffusion in the gate area as well as in the allowed
-# ratio, so it sees a protected net at a quarter or less of the ratio that the sign-off check reads,
-# and one diode leaves nets up to 6% over. Each diode that the repair inserts gets two partners on the
-# same net beside it, which raises the allowed ratio by about 12%.
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-proc add_diode_partners {} {
-  global block diode_master
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getMaster] ne $diode_master || [string match *_partner* $name]} {
-      continue
-    }
-    if {[$block findInst ${name}_partner1] ne "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm DIODE] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set location [$inst getLocation]
-    foreach index {1 2} {
-      set partner [odb::dbInst_create $block $diode_master ${name}_partner$index]
-      [$partner findITerm DIODE] connect $net
-      $partner setLocation [lindex $location 0] [lindex $location 1]
-      $partner setPlacementStatus PLACED
-      incr added
-    }
-  }
-  if {$added} {
-    detailed_placement
-  }
-  puts "antenna diode partners added: $added"
-  return $added
-}
+source [file join [file dirname [info script]] antennas.tcl]
 
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 add_diode_partners
@@ -138,57 +118,23 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# TRUNK SPACING TO THE STRAPS
-# The router keeps the trunk rule's double spacing to other nets' wires but only the minimum spacing to
-# the supply straps, and put trunk wires on met4 0.43 um from them. Wherever a trunk net has a met4
-# guide beside a strap, an obstruction one minimum spacing wide lines the strap on both sides while the
-# detailed router runs, and is taken away before the database is written. The router also strays a
-# gcell from its guides, so the straps of the neighbouring gcells get them too.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set met4 [[ord::get_db_tech] findLayer met4]
-set halo [$met4 getSpacing]
-set straps {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $met4 && [$box getDY] > [$box getDX]} {
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# TRUNK KEEP-OUTS
+# While the detailed router runs, the straps get halos and every narrow trunk input pin a window.
+source [file join [file dirname [info script]] trunk_keepouts.tcl]
+set halos [strap_halos]
+set windows 0
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[trunk_window_pin $iterm]} {
+      set made [pin_window $iterm 0]
+      if {[llength $made]} {
+        lappend halos {*}$made
+        incr windows
       }
     }
   }
 }
-set halos {}
-set trunk_count 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne $trunk_rule} {
-    continue
-  }
-  incr trunk_count
-  foreach guide [$net getGuides] {
-    if {[$guide getLayer] ne $met4} {
-      continue
-    }
-    set box [$guide getBox]
-    set reach [expr {[$box getDX] + $halo}]
-    foreach strap $straps {
-      lassign $strap left bottom right top
-      if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
-        continue
-      }
-      set low [expr {max($bottom, [$box yMin])}]
-      set high [expr {min($top, [$box yMax])}]
-      if {$low >= $high} {
-        continue
-      }
-      lappend halos [odb::dbObstruction_create $block $met4 [expr {$left - $halo}] $low $left $high]
-      lappend halos [odb::dbObstruction_create $block $met4 $right $low [expr {$right + $halo}] $high]
-    }
-  }
-}
-puts "strap halos: [llength $halos] obstructions beside [llength $straps] met4 straps along $trunk_count trunk nets"
+puts "trunk pin windows: $windows pins"
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1

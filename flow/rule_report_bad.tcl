@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_layout_libraries
-read_db $build/route/route.odb
+read_db $build/eco/eco.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,0 +1,55 @@
+#!/bin/sh
+# Up to five rounds of flow/eco.tcl on the routed design, each on the rule report of the round before. The round with the fewest trunk misses becomes eco.odb, among those with no router or antenna
+# violation. Round 0 is the routed design itself.
+set -u
+build=$1
+rounds=5
+dir=$build/eco
+rm -rf "$dir" && mkdir -p "$dir"
+cp "$build/route/route.odb" "$dir/round0.odb"
+cp "$build/route/durian_ssc.def" "$dir/round0.def"
+cp "$build/route/durian_ssc.spef" "$dir/round0.spef"
+
+misses() {
+  off=$(sed -n 's/^trunk segments off [^:]*: \([0-9]*\) .*/\1/p' "$1")
+  close=$(sed -n 's/^trunk segments closer than twice minimum spacing: \([0-9]*\) of .*/\1/p' "$1")
+  if [ -z "$off" ] || [ -z "$close" ]; then
+    echo "eco: no trunk counts in $1" >&2
+    exit 1
+  fi
+  echo $((off + close))
+}
+
+best=0
+round=0
+while :; do
+  if [ "$round" -gt 0 ]; then
+    previous=$((round - 1))
+    if ! ECO_FROM=$dir/round$previous.odb ECO_REPORT=$dir/round${previous}_rule.log ECO_OUT=$dir/round$round.odb \
+        $PNR flow/eco.tcl > "$dir/round$round.log" 2>&1; then
+      tail -20 "$dir/round$round.log"
+      exit 1
+    fi
+    grep -E '^(eco:|router violations|antenna violations|timing eco)' "$dir/round$round.log"
+  fi
+  RULE_STAGE=eco RULE_DB=$dir/round$round.odb $PNR flow/rule_report.tcl > "$dir/round${round}_rule.log" 2>&1
+  count=$(misses "$dir/round${round}_rule.log") || exit 1
+  clean=1
+  if [ "$round" -gt 0 ] && ! { grep -qx 'router violations: 0' "$dir/round$round.log" && grep -qx 'antenna violations: 0' "$dir/round$round.log"; }; then
+    clean=0
+  fi
+  echo "eco round $round: $count trunk misses$( [ $clean -eq 1 ] || echo ', with router or antenna violations')"
+  if [ $clean -eq 1 ] && { [ "$round" -eq 0 ] || [ "$count" -lt "$best_count" ]; }; then
+    best=$round
+    best_count=$count
+  fi
+  if [ $clean -eq 0 ] || [ "$count" -eq 0 ] || [ "$round" -ge "$rounds" ]; then
+    break
+  fi
+  round=$((round + 1))
+done
+
+echo "eco: round $best kept, $best_count trunk misses"
+cp "$dir/round$best.odb" "$dir/eco.odb"
+cp "$dir/round$best.def" "$dir/durian_ssc.def"
+cp "$dir/round$best.spef" "$dir/durian_ssc.spef"
