@@ -12,3 +12,9 @@ proc keep_nets_on_layers {nets bottom top} {
 }
 
 
+
+# Estimates of wire parasitics from placement that foretell the extraction rules, in place of the
+# layers' per-length values alone.
+proc estimate_by_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
