@@ -4,6 +4,12 @@ read_design $build/$source_stage/$source_stage.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# CLOCK WIRE ESTIMATES
+# The tree is balanced on estimates. From the layers' per-length values alone, the branches came out
+# up to 0.23 ns faster once routed and extracted, unevenly, and the skew rose from 0.49 to 0.58 ns.
+source $::env(ROUTER_HOOKS)
+estimate_by_extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
