@@ -699,6 +699,44 @@ report_corners tree
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+
+# MIRRORING
+# A delay buffer whose load lies on the side of its input stacked its output net on the input's met3
+# track and ran it over the input's via stack, and the input then reached met3 by a met2 jog, which the
+# trunk rule does not allow. Every buffer and inverter of the tree is mirrored where its output pin
+# faces away from the middle of its loads.
+set mirrored 0
+foreach inst [$block getInsts] {
+  if {![regexp {__(clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$input eq "" || $output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : [lindex [[$iterm getInst] getLocation] 0]}}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$loads] / double([llength $loads])}]
+  set input_x [expr {([[$input getBBox] xMin] + [[$input getBBox] xMax]) / 2}]
+  set output_x [expr {([[$output getBBox] xMin] + [[$output getBBox] xMax]) / 2}]
+  if {($output_x - $input_x) * ($load_x - $input_x) < 0} {
+    set flip [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setOrient $flip
+    incr mirrored
+  }
+}
+detailed_placement
+puts "clock stages mirrored toward their loads: $mirrored"
 check_placement
 
 # TRUNK RULE

@@ -200,7 +200,10 @@ foreach line [split [read $in] \n] {
 }
 close $in
 puts "router violations: $violations"
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef [file rootname $out].spef
-read_spef [file rootname $out].spef
-report_corners eco
+# A round with router violations is not kept, and its shorts would stop the extraction.
+if {$violations == 0} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  write_spef [file rootname $out].spef
+  read_spef [file rootname $out].spef
+  report_corners eco
+}

@@ -28,7 +28,8 @@ while :; do
     if ! ECO_FROM=$dir/round$previous.odb ECO_REPORT=$dir/round${previous}_rule.log ECO_OUT=$dir/round$round.odb \
         $PNR flow/eco.tcl > "$dir/round$round.log" 2>&1; then
       tail -20 "$dir/round$round.log"
-      exit 1
+      echo "eco round $round: stopped with an error, not kept"
+      break
     fi
     grep -E '^(eco:|router violations|antenna violations|timing eco)' "$dir/round$round.log"
   fi

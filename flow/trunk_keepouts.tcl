@@ -104,6 +104,7 @@ proc stack_point {iterm} {
 
 proc pin_window {iterm shoulders} {
   set block [ord::get_db_block]
+  set met1 [[ord::get_db_tech] findLayer met1]
   set met2 [[ord::get_db_tech] findLayer met2]
   set met3 [[ord::get_db_tech] findLayer met3]
   set window_half [ord::microns_to_dbu 0.345]
@@ -134,45 +135,58 @@ proc pin_window {iterm shoulders} {
     lappend kept [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   }
-  set xs [list $left $right]
-  set ys [list $bottom $top]
-  foreach box $kept {
-    lassign $box x0 y0 x1 y1
-    foreach value [list $x0 $x1] {
-      if {$value > $left && $value < $right} {
-        lappend xs $value
-      }
-    }
-    foreach value [list $y0 $y1] {
-      if {$value > $bottom && $value < $top} {
-        lappend ys $value
-      }
-    }
-  }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
+  # With shoulders, met1 gets the same cut between the supply rails, so that the net cannot run out of
+  # the pin on met1 to a stack beyond it either.
   set made {}
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set x0 [lindex $xs $i]
-      set x1 [lindex $xs [expr {$i + 1}]]
-      set y0 [lindex $ys $j]
-      set y1 [lindex $ys [expr {$j + 1}]]
-      set middle_x [expr {($x0 + $x1) / 2.0}]
-      set middle_y [expr {($y0 + $y1) / 2.0}]
-      set free 0
-      foreach box $kept {
-        lassign $box a0 b0 a1 b1
-        if {$middle_x > $a0 && $middle_x < $a1 && $middle_y > $b0 && $middle_y < $b1} {
-          set free 1
-          break
+  set rail_clearance [ord::microns_to_dbu 0.48]
+  foreach layer [expr {$shoulders ? [list $met2 $met1] : [list $met2]}] {
+    if {$layer eq $met1} {
+      set low [expr {$bottom + $rail_clearance}]
+      set high [expr {$top - $rail_clearance}]
+    } else {
+      set low $bottom
+      set high $top
+    }
+    set xs [list $left $right]
+    set ys [list $low $high]
+    foreach box $kept {
+      lassign $box x0 y0 x1 y1
+      foreach value [list $x0 $x1] {
+        if {$value > $left && $value < $right} {
+          lappend xs $value
         }
       }
-      if {!$free} {
-        lappend made [odb::dbObstruction_create $block $met2 $x0 $y0 $x1 $y1]
+      foreach value [list $y0 $y1] {
+        if {$value > $low && $value < $high} {
+          lappend ys $value
+        }
+      }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set x0 [lindex $xs $i]
+        set x1 [lindex $xs [expr {$i + 1}]]
+        set y0 [lindex $ys $j]
+        set y1 [lindex $ys [expr {$j + 1}]]
+        set middle_x [expr {($x0 + $x1) / 2.0}]
+        set middle_y [expr {($y0 + $y1) / 2.0}]
+        set free 0
+        foreach box $kept {
+          lassign $box a0 b0 a1 b1
+          if {$middle_x > $a0 && $middle_x < $a1 && $middle_y > $b0 && $middle_y < $b1} {
+            set free 1
+            break
+          }
+        }
+        if {!$free} {
+          lappend made [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
       }
     }
   }
+
   if {$shoulders} {
     # Each strip lies twice the minimum spacing off the trunk's wire on the window's track.
     set strip [ord::microns_to_dbu 0.05]
