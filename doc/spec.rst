@@ -572,6 +572,11 @@ a vertical edge. Every fifth met4 track (4.6 um apart) is reserved, and each
 macro is placed so that its pin column and the met4 stubs that reach it lie
 in a gap between two reserved tracks.
 
+The met3 tracks keep their 0.68 um pitch but lie on met1 tracks, at an
+offset of 0.17 um where the layer's default is 0.34 um. A via stack from a
+cell pin then reaches met3 without a met2 jog, which the clock trunk rule
+needs at the trunk's pins (see Clock tree).
+
 Port 1 of every SRAM is tied inactive (clock and select high, address
 zero), and its pins lie on the other three
 edges of the turned macro:
@@ -669,15 +674,25 @@ reached 4.0 to 4.8 ns. The tree is therefore built as follows:
 
 The trunk nets (from the port to the last buffer ahead of registers and
 clock gates) carry a non-default rule on met3 and met4 at twice the minimum
-spacing. The router keeps that spacing to other nets' wires but not to the
-supply straps, so the straps beside the trunk nets' met4 guides are lined
-with obstructions while the detailed router runs. With the 5% late derate
-the latest arrival is 3.23 ns against the 3.5 ns limit, and the skew
-0.49 ns against 0.6 ns (run route-14). The tree does not meet the trunk
-rule: the rule report counts 402 trunk segments off met3/met4 and 29 closer
-than twice the minimum spacing on route-14, where the detailed router joins
-close trunk pins on met1 and met2 (``runs/route-10.rst``,
-``runs/route-14.rst``).
+spacing, and the router holds them to met3 and met4, ways into pins aside.
+The router keeps that spacing to other nets' wires but not to supply
+shapes, so every met4 strap is lined with an obstruction while the detailed
+router runs. Each narrow trunk input pin gets a met2 window at the crossing
+of a met2 and a met3 track over the pin, so that the net climbs straight
+from the pin, and every buffer and inverter of the tree is mirrored so that
+its output faces its loads, since a delay buffer's output otherwise ran over
+its own input's stack. The tree is balanced on wire estimates that follow
+the extraction rules: from the layers' per-length values alone the routed
+branches came out up to 0.23 ns faster, unevenly by tap.
+
+After routing, an ECO stage (``flow/eco.tcl``) reads the rule report and
+routes each missing trunk net again with its neighbours, in up to five
+rounds, and keeps the round with the fewest misses and no router or antenna
+violation. With the 5% late derate the latest arrival is 3.45 ns against the
+3.5 ns limit, and the skew 0.48 ns against 0.6 ns (run route-15). The rule
+report counts 18 trunk segments off met3/met4 and none too close on
+route-15, against 402 and 29 on route-14 (``runs/route-15.rst``), so the
+trunk rule is still not met.
 
 Size
 ----

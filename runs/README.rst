@@ -191,6 +191,16 @@ are estimated from placement.
      - 0
      - 46,430
      - 47.7%
+   * - `route-15 <route-15.rst>`_
+     - 54d8b7b
+     - GDS
+     - +0.816
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 46,430
+     - 47.2% (after the tree)
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
