@@ -43,6 +43,8 @@ if {$count_only} {
 # DESIGN
 # Bits of unpacked arrays are counted over the whole array (m[31], not m[3][7]), as the sign-off
 # register match reads the RTL, so that every register of an array pairs with its source by name.
+# Under this naming a register that drives an output port straight takes the port's name (136 of them,
+# u_divider.shift as quotient, say); the match pairs these through the wire too.
 read_rtl -arrays bits -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
