@@ -307,3 +307,83 @@ Three cases were raised but not shown, and stay open:
   and gave valid frames about 100 off in position in the model.
 * SRAM hold at the fast corner rests on the macros' typical view.
 * The lock clear held across a disable is exercised by no test.
+
+Review of release 1.1
+---------------------
+
+The synthesis naming for the sign-off register match, the trunk routing and
+the ECO stage were reviewed from the statement of work and the
+specification, on the build of commit fc5fcc2 (before the tree was balanced
+on extraction-rule estimates and mirrored). Every case was shown on that
+build by a sign-off check, a layout query or a synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The routed tree missed the specification's clock limits by
+       sign-off's figures (skew 0.636 ns, latest arrival 3.502 ns), while
+       the project's clock report, extracting with the flow's lighter
+       rules, passed them (0.576, 3.411 ns).
+     - serious
+     - The tree is balanced on estimates that follow the extraction rules
+       and its stages are mirrored toward their loads (sign-off skew 0.520
+       ns on route-15), and the clock report extracts with the kit's
+       slow-corner rules. The latest arrival, 3.597 ns by that report, still
+       misses 3.5 ns and stands in ``signoff/pending``.
+     - ``make clock-report-route``, sign-off clocks check
+   * - R26
+     - The rule report judges each met1 and met2 piece of a trunk net on its
+       own, so a 2.18 um met2 run stored as three pieces under 1.5 um, which
+       joins a tap's output to a delay buffer's input, counts as pin access.
+     - moderate
+     - Not fixed: the count of such runs is unknown, so the trunk figure of
+       the rule report is a lower bound. Listed in the README.
+     - none
+   * - R27
+     - The ECO stage has no sign-off configuration or frozen table of its
+       own, and a diode that the router put in during an ECO round has no
+       partners.
+     - minor
+     - Not fixed. The ECO stage is a stage of the flow, rebuilt by make with
+       the rest, not an ECO on a frozen design; the sign-off antenna check
+       passes the diode. Listed in the README.
+     - sign-off antenna check
+   * - R28
+     - The documents and ``signoff/pending`` still gave route-14's figures
+       and the rtl check's row.
+     - minor
+     - Updated (``runs/route-15.rst``, ``runs/signoff-06.rst``).
+     - this record
+   * - R29
+     - Under the array naming 136 registers that drive an output port take
+       the port's name, which the synthesis commit and notes did not say.
+     - minor
+     - Said in ``tools/synth.tcl`` and ``tools/README.rst``; cell and
+       register counts are the same under both namings.
+     - ``make equiv-synth``, sign-off rtl check
+   * - R30
+     - ``make pin-trial`` built its own floorplan on the default tracks, not
+       on the floorplan's met3 tracks.
+     - minor
+     - The trial sets the floorplan's tracks (gap 0 violations, reserved
+       track 64, as before).
+     - ``make pin-trial``
+
+The review also found the final database free of router, antenna and
+wiring faults, the ECO's reading of every miss line, the rejection of a
+round with router violations, the padding and reserved-track counts at 0 in
+every round, and the stamps of the new stages complete. It did not run the
+whole sign-off, the power, IR, gate-level or mutant checks.
+
+A probe of the bench found a fault that no review row covers: when a frame
+shorter than the record job follows a frame, the earlier frame's record is
+judged by the next frame's first-stripe spacing, and a replayed burst with
+a dropout makes the design report as valid a frame that the model calls
+invalid. It is not fixed and is listed in the README.

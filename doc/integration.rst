@@ -18,24 +18,25 @@ relation between them.
 =============  ========  ==========================================  ============================
 clock          period    entry                                       insertion, ss / tt / ff
 =============  ========  ==========================================  ============================
-``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.080 / 1.711 / 1.154 ns
+``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.259 / 1.805 / 1.211 ns
                          north-east corner
-``clk_adc``    25 ns     met3, west edge, with the ADC data          1.977 / 1.120 / 0.752 ns
-``clk_reg``    40 ns     met4, north edge, with the register port    0.935 / 0.518 / 0.346 ns
+``clk_adc``    25 ns     met3, west edge, with the ADC data          1.644 / 0.938 / 0.632 ns
+``clk_reg``    40 ns     met4, north edge, with the register port    0.993 / 0.555 / 0.371 ns
 =============  ========  ==========================================  ============================
 
 Insertion is the mean arrival at the block's registers, as the sign-off
 command reports it. The servo controller is clocked from the same root as
 ``clk_core``, so the top balances its own registers to the block's insertion
-at each corner. The spread of arrivals inside the block is 0.499 ns at the
-slow corner.
+at each corner. The spread of arrivals inside the block is 0.520 ns at the
+slow corner, and the latest ``clk_core`` arrival is 3.597 ns, over the
+specification's 3.5 ns (``signoff/pending``); the top must allow for it.
 
 Ports
 -----
 
 The block's constraints assume the specification's budgets. An external
 delay is measured from the mean clock arrival at the block's port registers,
-which lie within 0.157 ns of the mean arrival of all registers.
+which lie within 0.194 ns of the mean arrival of all registers.
 
 ===========================  ======  =========================
 ports                        clock   external delay
@@ -84,6 +85,9 @@ Physical
   every met5 strap and 6 mW in each SRAM, is 1.07% (17.1 mV) on VDD and 0.88% (14.1 mV) on VSS at the slow corner,
   against 3% per rail. The top's own grid adds to it, so the top has about
   1.9% on VDD and 2.1% on VSS of each rail left for its own drop to the block's edge.
+* The block's met3 tracks lie at an offset of 0.17 um, on the met1 tracks,
+  where the layer's default is 0.34 um; the pitch is unchanged. Top-level
+  met3 that reaches the block's met3 pins uses the block's offset.
 * One met4 track in five, evenly spread over the outline, is kept free of
   the block's shapes for the controller's own nets: 572 tracks, of which
   304 are open over the full die height. The other 268 are closed only over

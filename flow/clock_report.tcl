@@ -16,7 +16,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 # The timer takes extracted parasitics only from a SPEF, so the extraction is written and read back.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  # The kit's slow-corner rules, as sign-off extracts; the flow's own rules give less capacitance.
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $rules
   set spef $build/clock_report_$stage/durian_ssc.spef
   file mkdir [file dirname $spef]
   write_spef $spef

@@ -68,7 +68,14 @@ link_design pin_trial
 
 set block [ord::get_db_block]
 initialize_floorplan -site unithd -die_area {0 0 800 760} -core_area {10 10 790 750}
-make_tracks
+# The floorplan's tracks: met3 rows on met1 tracks.
+set met1 [[ord::get_db_tech] findLayer met1]
+foreach name {li1 met1 met2 met3 met4 met5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set y_offset [expr {$name eq "met3" ? [$met1 getOffsetY] : [$layer getOffsetY]}]
+  make_tracks $name -x_offset [ord::dbu_to_microns [$layer getOffsetX]] -x_pitch [ord::dbu_to_microns [$layer getPitchX]] \
+    -y_offset [ord::dbu_to_microns $y_offset] -y_pitch [ord::dbu_to_microns [$layer getPitchY]]
+}
 set core [$block getCoreArea]
 
 # MACRO
