@@ -677,7 +677,10 @@ dict for {name pins} $mids {
   dict lappend taps [$stage getName] {*}$pins
 }
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[dict values [dict map {name pins} $leaves {latest $pins}]]]
+# Delays and smaller sizes aim a little below the latest arrival. Routed, the branches balanced up to it
+# came out up to 0.2 ns later than their estimates and set the insertion delay, so the aim leaves them
+# that room, and the branches that nothing delays set it again.
+set target [expr {[tcl::mathfunc::max {*}[dict values [dict map {name pins} $leaves {latest $pins}]]] - 0.12}]
 foreach round {1 2} {
   add_delays tap $taps $target
   for {set chain 1} {$chain <= 4 && [add_delays mid $mids $target]} {incr chain} {}
