@@ -335,8 +335,9 @@ build by a sign-off check, a layout query or a synthesis.
      - The tree is balanced on estimates that follow the extraction rules
        and its stages are mirrored toward their loads (sign-off skew 0.520
        ns on route-15), and the clock report extracts with the kit's
-       slow-corner rules. The latest arrival, 3.597 ns by that report, still
-       misses 3.5 ns and stands in ``signoff/pending``.
+       slow-corner rules. The latest arrival then read 3.597 ns; with the
+       tree's delays aimed 0.12 ns below its latest arrival it reads 3.482
+       ns, skew 0.546 ns (route-16).
      - ``make clock-report-route``, sign-off clocks check
    * - R26
      - The rule report judges each met1 and met2 piece of a trunk net on its

@@ -27,9 +27,9 @@ clock          period    entry                                       insertion, 
 Insertion is the mean arrival at the block's registers, as the sign-off
 command reports it. The servo controller is clocked from the same root as
 ``clk_core``, so the top balances its own registers to the block's insertion
-at each corner. The spread of arrivals inside the block is 0.520 ns at the
-slow corner, and the latest ``clk_core`` arrival is 3.597 ns, over the
-specification's 3.5 ns (``signoff/pending``); the top must allow for it.
+at each corner. The figures are those of route-15 (``runs/signoff-06.rst``).
+On route-16 the latest ``clk_core`` arrival is 3.482 ns at the slow corner
+and the spread of arrivals 0.546 ns, by the project's clock report.
 
 Ports
 -----

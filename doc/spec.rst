@@ -688,11 +688,14 @@ branches came out up to 0.23 ns faster, unevenly by tap.
 After routing, an ECO stage (``flow/eco.tcl``) reads the rule report and
 routes each missing trunk net again with its neighbours, in up to five
 rounds, and keeps the round with the fewest misses and no router or antenna
-violation. With the 5% late derate the latest arrival is 3.45 ns against the
-3.5 ns limit, and the skew 0.48 ns against 0.6 ns (run route-15). The rule
-report counts 18 trunk segments off met3/met4 and none too close on
-route-15, against 402 and 29 on route-14 (``runs/route-15.rst``), so the
-trunk rule is still not met.
+violation. The delay buffers and the smaller stage sizes aim 0.12 ns below
+the tree's latest estimated arrival, because the branches balanced up to it
+came out up to 0.2 ns later once routed. With the 5% late derate and the
+kit's slow-corner extraction rules the latest arrival is 3.48 ns against the
+3.5 ns limit, and the skew 0.55 ns against 0.6 ns (run route-16). The rule
+report counts 16 trunk segments off met3/met4 and 4 too close on route-16,
+against 402 and 29 on route-14 (``runs/route-15.rst``,
+``runs/route-16.rst``), so the trunk rule is still not met.
 
 Size
 ----

@@ -201,6 +201,16 @@ are estimated from placement.
      - 0
      - 46,430
      - 47.2% (after the tree)
+   * - `route-16 <route-16.rst>`_
+     - fa7f93d
+     - GDS
+     - +0.211
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 46,430
+     - not noted
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
