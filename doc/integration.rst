@@ -18,25 +18,26 @@ relation between them.
 =============  ========  ==========================================  ============================
 clock          period    entry                                       insertion, ss / tt / ff
 =============  ========  ==========================================  ============================
-``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.259 / 1.805 / 1.211 ns
+``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.139 / 1.748 / 1.174 ns
                          north-east corner
-``clk_adc``    25 ns     met3, west edge, with the ADC data          1.644 / 0.938 / 0.632 ns
-``clk_reg``    40 ns     met4, north edge, with the register port    0.993 / 0.555 / 0.371 ns
+``clk_adc``    25 ns     met3, west edge, with the ADC data          1.622 / 0.925 / 0.623 ns
+``clk_reg``    40 ns     met4, north edge, with the register port    0.988 / 0.552 / 0.369 ns
 =============  ========  ==========================================  ============================
 
 Insertion is the mean arrival at the block's registers, as the sign-off
 command reports it. The servo controller is clocked from the same root as
 ``clk_core``, so the top balances its own registers to the block's insertion
-at each corner. The figures are those of route-15 (``runs/signoff-06.rst``).
-On route-16 the latest ``clk_core`` arrival is 3.482 ns at the slow corner
-and the spread of arrivals 0.546 ns, by the project's clock report.
+at each corner. The figures are those of route-16 (``runs/signoff-07.rst``).
+The latest ``clk_core`` arrival is 3.482 ns at the slow corner and the
+spread of arrivals 0.527 ns by sign-off (0.546 ns by the project's clock
+report).
 
 Ports
 -----
 
 The block's constraints assume the specification's budgets. An external
 delay is measured from the mean clock arrival at the block's port registers,
-which lie within 0.194 ns of the mean arrival of all registers.
+which lie within 0.263 ns of the mean arrival of all registers.
 
 ===========================  ======  =========================
 ports                        clock   external delay

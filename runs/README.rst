@@ -217,5 +217,6 @@ clock tree; it is recorded with route-13. The model runs that fixed the
 loop, equalizer and detector formulas before any layout are recorded in `model-01 <model-01.rst>`_, and the whole
 sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_,
-`signoff-04 <signoff-04.rst>`_ and `signoff-05 <signoff-05.rst>`_.
+`signoff-04 <signoff-04.rst>`_, `signoff-05 <signoff-05.rst>`_,
+`signoff-06 <signoff-06.rst>`_ and `signoff-07 <signoff-07.rst>`_.
 The release runs of release 1.0 are in `release-1.0 <release-1.0.rst>`_.
