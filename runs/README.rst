@@ -219,4 +219,5 @@ sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_,
 `signoff-04 <signoff-04.rst>`_, `signoff-05 <signoff-05.rst>`_,
 `signoff-06 <signoff-06.rst>`_ and `signoff-07 <signoff-07.rst>`_.
-The release runs of release 1.0 are in `release-1.0 <release-1.0.rst>`_.
+The release runs of release 1.0 are in `release-1.0 <release-1.0.rst>`_, and
+those of release 1.1 in `release-1.1 <release-1.1.rst>`_.
