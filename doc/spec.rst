@@ -675,6 +675,19 @@ reached 4.0 to 4.8 ns. The tree is therefore built as follows:
 The trunk nets (from the port to the last buffer ahead of registers and
 clock gates) carry a non-default rule on met3 and met4 at twice the minimum
 spacing, and the router holds them to met3 and met4, ways into pins aside.
+The rule report (``flow/rule_report.tcl``) judges a way into a pin as a
+whole run, in these words:
+
+  A trunk net reaches each of its cell pins through a short stack of met1
+  and met2. The net's met1 and met2 shapes, with the pads of its vias on
+  those layers, form one low-layer run wherever they touch. A run ends at a
+  via to met3, whose met2 pad still belongs to it. A run is pin access when
+  it touches exactly one of the net's own cell pins and its whole extent,
+  the box around all its shapes, is at most 1.5 um in each direction. Every
+  met1 and met2 wire of any other run is a trunk segment off the trunk
+  layers, and so is every wire of the net on a layer below met1 or above
+  met4.
+
 The router keeps that spacing to other nets' wires but not to supply
 shapes, so every met4 strap is lined with an obstruction while the detailed
 router runs. Each narrow trunk input pin gets a met2 window at the crossing

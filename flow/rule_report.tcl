@@ -76,9 +76,12 @@ while {[llength $frontier]} {
   }
 }
 
-# A trunk net reaches the pins of its buffers through a short stack from met1. A met1 shape of at most
-# 1.5 um that touches one of the net's own cell pins, and a met2 shape of at most 1.5 um that touches
-# such a pin or such a met1 shape, is pin access. Every other shape off the trunk layers is a violation.
+# A trunk net reaches each of its cell pins through a short stack of met1 and met2. The net's met1 and
+# met2 shapes, with the pads of its vias on those layers, form one low-layer run wherever they touch. A
+# run ends at a via to met3, whose met2 pad still belongs to it. A run is pin access when it touches
+# exactly one of the net's own cell pins and its whole extent, the box around all its shapes, is at most
+# 1.5 um in each direction. Every met1 and met2 wire of any other run is a trunk segment off the trunk
+# layers, and so is every wire of the net on a layer below met1 or above met4.
 set access_length [ord::microns_to_dbu 1.5]
 proc box_of {object} {
   return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
@@ -88,36 +91,117 @@ proc touches {box other} {
   lassign $other left bottom right top
   return [expr {$x_low <= $right && $x_high >= $left && $y_low <= $top && $y_high >= $bottom}]
 }
-proc pin_access {net shapes} {
+proc via_boxes {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+    }
+  }
+  return $boxes
+}
+
+# Low-layer runs of one net, each a list of {layer box wire} items, where wire is 1 for a wire shape and
+# 0 for a via pad. The pads of one via are joined to each other.
+proc low_runs {shapes} {
+  set items {}
+  set via_of {}
+  set via 0
+  foreach shape $shapes {
+    if {[$shape isVia]} {
+      incr via
+      foreach item [via_boxes $shape] {
+        lassign $item layer box
+        if {$layer in {met1 met2}} {
+          lappend items [list $layer $box 0]
+          lappend via_of $via
+        }
+      }
+    } elseif {[[$shape getTechLayer] getName] in {met1 met2}} {
+      lappend items [list [[$shape getTechLayer] getName] [box_of $shape] 1]
+      lappend via_of 0
+    }
+  }
+  set count [llength $items]
+  set parent {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend parent $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $items $i] layer box
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $items $j] other_layer other_box
+      set joined [expr {[lindex $via_of $i] != 0 && [lindex $via_of $i] == [lindex $via_of $j]}]
+      if {!$joined && !($layer eq $other_layer && [touches $box $other_box])} {
+        continue
+      }
+      set a $i
+      while {[lindex $parent $a] != $a} {
+        set a [lindex $parent $a]
+      }
+      set b $j
+      while {[lindex $parent $b] != $b} {
+        set b [lindex $parent $b]
+      }
+      lset parent $b $a
+    }
+  }
+  set runs [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set root $i
+    while {[lindex $parent $root] != $root} {
+      set root [lindex $parent $root]
+    }
+    dict lappend runs $root [lindex $items $i]
+  }
+  return [dict values $runs]
+}
+
+# The wire shapes of a net's runs that are not pin access.
+proc off_layer_runs {net shapes} {
   global access_length
-  set anchors [lmap iterm [$net getITerms] {box_of [$iterm getBBox]}]
-  set access {}
-  foreach layer {met1 met2} {
-    set found {}
-    foreach shape $shapes {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
-        continue
-      }
-      set box [box_of $shape]
-      if {max([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) > $access_length} {
-        continue
-      }
-      foreach anchor $anchors {
-        if {[touches $box $anchor]} {
-          lappend found $box
+  set pins [lmap iterm [$net getITerms] {box_of [$iterm getBBox]}]
+  set counted {}
+  set access 0
+  foreach run [low_runs $shapes] {
+    set wires [lmap item $run {expr {[lindex $item 2] ? [lindex $item 1] : [continue]}}]
+    if {[llength $wires] == 0} {
+      continue
+    }
+    set boxes [lmap item $run {lindex $item 1}]
+    set x_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set touched 0
+    foreach pin $pins {
+      foreach box $boxes {
+        if {[touches $box $pin]} {
+          incr touched
           break
         }
       }
     }
-    lappend access {*}$found
-    lappend anchors {*}$found
+    if {$touched == 1 && $x_high - $x_low <= $access_length && $y_high - $y_low <= $access_length} {
+      incr access [llength $wires]
+      continue
+    }
+    lappend counted [list $wires [ord::dbu_to_microns [expr {max($x_high - $x_low, $y_high - $y_low)}]] $touched]
   }
-  return $access
+  return [list $access $counted]
 }
 
 set routed 0
 set off_layer 0
 set access_count 0
+set run_count 0
 foreach net $trunk_nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -126,8 +210,14 @@ foreach net $trunk_nets {
   }
   incr routed
   set shapes [wire_shapes $wire]
-  set access_boxes [pin_access $net $shapes]
-  incr access_count [llength $access_boxes]
+  lassign [off_layer_runs $net $shapes] access runs
+  incr access_count $access
+  foreach run $runs {
+    lassign $run wires extent touched
+    incr run_count
+    incr off_layer [llength $wires]
+    puts [format "  low-layer run of %s: %d wires, extent %.2f um, %d pins touched" [$net getName] [llength $wires] $extent $touched]
+  }
   foreach shape $shapes {
     if {[$shape isVia]} {
       continue
@@ -137,15 +227,23 @@ foreach net $trunk_nets {
       continue
     }
     set box [box_of $shape]
-    if {$box in $access_boxes} {
+    set counted [expr {$layer ni {met1 met2}}]
+    foreach run $runs {
+      if {$box in [lindex $run 0]} {
+        set counted 1
+      }
+    }
+    if {!$counted} {
       continue
     }
-    incr off_layer
+    if {$layer ni {met1 met2}} {
+      incr off_layer
+    }
     puts [format "  trunk segment on %s: %s (%.2f %.2f) to (%.2f %.2f)" $layer [$net getName] \
       {*}[lmap value $box {ord::dbu_to_microns $value}]]
   }
 }
-puts "trunk nets: [llength $trunk_nets], leaf nets: $leaf_count, pin-access shapes on met1/met2: $access_count"
+puts "trunk nets: [llength $trunk_nets], leaf nets: $leaf_count, pin-access shapes on met1/met2: $access_count, low-layer runs not pin access: $run_count"
 if {$routed == 0} {
   puts "trunk segments off [join $rule_clock_layers /]: not counted, none of [llength $trunk_nets] trunk nets is routed"
   if {$stage ne "place"} {
@@ -239,22 +337,6 @@ proc near_trunk {layer box owner kind name} {
       }
     }
   }
-}
-proc via_boxes {shape} {
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getVia]
-  }
-  lassign [$shape getViaXY] x y
-  set boxes {}
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] eq "ROUTING"} {
-      lappend boxes [list [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
-    }
-  }
-  return $boxes
 }
 foreach net [$block getNets] {
   set id [$net getId]
