@@ -218,7 +218,7 @@ route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 STAMP_cts   := flow/cts.tcl $(ROUTER_HOOKS) flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
-STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
+STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
 STAMP_final := flow/gds_merge.py $(BUILD)/eco/eco.odb
 
 $(BUILD)/cts.stamp:   | $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
@@ -233,7 +233,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 
 # ECO
 # The routed design is mended where the trunk rule is missed (flow/eco.tcl), in rounds.
-STAMP_eco := flow/eco.tcl flow/eco_rounds.sh flow/trunk_keepouts.tcl flow/antennas.tcl flow/rule_report.tcl \
+STAMP_eco := flow/eco.tcl flow/eco_rounds.sh flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl flow/rule_report.tcl \
   $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/route/route.odb
 $(BUILD)/eco.stamp: | $(BUILD)/route/route.odb
 
@@ -249,14 +249,15 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
 # The four rule counts on the final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 rule-report-route: $(BUILD)/rule_report_route/pass
-$(BUILD)/rule_report_route/pass: $(BUILD)/eco/eco.odb flow/rule_report.tcl
+$(BUILD)/rule_report_route/pass: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl
 	$(call run_stage,rule_report_route,RULE_STAGE=eco $(PNR) flow/rule_report.tcl)
 	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
 	@touch $@
 
-# The rule report must fail once its trunk count sees a trunk net routed on met2, and once its spacing
-# count sees a shape beside a trunk wire, which must raise the count of the routed design.
-rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/rule_report_bad.tcl
+# The rule report must fail once its trunk count sees a trunk net routed on met2, once it sees a run of
+# short met1 and met2 pieces, and once its spacing count sees a shape beside a trunk wire, which must
+# raise the count of the routed design.
+rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl flow/rule_report_bad.tcl
 	$(call run_stage,rule_report_bad,BAD_CASE=layer $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
@@ -266,6 +267,15 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/rule_report_bad.
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/report.log || \
 	  { echo "rule report failed, but not on $$net"; exit 1; }; \
 	echo "rule report fails on $$net as it must"
+	$(call run_stage,rule_report_bad_split,BAD_CASE=split $(PNR) flow/rule_report_bad.tcl)
+	@net=$$(sed -n 's/^bad case: \([^ ]*\) split run at .*/\1/p' $(BUILD)/rule_report_bad_split/rule_report_bad_split.log); \
+	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_split.odb $(PNR) flow/rule_report.tcl \
+	  > $(BUILD)/rule_report_bad/split.log 2>&1; then echo "rule report passed the split case"; exit 1; fi; \
+	grep -E "^(trunk segments off|RULES)|low-layer run of $$net:" $(BUILD)/rule_report_bad/split.log; \
+	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/split.log || \
+	  { echo "rule report failed, but not on the split run of $$net"; exit 1; }; \
+	echo "rule report counts the split run of $$net as it must"
 	$(call run_stage,rule_report_bad_spacing,BAD_CASE=spacing $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction' $(BUILD)/rule_report_bad_spacing/rule_report_bad_spacing.log || { echo "bad case not made"; exit 1; }
 	@RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \

@@ -8,7 +8,9 @@ set tech [ord::get_db_tech]
 # BAD CASES
 # In the layer case the trunk net into the clock hub loses its routing and gets an L-shaped met2 wire
 # from its driver to the hub. In the spacing case an obstruction 2 um long stands 1.5 times the minimum
-# spacing beside the middle of the net's longest wire on met3 or met4. The rule report must count each.
+# spacing beside the middle of the net's longest wire on met3 or met4. In the split case the net keeps
+# its routing and gains a run from the hub's input pin of a 1.2 um met1 wire and a 1.2 um met2 wire in
+# line, each under the 1.5 um allowance but 2.5 um long together. The rule report must count each.
 set case $::env(BAD_CASE)
 set hub [$block findInst clock_hub]
 if {$hub eq "NULL"} {
@@ -59,6 +61,28 @@ if {$case eq "spacing"} {
   }
   puts [format "bad case: obstruction on %s %.3f um beside %s" [$layer getName] [ord::dbu_to_microns $gap] [$net getName]]
   write_db $build/rule_report_bad/bad_spacing.odb
+  exit
+}
+
+if {$case eq "split"} {
+  set pin [[$hub findITerm A] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step [ord::microns_to_dbu 1.2]
+  set scratch [odb::dbNet_create $block rule_report_bad_split]
+  set wire [odb::dbWire_create $scratch]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer met1] ROUTED
+  $encoder addPoint $x $y
+  $encoder addPoint [expr {$x + $step}] $y
+  $encoder addTechVia [$tech findVia M1M2_PR]
+  $encoder addPoint [expr {$x + 2 * $step}] $y
+  $encoder end
+  [$net getWire] append $wire
+  odb::dbNet_destroy $scratch
+  puts "bad case: [$net getName] split run at [[$hub findITerm A] getName]"
+  write_db $build/rule_report_bad/bad_split.odb
   exit
 }
 
