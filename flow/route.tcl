@@ -117,27 +117,53 @@ set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd_
 filler_placement $fillers
 global_connect
 check_placement
+write_db $report_dir/global_route.odb
 
-# TRUNK KEEP-OUTS
-# While the detailed router runs, the straps get halos and every narrow trunk input pin a window.
+# TRUNK NETS FIRST
+# The trunk nets are routed first and alone, so that the tracks over their pins are still free. While
+# they are routed, the straps get halos and every narrow trunk input pin a window. Trunk nets that still
+# leave a pin on met1 or met2, or come too close to a supply shape, are mended while still alone.
+source [file join [file dirname [info script]] trunk_runs.tcl]
 source [file join [file dirname [info script]] trunk_keepouts.tcl]
-set halos [strap_halos]
+set keepouts [strap_halos]
 set windows 0
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
     if {[trunk_window_pin $iterm]} {
       set made [pin_window $iterm 0]
       if {[llength $made]} {
-        lappend halos {*}$made
+        lappend keepouts {*}$made
         incr windows
       }
     }
   }
 }
 puts "trunk pin windows: $windows pins"
+set held [hold_other_nets $trunk_nets]
+detailed_route -output_drc $report_dir/drc_trunk.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+mend_trunk_nets $trunk_nets $report_dir/drc_trunk.rpt
+release_nets $held
 
-# DETAILED ROUTE
-detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+# OTHER NETS
+# Every later detailed route holds the trunk wires. A trunk net that a repair has given a new pin is
+# routed with the rest.
+proc route_around_trunks {trunk_nets drc_report} {
+  set complete {}
+  foreach net $trunk_nets {
+    if {[trunk_pins_reached $net]} {
+      lappend complete $net
+    } else {
+      puts "trunk net routed with the other nets: [$net getName]"
+    }
+  }
+  set frozen [freeze_trunk_wires $complete]
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  thaw_trunk_wires $frozen
+}
+route_around_trunks $trunk_nets $report_dir/drc.rpt
 
 # The detailed routes are repaired once more with the same margin, because the checker passes a net
 # that is just at its limit, which sign-off reads as over. The diodes of that repair and of the
@@ -148,7 +174,7 @@ add_diode_partners
 filler_placement $fillers
 global_connect
 check_placement
-detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+route_around_trunks $trunk_nets $report_dir/drc.rpt
 
 # Long wires found only on the detailed routes get diodes or repeaters in further rounds, each followed by
 # another detailed route of the nets it touched.
@@ -161,12 +187,8 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   filler_placement $fillers
   global_connect
   check_placement
-  detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  route_around_trunks $trunk_nets $report_dir/drc.rpt
   set antennas [check_antennas]
-}
-
-foreach obstruction $halos {
-  odb::dbObstruction_destroy $obstruction
 }
 
 write_db $report_dir/route.odb

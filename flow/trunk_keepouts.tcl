@@ -206,3 +206,362 @@ proc pin_window {iterm shoulders} {
 proc trunk_window_pin {iterm} {
   return [expr {[$iterm isInputSignal] && [[$iterm getBBox] getDX] <= [ord::microns_to_dbu 1.0]}]
 }
+
+# TRUNK NETS ALONE
+# While the trunk nets are routed, every other signal net is set special, which the router leaves alone.
+proc hold_other_nets {trunk_nets} {
+  set trunk [dict create]
+  foreach net $trunk_nets {
+    dict set trunk $net 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $trunk $net]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  puts "signal nets held while the trunk nets are routed: [llength $held]"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net clearSpecial
+  }
+}
+
+# TRUNK WIRES HELD
+# While the other nets are routed, each trunk net's wire is set aside and its shapes stand as special
+# wires of the net, which the router neither moves nor rips up. The router keeps only the minimum
+# spacing to special wires, so their met3 and met4 wires stand grown by three minimum spacings. Grown by
+# one, for the trunk rule's double spacing alone, the other nets packed along the trunk at exactly that
+# spacing, and the coupling made the latest clock arrival 0.06 ns later than with the trunk routed among
+# the other nets. Three keep four times the spacing and cost about 1% of the met3 and met4 tracks.
+proc freeze_trunk_wires {nets} {
+  set held {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set grow [expr {[$layer getName] in {met3 met4} ? 3 * [$layer getSpacing] : 0}]
+      odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "trunk nets held while the other nets are routed: [llength $held]"
+  return $held
+}
+
+proc thaw_trunk_wires {held} {
+  foreach item $held {
+    lassign $item net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# MENDING THE TRUNK ALONE
+# A trunk net with a low-layer run that is not pin access, or with a met3 or met4 wire closer than twice
+# the minimum spacing to a supply shape, is routed again while the trunk is still alone. First the net
+# alone, with a window and shoulders at each pin that such a run touches and halos round the supply
+# shapes near it. If that gains nothing, the net again together with the other trunk nets of those
+# pins' cells, each with windows at its pins in those cells, because one cell's output wiring over its
+# input's track was a frequent cause. An attempt is kept only when it lowers the net's misses, adds no
+# router violation and lengthens no net by more than 5% and 10 um. Otherwise the old wires come back.
+proc supply_bins {} {
+  global supply_bin_size supply_shapes
+  set supply_bin_size [ord::microns_to_dbu 5]
+  set supply_shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach shape $shapes {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer ni {met3 met4}} {
+            continue
+          }
+          set rect [box_of $shape]
+          lassign $rect x0 y0 x1 y1
+          for {set i [expr {$x0 / $supply_bin_size}]} {$i <= $x1 / $supply_bin_size} {incr i} {
+            for {set j [expr {$y0 / $supply_bin_size}]} {$j <= $y1 / $supply_bin_size} {incr j} {
+              dict lappend supply_shapes $layer,$i,$j $rect
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+proc box_distance {box other} {
+  lassign $box x_low y_low x_high y_high
+  lassign $other left bottom right top
+  set dx [expr {max(0, $left - $x_high, $x_low - $right)}]
+  set dy [expr {max(0, $bottom - $y_high, $y_low - $top)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# The net's met3 and met4 wires closer than twice the minimum spacing to a supply shape, each with the
+# area around it where supply halos go.
+proc supply_close {net} {
+  global supply_bin_size supply_shapes
+  set tech [ord::get_db_tech]
+  set close {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni {met3 met4}} {
+      continue
+    }
+    set reach [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+    set rect [box_of $shape]
+    lassign $rect x0 y0 x1 y1
+    set found 0
+    for {set i [expr {($x0 - $reach) / $supply_bin_size}]} {!$found && $i <= ($x1 + $reach) / $supply_bin_size} {incr i} {
+      for {set j [expr {($y0 - $reach) / $supply_bin_size}]} {!$found && $j <= ($y1 + $reach) / $supply_bin_size} {incr j} {
+        if {![dict exists $supply_shapes $layer,$i,$j]} {
+          continue
+        }
+        foreach other [dict get $supply_shapes $layer,$i,$j] {
+          if {[box_distance $rect $other] < $reach} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend close [list $layer $rect]
+    }
+  }
+  return $close
+}
+
+# Halos one minimum spacing wide round the supply shapes of a layer inside an area.
+proc supply_area_halos {layer_name area} {
+  global supply_bin_size supply_shapes
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set halo [$layer getSpacing]
+  lassign $area x0 y0 x1 y1
+  set seen [dict create]
+  set made {}
+  for {set i [expr {$x0 / $supply_bin_size}]} {$i <= $x1 / $supply_bin_size} {incr i} {
+    for {set j [expr {$y0 / $supply_bin_size}]} {$j <= $y1 / $supply_bin_size} {incr j} {
+      if {![dict exists $supply_shapes $layer_name,$i,$j]} {
+        continue
+      }
+      foreach rect [dict get $supply_shapes $layer_name,$i,$j] {
+        if {[dict exists $seen $rect] || ![touches $rect $area]} {
+          continue
+        }
+        dict set seen $rect 1
+        lassign $rect a0 b0 a1 b1
+        lappend made [odb::dbObstruction_create $block $layer [expr {$a0 - $halo}] [expr {$b0 - $halo}] \
+          [expr {$a1 + $halo}] [expr {$b1 + $halo}]]
+      }
+    }
+  }
+  return $made
+}
+
+# Off-layer wires and supply-close wires of a net, with the pins that its runs touch.
+proc trunk_net_misses {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list 1000 {} {}]
+  }
+  lassign [off_layer_runs $net [wire_shapes $wire]] access runs
+  set count 0
+  set pins {}
+  foreach run $runs {
+    incr count [llength [lindex $run 0]]
+    foreach iterm [$net getITerms] {
+      set pin [box_of [$iterm getBBox]]
+      foreach box [lindex $run 0] {
+        if {[touches $box $pin]} {
+          lappend pins $iterm
+          break
+        }
+      }
+    }
+  }
+  set close [supply_close $net]
+  return [list [expr {$count + [llength $close]}] [lsort -unique $pins] $close]
+}
+
+proc router_violations {drc_report} {
+  detailed_route -check_only -output_drc $drc_report
+  set count 0
+  set in [open $drc_report]
+  foreach line [split [read $in] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
+proc mend_attempt {cluster pins close drc_report} {
+  set block [ord::get_db_block]
+  set before 0
+  set lengths [dict create]
+  foreach net $cluster {
+    incr before [lindex [trunk_net_misses $net] 0]
+    dict set lengths $net [[$net getWire] getLength]
+  }
+  set violations_before [router_violations $drc_report]
+  set keepouts [strap_halos]
+  foreach iterm $pins {
+    lappend keepouts {*}[pin_window $iterm 1]
+  }
+  set margin [ord::microns_to_dbu 3]
+  foreach item $close {
+    lassign $item layer rect
+    lassign $rect x0 y0 x1 y1
+    lappend keepouts {*}[supply_area_halos $layer [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+  }
+  set saved {}
+  foreach net $cluster {
+    set wire [$net getWire]
+    $wire detach
+    lappend saved [list $net $wire]
+  }
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 \
+    -droute_end_iter 10
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set after 0
+  set longer 0
+  foreach net $cluster {
+    incr after [lindex [trunk_net_misses $net] 0]
+    if {[$net getWire] eq "NULL"} {
+      set longer 1
+    } elseif {[[$net getWire] getLength] > 1.05 * [dict get $lengths $net] + [ord::microns_to_dbu 10]} {
+      set longer 1
+    }
+  }
+  set violations [router_violations $drc_report]
+  set kept [expr {$after < $before && !$longer && $violations <= $violations_before}]
+  foreach item $saved {
+    lassign $item net wire
+    if {$kept} {
+      odb::dbWire_destroy $wire
+    } else {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $wire attach $net
+    }
+  }
+  puts [format "  %s: misses %d to %d, router violations %d to %d%s, %s" [join [lmap net $cluster {$net getName}] " "] \
+    $before $after $violations_before $violations [expr {$longer ? ", a net lengthened" : ""}] [expr {$kept ? "kept" : "undone"}]]
+  return $kept
+}
+
+proc mend_trunk_nets {nets drc_report} {
+  supply_bins
+  set trunk [dict create]
+  foreach net $nets {
+    dict set trunk $net 1
+  }
+  set missing {}
+  set total 0
+  foreach net $nets {
+    set count [lindex [trunk_net_misses $net] 0]
+    if {$count} {
+      lappend missing $net
+      incr total $count
+    }
+  }
+  puts "trunk mending: $total misses on [llength $missing] nets"
+  foreach net $missing {
+    lassign [trunk_net_misses $net] count pins close
+    if {$count == 0} {
+      continue
+    }
+    mend_attempt [list $net] $pins $close $drc_report
+    lassign [trunk_net_misses $net] count pins close
+    if {$count == 0} {
+      continue
+    }
+    set cluster [list $net]
+    set cell_pins $pins
+    foreach iterm $pins {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && [dict exists $trunk $other_net] && $other ne $iterm} {
+          lappend cell_pins $other
+          if {$other_net ni $cluster} {
+            lappend cluster $other_net
+          }
+        }
+      }
+    }
+    if {[llength $cluster] > 1} {
+      mend_attempt $cluster $cell_pins $close $drc_report
+    }
+  }
+  set total 0
+  set left 0
+  foreach net $nets {
+    set count [lindex [trunk_net_misses $net] 0]
+    if {$count} {
+      incr left
+      incr total $count
+    }
+  }
+  puts "trunk mending: $total misses left on $left nets"
+}
+
+# A trunk net whose wire touches every one of its pins.
+proc trunk_pins_reached {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set boxes {}
+  foreach shape [wire_shapes $wire] {
+    lappend boxes [box_of $shape]
+  }
+  foreach iterm [$net getITerms] {
+    set pin [box_of [$iterm getBBox]]
+    set reached 0
+    foreach box $boxes {
+      if {[touches $box $pin]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      return 0
+    }
+  }
+  return 1
+}
