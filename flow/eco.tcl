@@ -167,10 +167,25 @@ detailed_route -output_drc [file rootname $out]_drc.rpt -bottom_routing_layer me
 # ANTENNAS
 set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# The detailed router repairs antennas itself and inserts lone diodes, which get their partners here too.
+proc lone_diodes {} {
+  set block [ord::get_db_block]
+  set lone {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![string match *_partner* $name] \
+        && ([$block findInst ${name}_partner1] eq "NULL" || [$block findInst ${name}_partner2] eq "NULL")} {
+      lappend lone $name
+    }
+  }
+  return $lone
+}
 set antennas [check_antennas]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  puts "antenna round $round: $antennas nets"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+for {set round 1} {($antennas > 0 || [llength [lone_diodes]]) && $round <= 3} {incr round} {
+  puts "antenna round $round: $antennas nets, [llength [lone_diodes]] diodes without partners"
+  if {$antennas > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  }
   remove_fillers
   add_diode_partners
   filler_placement $fillers
@@ -200,6 +215,14 @@ foreach line [split [read $in] \n] {
 }
 close $in
 puts "router violations: $violations"
+
+# Every diode must have the two partners that the routing stage gives it, since one diode alone leaves
+# nets over the sign-off ratio. A round with a lone diode is not kept.
+set lone [lone_diodes]
+foreach name $lone {
+  puts "  diode without partners: $name"
+}
+puts "diodes without partners: [llength $lone]"
 # A round with router violations is not kept, and its shorts would stop the extraction.
 if {$violations == 0} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

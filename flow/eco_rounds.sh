@@ -31,15 +31,16 @@ while :; do
       echo "eco round $round: stopped with an error, not kept"
       break
     fi
-    grep -E '^(eco:|router violations|antenna violations|timing eco)' "$dir/round$round.log"
+    grep -E '^(eco:|router violations|antenna violations|diodes without|timing eco)' "$dir/round$round.log"
   fi
   RULE_STAGE=eco RULE_DB=$dir/round$round.odb $PNR flow/rule_report.tcl > "$dir/round${round}_rule.log" 2>&1
   count=$(misses "$dir/round${round}_rule.log") || exit 1
   clean=1
-  if [ "$round" -gt 0 ] && ! { grep -qx 'router violations: 0' "$dir/round$round.log" && grep -qx 'antenna violations: 0' "$dir/round$round.log"; }; then
+  if [ "$round" -gt 0 ] && ! { grep -qx 'router violations: 0' "$dir/round$round.log" && grep -qx 'antenna violations: 0' "$dir/round$round.log" \
+      && grep -qx 'diodes without partners: 0' "$dir/round$round.log"; }; then
     clean=0
   fi
-  echo "eco round $round: $count trunk misses$( [ $clean -eq 1 ] || echo ', with router or antenna violations')"
+  echo "eco round $round: $count trunk misses$( [ $clean -eq 1 ] || echo ', with router or antenna violations or a lone diode')"
   if [ $clean -eq 1 ] && { [ "$round" -eq 0 ] || [ "$count" -lt "$best_count" ]; }; then
     best=$round
     best_count=$count
