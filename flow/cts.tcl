@@ -742,6 +742,71 @@ detailed_placement
 puts "clock stages mirrored toward their loads: $mirrored"
 check_placement
 
+# STAGE SITES
+# An inverter input strip or an output that no met3 track crosses with room for the landing pad was
+# reached by a met2 jog from the next track, which the trunk rule does not allow. Every stage with a
+# trunk pin is moved to the nearest site and orientation where each trunk pin has a clean stack point
+# (flow/tree_sites.tcl), and then fixed, so that the legalizer places the other cells around it and the
+# route stage keeps it. The stack point of a narrow input is the one that the route stage opens its met2
+# window at. The search reaches six sites along and two rows across, and further for the few stages that
+# the tap cells of the next row hold back.
+source [file join [file dirname [info script]] tree_sites.tcl]
+index_rows
+index_cells
+set trunk_of [dict create]
+foreach net [tree_trunk_nets] {
+  dict set trunk_of $net 1
+}
+set stages [dict create]
+foreach net [dict keys $trunk_of] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      dict set stages [$iterm getInst] 1
+    }
+  }
+}
+if {[dict size $stages] == 0} {
+  error "no tree stages found on the trunk nets"
+}
+set unclean [count_unclean [dict keys $stages] before]
+set positions [dict map {inst value} $stages {list {*}[$inst getLocation] [$inst getOrient]}]
+foreach {round site_shift site_rows} {1 6 2 2 12 3 3 24 3} {
+  set placed 0
+  set tried 0
+  foreach inst [lsort -unique [lmap iterm $unclean {$iterm getInst}]] {
+    $inst setPlacementStatus PLACED
+    incr placed [place_stage $inst $stages]
+    incr tried
+  }
+  foreach inst [dict keys $stages] {
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  index_cells
+  set unclean [count_unclean [dict keys $stages] "round $round, $placed of $tried stages placed"]
+  if {[llength $unclean] == 0} {
+    break
+  }
+}
+check_placement
+set moved 0
+set rows_changed 0
+set distance 0
+dict for {inst position} $positions {
+  lassign $position x y orient
+  lassign [$inst getLocation] new_x new_y
+  if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient} {
+    incr moved
+    incr rows_changed [expr {$new_y != $y}]
+    set distance [expr {max($distance, abs($new_x - $x) + abs($new_y - $y))}]
+  }
+}
+puts [format "tree sites: %d of %d stages moved or turned, %d to another row, at most %.2f um, all fixed" \
+  $moved [dict size $stages] $rows_changed [um $distance]]
+if {[llength $unclean]} {
+  error "[llength $unclean] trunk pins of the tree stages without a clean stack point"
+}
+
 # TRUNK RULE
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
