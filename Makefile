@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 BUILD   := build/flow
 TOP     := durian_ssc
 KIT     := $(PDK_ROOT)/sky130A/libs.ref
@@ -217,7 +217,7 @@ cts:   $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
-STAMP_cts   := flow/cts.tcl flow/tree_sites.tcl flow/trunk_keepouts.tcl $(ROUTER_HOOKS) flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
+STAMP_cts   := flow/cts.tcl flow/tree_sites.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl $(ROUTER_HOOKS) flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
 STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
 STAMP_final := flow/gds_merge.py $(BUILD)/eco/eco.odb
 

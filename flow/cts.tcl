@@ -744,13 +744,15 @@ check_placement
 
 # STAGE SITES
 # An inverter input strip or an output that no met3 track crosses with room for the landing pad was
-# reached by a met2 jog from the next track, which the trunk rule does not allow. Every stage with a
+# reached by a met2 jog from the next track, which the trunk rule does not allow. Under a strap, a pin
+# whose only met3 track runs next to a rail left its stack 0.54 um from the supply via pad there. Every stage with a
 # trunk pin is moved to the nearest site and orientation where each trunk pin has a clean stack point
 # (flow/tree_sites.tcl), and then fixed, so that the legalizer places the other cells around it and the
 # route stage keeps it. The stack point of a narrow input is the one that the route stage opens its met2
 # window at. The search reaches six sites along and two rows across, and further for the few stages that
 # the tap cells of the next row hold back.
 source [file join [file dirname [info script]] tree_sites.tcl]
+supply_bins
 index_rows
 index_cells
 set trunk_of [dict create]

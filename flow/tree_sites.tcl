@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] trunk_runs.tcl]
 source [file join [file dirname [info script]] trunk_keepouts.tcl]
 
 # STACK MODEL
@@ -324,11 +325,41 @@ proc pins_near {iterm point skip} {
   return $pins
 }
 
-# A stack point is clean when its pads keep minimum spacing from the rails and obstructions of the
-# cells around it, and every other pin within reach keeps a stack point of its own clear of it: its
-# chosen point if it is a trunk pin that has one, else any of its landing points.
+# Under a strap the supply via stacks leave a met3 pad at every rail, and a trunk wire on the two met3
+# tracks next to a rail comes closer to it than the trunk rule's double spacing wherever it leaves the
+# stack. A point is clear when a met3 wire of twice the spacing each way from it keeps that spacing to
+# every supply shape on met3.
+proc clear_of_supply_pads {point} {
+  global supply_bin_size supply_shapes
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set reach [expr {2 * [$met3 getSpacing]}]
+  set half [expr {[$met3 getWidth] / 2}]
+  lassign $point x y
+  set wire [list [expr {$x - $reach}] [expr {$y - $half}] [expr {$x + $reach}] [expr {$y + $half}]]
+  for {set i [expr {($x - 2 * $reach) / $supply_bin_size}]} {$i <= ($x + 2 * $reach) / $supply_bin_size} {incr i} {
+    for {set j [expr {($y - $reach) / $supply_bin_size}]} {$j <= ($y + $reach) / $supply_bin_size} {incr j} {
+      if {![dict exists $supply_shapes met3,$i,$j]} {
+        continue
+      }
+      foreach rect [dict get $supply_shapes met3,$i,$j] {
+        if {[box_distance $wire $rect] < $reach} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# A stack point is clean when its met3 wire can keep clear of the supply pads, its pads keep minimum
+# spacing from the rails and obstructions of the cells around it, and every other pin within reach keeps
+# a stack point of its own clear of it: its chosen point if it is a trunk pin that has one, else any of
+# its landing points.
 proc clean_at {iterm point skip} {
   global trunk_stack pin_stack site_reach trunk_of chosen
+  if {![clear_of_supply_pads $point]} {
+    return 0
+  }
   set pads [pad_boxes $point $trunk_stack]
   lassign $point x y
   foreach inst [cells_near [list $x $y $x $y] $site_reach] {
