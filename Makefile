@@ -255,8 +255,9 @@ $(BUILD)/rule_report_route/pass: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/
 	@touch $@
 
 # The rule report must fail once its trunk count sees a trunk net routed on met2, once it sees a run of
-# short met1 and met2 pieces, and once its spacing count sees a shape beside a trunk wire, which must
-# raise the count of the routed design.
+# short met1 and met2 pieces, once it sees a met2 bridge over a pin, once its spacing count sees a shape
+# beside a trunk via pad, and once it sees a shape beside a trunk wire, which must raise the count of
+# the routed design.
 rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl flow/rule_report_bad.tcl
 	$(call run_stage,rule_report_bad,BAD_CASE=layer $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
@@ -276,6 +277,23 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl f
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/split.log || \
 	  { echo "rule report failed, but not on the split run of $$net"; exit 1; }; \
 	echo "rule report counts the split run of $$net as it must"
+	$(call run_stage,rule_report_bad_bridge,BAD_CASE=bridge $(PNR) flow/rule_report_bad.tcl)
+	@net=$$(sed -n 's/^bad case: \([^ ]*\) met2 bridge over .*/\1/p' $(BUILD)/rule_report_bad_bridge/rule_report_bad_bridge.log); \
+	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_bridge.odb $(PNR) flow/rule_report.tcl \
+	  > $(BUILD)/rule_report_bad/bridge.log 2>&1; then echo "rule report passed the bridge case"; exit 1; fi; \
+	grep -E "^(trunk segments off|RULES)|low-layer run of $$net:" $(BUILD)/rule_report_bad/bridge.log; \
+	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/bridge.log || \
+	  { echo "rule report failed, but not on the bridge of $$net"; exit 1; }; \
+	echo "rule report counts the bridge of $$net as it must"
+	$(call run_stage,rule_report_bad_pad,BAD_CASE=pad $(PNR) flow/rule_report_bad.tcl)
+	@grep '^bad case: obstruction on met4 beside a via pad' $(BUILD)/rule_report_bad_pad/rule_report_bad_pad.log || { echo "bad case not made"; exit 1; }
+	@if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_pad.odb $(PNR) flow/rule_report.tcl \
+	  > $(BUILD)/rule_report_bad/pad.log 2>&1; then echo "rule report passed the pad case"; exit 1; fi; \
+	grep -E '^trunk segments closer|^RULES' $(BUILD)/rule_report_bad/pad.log; \
+	grep -q "closer than twice minimum spacing on met4: .* um from obstruction of block" $(BUILD)/rule_report_bad/pad.log || \
+	  { echo "rule report failed, but not on the obstruction beside the via pad"; exit 1; }; \
+	echo "rule report counts the via pad beside the obstruction as it must"
 	$(call run_stage,rule_report_bad_spacing,BAD_CASE=spacing $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction' $(BUILD)/rule_report_bad_spacing/rule_report_bad_spacing.log || { echo "bad case not made"; exit 1; }
 	@RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \

@@ -34,3 +34,17 @@ proc add_diode_partners {} {
   puts "antenna diode partners added: $added"
   return $added
 }
+
+# Diodes that the repair or the router put in without their two partners.
+proc lone_diodes {} {
+  set block [ord::get_db_block]
+  set lone {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![string match *_partner* $name] \
+        && ([$block findInst ${name}_partner1] eq "NULL" || [$block findInst ${name}_partner2] eq "NULL")} {
+      lappend lone $name
+    }
+  }
+  return $lone
+}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reserved_tracks.tcl]
+source [file join [file dirname [info script]] trunk_runs.tcl]
 source [file join [file dirname [info script]] trunk_keepouts.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 source $::env(ROUTER_HOOKS)
@@ -162,24 +163,16 @@ dict for {name net} $reroute {
   }
 }
 global_route -end_incremental
+# The trunk nets that are not routed again are held, as in the routing stage, so that the router neither
+# moves them nor brings the rerouted nets closer to them than the held spacing.
+set held [freeze_trunk_wires [lmap net $trunk_nets {expr {[dict exists $reroute [$net getName]] ? [continue] : $net}}]]
 detailed_route -output_drc [file rootname $out]_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+thaw_trunk_wires $held
 
 # ANTENNAS
 set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 # The detailed router repairs antennas itself and inserts lone diodes, which get their partners here too.
-proc lone_diodes {} {
-  set block [ord::get_db_block]
-  set lone {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![string match *_partner* $name] \
-        && ([$block findInst ${name}_partner1] eq "NULL" || [$block findInst ${name}_partner2] eq "NULL")} {
-      lappend lone $name
-    }
-  }
-  return $lone
-}
 set antennas [check_antennas]
 for {set round 1} {($antennas > 0 || [llength [lone_diodes]]) && $round <= 3} {incr round} {
   puts "antenna round $round: $antennas nets, [llength [lone_diodes]] diodes without partners"
@@ -191,7 +184,7 @@ for {set round 1} {($antennas > 0 || [llength [lone_diodes]]) && $round <= 3} {i
   filler_placement $fillers
   global_connect
   check_placement
-  detailed_route -output_drc [file rootname $out]_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  route_around_trunks $trunk_nets [file rootname $out]_drc.rpt
   set antennas [check_antennas]
 }
 

@@ -150,19 +150,6 @@ release_nets $held
 # OTHER NETS
 # Every later detailed route holds the trunk wires. A trunk net that a repair has given a new pin is
 # routed with the rest.
-proc route_around_trunks {trunk_nets drc_report} {
-  set complete {}
-  foreach net $trunk_nets {
-    if {[trunk_pins_reached $net]} {
-      lappend complete $net
-    } else {
-      puts "trunk net routed with the other nets: [$net getName]"
-    }
-  }
-  set frozen [freeze_trunk_wires $complete]
-  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-  thaw_trunk_wires $frozen
-}
 route_around_trunks $trunk_nets $report_dir/drc.rpt
 
 # The detailed routes are repaired once more with the same margin, because the checker passes a net
@@ -179,9 +166,11 @@ route_around_trunks $trunk_nets $report_dir/drc.rpt
 # Long wires found only on the detailed routes get diodes or repeaters in further rounds, each followed by
 # another detailed route of the nets it touched.
 set antennas [check_antennas]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  puts "antenna round $round: $antennas nets"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+for {set round 1} {($antennas > 0 || [llength [lone_diodes]]) && $round <= 3} {incr round} {
+  puts "antenna round $round: $antennas nets, [llength [lone_diodes]] diodes without partners"
+  if {$antennas > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  }
   remove_fillers
   add_diode_partners
   filler_placement $fillers
@@ -190,6 +179,12 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   route_around_trunks $trunk_nets $report_dir/drc.rpt
   set antennas [check_antennas]
 }
+
+# The antenna repair routes the nets it changes again itself, trunk nets among them, without the trunk's
+# keep-outs, and left new misses there. They are mended once more, with every other net held in place.
+set held [hold_other_nets $trunk_nets]
+mend_trunk_nets $trunk_nets $report_dir/drc_trunk.rpt
+release_nets $held
 
 write_db $report_dir/route.odb
 write_def $report_dir/durian_ssc.def
@@ -207,6 +202,11 @@ foreach line [split [read $in] \n] {
 }
 close $in
 puts "router violations: $violations"
+set lone [lone_diodes]
+foreach name $lone {
+  puts "  diode without partners: $name"
+}
+puts "diodes without partners: [llength $lone]"
 
 # The timer takes extracted parasitics only from a SPEF, so the extraction is written and read back.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

@@ -65,9 +65,10 @@ while {[llength $frontier]} {
 # A trunk net reaches each of its cell pins through a short stack of met1 and met2. The net's met1 and
 # met2 shapes, with the pads of its vias on those layers, form one low-layer run wherever they touch. A
 # run ends at a via to met3, whose met2 pad still belongs to it. A run is pin access when it touches
-# exactly one of the net's own cell pins and its whole extent, the box around all its shapes, is at most
-# 1.5 um in each direction. Every met1 and met2 wire of any other run is a trunk segment off the trunk
-# layers, and so is every wire of the net on a layer below met1 or above met4.
+# exactly one of the net's own cell pins and reaches it by a shape on the pin's own layer, holds exactly
+# one via to met3, and its whole extent, the box around all its shapes, is at most 1.5 um in each
+# direction. Every met1 and met2 wire of any other run is a trunk segment off the trunk layers, and so
+# is every wire of the net on a layer below met1 or above met4.
 source [file join [file dirname [info script]] trunk_runs.tcl]
 
 set routed 0
@@ -129,13 +130,12 @@ if {$routed == 0} {
 }
 
 # TRUNK SPACING
-# Every wire segment of a trunk net on met3 or met4 must keep twice the layer's minimum spacing to every
-# other shape of the block on its layer: other nets' wires and vias, supply wires and vias, block
-# obstructions, pins of the block, and the pins and obstructions of the macros. The distance is taken
-# between edges, and at corners along the diagonal. The trunk net's own shapes are not counted against
-# it, and neither are its via pads, which land where the net drops to a cell pin and take the default
-# spacing of the pin access. Standard cells have no shapes on these layers. The reach is twice the
-# layer's base minimum spacing, not the wider spacing that the rules ask beside wide metal.
+# Every wire segment and via pad of a trunk net on met3 or met4 must keep twice the layer's minimum
+# spacing to every other shape of the block on its layer: other nets' wires and vias, supply wires and
+# vias, block obstructions, pins of the block, and the pins and obstructions of the macros. The distance
+# is taken between edges, and at corners along the diagonal. The trunk net's own shapes are not counted
+# against it. Standard cells have no shapes on these layers. The reach is twice the layer's base minimum
+# spacing, not the wider spacing that the rules ask beside wide metal.
 set bin [ord::microns_to_dbu 5]
 set trunk_of [dict create]
 foreach net $trunk_nets {
@@ -148,7 +148,14 @@ foreach net $trunk_nets {
     continue
   }
   foreach shape [wire_shapes $wire] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in $rule_clock_layers} {
+    if {[$shape isVia]} {
+      foreach item [via_boxes $shape] {
+        lassign $item layer box
+        if {$layer in $rule_clock_layers} {
+          lappend segments [list [$net getId] $layer $box]
+        }
+      }
+    } elseif {[[$shape getTechLayer] getName] in $rule_clock_layers} {
       lappend segments [list [$net getId] [[$shape getTechLayer] getName] [box_of $shape]]
     }
   }

@@ -234,7 +234,8 @@ proc release_nets {nets} {
 # TRUNK WIRES HELD
 # While the other nets are routed, each trunk net's wire is set aside and its shapes stand as special
 # wires of the net, which the router neither moves nor rips up. The router keeps only the minimum
-# spacing to special wires, so their met3 and met4 wires stand grown by three minimum spacings. Grown by
+# spacing to special wires, so their met3 and met4 wires and via pads stand grown by three minimum
+# spacings. Grown by
 # one, for the trunk rule's double spacing alone, the other nets packed along the trunk at exactly that
 # spacing, and the coupling made the latest clock arrival 0.06 ns later than with the trunk routed among
 # the other nets. Three keep four times the spacing and cost about 1% of the met3 and met4 tracks.
@@ -253,6 +254,16 @@ proc freeze_trunk_wires {nets} {
           set via [$shape getVia]
         }
         odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        foreach item [via_boxes $shape] {
+          lassign $item layer_name box
+          if {$layer_name in {met3 met4}} {
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            set grow [expr {3 * [$layer getSpacing]}]
+            lassign $box x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] \
+              [expr {$y1 + $grow}] NONE
+          }
+        }
         continue
       }
       set layer [$shape getTechLayer]
@@ -322,22 +333,26 @@ proc box_distance {box other} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# The net's met3 and met4 wires closer than twice the minimum spacing to a supply shape, each with the
-# area around it where supply halos go.
+# The net's met3 and met4 wires and via pads closer than twice the minimum spacing to a supply shape,
+# each with the area around it where supply halos go.
 proc supply_close {net} {
   global supply_bin_size supply_shapes
   set tech [ord::get_db_tech]
   set close {}
+  set items {}
   foreach shape [wire_shapes [$net getWire]] {
     if {[$shape isVia]} {
-      continue
+      lappend items {*}[via_boxes $shape]
+    } else {
+      lappend items [list [[$shape getTechLayer] getName] [box_of $shape]]
     }
-    set layer [[$shape getTechLayer] getName]
+  }
+  foreach item $items {
+    lassign $item layer rect
     if {$layer ni {met3 met4}} {
       continue
     }
     set reach [expr {2 * [[$tech findLayer $layer] getSpacing]}]
-    set rect [box_of $shape]
     lassign $rect x0 y0 x1 y1
     set found 0
     for {set i [expr {($x0 - $reach) / $supply_bin_size}]} {!$found && $i <= ($x1 + $reach) / $supply_bin_size} {incr i} {
@@ -426,6 +441,14 @@ proc router_violations {drc_report} {
   return $count
 }
 
+proc cluster_antennas {cluster} {
+  set count 0
+  foreach net $cluster {
+    incr count [check_antennas -net [$net getName]]
+  }
+  return $count
+}
+
 proc mend_attempt {cluster pins close drc_report} {
   set block [ord::get_db_block]
   set before 0
@@ -435,6 +458,7 @@ proc mend_attempt {cluster pins close drc_report} {
     dict set lengths $net [[$net getWire] getLength]
   }
   set violations_before [router_violations $drc_report]
+  set antennas_before [cluster_antennas $cluster]
   set keepouts [strap_halos]
   foreach iterm $pins {
     lappend keepouts {*}[pin_window $iterm 1]
@@ -468,7 +492,8 @@ proc mend_attempt {cluster pins close drc_report} {
     }
   }
   set violations [router_violations $drc_report]
-  set kept [expr {$after < $before && !$longer && $violations <= $violations_before}]
+  set antennas [cluster_antennas $cluster]
+  set kept [expr {$after < $before && !$longer && $violations <= $violations_before && $antennas <= $antennas_before}]
   foreach item $saved {
     lassign $item net wire
     if {$kept} {
@@ -540,21 +565,26 @@ proc mend_trunk_nets {nets drc_report} {
   puts "trunk mending: $total misses left on $left nets"
 }
 
-# A trunk net whose wire touches every one of its pins.
+# A trunk net whose wire reaches every one of its pins by a shape on the pin's own layer.
 proc trunk_pins_reached {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0
   }
-  set boxes {}
+  set shapes {}
   foreach shape [wire_shapes $wire] {
-    lappend boxes [box_of $shape]
+    if {[$shape isVia]} {
+      lappend shapes {*}[via_boxes $shape]
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [box_of $shape]]
+    }
   }
-  foreach iterm [$net getITerms] {
-    set pin [box_of [$iterm getBBox]]
+  foreach pin [pin_layers $net] {
+    lassign $pin pin_box layers
     set reached 0
-    foreach box $boxes {
-      if {[touches $box $pin]} {
+    foreach item $shapes {
+      lassign $item layer box
+      if {$layer in $layers && [touches $box $pin_box]} {
         set reached 1
         break
       }
@@ -564,4 +594,20 @@ proc trunk_pins_reached {net} {
     }
   }
   return 1
+}
+
+# A detailed route of every net with the trunk nets held, but for those that do not reach all their
+# pins, such as a net that a repair has given a new diode.
+proc route_around_trunks {trunk_nets drc_report} {
+  set complete {}
+  foreach net $trunk_nets {
+    if {[trunk_pins_reached $net]} {
+      lappend complete $net
+    } else {
+      puts "trunk net routed with the other nets: [$net getName]"
+    }
+  }
+  set frozen [freeze_trunk_wires $complete]
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  thaw_trunk_wires $frozen
 }

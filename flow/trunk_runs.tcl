@@ -38,25 +38,25 @@ proc via_boxes {shape} {
   return $boxes
 }
 
-# Low-layer runs of one net, each a list of {layer box wire} items, where wire is 1 for a wire shape and
-# 0 for a via pad. The pads of one via are joined to each other.
+# Low-layer runs of one net, each a list of {layer box wire via} items, where wire is 1 for a wire shape
+# and 0 for a via pad, and via numbers the via that a pad belongs to. The pads of one via are joined to
+# each other. Returned with every via's boxes on all routing layers, by number.
 proc low_runs {shapes} {
   set items {}
-  set via_of {}
+  set vias [dict create]
   set via 0
   foreach shape $shapes {
     if {[$shape isVia]} {
       incr via
-      foreach item [via_boxes $shape] {
+      dict set vias $via [via_boxes $shape]
+      foreach item [dict get $vias $via] {
         lassign $item layer box
         if {$layer in {met1 met2}} {
-          lappend items [list $layer $box 0]
-          lappend via_of $via
+          lappend items [list $layer $box 0 $via]
         }
       }
     } elseif {[[$shape getTechLayer] getName] in {met1 met2}} {
-      lappend items [list [[$shape getTechLayer] getName] [box_of $shape] 1]
-      lappend via_of 0
+      lappend items [list [[$shape getTechLayer] getName] [box_of $shape] 1 0]
     }
   }
   set count [llength $items]
@@ -65,10 +65,10 @@ proc low_runs {shapes} {
     lappend parent $i
   }
   for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $items $i] layer box
+    lassign [lindex $items $i] layer box wire via
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      lassign [lindex $items $j] other_layer other_box
-      set joined [expr {[lindex $via_of $i] != 0 && [lindex $via_of $i] == [lindex $via_of $j]}]
+      lassign [lindex $items $j] other_layer other_box other_wire other_via
+      set joined [expr {$via != 0 && $via == $other_via}]
       if {!$joined && !($layer eq $other_layer && [touches $box $other_box])} {
         continue
       }
@@ -91,16 +91,34 @@ proc low_runs {shapes} {
     }
     dict lappend runs $root [lindex $items $i]
   }
-  return [dict values $runs]
+  return [list [dict values $runs] $vias]
+}
+
+# The layers and placed bounding box of each cell pin of a net.
+proc pin_layers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    lappend pins [list [box_of [$iterm getBBox]] [lsort -unique $layers]]
+  }
+  return $pins
 }
 
 # The wire shapes of a net's runs that are not pin access.
 proc off_layer_runs {net shapes} {
   set access_length [ord::microns_to_dbu 1.5]
-  set pins [lmap iterm [$net getITerms] {box_of [$iterm getBBox]}]
+  set pins [pin_layers $net]
   set counted {}
   set access 0
-  foreach run [low_runs $shapes] {
+  lassign [low_runs $shapes] runs vias
+  foreach run $runs {
     set wires [lmap item $run {expr {[lindex $item 2] ? [lindex $item 1] : [continue]}}]
     if {[llength $wires] == 0} {
       continue
@@ -110,16 +128,35 @@ proc off_layer_runs {net shapes} {
     set y_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
     set x_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
     set y_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set run_vias [lsort -unique -integer [lmap item $run {expr {[lindex $item 3] ? [lindex $item 3] : [continue]}}]]
+    set up 0
+    foreach via $run_vias {
+      if {"met3" in [lmap item [dict get $vias $via] {lindex $item 0}]} {
+        incr up
+      }
+    }
     set touched 0
+    set reached 0
     foreach pin $pins {
+      lassign $pin pin_box pin_layers
       foreach box $boxes {
-        if {[touches $box $pin]} {
+        if {[touches $box $pin_box]} {
           incr touched
           break
         }
       }
+      set down 0
+      set shapes [concat [lmap item $run {lrange $item 0 1}] {*}[lmap via $run_vias {dict get $vias $via}]]
+      foreach item $shapes {
+        lassign $item layer box
+        if {$layer in $pin_layers && [touches $box $pin_box]} {
+          set down 1
+        }
+      }
+      incr reached $down
     }
-    if {$touched == 1 && $x_high - $x_low <= $access_length && $y_high - $y_low <= $access_length} {
+    if {$touched == 1 && $reached == 1 && $up == 1 && $x_high - $x_low <= $access_length \
+        && $y_high - $y_low <= $access_length} {
       incr access [llength $wires]
       continue
     }
