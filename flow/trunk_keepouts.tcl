@@ -289,12 +289,13 @@ proc thaw_trunk_wires {held} {
 }
 
 # MENDING THE TRUNK ALONE
-# A trunk net with a low-layer run that is not pin access, or with a met3 or met4 wire closer than twice
-# the minimum spacing to a supply shape, is routed again while the trunk is still alone. First the net
-# alone, with a window and shoulders at each pin that such a run touches and halos round the supply
-# shapes near it. If that gains nothing, the net again together with the other trunk nets of those
-# pins' cells, each with windows at its pins in those cells, because one cell's output wiring over its
-# input's track was a frequent cause. An attempt is kept only when it lowers the net's misses, adds no
+# A trunk net with a low-layer run that is not pin access, or with a met3 or met4 wire or via pad closer
+# than twice the minimum spacing to a supply shape or another trunk net, is routed again while the
+# trunk is still alone. First the net alone, with a window and shoulders at each pin that such a run
+# touches and halos round the shapes it came too close to. If that gains nothing, the net again
+# together with the trunk nets it came too close to and the other trunk nets of those pins' cells, each
+# with windows at its pins in those cells, because one cell's output wiring over its input's track was a
+# frequent cause. An attempt is kept only when it lowers the net's misses, adds no
 # router violation and lengthens no net by more than 5% and 10 um. Otherwise the old wires come back.
 proc supply_bins {} {
   global supply_bin_size supply_shapes
@@ -325,6 +326,34 @@ proc supply_bins {} {
   }
 }
 
+# The met3 and met4 wires and via pads of the trunk nets, binned like the supply shapes, each with the
+# id of its net.
+proc trunk_bins {nets} {
+  global supply_bin_size trunk_shapes
+  set trunk_shapes [dict create]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      set items [expr {[$shape isVia] ? [via_boxes $shape] : [list [list [[$shape getTechLayer] getName] [box_of $shape]]]}]
+      foreach item $items {
+        lassign $item layer rect
+        if {$layer ni {met3 met4}} {
+          continue
+        }
+        lassign $rect x0 y0 x1 y1
+        for {set i [expr {$x0 / $supply_bin_size}]} {$i <= $x1 / $supply_bin_size} {incr i} {
+          for {set j [expr {$y0 / $supply_bin_size}]} {$j <= $y1 / $supply_bin_size} {incr j} {
+            dict lappend trunk_shapes $layer,$i,$j [list [$net getId] $rect]
+          }
+        }
+      }
+    }
+  }
+}
+
 proc box_distance {box other} {
   lassign $box x_low y_low x_high y_high
   lassign $other left bottom right top
@@ -333,10 +362,10 @@ proc box_distance {box other} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# The net's met3 and met4 wires and via pads closer than twice the minimum spacing to a supply shape,
-# each with the area around it where supply halos go.
+# The net's met3 and met4 wires and via pads closer than twice the minimum spacing to a supply shape or
+# to another trunk net, each with the owner of the nearest such shape, supply or a trunk net's id.
 proc supply_close {net} {
-  global supply_bin_size supply_shapes
+  global supply_bin_size supply_shapes trunk_shapes
   set tech [ord::get_db_tech]
   set close {}
   set items {}
@@ -354,25 +383,62 @@ proc supply_close {net} {
     }
     set reach [expr {2 * [[$tech findLayer $layer] getSpacing]}]
     lassign $rect x0 y0 x1 y1
-    set found 0
-    for {set i [expr {($x0 - $reach) / $supply_bin_size}]} {!$found && $i <= ($x1 + $reach) / $supply_bin_size} {incr i} {
-      for {set j [expr {($y0 - $reach) / $supply_bin_size}]} {!$found && $j <= ($y1 + $reach) / $supply_bin_size} {incr j} {
-        if {![dict exists $supply_shapes $layer,$i,$j]} {
-          continue
+    set found ""
+    for {set i [expr {($x0 - $reach) / $supply_bin_size}]} {$found eq "" && $i <= ($x1 + $reach) / $supply_bin_size} {incr i} {
+      for {set j [expr {($y0 - $reach) / $supply_bin_size}]} {$found eq "" && $j <= ($y1 + $reach) / $supply_bin_size} {incr j} {
+        if {[dict exists $supply_shapes $layer,$i,$j]} {
+          foreach other [dict get $supply_shapes $layer,$i,$j] {
+            if {[box_distance $rect $other] < $reach} {
+              set found supply
+              break
+            }
+          }
         }
-        foreach other [dict get $supply_shapes $layer,$i,$j] {
-          if {[box_distance $rect $other] < $reach} {
-            set found 1
-            break
+        if {$found eq "" && [dict exists $trunk_shapes $layer,$i,$j]} {
+          foreach item [dict get $trunk_shapes $layer,$i,$j] {
+            lassign $item owner other
+            if {$owner != [$net getId] && [box_distance $rect $other] < $reach} {
+              set found $owner
+              break
+            }
           }
         }
       }
     }
-    if {$found} {
-      lappend close [list $layer $rect]
+    if {$found ne ""} {
+      lappend close [list $layer $rect $found]
     }
   }
   return $close
+}
+
+# Halos one minimum spacing wide round the shapes of another trunk net on a layer inside an area.
+proc trunk_area_halos {layer_name area owner} {
+  global supply_bin_size trunk_shapes
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set halo [$layer getSpacing]
+  lassign $area x0 y0 x1 y1
+  set seen [dict create]
+  set made {}
+  for {set i [expr {$x0 / $supply_bin_size}]} {$i <= $x1 / $supply_bin_size} {incr i} {
+    for {set j [expr {$y0 / $supply_bin_size}]} {$j <= $y1 / $supply_bin_size} {incr j} {
+      if {![dict exists $trunk_shapes $layer_name,$i,$j]} {
+        continue
+      }
+      foreach item [dict get $trunk_shapes $layer_name,$i,$j] {
+        lassign $item id rect
+        if {$id != $owner || [dict exists $seen $rect] || ![touches $rect $area]} {
+          continue
+        }
+        dict set seen $rect 1
+        lassign $rect a0 b0 a1 b1
+        lappend made [odb::dbObstruction_create $block $layer [expr {$a0 - $halo}] [expr {$b0 - $halo}] \
+          [expr {$a1 + $halo}] [expr {$b1 + $halo}]]
+      }
+    }
+  }
+  return $made
 }
 
 # Halos one minimum spacing wide round the supply shapes of a layer inside an area.
@@ -464,11 +530,16 @@ proc mend_attempt {cluster pins close drc_report} {
     lappend keepouts {*}[pin_window $iterm 1]
   }
   set margin [ord::microns_to_dbu 3]
+  set ids [lmap net $cluster {$net getId}]
   foreach item $close {
-    lassign $item layer rect
+    lassign $item layer rect owner
     lassign $rect x0 y0 x1 y1
-    lappend keepouts {*}[supply_area_halos $layer [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+    set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    if {$owner eq "supply"} {
+      lappend keepouts {*}[supply_area_halos $layer $area]
+    } elseif {$owner ni $ids} {
+      lappend keepouts {*}[trunk_area_halos $layer $area $owner]
+    }
   }
   set saved {}
   foreach net $cluster {
@@ -505,13 +576,20 @@ proc mend_attempt {cluster pins close drc_report} {
       $wire attach $net
     }
   }
+  if {$kept} {
+    global trunk_nets_mended
+    trunk_bins $trunk_nets_mended
+  }
   puts [format "  %s: misses %d to %d, router violations %d to %d%s, %s" [join [lmap net $cluster {$net getName}] " "] \
     $before $after $violations_before $violations [expr {$longer ? ", a net lengthened" : ""}] [expr {$kept ? "kept" : "undone"}]]
   return $kept
 }
 
 proc mend_trunk_nets {nets drc_report} {
+  global trunk_nets_mended
+  set trunk_nets_mended $nets
   supply_bins
+  trunk_bins $nets
   set trunk [dict create]
   foreach net $nets {
     dict set trunk $net 1
@@ -537,6 +615,15 @@ proc mend_trunk_nets {nets drc_report} {
       continue
     }
     set cluster [list $net]
+    foreach item $close {
+      set owner [lindex $item 2]
+      if {$owner ne "supply"} {
+        set other [odb::dbNet_getNet [ord::get_db_block] $owner]
+        if {$other ni $cluster} {
+          lappend cluster $other
+        }
+      }
+    }
     set cell_pins $pins
     foreach iterm $pins {
       foreach other [[$iterm getInst] getITerms] {
