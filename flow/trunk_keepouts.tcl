@@ -295,8 +295,9 @@ proc thaw_trunk_wires {held} {
 # touches and halos round the shapes it came too close to. If that gains nothing, the net again
 # together with the trunk nets it came too close to and the other trunk nets of those pins' cells, each
 # with windows at its pins in those cells, because one cell's output wiring over its input's track was a
-# frequent cause. An attempt is kept only when it lowers the net's misses, adds no
-# router violation and lengthens no net by more than 5% and 10 um. Otherwise the old wires come back.
+# frequent cause. An attempt is kept only when it lowers the misses of the whole trunk, adds no router
+# or antenna violation and lengthens no net of the attempt by more than 5% and 10 um. Otherwise the old
+# wires come back.
 proc supply_bins {} {
   global supply_bin_size supply_shapes
   set supply_bin_size [ord::microns_to_dbu 5]
@@ -515,12 +516,23 @@ proc cluster_antennas {cluster} {
   return $count
 }
 
+# Misses of the whole trunk. The router also moves trunk nets next to the ones routed again, so an
+# attempt is judged on all of them, with the trunk's shapes binned afresh.
+proc all_trunk_misses {} {
+  global trunk_nets_mended
+  trunk_bins $trunk_nets_mended
+  set total 0
+  foreach net $trunk_nets_mended {
+    incr total [lindex [trunk_net_misses $net] 0]
+  }
+  return $total
+}
+
 proc mend_attempt {cluster pins close drc_report} {
   set block [ord::get_db_block]
-  set before 0
+  set before [all_trunk_misses]
   set lengths [dict create]
   foreach net $cluster {
-    incr before [lindex [trunk_net_misses $net] 0]
     dict set lengths $net [[$net getWire] getLength]
   }
   set violations_before [router_violations $drc_report]
@@ -552,10 +564,9 @@ proc mend_attempt {cluster pins close drc_report} {
   foreach obstruction $keepouts {
     odb::dbObstruction_destroy $obstruction
   }
-  set after 0
+  set after [all_trunk_misses]
   set longer 0
   foreach net $cluster {
-    incr after [lindex [trunk_net_misses $net] 0]
     if {[$net getWire] eq "NULL"} {
       set longer 1
     } elseif {[[$net getWire] getLength] > 1.05 * [dict get $lengths $net] + [ord::microns_to_dbu 10]} {
@@ -576,10 +587,7 @@ proc mend_attempt {cluster pins close drc_report} {
       $wire attach $net
     }
   }
-  if {$kept} {
-    global trunk_nets_mended
-    trunk_bins $trunk_nets_mended
-  }
+  trunk_bins $::trunk_nets_mended
   puts [format "  %s: misses %d to %d, router violations %d to %d%s, %s" [join [lmap net $cluster {$net getName}] " "] \
     $before $after $violations_before $violations [expr {$longer ? ", a net lengthened" : ""}] [expr {$kept ? "kept" : "undone"}]]
   return $kept
