@@ -126,8 +126,8 @@ pin-trial: $(BUILD)/rules/rules.tcl
 	  grep -E '^(column shift|pin trial)' $(BUILD)/pin_trial_$$placement.log; \
 	done
 
-# The synthesized netlist against the RTL. With the sign-off equiv check, which proves the final netlist
-# against the synthesized one, it stands in for the sign-off rtl check (signoff/pending).
+# The synthesized netlist against the RTL, a strict proof beside the sign-off rtl check, which matches
+# registers and rests some compare points on random runs.
 .PHONY: equiv-synth
 equiv-synth: $(BUILD)/synth/$(TOP).v
 	$(call run_stage,equiv_synth,DESIGN_TOP=$(TOP) RTL_FILES="$(RTL)" EQUIV_NETLIST=$(BUILD)/synth/$(TOP).v \

@@ -344,18 +344,22 @@ build by a sign-off check, a layout query or a synthesis.
        own, so a 2.18 um met2 run stored as three pieces under 1.5 um, which
        joins a tap's output to a delay buffer's input, counts as pin access.
      - moderate
-     - Not fixed: the count of such runs is unknown, so the trunk figure of
-       the rule report is a lower bound. Listed in the README.
-     - none
+     - Fixed in release 1.2. The report joins a trunk net's met1 and met2
+       shapes into runs and judges each run whole (specification, Clock
+       tree). Counted again, route-16 had 34 segments off met3/met4 in 14
+       runs, not 16 (``runs/route-17.rst``).
+     - ``make rule-report-bad``, split case
    * - R27
      - The ECO stage has no sign-off configuration or frozen table of its
        own, and a diode that the router put in during an ECO round has no
        partners.
      - minor
-     - Not fixed. The ECO stage is a stage of the flow, rebuilt by make with
-       the rest, not an ECO on a frozen design; the sign-off antenna check
-       passes the diode. Listed in the README.
-     - sign-off antenna check
+     - Fixed in release 1.2 for the diodes. The ECO stage and the routing
+       stage give every lone diode its partners, and a round that still has
+       one is not kept. The ECO stage stays a stage of the flow, rebuilt by
+       make with the rest, not an ECO on a frozen design, so it has no
+       configuration of its own.
+     - ``diodes without partners`` in the stage logs, sign-off antenna check
    * - R28
      - The documents and ``signoff/pending`` still gave route-14's figures
        and the rtl check's row.
@@ -382,6 +386,89 @@ wiring faults, the ECO's reading of every miss line, the rejection of a
 round with router violations, the padding and reserved-track counts at 0 in
 every round, and the stamps of the new stages complete. It did not run the
 whole sign-off, the power, IR, gate-level or mutant checks.
+
+Review of release 1.2
+---------------------
+
+The whole count of the rule report, the placement of the tree stages, the
+routing order and the ECO stage were reviewed from the statement of work and
+the specification, on copies of route-17's databases (commit dc94d5a). Every
+case was shown by a query or an edit of a copy and a run of the project's
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The ECO stage kept its round 0, the routed design, without judging
+       it, and the routing stage never failed on its own checks. A routed
+       design with an extra lone diode became ``eco.odb``.
+     - major
+     - The routing stage gives lone diodes their partners and counts them.
+       Round 0 is judged by the routing stage's log like every other round
+       (router and antenna violations, lone diodes, every trunk net routed),
+       and the ECO stage fails when no round qualifies.
+     - ``flow/eco_rounds.sh``, seen failing on a log with a lone diode
+   * - R32
+     - A trunk net counted as reaching its pins when any of its wires
+       crossed a pin's box, so after a diode was placed under a ``clk_reg``
+       met4 wire the net was held unrouted and left open.
+     - major
+     - A pin counts as reached only by a shape on the pin's own layer, so
+       such a net is routed with the other nets.
+     - router violations of the routing stage and the ECO rounds
+   * - R33
+     - The ECO stage's detailed routes did not hold the trunk, so rerouted
+       nets came back to twice the minimum spacing along 271 trunk nets
+       (2,287 shapes within 1.2 um), the coupling that the held spacing
+       avoids.
+     - major
+     - Every detailed route of an ECO round holds the trunk nets that it
+       does not route again, and each round starts from the best round so
+       far.
+     - ``make clock-report-route`` on the ECO stage's database
+   * - R34
+     - The ECO stage kept a round in which a trunk net had lost its wire,
+       because it read only the two trunk counts.
+     - minor
+     - A round is clean only when the rule report has every trunk net
+       routed.
+     - ``flow/eco_rounds.sh``
+   * - R35
+     - A 1 um met2 wire over a trunk pin, with a via up to met3 at each end
+       and none down to the pin, passed as pin access.
+     - minor
+     - A pin-access run must reach its pin by a shape on the pin's own
+       layer and hold exactly one via to met3 (specification, Clock tree).
+     - ``make rule-report-bad``, bridge case
+   * - R36
+     - The trunk's own via pads on met3 and met4 were never held to the
+       double spacing: a via3 0.35 um from a strap passed, and the held
+       trunk wires were grown without their pads.
+     - minor
+     - Every trunk via pad on met3 or met4 is a segment of the spacing
+       count, and held pads are grown like the wires.
+     - ``make rule-report-bad``, pad case
+   * - R37
+     - The specification, this table and the README still described
+       route-16's trunk and listed R26 and R27 as not fixed.
+     - minor
+     - Updated.
+     - this record
+
+The review also found the rule report's trunk walk and the routing stage's
+trunk nets to be the same 516 nets, the split case failing as it must, every
+trunk pin reached on its own layer and no pin-access run with two vias to
+met3 in route-17, the tree stages unmoved and fixed from the tree stage to
+the final database, every diode partnered, and no other net within 1.2 um
+of a trunk wire in the routed design before the ECO stage. It did not rerun
+the flow or the sign-off.
 
 A probe of the bench found a fault that no review row covers: when a frame
 shorter than the record job follows a frame, the earlier frame's record is

@@ -682,33 +682,54 @@ whole run, in these words:
   and met2. The net's met1 and met2 shapes, with the pads of its vias on
   those layers, form one low-layer run wherever they touch. A run ends at a
   via to met3, whose met2 pad still belongs to it. A run is pin access when
-  it touches exactly one of the net's own cell pins and its whole extent,
-  the box around all its shapes, is at most 1.5 um in each direction. Every
-  met1 and met2 wire of any other run is a trunk segment off the trunk
-  layers, and so is every wire of the net on a layer below met1 or above
-  met4.
+  it touches exactly one of the net's own cell pins and reaches it by a
+  shape on the pin's own layer, holds exactly one via to met3, and its whole
+  extent, the box around all its shapes, is at most 1.5 um in each
+  direction. Every met1 and met2 wire of any other run is a trunk segment
+  off the trunk layers, and so is every wire of the net on a layer below
+  met1 or above met4.
 
-The router keeps that spacing to other nets' wires but not to supply
-shapes, so every met4 strap is lined with an obstruction while the detailed
-router runs. Each narrow trunk input pin gets a met2 window at the crossing
-of a met2 and a met3 track over the pin, so that the net climbs straight
-from the pin, and every buffer and inverter of the tree is mirrored so that
-its output faces its loads, since a delay buffer's output otherwise ran over
-its own input's stack. The tree is balanced on wire estimates that follow
-the extraction rules: from the layers' per-length values alone the routed
-branches came out up to 0.23 ns faster, unevenly by tap.
+Every buffer and inverter of the tree is mirrored so that its output faces
+its loads, since a delay buffer's output otherwise ran over its own input's
+stack. Each stage with a trunk pin is then moved to the nearest site and
+orientation where every trunk pin holds a stack point, a crossing of a met2
+and a met3 track inside the pin with room for the via pads, clear of its
+neighbours' pins. Under a strap the supply via stacks leave a met3 pad at
+every rail, so a stack point's met3 track must also keep twice the minimum
+spacing from those pads. The stages are then fixed. The tree is balanced on
+wire estimates that follow the extraction rules: from the layers' per-length
+values alone the routed branches came out up to 0.23 ns faster, unevenly by
+tap.
 
-After routing, an ECO stage (``flow/eco.tcl``) reads the rule report and
-routes each missing trunk net again with its neighbours, in up to five
-rounds, and keeps the round with the fewest misses and no router or antenna
-violation. The delay buffers and the smaller stage sizes aim 0.12 ns below
+The trunk nets are routed first and alone, with every other signal net held
+back, so that the tracks over their pins are free. While they are routed,
+every met4 strap is lined with an obstruction, because the router keeps the
+rule's spacing to other nets' wires but not to supply shapes, and each
+narrow trunk input gets a met2 window at its stack point. A trunk net that
+still leaves a pin on met1 or met2, or comes too close to a supply shape,
+is routed again while alone, first by itself with windows and local halos
+round the supply shapes, then with the other trunk nets of the same cells.
+An attempt is undone unless it lowers the net's misses without a new router
+or antenna violation or a longer net. The other nets are then routed with
+the trunk wires and via pads held in place, grown by three minimum
+spacings. Held at twice the spacing, the trunk picked up enough coupling
+from its neighbours to make the latest arrival 0.06 ns later. The antenna
+repair routes the nets it changes again by itself, trunk nets among them,
+so the trunk is mended once more at the end of the routing stage with every
+other net held in place.
+
+An ECO stage (``flow/eco.tcl``) then reads the rule report and routes each
+missing trunk net again with its neighbours, in up to five rounds that hold
+the rest of the trunk, and keeps the round with the fewest misses among
+those with every trunk net routed and no router or antenna violation or
+lone diode. The delay buffers and the smaller stage sizes aim 0.12 ns below
 the tree's latest estimated arrival, because the branches balanced up to it
 came out up to 0.2 ns later once routed. With the 5% late derate and the
-kit's slow-corner extraction rules the latest arrival is 3.48 ns against the
-3.5 ns limit, and the skew 0.55 ns against 0.6 ns (run route-16). The rule
-report counts 16 trunk segments off met3/met4 and 4 too close on route-16,
-against 402 and 29 on route-14 (``runs/route-15.rst``,
-``runs/route-16.rst``), so the trunk rule is still not met.
+kit's slow-corner extraction rules the latest arrival is 3.43 ns against the
+3.5 ns limit, and the skew 0.58 ns against 0.6 ns (run route-18). The rule
+report counts no trunk segment off met3/met4 and none too close on
+route-18, against 34 and 4 on route-16 by the whole count
+(``runs/route-17.rst``, ``runs/route-18.rst``).
 
 Size
 ----
