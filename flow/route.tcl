@@ -95,7 +95,10 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # REPAIR ON GLOBAL ROUTES
+# Setup repair after the tree left an SRAM address net of 850 um on a clkinv_2, 1.56 ns of slew once
+# routed against the 1.5 ns limit, so slew and capacitance are repaired here too, with a margin.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement
