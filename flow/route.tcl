@@ -96,9 +96,12 @@ report_corners global_route
 
 # REPAIR ON GLOBAL ROUTES
 # Setup repair after the tree left an SRAM address net of 850 um on a clkinv_2, 1.56 ns of slew once
-# routed against the 1.5 ns limit, so slew and capacitance are repaired here too, with a margin.
+# routed against the 1.5 ns limit, so slew and capacitance are repaired here too, with a margin. Wires
+# over 800 um are split as well: a 906 um net into an SRAM's web0 pin, with a diode and its partners,
+# read 8% over the sign-off antenna ratio on met3, which the router's own check, crediting the diodes'
+# diffusion as gate area, passed.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 800
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement
