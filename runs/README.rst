@@ -211,6 +211,46 @@ are estimated from placement.
      - 0
      - 46,430
      - not noted
+   * - `route-17 <route-17.rst>`_
+     - dc94d5a
+     - GDS
+     - +0.310
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 46,430
+     - 47%
+   * - `route-18 <route-18.rst>`_
+     - 98f8880
+     - GDS
+     - +0.316
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 46,430
+     - 47%
+   * - `route-19 <route-19.rst>`_
+     - d356b68
+     - GDS
+     - +0.307
+     - 0
+     - +0.102 (fast)
+     - 0
+     - 0
+     - 46,430
+     - 47%
+   * - `route-20 <route-20.rst>`_
+     - 43b6ad8
+     - GDS
+     - +0.302
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 46,430
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -218,6 +258,8 @@ loop, equalizer and detector formulas before any layout are recorded in `model-0
 sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_,
 `signoff-04 <signoff-04.rst>`_, `signoff-05 <signoff-05.rst>`_,
-`signoff-06 <signoff-06.rst>`_ and `signoff-07 <signoff-07.rst>`_.
-The release runs of release 1.0 are in `release-1.0 <release-1.0.rst>`_, and
-those of release 1.1 in `release-1.1 <release-1.1.rst>`_.
+`signoff-06 <signoff-06.rst>`_, `signoff-07 <signoff-07.rst>`_ and
+`signoff-08 <signoff-08.rst>`_. The release runs of release 1.0 are in
+`release-1.0 <release-1.0.rst>`_, those of release 1.1 in
+`release-1.1 <release-1.1.rst>`_, and those of release 1.2 in
+`release-1.2 <release-1.2.rst>`_.

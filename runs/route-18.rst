@@ -105,5 +105,6 @@ Not done
 --------
 
 The skew room stays thin (17 ps by the project's report). The ECO stage
-still routes whole nets again in a routed design; on route-18 it had one
-net to mend.
+still routes whole nets again in a routed design. On route-18 it had one
+net to mend. A whole sign-off run on route-18 failed its electrical check
+on two SRAM address pins, which route-19 mends (``runs/route-19.rst``).
