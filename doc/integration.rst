@@ -5,8 +5,8 @@ Integration notes
 Liberty timing model, netlist, SPEF and SDC, all built by ``make`` from this
 repository. These notes say what the controller top must provide around it.
 Port functions are in the interface document (``doc/interface.rst``). The
-figures are from the layout of release 1.0, route-14, and its whole
-sign-off run (``runs/signoff-05.rst``).
+figures are from the layout of release 1.2, route-20, and its whole
+sign-off run (``runs/signoff-08.rst``).
 
 Clocks
 ------
@@ -18,18 +18,18 @@ relation between them.
 =============  ========  ==========================================  ============================
 clock          period    entry                                       insertion, ss / tt / ff
 =============  ========  ==========================================  ============================
-``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.139 / 1.748 / 1.174 ns
+``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.102 / 1.725 / 1.161 ns
                          north-east corner
-``clk_adc``    25 ns     met3, west edge, with the ADC data          1.622 / 0.925 / 0.623 ns
-``clk_reg``    40 ns     met4, north edge, with the register port    0.988 / 0.552 / 0.369 ns
+``clk_adc``    25 ns     met3, west edge, with the ADC data          1.603 / 0.915 / 0.618 ns
+``clk_reg``    40 ns     met4, north edge, with the register port    1.028 / 0.573 / 0.381 ns
 =============  ========  ==========================================  ============================
 
 Insertion is the mean arrival at the block's registers, as the sign-off
 command reports it. The servo controller is clocked from the same root as
 ``clk_core``, so the top balances its own registers to the block's insertion
-at each corner. The figures are those of route-16 (``runs/signoff-07.rst``).
-The latest ``clk_core`` arrival is 3.482 ns at the slow corner and the
-spread of arrivals 0.527 ns by sign-off (0.546 ns by the project's clock
+at each corner. The figures are those of route-20 (``runs/signoff-08.rst``).
+The latest ``clk_core`` arrival is 3.416 ns at the slow corner and the
+spread of arrivals 0.536 ns by sign-off (0.569 ns by the project's clock
 report).
 
 Ports
@@ -37,7 +37,7 @@ Ports
 
 The block's constraints assume the specification's budgets. An external
 delay is measured from the mean clock arrival at the block's port registers,
-which lie within 0.263 ns of the mean arrival of all registers.
+which lie within 0.289 ns of the mean arrival of all registers.
 
 ===========================  ======  =========================
 ports                        clock   external delay
