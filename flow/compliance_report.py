@@ -42,7 +42,8 @@ def read_site(path, site):
 def read_counts(path, clock_layers):
     layers = re.escape("/".join(clock_layers))
     patterns = {
-        "trunk": rf"trunk nets: (\d+), leaf nets: (\d+), pin-access shapes on met1/met2: (\d+)",
+        "trunk": rf"trunk nets: (\d+), leaf nets: (\d+), pin-access shapes on met1/met2: (\d+), "
+                 rf"low-layer runs not pin access: (\d+)",
         "off_layer": rf"trunk segments off {layers}: (\d+) \((\d+) of (\d+) trunk nets routed\)",
         "spacing": rf"trunk segments closer than twice minimum spacing: (\d+) of (\d+) trunk segments on {layers}",
         "padding": r"padding violations: (\d+) of (\d+) padded cells",
@@ -79,7 +80,7 @@ def write_report(rules, site, counts, out_path, stage):
     layers = rules["rule_clock_layers"]
     widths = dict(zip(rules["rule_clock_widths"][::2], rules["rule_clock_widths"][1::2]))
     spacings = dict(zip(rules["rule_clock_spacings"][::2], rules["rule_clock_spacings"][1::2]))
-    trunk_nets, leaf_nets, access_shapes = counts["trunk"]
+    trunk_nets, leaf_nets, access_shapes, runs = counts["trunk"]
     off_layer, routed, trunk_total = counts["off_layer"]
     close, segments = counts["spacing"]
     padding_violations, padded_cells = counts["padding"]
@@ -132,9 +133,12 @@ def write_report(rules, site, counts, out_path, stage):
         "-------------------------",
         "",
         f"* The trunk has {trunk_nets} nets, ahead of {leaf_nets} leaf nets, which are not trunk nets and are",
-        "  routed freely. A trunk net reaches its buffer pins through a short stack from met1, so met1 and",
-        "  met2 shapes of at most 1.5 um that touch the net's own pins, or such a met1 shape, count as pin",
-        f"  access and not as trunk segments. There are {access_shapes} of them.",
+        "  routed freely. A trunk net reaches its cell pins through short stacks of met1 and met2. Its",
+        "  met1 and met2 shapes with their via pads form runs, and a run that touches exactly one of the",
+        "  net's pins, reaches it on the pin's own layer, holds exactly one via to met3 and lies within",
+        f"  1.5 um each way is pin access, not trunk segments. There are {access_shapes} such shapes, and",
+        f"  {runs} runs that are not pin access, whose wires are counted above.",
+        "* The spacing count takes the trunk's wires and its via pads on the trunk layers.",
         "* Padding counts placed cells only. Fill cells are not neighbours, and macros are not padded.",
         f"* Over an SRAM the reserved tracks are taken by the macro's own metal, which is not counted. The",
         f"  {inside_srams} supply vias that lie wholly inside SRAM outlines, on the macros' own supply bars,",
