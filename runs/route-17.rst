@@ -149,8 +149,10 @@ only)
 tree stages placed for clean stacks, route-16 routing   39 (17 runs), 6;
                                                         after ECO 18 (8), 0
 ECO rounds holding the trunk nets that are not          46 misses in the
-routed again                                            first round;
-                                                        dropped
+routed again, on route-17's routed design               first round; taken
+                                                        in route-18 with
+                                                        rounds from the
+                                                        best one
 ======================================================  ==================
 
 With the trunk held by wires grown one spacing, the other nets packed along
