@@ -548,6 +548,9 @@ class Channel:
             self.make_records(frame, self.spacing_inside)
 
     def boundary(self, j_b):
+        # The frame that the previous boundary closed has finished by now, so its spacing is not lost: the
+        # trellis puts two boundaries at least 50 grid samples apart, and a frame starts 64 samples after
+        # its boundary, which reaches here 15 samples late.
         self.first_stripe = True
         self.spacing_inside = None
         if self.boundary_count > 0:

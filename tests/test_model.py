@@ -426,3 +426,66 @@ def test_late_d_bursts_put_frame_starts_after_the_first_stripe():
         assert frame.length == pytest.approx(960, abs=1)
         assert abs(record["position"] - expected) <= 2 * 68
     assert sum(record["invalid"] for _, record in frames if record) == 2
+
+
+# FIRST-STRIPE SPACING OF A FRAME BEFORE A SHORT FRAME
+
+class ScriptedDetector:
+    """Detector stand-in that gives a stripe decision at each listed index and 0 elsewhere."""
+
+    def __init__(self, stripes):
+        self.stripes = set(stripes)
+        self.index = -model.Detector.LATENCY
+
+    def step(self, z, level):
+        p = self.index
+        self.index += 1
+        return int(p in self.stripes)
+
+
+def pattern_stripes(origin):
+    """Stripe indices of one frame of the pattern at a lateral offset of 0 and a PPM bit of 0."""
+    stripes = []
+    for start, count, _ in waveform.BURSTS:
+        for i in range(count):
+            shift = -waveform.PPM_SHIFT if start < 480 and i in (1, 3) else 0
+            stripes.append(origin + start + 20 * i + shift)
+    return stripes
+
+
+def scripted_records(stripes, length):
+    """Frame records of a channel whose detector gives these stripes, at step 2.0 with lock and no gap."""
+    channel = model.Channel(0)
+    channel.detector = ScriptedDetector(stripes)
+    for m in range(length):
+        channel.grid(model.GridSample(0, ((2 * m) << 10) & ((1 << 26) - 1), False, True, 2 * m))
+    return channel.frames, {entry["seq"]: entry for entry in map(frame_fields, channel.records) if entry["frame"]}
+
+
+def replay_after_frame(spacing):
+    """Frames and records of a pattern whose frame 3 ends in a D burst replayed right after the boundary,
+    with its stripes spacing apart, and whose next frame keeps only the D stripe 960 samples after the
+    first replayed one, as a dropout of its A, B and C bursts leaves it."""
+    stripes = []
+    for frame in range(4):
+        stripes += pattern_stripes(960 * frame)
+    replayed = stripes[-1] + model.Channel.BURST_GAP + 1
+    stripes += [replayed + spacing * i for i in range(4)]
+    stripes += [replayed + 960 + 20 * i for i in range(4)]
+    return scripted_records(stripes, 5 * 960)
+
+
+def test_frame_before_the_shortest_frame_keeps_its_own_spacing():
+    """The trellis keeps stripes at least 3 grid samples apart, so the shortest frame that a replayed D
+    burst can close is 50 grid samples. Its closing boundary reaches burst timing 15 samples later, one
+    sample after the frame has started and the frame before it has closed. That frame is then judged by
+    the spacing from its A0 to the first replayed stripe, not by the 960 that follows the short frame."""
+    frames, records = replay_after_frame(3)
+    lengths = [frame.length for frame in frames]
+    short = lengths.index(50)
+    before = frames[short - 1]
+    assert before.length == 960
+    assert [len(burst) for burst in before.bursts] == [5, 5, 4, 4]
+    assert not records[frames[short - 2].seq]["invalid"]
+    assert records[before.seq]["invalid"]
+    assert records[frames[short].seq]["invalid"]
