@@ -1430,6 +1430,37 @@ module durian_ssc_tb;
     if (short_frames == 0) fail($sformatf("reader %0d: the case holds no frame shorter than 200 grid samples", ch));
   endfunction
 
+  // A frame closed by a replayed D burst can end while the record job of the frame before it is still
+  // running. That earlier frame is judged by the spacing from its own first stripe to the first replayed
+  // stripe, so its record is invalid too, and each short frame of a run gets its own invalid record.
+  function automatic void check_short_run(int ch, int count);
+    int run = 0;
+    int found = 0;
+    for (int i = 0; i < frame_count[ch]; i++) begin
+      logic [47:0] entry = frame_entry(ch, i);
+      logic [47:0] earlier;
+      bit complete = 1;
+      run = int'(entry[15:0]) < 200 ? run + 1 : 0;
+      if (run != count || i < count) continue;
+      for (int k = i - count + 1; k <= i; k++) begin
+        logic [47:0] short_entry = frame_entry(ch, k);
+        if (!frame_record_made(ch, int'(short_entry[43:32]), 0)) begin
+          fail($sformatf("reader %0d: no invalid record of short frame %0d", ch, int'(short_entry[43:32])));
+          complete = 0;
+        end
+      end
+      earlier = frame_entry(ch, i - count);
+      if (!frame_record_made(ch, int'(earlier[43:32]), 0)) begin
+        fail($sformatf("reader %0d: no invalid record of frame %0d, which a short frame follows", ch, int'(earlier[43:32])));
+        complete = 0;
+      end
+      if (complete) found++;
+    end
+    if (found == 0)
+      fail($sformatf("reader %0d: the case holds no %s shorter than 200 grid samples with the invalid records above", ch,
+                     count == 1 ? "frame" : $sformatf("run of %0d frames", count)));
+  endfunction
+
   // A late D burst puts the frame start right after a stripe, where the loop corrects its phase, so the
   // period of such a frame depends on taking the time stamps of the frame-start samples themselves.
   function automatic void check_starts_after_stripes(int ch);
@@ -1469,6 +1500,12 @@ module durian_ssc_tb;
           check_short_frames(ch);
           check_starts_after_stripes(ch);
         end
+      end
+      "short_frame":
+        for (int ch = 0; ch < 2; ch++) check_short_run(ch, 1);
+      "short_frames": begin
+        check_short_run(0, 1);
+        check_short_run(1, 2);
       end
       "workload":
         for (int ch = 0; ch < 2; ch++)
@@ -1712,6 +1749,8 @@ module durian_ssc_tb;
       "adc_boundary": case_dir = "tests/cases/adc_boundary";
       "adapt_disable": case_dir = "tests/cases/adapt_disable";
       "speed_slip":  case_dir = "tests/cases/speed_slip";
+      "short_frame": case_dir = "tests/cases/short_frame";
+      "short_frames": case_dir = "tests/cases/short_frames";
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
