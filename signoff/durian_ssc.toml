@@ -244,8 +244,9 @@ sources.VSS = [
 ]
 
 # BENCH RUNS BEYOND DESIGN.JSON
-# speed_slip fails on the present design and stands in signoff/pending, for a slipped frame reported valid.
+# design.json holds the twelve runs that the bench check allows. short_frame fails on the present design
+# and stands in signoff/pending, for a frame record judged by the first-stripe spacing after a short frame.
 [[extra_bench]]
 top = "durian_ssc_tb"
 files = ["tb/durian_ssc_tb.sv"]
-plusargs = ["+test=adapt_disable", "+test=speed_slip"]
+plusargs = ["+test=adapt_disable", "+test=speed_slip", "+test=short_frame", "+test=short_frames"]
