@@ -262,4 +262,5 @@ sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-08 <signoff-08.rst>`_. The release runs of release 1.0 are in
 `release-1.0 <release-1.0.rst>`_, those of release 1.1 in
 `release-1.1 <release-1.1.rst>`_, and those of release 1.2 in
-`release-1.2 <release-1.2.rst>`_.
+`release-1.2 <release-1.2.rst>`_. The bench runs of the short-frame cases on the
+release 1.2 RTL are in `bench-short-frames <bench-short-frames.rst>`_.
