@@ -96,7 +96,11 @@ frame's first stripe, or the number of grid samples that it spans, lies
 outside its window in the specification (``doc/spec.rst``, section Burst
 timing), as when the loop slips grid samples in a speed change. The record
 of an otherwise valid frame is therefore made only after the next frame's
-first stripe, or as invalid once it has waited 16,383 core cycles. Three frames in a row whose length lies outside its window
+first stripe, or as invalid once it has waited 16,383 core cycles. That
+stripe is the first one detected after the boundary that closes the frame,
+and it alone judges the record. A later frame cannot change it, even when
+the next frame is a short one (a replayed burst, say) that closes before
+the record leaves. Three frames in a row whose length lies outside its window
 and that hold no sample gap clear the channel's lock bit
 (``STATUS``, ``CH_STATUS``). The bit reads 0 from then on until two
 frames in a row have closed inside the window without a gap and the loop

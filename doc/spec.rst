@@ -320,7 +320,17 @@ by one. One slip between bursts A and B moves ``position`` by about 68 of
 65,536. Because ``S`` needs the next frame's first stripe, about 76 grid
 samples after ``F[f+1]``, the record of a frame that is otherwise valid
 waits for that stripe. A frame that is invalid for another reason is
-reported at once. A record that has waited 16,383 core cycles while the
+reported at once.
+
+Record spacing rule. The record of frame ``f`` is judged by exactly one
+spacing, ``S = A0[f+1] - A0[f]``, where ``A0[f+1]`` is the first stripe
+detected after the boundary that closes frame ``f``. The record leaves
+when its job is done and that stripe has been detected, whichever comes
+later. Nothing detected after ``A0[f+1]`` changes it. In particular, when
+frame ``f+1`` is shorter than the record job, so that its own closing
+boundary and the first stripe after it come while the record of frame
+``f`` is still being made, the record still uses ``A0[f+1]``. Frame
+``f+1`` itself is then invalid by its length, and its record follows. A record that has waited 16,383 core cycles while the
 channel is enabled is made invalid, so that a reader whose samples stop
 still reports the last frame that it closed.
 
