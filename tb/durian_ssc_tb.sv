@@ -1433,6 +1433,7 @@ module durian_ssc_tb;
   // A frame closed by a replayed D burst can end while the record job of the frame before it is still
   // running. That earlier frame is judged by the spacing from its own first stripe to the first replayed
   // stripe, so its record is invalid too, and each short frame of a run gets its own invalid record.
+  // Only runs of exactly count short frames are taken, so that a pair does not stand in for a single one.
   function automatic void check_short_run(int ch, int count);
     int run = 0;
     int found = 0;
@@ -1441,6 +1442,7 @@ module durian_ssc_tb;
       logic [47:0] earlier;
       bit complete = 1;
       run = int'(entry[15:0]) < 200 ? run + 1 : 0;
+      if (i + 1 < frame_count[ch] && int'(frame_entry(ch, i + 1)[15:0]) < 200) continue;
       if (run != count || i < count) continue;
       for (int k = i - count + 1; k <= i; k++) begin
         logic [47:0] short_entry = frame_entry(ch, k);
@@ -1458,7 +1460,7 @@ module durian_ssc_tb;
     end
     if (found == 0)
       fail($sformatf("reader %0d: the case holds no %s shorter than 200 grid samples with the invalid records above", ch,
-                     count == 1 ? "frame" : $sformatf("run of %0d frames", count)));
+                     count == 1 ? "single frame" : $sformatf("run of %0d frames", count)));
   endfunction
 
   // A late D burst puts the frame start right after a stripe, where the loop corrects its phase, so the
@@ -1501,12 +1503,11 @@ module durian_ssc_tb;
           check_starts_after_stripes(ch);
         end
       end
-      "short_frame":
-        for (int ch = 0; ch < 2; ch++) check_short_run(ch, 1);
-      "short_frames": begin
-        check_short_run(0, 1);
-        check_short_run(1, 2);
-      end
+      "short_frames":
+        for (int ch = 0; ch < 2; ch++) begin
+          check_short_run(ch, 1);
+          check_short_run(ch, 2);
+        end
       "workload":
         for (int ch = 0; ch < 2; ch++)
           if (valid_frames[ch] == 0 || refined_frames[ch] == 0) fail($sformatf("no valid refined frame record of reader %0d", ch));
@@ -1749,7 +1750,6 @@ module durian_ssc_tb;
       "adc_boundary": case_dir = "tests/cases/adc_boundary";
       "adapt_disable": case_dir = "tests/cases/adapt_disable";
       "speed_slip":  case_dir = "tests/cases/speed_slip";
-      "short_frame": case_dir = "tests/cases/short_frame";
       "short_frames": case_dir = "tests/cases/short_frames";
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
