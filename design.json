@@ -46,8 +46,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=link_toggle",
-      "+test=link_random",
+      "+test=link",
       "+test=disable",
       "+test=core_reset",
       "+test=adc_reset",

@@ -23,10 +23,10 @@ Bench runs are selected with ``+test=NAME`` on ``tb/durian_ssc_tb.sv``.
      - ``pos_ready`` drives the output register's load enable and the queue
        pop through one gate level (6.55 ns available). Outputs still leave
        flip-flops.
-     - bench runs ``link_toggle`` and ``link_random`` (ready toggled every
-       cycle and random, with stalls that fill and overflow the queues;
-       every record once and in order); placed timing of the ``pos_ready``
-       path (not yet judged with a clock tree)
+     - bench run ``link`` (ready toggled every cycle, then random, with
+       stalls that fill and overflow the queues; every record once and in
+       order); placed timing of the ``pos_ready`` path (not yet judged with
+       a clock tree)
    * - R2
      - A whole-channel clock gate stops the logic that answers a register
        read of a disabled reader, so ``reg_ack`` never rises, and the

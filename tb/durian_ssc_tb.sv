@@ -413,6 +413,7 @@ module durian_ssc_tb;
   int ready_mode = READY_HELD;
   int stall_from [4], stall_to [4];
   int stall_count = 0;
+  int random_from = 0;                        // ADC cycle from which the link test draws ready at random
 
   always @(negedge clk_core) begin
     bit stall;
@@ -1089,6 +1090,26 @@ module durian_ssc_tb;
     if (lowest < 499.0) fail($sformatf("%0.2f samples per 1000 core cycles, below 499", lowest));
   endtask
 
+  // The short stalls must pass without a drop, so the records are compared exactly until the long stall
+  // begins. From there a record may be missing, and the one after it must carry the overflow flag.
+  task automatic test_link();
+    if (adc_cycles <= stall_to[stall_count - 1]) begin
+      fail($sformatf("case %s ends at adc cycle %0d, before the long stall ends", case_dir, adc_cycles));
+      return;
+    end
+    wait_adc(random_from);
+    port_get();
+    for (int ch = 0; ch < 2; ch++) expect_reg(A_LINK_DROP0 + 12'(ch), 0, "LINK_DROP after the toggled stalls");
+    port_put();
+    ready_mode = READY_RANDOM;
+
+    wait_adc(stall_from[stall_count - 1]);
+    port_get();
+    for (int ch = 0; ch < 2; ch++) expect_reg(A_LINK_DROP0 + 12'(ch), 0, "LINK_DROP before the long stall");
+    port_put();
+    drop_mode = 1;
+  endtask
+
   task automatic after_link();
     if (drop_mode) begin
       port_get();
@@ -1484,7 +1505,7 @@ module durian_ssc_tb;
   // checks of the scenario itself, so that a run cannot pass without showing its point
   task automatic after_checks();
     case (test_name)
-      "link_random", "link_toggle": after_link();
+      "link": after_link();
       "disable":
         if (valid_after_mark[1] == 0) fail("no valid frame record of reader 1 after the re-enable");
       "core_reset", "adc_reset", "adc_boundary":
@@ -1706,6 +1727,7 @@ module durian_ssc_tb;
       "core_reset": test_core_reset();
       "adc_reset", "adc_boundary": test_adc_reset();
       "freeze":     test_freeze();
+      "link":       test_link();
       "stress":     poll_history(adc_cycles - 100);
       default: ;
     endcase
@@ -1736,8 +1758,7 @@ module durian_ssc_tb;
 
     case (test_name)
       "workload":    case_dir = "tests/cases/workload";
-      "link_toggle": case_dir = "tests/cases/link";
-      "link_random": case_dir = "tests/cases/link";
+      "link":        case_dir = "tests/cases/link";
       "disable":     case_dir = "tests/cases/disable";
       "core_reset":  case_dir = "tests/cases/core_reset";
       "adc_reset":   case_dir = "tests/cases/adc_reset";
@@ -1761,18 +1782,15 @@ module durian_ssc_tb;
     if ($value$plusargs("case=%s", text)) case_dir = {"tests/cases/", text};
     load_case();
 
-    // link patterns: short stalls fill the queues without overflow, the long one overflows them
-    if (test_name == "link_toggle") begin
+    // link: ready toggled with two short stalls, then random with a short stall and the long one that
+    // overflows the queues
+    if (test_name == "link") begin
       ready_mode = READY_TOGGLE;
-      stall_from = '{3000, 11000, 0, 0};
-      stall_to   = '{5600, 13600, 0, 0};
-      stall_count = 2;
-    end else if (test_name == "link_random") begin
-      ready_mode = READY_RANDOM;
-      drop_mode = 1;
-      stall_from = '{3000, 8000, 0, 0};
-      stall_to   = '{5600, 16000, 0, 0};
-      stall_count = 2;
+      random_from = 16000;
+      stall_from = '{3000, 11000, 19000, 24000};
+      stall_to   = '{5600, 13600, 21600, 32000};
+      stall_count = 4;
+      history_depth = 128;
     end
     if (test_name == "workload") history_depth = 128;
     if (test_name == "adapt_disable") interval_checks = 1;
