@@ -54,6 +54,7 @@
       "+test=reg_reset",
       "+test=freeze",
       "+test=lpos",
+      "+test=short_frames",
       "+test=regmap +case=speed_change",
       "+test=stress"
     ]
