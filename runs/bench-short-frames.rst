@@ -117,3 +117,169 @@ Not run
   ``short_frames`` are extra bench runs, which the release does not count.
 * Coverage and mutant figures, which stop at the failing run.
 * Any change of the RTL, so no run shows the cases passing on a fixed design.
+
+The run in design.json
+----------------------
+
+Commit 32ee1b3 holds a valid job's spacing until the job ends, and both cases
+pass on it. An extra bench run does not count in a release, so we moved the
+requirement into ``design.json``. The two cases became one, ``short_frames``,
+with one run, and the two link runs became one run, ``link``, which keeps
+``design.json`` at twelve runs:
+
+* ``+test=workload``, ``+test=link``, ``+test=disable``, ``+test=core_reset``
+* ``+test=adc_reset``, ``+test=adc_reset +seed=2 +case=adc_boundary``,
+  ``+test=reg_reset``, ``+test=freeze``
+* ``+test=lpos``, ``+test=short_frames``, ``+test=regmap +case=speed_change``,
+  ``+test=stress``
+
+``adapt_disable`` and ``speed_slip`` stay extra bench runs, and the pending
+rows for coverage and mutants are gone.
+
+Short frames
+~~~~~~~~~~~~
+
+Each reader of ``short_frames`` replays the D burst of pattern frame 3 once
+and that of pattern frame 9 twice, and the A, B and C bursts of the pattern
+frame after each replayed one are dropped (``tests/cases/README.rst``, section
+Short frames and the record job). Reader 0 runs at step 1.45 and reader 1 at
+1.25, as before. The instrumented build outside the project gave these core
+cycles, counted from the boundary that closes the frame before:
+
+==================  =====  ========  ==============  ============  ==========
+reader, pattern     step   short     first short     job done      record of
+frame                      frames    frame's                       the frame
+                                     boundary                      before
+==================  =====  ========  ==============  ============  ==========
+reader 0, frame 3   1.45   103       +298            +286          invalid
+reader 0, frame 9   1.45   103, 104  +298            +286          invalid
+reader 1, frame 3   1.25   102       +254            +268          invalid
+reader 1, frame 9   1.25   104, 103  +260            +268          invalid
+==================  =====  ========  ==============  ============  ==========
+
+A pair of short frames also holds a single short frame at its start, so the
+testbench now takes only whole runs of short frames. It requires of each
+reader one single short frame and one run of exactly two, each short frame
+with an invalid record and the frame before them with an invalid record too.
+Run on a case without short frames (``+test=short_frames +case=link``) it
+fails on both requirements of both readers::
+
+    MISMATCH at 926794.8 ns, test short_frames: reader 0: the case holds no single frame shorter than 200 grid samples with the invalid records above
+    MISMATCH at 926794.8 ns, test short_frames: reader 0: the case holds no run of 2 frames shorter than 200 grid samples with the invalid records above
+    MISMATCH at 926794.8 ns, test short_frames: reader 1: the case holds no single frame shorter than 200 grid samples with the invalid records above
+    MISMATCH at 926794.8 ns, test short_frames: reader 1: the case holds no run of 2 frames shorter than 200 grid samples with the invalid records above
+    BENCH FAIL (4 errors)
+
+We ran the bench of commit 3411479 on a copy of the repository outside it, with
+``rtl/burst_timing.sv`` of release 1.2 (``git show 51c5ed6:rtl/burst_timing.sv``),
+by ``signoff run signoff/durian_ssc.toml --only bench -j 6 --out
+build/signoff/bench-rel12`` from the copy's root. Eleven runs pass and
+``short_frames`` fails on the frame before reader 1's single short frame,
+which is reported valid and refined::
+
+    FAIL  bench        16 of 17 items passed, 12 s
+    MISMATCH at 130344.8 ns, test short_frames: reader 1 record #1 (class 0): expected 7800100000000000, got 600010007e673333
+    MISMATCH at 489294.8 ns, test short_frames: reader 1: no invalid record of frame 1, which a short frame follows
+    MISMATCH at 489294.8 ns, test short_frames: reader 1: the case holds no single frame shorter than 200 grid samples with the invalid records above
+    BENCH FAIL (3 errors)
+
+With ``+seed=2`` to ``+seed=6`` it fails with the same three errors on release
+1.2 and passes on the fixed design. The pair on reader 1 passes on release 1.2
+for the reason given above, and reader 0 is longer than the job.
+
+Link
+~~~~
+
+``link`` toggles ready with the two short stalls of ``link_toggle`` up to ADC
+cycle 16,000, then draws it at random with the short stall and the
+8,000-cycle stall of ``link_random``, 16,000 cycles later than there. The case
+grew from 20,000 to 36,000 ADC cycles, and its first 20,000 cycles and 15
+records of each reader regenerate unchanged. ``drop_mode`` takes the overflow
+flag and the skipped records into the comparison, so it is switched on only at
+the start of the long stall. Every record before it is compared exactly, as in
+``link_toggle``. ``LINK_DROP`` is read as 0 at cycles 16,000 and 24,000, in
+place of ``link_toggle``'s final check, and the history is compared over every
+record. The run drops 2 records of each reader, as ``link_random`` did.
+
+A copy of the testbench outside the project, whose second toggled stall runs
+from 8,000 to 15,500 instead of 11,000 to 13,600, fails in the first phase, as
+it must::
+
+    MISMATCH at 389919.8 ns, test link: reader 0 record #10 (class 0): expected 4000a0008199332a, got 4600b000819e332f
+    MISMATCH at 402199.5 ns, test link: read LINK_DROP after the toggled stalls at 004: expected 00000000, got 00000001
+
+A case that ends before the long stall ends fails at the start of the run
+(``+test=link +case=short_frames``) instead of waiting for the watchdog.
+
+Pending close reports
+~~~~~~~~~~~~~~~~~~~~~
+
+The first run of the mutant check on these runs left mutant 24 (``pending_seq``
+bit 7 stuck at 1 in reader 0), which the README gives to ``lpos``. On release
+1.2 the 74-sample frame of ``lpos`` made its close report wait in the pending
+count, because the job of the frame before waited for the first stripe after
+the short frame. On the fixed design that job ends 152 core cycles after its
+close report, before the short frame's close report (185 core cycles later), so
+no run took the pending path. At a replay spacing of 4 the short frames of
+``lpos`` are 55 and 54 grid samples long and their close reports come 14 and 18
+core cycles before the job ends, on both readers. The mutant check then caught
+24 by ``lpos``. At a spacing of 3 reader 0 loses the replayed stripes. The
+coverage check of the first run lists the pending branch of the record engine
+(``burst_timing.sv`` line 555) and the arrive and take branches of the pending
+count (lines 714, 715, 718 and 721) as never reached, and that of the second
+run no longer does. A close report that arrives in the cycle of a take (line
+724) is still not reached.
+
+The README also gives ``lpos`` mutant 100 (``product_time`` loaded between
+grid samples), which the mutant check caught by ``lpos`` in both runs. The
+same change made by hand in a copy outside the project moves the velocity of 8
+of reader 0's 38 valid frames by 1, and of 9 with the old case, as the README
+had.
+
+Mutant 93 (``spacing_ready`` of reader 1 without reset, 92 in the README) is
+the only survivor in the spacing logic, and no run can catch it. The value is
+read only while a job runs, now also through ``spacing_held``, which needs a
+valid job, and the two boundaries that come before the first close report
+after a reset each clear it first. We added no test for it and gave the README
+the reason with ``spacing_held``. The check caught mutant 109 in the same
+logic (``spacing <= SPACING_LONGEST`` inverted, by ``reg_reset``).
+
+Results
+~~~~~~~
+
+``signoff run signoff/durian_ssc.toml --only lock,design,bench,coverage,mutants
+-j 6 --out build/signoff/fit-all`` on the files of commit 3411479, beside the
+first run with ``lpos`` at a spacing of 10. The bars are 90% of lines and of
+branches, 85% of the 30 mutants over all modules and 70% of the 20 in control
+logic.
+
+=====================  ==========================  ==========================
+check                  ``lpos`` at spacing 10      3411479
+=====================  ==========================  ==========================
+lock, design           2 of 2, 14 of 14            2 of 2, 14 of 14
+bench                  17 of 17, 6.9 s simulated   17 of 17, 7.0 s simulated
+lines                  94.6% (1,320 of 1,396)      95.5% (1,333 of 1,396)
+branches               93.2% (550 of 590)          94.1% (555 of 590)
+by ``design.json``     94.6% and 93.1%             95.5% and 93.9%
+mutants, all           28 of 30 (93.3%)            29 of 30 (96.7%)
+mutants, control       16 of 20 (80%)              16 of 20 (80%)
+survivors              24, 27; 90, 93, 94, 97      27; 90, 93, 94, 97
+=====================  ==========================  ==========================
+
+The twelve runs took 8.05 s of simulation before the merge. The new runs take
+0.80 s (``link``) and 0.35 s (``short_frames``), against 0.47 s for each old
+link run. The extra bench runs pass with the bench of ``fit-all``
+(``adapt_disable`` 1.7 s, ``speed_slip`` 0.87 s), and ``python3 -m pytest -q
+tests`` gives 27 passed. Every case regenerates to its committed bytes.
+
+Not run
+~~~~~~~
+
+* The release draw of the mutant check, which takes more mutants. The sign-off
+  command runs ``--release`` only with every check, and the layout checks are
+  not part of this work. The draw here holds every mutant that the README
+  names.
+* Gate-level runs and the layout flow.
+* The core-cycle margins above, the stretched link stall and the mutant 100
+  check come from builds outside the project and are not repeated by any
+  check.
