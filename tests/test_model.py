@@ -489,3 +489,36 @@ def test_frame_before_the_shortest_frame_keeps_its_own_spacing():
     assert not records[frames[short - 2].seq]["invalid"]
     assert records[before.seq]["invalid"]
     assert records[frames[short].seq]["invalid"]
+
+
+# SPACING WAIT
+
+def paused_channel(pause, events=()):
+    """Reader 0 at step 2.0 with a valid gap that starts 64.5 grid samples after F[3], once frame 2 has closed
+    and before the first stripe of frame 3 is sampled."""
+    reader = {"step": 2.0, "lateral": 4.0, "start": 100, "valid_gaps": [[7470, pause]]}
+    cycles = 30000
+    valid, data = waveform.reader_signal(reader, cycles, np.random.default_rng([41, 0]))
+    registers = gen_cases.RegisterState([(model.CHANNEL_BASE[0] + model.STEP, 1 << 30), (model.CONFIG, 1)])
+    segment, = gen_cases.run_reader(0, valid, data, registers, list(events), cycles)
+    frames = segment.channel.frames
+    assert segment.grid_cycles[frames[3].start] < 7470 < segment.grid_cycles[frames[3].bursts[0][0]]
+    return segment.channel
+
+
+@pytest.mark.parametrize("frames, disabled, invalid", [(4, 0, False), (5, 0, True), (5, 2400, False)])
+def test_record_times_out_after_waiting_while_enabled(frames, disabled, invalid):
+    """A pause of whole frames of tape keeps the first-stripe spacing of frame 2 at 960, so only its wait can
+    make it invalid. Four frames (15,360 core cycles) leave the wait below the limit and five (19,200) take it
+    past, unless the reader is disabled for part of the pause, which stops the count."""
+    events = []
+    if disabled:
+        events = [{"kind": "disable", "cycle": 9470, "reader": 0},
+                  {"kind": "enable", "cycle": 9470 + disabled, "reader": 0}]
+    channel = paused_channel(frames * waveform.FRAME * 2, events)
+    before, waiting = channel.frames[1:3]
+    assert waiting.measures is not None
+    assert channel.frames[3].bursts[0][0] - waiting.bursts[0][0] == waveform.FRAME
+    records = {entry["seq"]: entry for entry in map(frame_fields, channel.records) if entry["frame"]}
+    assert not records[before.seq]["invalid"]
+    assert records[waiting.seq]["invalid"] == invalid
