@@ -248,4 +248,4 @@ sources.VSS = [
 [[extra_bench]]
 top = "durian_ssc_tb"
 files = ["tb/durian_ssc_tb.sv"]
-plusargs = ["+test=adapt_disable", "+test=speed_slip"]
+plusargs = ["+test=adapt_disable", "+test=speed_slip", "+test=spacing_wait"]

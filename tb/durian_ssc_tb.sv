@@ -1772,6 +1772,7 @@ module durian_ssc_tb;
       "adapt_disable": case_dir = "tests/cases/adapt_disable";
       "speed_slip":  case_dir = "tests/cases/speed_slip";
       "short_frames": case_dir = "tests/cases/short_frames";
+      "spacing_wait": case_dir = "tests/cases/spacing_wait";
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
