@@ -215,7 +215,9 @@ Resets
   and register state, and streaming resumes with the next sample after the
   reset. The frame that holds that sample is reported invalid, and so is
   the frame before it when that sample is the first of its frame.
-  Frames whose samples all came before the reset keep their records.
+  Frames whose samples all came before the reset still get their records,
+  judged as usual, so the last of them is invalid when the reset falls before
+  the next frame's first stripe, whose spacing the lost samples shorten.
 * During ``rst_reg_n`` ``reg_ack`` is low and requests are ignored. A write
   carried out before it stays done. A write that the core is carrying out as
   it is asserted is done as requested or not at all, and no other register
