@@ -18,3 +18,11 @@ proc keep_nets_on_layers {nets bottom top} {
 proc estimate_by_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Setup repair of an engineering change's own cells. The rest of the design is held untouched, so
+# sizing alone cannot shorten a long arithmetic cone; its logic may be rebuilt, and time is priced
+# well above area, since the change is small.
+proc repair_patch_setup {margin} {
+  set_opt_config -area_per_period 30 -close_reachable 1
+  repair_timing -setup -setup_margin $margin -remap
+}
