@@ -474,4 +474,49 @@ A probe of the bench found a fault that no review row covers: when a frame
 shorter than the record job follows a frame, the earlier frame's record is
 judged by the next frame's first-stripe spacing, and a replayed burst with
 a dropout makes the design report as valid a frame that the model calls
-invalid. It is not fixed and is listed in the README.
+invalid. It is fixed in release 1.3 (commit 32ee1b3, bench run
+``short_frames``).
+
+Review of release 1.3
+---------------------
+
+The record spacing fix of ``burst_timing`` (commit 32ee1b3) was reviewed
+from the statement of work and the specification, for the cases around it:
+a short frame after a valid frame and after an invalid one, two and three
+short frames in a row, an ADC reset just before, at and inside the short
+frame, disables of the channel at eleven points while the spacing is held
+and after it, core resets near the short frame, a step sweep that moves
+the short frame's boundary through the record job, the frame after the
+short frames, the lock score and the counters that read frame validity,
+and LPOS collection. Each case was run on the bench with its own case
+file. No fault of the fix was shown. One older fault of the model was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - The model timed out a waiting record only when the samples stopped
+       for good. A valid gap of five frames after a frame's close report
+       kept the record waiting 19,200 core cycles, which the design, as
+       the specification says, reports invalid, and the model reported it
+       valid (reader 0 record 2). The fault predates the fix.
+     - minor
+     - The model counts core cycles while the channel is enabled and the
+       record waits, and makes the record invalid past the limit, with the
+       record job's length allowed for (``tests/cases/README.rst``,
+       ``spacing_wait``).
+     - unit test ``test_record_times_out_after_waiting_while_enabled``,
+       extra bench run ``spacing_wait``
+
+The review did not run gate-level simulation, a short frame whose boundary
+falls in the LPOS record state (read in the RTL only), register-port stalls
+that lengthen the reread, ADC resets that hold the core clock near a short
+frame, or disables outside a valid gap. The interface notes' sentence on
+frames before an ADC reset was made exact, since it could be read as such a
+frame staying valid.

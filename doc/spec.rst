@@ -906,6 +906,14 @@ fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
          the last frame that it closed (bench
          runs ``regmap`` on ``speed_change``
          and ``stress``)
+32ee1b3  a valid record job holds the first-stripe    46,593 (7,268 flops)
+         spacing that it was given until it ends,
+         because a frame shorter than the job
+         closed before the record left, and the
+         record of the frame before it took the
+         spacing after the short frame and went
+         out valid (bench run ``short_frames``,
+         ``runs/bench-short-frames.rst``)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
