@@ -151,7 +151,7 @@ ci:
 	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
 	$(MAKE) equiv
 	$(MAKE) stitch THREADS=8
-	$(MAKE) scan-sim
+	$(MAKE) scan-sim SCAN_FROM=stitch
 	$(MAKE) xcheck
 	$(MAKE) directed
 
@@ -171,19 +171,23 @@ $(BUILD)/stitch.stamp: | $(BUILD)/place/place.odb
 $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch.stamp
 	$(call run_stage,stitch,$(PNR) flow/stitch.tcl)
 
-SCAN_NETLIST ?= $(BUILD)/stitch/$(TOP).v
-SCAN_CHAINS  ?= $(BUILD)/stitch/chains.rpt
+# The release layout is the patched one, whose chains are the start's. CI runs the check on the stitch
+# stage of a full build instead (SCAN_FROM=stitch).
+SCAN_FROM    ?= patch
+SCAN_NETLIST ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/$(TOP).v,$(BUILD)/patch/$(TOP).v)
+SCAN_CHAINS  ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/chains.rpt,$(BUILD)/start/chains.rpt)
 SRAM_MODELS  := $(foreach name,$(SRAMS),tb/models/$(name).v)
 
 # The simulation checks the chains that the report lists, so the report must also hold every
-# scan flop of the netlist.
-scan-sim: $(BUILD)/stitch/stitch.odb
+# scan flop of the netlist but the spare cells' flops, whose inputs and clock are tied low.
+scan-sim: $(BUILD)/$(SCAN_FROM)/$(SCAN_FROM).odb
 	$(call run_stage,scan_sim,$(SCAN_SIM) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
 	  +chains=$(SCAN_CHAINS))
 	@grep -E '^(chain|scan shift)' $(BUILD)/scan_sim/scan_sim.log
-	@flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df' $(SCAN_NETLIST)); \
+	@flops=$$(grep -E '^ *sky130_fd_sc_hd__s(e)?df' $(SCAN_NETLIST) | grep -vc ' spare_'); \
+	spares=$$(grep -E '^ *sky130_fd_sc_hd__s(e)?df' $(SCAN_NETLIST) | grep -c ' spare_'); \
 	chained=$$(awk '$$1 ~ /^[0-9]+$$/ {sum += $$3} END {print sum + 0}' $(SCAN_CHAINS)); \
-	echo "scan flops: $$flops in the netlist, $$chained on chains"; \
+	echo "scan flops: $$flops in the netlist, $$chained on chains, and $$spares spare flops off the chains"; \
 	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ]
 
 xcheck:
@@ -219,11 +223,11 @@ final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 STAMP_cts   := flow/cts.tcl flow/tree_sites.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl $(ROUTER_HOOKS) flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
 STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
-STAMP_final := flow/gds_merge.py $(BUILD)/eco/eco.odb
+STAMP_final := flow/gds_merge.py $(BUILD)/patch/patch.odb
 
 $(BUILD)/cts.stamp:   | $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
 $(BUILD)/route.stamp: | $(BUILD)/cts/cts.odb
-$(BUILD)/final.stamp: | $(BUILD)/eco/eco.odb
+$(BUILD)/final.stamp: | $(BUILD)/patch/patch.odb
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,cts,CTS_FROM=$(CTS_FROM) $(PNR) flow/cts.tcl)
@@ -246,11 +250,83 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
 	echo "eco $$(( $$(date +%s) - start )) s" > $(BUILD)/eco/runtime.txt; cat $(BUILD)/eco/runtime.txt; \
 	grep -E '^eco' $(BUILD)/eco/eco.log; exit $$status
 
+# START OF THE FUNCTIONAL ECO
+# Release 1.2's final database is rebuilt from its own commit, in a tree of its own under build/, by
+# release 1.2's Makefile at 8 threads. The rebuilt DEF must equal release 1.2's final DEF, whose SHA-256
+# is recorded here; start-check fails on any other DEF (START_DEF names another file to judge).
+START_COMMIT     := 51c5ed645f87c1b305ac7c48ac67285de26233f8
+START_DEF_SHA256 := 07c3dda30476f1ff9b553f0cd70cadf61f6270f0f02d52f781a1b64ef93fed0c
+START_TREE       := build/start_tree
+START_DEF        ?= $(BUILD)/start/$(TOP).def
+
+.PHONY: start start-check
+start: $(BUILD)/start/start.odb
+
+$(BUILD)/start/start.odb:
+	@rm -rf $(START_TREE) $(BUILD)/start && mkdir -p $(START_TREE) $(BUILD)/start
+	git archive --format=tar $(START_COMMIT) | tar -x -C $(START_TREE)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -C $(START_TREE) eco THREADS=8 > $(BUILD)/start/start.log 2>&1; status=$$?; \
+	echo "start $$(( $$(date +%s) - start )) s" > $(BUILD)/start/runtime.txt; cat $(BUILD)/start/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/start/start.log; exit $$status; fi
+	cp $(START_TREE)/build/flow/eco/$(TOP).def $(BUILD)/start/$(TOP).def
+	cp $(START_TREE)/build/flow/eco/eco.odb $(BUILD)/start/start.odb.new
+	@mkdir -p $(BUILD)/lib && cp $(START_TREE)/build/flow/lib/*.lef $(BUILD)/lib/
+	NETLIST_DB=$(BUILD)/start/start.odb.new NETLIST_OUT=$(BUILD)/start/$(TOP).v $(PNR) flow/write_netlist.tcl \
+	  > $(BUILD)/start/netlist.log 2>&1
+	cp $(START_TREE)/build/flow/stitch/chains.rpt $(BUILD)/start/chains.rpt
+	@$(MAKE) --no-print-directory start-check || { rm -f $(BUILD)/start/start.odb.new; exit 1; }
+	mv $(BUILD)/start/start.odb.new $@
+
+start-check:
+	@test -f $(START_DEF) || { echo "START FAIL: no start DEF at $(START_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(START_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(START_DEF_SHA256)" ]; then echo "START PASS: $(START_DEF) is release 1.2's final DEF ($$sum)"; \
+	else echo "START FAIL: $(START_DEF) has SHA-256 $$sum, release 1.2's final DEF has $(START_DEF_SHA256)"; exit 1; fi
+
+# FUNCTIONAL PATCH
+# The changed registers' fan-in cones are copied from the new netlist into the start, the gates that then
+# drive nothing are removed, and only the changed nets are routed again (flow/patch.tcl).
+PATCH_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(name).lef)
+STAMP_patch := flow/patch.tcl flow/patch_place.tcl flow/patch_spares.tcl flow/patch_cones.py flow/patch_registers.txt flow/trunk_keepouts.tcl flow/trunk_runs.tcl \
+  flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/synth/$(TOP).v \
+  $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
+$(BUILD)/patch.stamp: | $(BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
+
+.PHONY: patch
+PATCH_SPARES ?= 1
+patch: $(BUILD)/patch/patch.odb
+$(BUILD)/patch/patch.odb: $(BUILD)/patch.stamp
+	@mkdir -p $(BUILD)/patch
+	python3 flow/patch_cones.py --netlist $(BUILD)/synth/$(TOP).v --top $(TOP) $(foreach lef,$(PATCH_LEFS),--lef $(lef)) \
+	  --registers flow/patch_registers.txt --reference $(BUILD)/start/$(TOP).v \
+	  --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(BUILD)/patch/cones.tcl
+	$(call run_stage,patch,PATCH_FROM=$(BUILD)/start/start.odb PATCH_CONES=$(BUILD)/patch/cones.tcl PATCH_SPARES=$(PATCH_SPARES) \
+	  PATCH_OUT=$@ $(PNR) flow/patch.tcl)
+	@grep -E '^(patch|antenna|router|diodes|timing)' $(BUILD)/patch/patch.log | grep -v '^patch removed:'
+
+# Every trunk net of the start must keep its wires in the patched layout, and every other net that the
+# patch did not route again must keep its wires too. The check must fail on a copy of the patched DEF
+# with one trunk wire moved.
+.PHONY: check-wires check-wires-bad
+check-wires: $(BUILD)/patch/patch.odb
+	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(BUILD)/patch/patch.def \
+	  --rerouted $(BUILD)/patch/patch_cells.txt
+
+check-wires-bad: $(BUILD)/patch/patch.odb
+	@mkdir -p build/bad
+	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(BUILD)/patch/patch.def \
+	  --rerouted $(BUILD)/patch/patch_cells.txt --shift-trunk build/bad/patch_trunk_moved.def > /dev/null
+	@if python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched build/bad/patch_trunk_moved.def \
+	  --rerouted $(BUILD)/patch/patch_cells.txt > build/bad/check_wires.log; then \
+	  echo "check-wires passed a moved trunk wire"; exit 1; fi
+	@grep -E '^(trunk|  trunk|WIRES)' build/bad/check_wires.log; echo "check-wires fails on a moved trunk wire as it must"
+
 # The four rule counts on the final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 rule-report-route: $(BUILD)/rule_report_route/pass
-$(BUILD)/rule_report_route/pass: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl
-	$(call run_stage,rule_report_route,RULE_STAGE=eco $(PNR) flow/rule_report.tcl)
+$(BUILD)/rule_report_route/pass: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.tcl
+	$(call run_stage,rule_report_route,RULE_STAGE=patch $(PNR) flow/rule_report.tcl)
 	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
 	@touch $@
 
@@ -258,11 +334,11 @@ $(BUILD)/rule_report_route/pass: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/
 # short met1 and met2 pieces, once it sees a met2 bridge over a pin, once its spacing count sees a shape
 # beside a trunk via pad, and once it sees a shape beside a trunk wire, which must raise the count of
 # the routed design.
-rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl flow/rule_report_bad.tcl
+rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.tcl flow/rule_report_bad.tcl
 	$(call run_stage,rule_report_bad,BAD_CASE=layer $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/report.log 2>&1; then echo "rule report passed the bad case"; exit 1; fi; \
 	grep -E '^(trunk|RULES)' $(BUILD)/rule_report_bad/report.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/report.log || \
@@ -271,7 +347,7 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl f
 	$(call run_stage,rule_report_bad_split,BAD_CASE=split $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) split run at .*/\1/p' $(BUILD)/rule_report_bad_split/rule_report_bad_split.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_split.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_split.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/split.log 2>&1; then echo "rule report passed the split case"; exit 1; fi; \
 	grep -E "^(trunk segments off|RULES)|low-layer run of $$net:" $(BUILD)/rule_report_bad/split.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/split.log || \
@@ -280,7 +356,7 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl f
 	$(call run_stage,rule_report_bad_bridge,BAD_CASE=bridge $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) met2 bridge over .*/\1/p' $(BUILD)/rule_report_bad_bridge/rule_report_bad_bridge.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_bridge.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_bridge.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/bridge.log 2>&1; then echo "rule report passed the bridge case"; exit 1; fi; \
 	grep -E "^(trunk segments off|RULES)|low-layer run of $$net:" $(BUILD)/rule_report_bad/bridge.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/bridge.log || \
@@ -288,7 +364,7 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl f
 	echo "rule report counts the bridge of $$net as it must"
 	$(call run_stage,rule_report_bad_pad,BAD_CASE=pad $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction on met4 beside a via pad' $(BUILD)/rule_report_bad_pad/rule_report_bad_pad.log || { echo "bad case not made"; exit 1; }
-	@if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_pad.odb $(PNR) flow/rule_report.tcl \
+	@if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_pad.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/pad.log 2>&1; then echo "rule report passed the pad case"; exit 1; fi; \
 	grep -E '^trunk segments closer|^RULES' $(BUILD)/rule_report_bad/pad.log; \
 	grep -q "closer than twice minimum spacing on met4: .* um from obstruction of block" $(BUILD)/rule_report_bad/pad.log || \
@@ -296,8 +372,8 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl f
 	echo "rule report counts the via pad beside the obstruction as it must"
 	$(call run_stage,rule_report_bad_spacing,BAD_CASE=spacing $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction' $(BUILD)/rule_report_bad_spacing/rule_report_bad_spacing.log || { echo "bad case not made"; exit 1; }
-	@RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
-	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
+	@RULE_STAGE=patch $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
+	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/spacing.log 2>&1; then echo "rule report passed the spacing case"; exit 1; fi; \
 	count='s/^trunk segments closer than twice minimum spacing: \([0-9]*\) of .*/\1/p'; \
 	routed=$$(sed -n "$$count" $(BUILD)/rule_report_bad/routed.log); \
@@ -309,7 +385,7 @@ rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl f
 
 # Every port-1 pin of the six SRAMs must be driven by a tie cell and touched by a routed wire of its net.
 .PHONY: check-ties
-check-ties: $(BUILD)/eco/eco.odb
+check-ties: $(BUILD)/patch/patch.odb
 	$(call run_stage,check_ties,$(PNR) flow/check_ties.tcl)
 	@grep -E '^(port-1|  |TIES)' $(BUILD)/check_ties/check_ties.log
 
@@ -332,7 +408,7 @@ sram-port1:
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 	@mkdir -p $(BUILD)/final
-	cp $(BUILD)/eco/$(TOP).def $(BUILD)/final/$(TOP).def
+	cp $(BUILD)/patch/patch.def $(BUILD)/final/$(TOP).def
 	$(call run_stage,final,$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -350,8 +426,8 @@ clock-report: $(BUILD)/cts/cts.odb
 	$(call run_stage,clock_report_cts,CLOCK_STAGE=cts $(PNR) flow/clock_report.tcl)
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_cts/clock_report_cts.log
 
-clock-report-route: $(BUILD)/eco/eco.odb
-	$(call run_stage,clock_report_route,CLOCK_STAGE=eco $(PNR) flow/clock_report.tcl)
+clock-report-route: $(BUILD)/patch/patch.odb
+	$(call run_stage,clock_report_route,CLOCK_STAGE=patch $(PNR) flow/clock_report.tcl)
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_route/clock_report_route.log
 
 # HAND-OFF VIEWS
@@ -400,7 +476,7 @@ views: $(if $(wildcard $(VIEWS_FROM)/$(TOP).gds),,$(BUILD)/final/$(TOP).gds)
 	  grep -E '^(FAIL|clock|arcs|liberty|LIBERTY)' $(VIEWS)/log/check_liberty_model_$$corner.log; \
 	  grep -q "^LIBERTY PASS $$corner" $(VIEWS)/log/check_liberty_model_$$corner.log || status=1; \
 	done; \
-	RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
+	RULE_STAGE=patch $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
 	python3 flow/compliance_report.py --log $(VIEWS)/log/rule_report.log --rules $(BUILD)/rules/rules.tcl \
 	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --out $(VIEWS)/rule_compliance.rst || status=1; \
 	ls -l $(VIEWS); \
@@ -441,7 +517,8 @@ views-bad:
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	for target in views rule-report-route clock-report-route check-floorplan check-ties sram-port1 equiv-synth scan-sim xcheck; do \
+	for target in start-check check-wires views rule-report-route clock-report-route check-floorplan check-ties sram-port1 \
+	  equiv-synth scan-sim xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	signoff run signoff/$(TOP).toml -j 8 || status=1; \

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_layout_libraries
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/eco/eco.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/patch/patch.odb"}]
 read_db $database
 
 set block [ord::get_db_block]

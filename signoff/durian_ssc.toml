@@ -249,3 +249,23 @@ sources.VSS = [
 top = "durian_ssc_tb"
 files = ["tb/durian_ssc_tb.sv"]
 plusargs = ["+test=adapt_disable", "+test=speed_slip", "+test=spacing_wait"]
+
+# FUNCTIONAL ECO
+# Release 1.3 is release 1.2's routed layout with the record spacing fix patched in (make start, make
+# patch). The patch adds gates, spare cells and fill, removes the gates that no longer drive anything
+# and the fill under the new cells, and moves no start cell.
+[frozen]
+start = "$flow/start/durian_ssc.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+# The start gates that drove only the old logic of the four changed registers are removed, and the spare
+# groups' scan flops are added with their clock pins tied low, off the clock tree.
+except = [
+  "spare_*_flop",
+  "_051098_", "_052896_", "_052898_", "_052922_", "_053227_", "_053752_", "_053867_", "_053868_",
+  "_054708_", "_054709_", "_059566_", "_059642_", "_059783_", "_059850_", "_062814_", "_066666_",
+  "_066702_", "_066703_", "_073389_", "_073390_", "_073391_", "_073393_", "_074947_", "_075082_",
+  "_075083_", "_075105_", "_075457_", "_077036_", "_077433_", "_077921_", "_078145_", "_078146_",
+  "_079727_", "_079728_", "_079783_", "_080038_", "_080048_", "_080862_", "_080863_", "_080864_",
+  "_080865_", "remap6376",
+]
+reason = "functional ECO of release 1.2: the cones of the spacing registers of both channels are copied from the new netlist down to the nets of the start's logic that are proved equal, the start gates that then drive nothing are removed (build/flow/patch/patch_cells.txt lists them), and spare-cell groups are added, each with a scan flop whose inputs and clock are tied low"
