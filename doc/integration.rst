@@ -95,6 +95,45 @@ Physical
   the six SRAMs, where the macros' own met4 lies; the abstract check's log
   lists each closed span.
 
+Engineering change and spare cells
+----------------------------------
+
+Release 1.3 is release 1.2's routed layout with one functional change, the
+record spacing fix of ``burst_timing`` (``doc/spec.rst``, Changes after
+freeze), patched in. Every start cell keeps its place, and the clock tree,
+pins, outline and trunk wires are those of release 1.2.
+
+* ``make start`` rebuilds release 1.2's final database from its commit
+  (51c5ed6) in ``build/start_tree`` with release 1.2's own Makefile, and
+  checks that its DEF has release 1.2's SHA-256 (``make start-check``). It
+  takes about 8 minutes on 15 cores.
+* ``make patch`` copies the fan-in cones of the four changed registers from
+  the new netlist into that database. A cone stops at a register, a port, a
+  macro pin, or a net of the start whose logic is proved equal to the
+  cone's net there (random signatures, then an SMT proof). The start gates
+  that then drive nothing are removed. The new cells take free sites near
+  the logic they connect, with the padding rule, where held wires leave
+  their pins and internal metal clear. Only the new nets and the nets whose
+  pins changed are routed again, with the trunk held as in the routing
+  stage and every other net held in place. It took 378 s on 15 cores for
+  release 1.3, 64 s of it without the spare cells.
+* ``make final`` merges the patched DEF into the GDS, and ``make
+  check-wires`` compares the routed wires of the start and the patched
+  DEFs net by net.
+
+The spare cells stand in groups of seven on free sites spread over the
+logic area: a tie cell (``conb_1``), ``nand2_2``, ``nor2_2``, ``inv_4``,
+``buf_4``, ``mux2_2`` and a scan flop ``sdfrtp_1``. Every input of a group,
+the flop's clock and reset included, is tied low by the group's tie cell on
+net ``spare_N_low``, and every output is open. The cells are named
+``spare_N_ROLE``, fixed, and marked don't-touch in the database. A
+metal-only change takes a spare cell near the logic it mends, cuts its
+input from the tie net, and wires its pins on the metal layers; the base
+layers stay those of this release. The spare flop is on no scan chain and no
+clock net until such a change puts it there. The 72 groups lie between x
+498 and 2,021 um and y 280 and 1,580 um, and the DEF gives each cell's
+place.
+
 Test
 ----
 

@@ -251,6 +251,16 @@ are estimated from placement.
      - 0
      - 46,430
      - 47%
+   * - `patch-01 <patch-01.rst>`_
+     - 40c6d42
+     - GDS, patched into route-20
+     - +0.262
+     - 0
+     - +0.101 (fast)
+     - not noted
+     - 0
+     - 46,593
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -258,9 +268,10 @@ loop, equalizer and detector formulas before any layout are recorded in `model-0
 sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-02 <signoff-02.rst>`_, `signoff-03 <signoff-03.rst>`_,
 `signoff-04 <signoff-04.rst>`_, `signoff-05 <signoff-05.rst>`_,
-`signoff-06 <signoff-06.rst>`_, `signoff-07 <signoff-07.rst>`_ and
-`signoff-08 <signoff-08.rst>`_. The release runs of release 1.0 are in
+`signoff-06 <signoff-06.rst>`_, `signoff-07 <signoff-07.rst>`_,
+`signoff-08 <signoff-08.rst>`_ and `signoff-09 <signoff-09.rst>`_. The release runs of release 1.0 are in
 `release-1.0 <release-1.0.rst>`_, those of release 1.1 in
-`release-1.1 <release-1.1.rst>`_, and those of release 1.2 in
-`release-1.2 <release-1.2.rst>`_. The bench runs of the short-frame cases on the
+`release-1.1 <release-1.1.rst>`_, those of release 1.2 in
+`release-1.2 <release-1.2.rst>`_, and those of release 1.3 in
+`release-1.3 <release-1.3.rst>`_. The bench runs of the short-frame cases on the
 release 1.2 RTL are in `bench-short-frames <bench-short-frames.rst>`_.
