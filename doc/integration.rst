@@ -5,8 +5,8 @@ Integration notes
 Liberty timing model, netlist, SPEF and SDC, all built by ``make`` from this
 repository. These notes say what the controller top must provide around it.
 Port functions are in the interface document (``doc/interface.rst``). The
-figures are from the layout of release 1.2, route-20, and its whole
-sign-off run (``runs/signoff-08.rst``).
+figures are from the layout of release 1.3, patch-01, and its whole
+sign-off run (``runs/signoff-09.rst``).
 
 Clocks
 ------
@@ -18,7 +18,7 @@ relation between them.
 =============  ========  ==========================================  ============================
 clock          period    entry                                       insertion, ss / tt / ff
 =============  ========  ==========================================  ============================
-``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.102 / 1.725 / 1.161 ns
+``clk_core``   12.5 ns   met4, north edge, within 20 um of the       3.105 / 1.727 / 1.162 ns
                          north-east corner
 ``clk_adc``    25 ns     met3, west edge, with the ADC data          1.603 / 0.915 / 0.618 ns
 ``clk_reg``    40 ns     met4, north edge, with the register port    1.028 / 0.573 / 0.381 ns
@@ -27,10 +27,10 @@ clock          period    entry                                       insertion, 
 Insertion is the mean arrival at the block's registers, as the sign-off
 command reports it. The servo controller is clocked from the same root as
 ``clk_core``, so the top balances its own registers to the block's insertion
-at each corner. The figures are those of route-20 (``runs/signoff-08.rst``).
-The latest ``clk_core`` arrival is 3.416 ns at the slow corner and the
-spread of arrivals 0.536 ns by sign-off (0.569 ns by the project's clock
-report).
+at each corner. The figures are those of patch-01 (``runs/signoff-09.rst``).
+The latest ``clk_core`` arrival is 3.418 ns at the slow corner and the
+spread of arrivals 0.536 ns by sign-off (0.570 ns by the project's clock
+report), within 3 ps of release 1.2's.
 
 Ports
 -----

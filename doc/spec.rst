@@ -736,10 +736,11 @@ lone diode. The delay buffers and the smaller stage sizes aim 0.12 ns below
 the tree's latest estimated arrival, because the branches balanced up to it
 came out up to 0.2 ns later once routed. With the 5% late derate and the
 kit's slow-corner extraction rules the latest arrival is 3.42 ns against the
-3.5 ns limit, and the skew 0.57 ns against 0.6 ns (run route-20). The rule
-report counts no trunk segment off met3/met4 and none too close on
-route-20, against 34 and 4 on route-16 by the whole count
-(``runs/route-17.rst`` to ``runs/route-20.rst``).
+3.5 ns limit, and the skew 0.57 ns against 0.6 ns (run route-20, and
+patch-01, whose trunk wires are route-20's). The rule report counts no
+trunk segment off met3/met4 and none too close on route-20 and patch-01,
+against 34 and 4 on route-16 by the whole count (``runs/route-17.rst`` to
+``runs/route-20.rst``, ``runs/patch-01.rst``).
 
 Size
 ----
