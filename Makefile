@@ -9,6 +9,32 @@ LOADER  := flow/libraries.tcl flow/reserved_tracks.tcl
 
 include tools/tools.mk
 
+# ENGINEERING CHANGES
+# The stages below build release 1.2's design, which is frozen. Each change is a folder under eco/ whose
+# patches apply to a copy of this tree's sources under build/eco, on top of the changes before it. Its
+# layout is a script on the database of the layout before it.
+ECO1       := 01_record_spacing
+ECO1_SRC   := build/eco/$(ECO1)
+ECO1_BUILD := $(BUILD)/$(ECO1)
+ECO1_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO_INPUTS := $(shell find rtl tb model tests/cases -type f | LC_ALL=C sort) tests/test_model.py design.json \
+  flow/eco_sources.sh flow/eco_design.py
+
+# LAYOUT names the layout that a check judges: frozen, or a change's folder name.
+LAST_ECO   := $(ECO1)
+LAYOUT     ?= $(LAST_ECO)
+LAYOUTS    := frozen $(ECO1)
+DB_frozen  := $(BUILD)/eco/eco.odb
+DB_$(ECO1) := $(ECO1_BUILD)/patch/patch.odb
+LAYOUT_DB  := $(DB_$(LAYOUT))
+NETLIST_frozen  := $(BUILD)/start/$(TOP).v
+NETLIST_$(ECO1) := $(ECO1_BUILD)/patch/$(TOP).v
+SYNTH_frozen    := $(BUILD)/synth
+SYNTH_$(ECO1)   := $(ECO1_BUILD)/synth
+RTL_frozen       = $(RTL)
+RTL_$(ECO1)      = $(ECO1_RTL)
+
+
 comma := ,
 
 export THREADS PDK_ROOT FLOW_HOME
@@ -50,10 +76,10 @@ $(BUILD)/place.stamp:     | $(BUILD)/scan/scan.odb
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
 	@start=$$(date +%s); \
-	$(2) > $(BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
+	$(2) > $(BUILD)/$(1)/$(notdir $(1)).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
 	cat $(BUILD)/$(1)/runtime.txt; \
-	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(1).log; exit $$status; fi
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(notdir $(1)).log; exit $$status; fi
 endef
 
 # SYNTHESIS
@@ -129,10 +155,11 @@ pin-trial: $(BUILD)/rules/rules.tcl
 # The synthesized netlist against the RTL, a strict proof beside the sign-off rtl check, which matches
 # registers and rests some compare points on random runs.
 .PHONY: equiv-synth
-equiv-synth: $(BUILD)/synth/$(TOP).v
-	$(call run_stage,equiv_synth,DESIGN_TOP=$(TOP) RTL_FILES="$(RTL)" EQUIV_NETLIST=$(BUILD)/synth/$(TOP).v \
-	  EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_DIR=$(BUILD)/equiv_synth $(EQUIVALENCE))
-	@grep -E '^(reference finding|equivalence)|Verdict' $(BUILD)/equiv_synth/equiv_synth.log
+equiv-synth: $(SYNTH_$(LAYOUT))/$(TOP).v
+	$(call run_stage,equiv_synth_$(LAYOUT),DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_$(LAYOUT))" \
+	  EQUIV_NETLIST=$(SYNTH_$(LAYOUT))/$(TOP).v EQUIV_STAGES=$(SYNTH_$(LAYOUT))/stages \
+	  EQUIV_DIR=$(BUILD)/equiv_synth_$(LAYOUT) $(EQUIVALENCE))
+	@grep -E '^(reference finding|equivalence)|Verdict' $(BUILD)/equiv_synth_$(LAYOUT)/equiv_synth_$(LAYOUT).log
 
 # CONTINUOUS INTEGRATION
 # A sign-off step passes on SIGNOFF PASS or PARTIAL. OPEN exits 0 as well, so the verdict line is read
@@ -143,17 +170,21 @@ define signoff_verdict
 	tail -n 1 build/signoff/$(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' && [ $$status -eq 0 ]
 endef
 
+QUICK := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+
 ci:
 	python3 -m pytest -q tests
-	$(call signoff_verdict,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 8 --out build/signoff/ci-bench,ci-bench)
+	$(call signoff_verdict,signoff run signoff/$(TOP).toml --only $(QUICK) -j 8 --out build/signoff/ci-bench,ci-bench)
+	$(MAKE) eco1-sources
+	python3 -m pytest -q $(ECO1_SRC)/tests
+	$(call signoff_verdict,signoff run signoff/$(TOP)_eco1.toml --only $(QUICK) -j 8 --out build/signoff/ci-bench-eco1,ci-bench-eco1)
 	$(MAKE) place THREADS=8
 	$(MAKE) check-floorplan
 	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
 	$(MAKE) equiv
 	$(MAKE) stitch THREADS=8
 	$(MAKE) scan-sim SCAN_FROM=stitch
-	$(MAKE) xcheck
-	$(MAKE) directed
+	for layout in $(LAYOUTS); do $(MAKE) xcheck LAYOUT=$$layout && $(MAKE) directed LAYOUT=$$layout || exit 1; done
 
 # SCAN CHAINS
 # The chains are stitched by location after placement. scan-sim shifts a random pattern through
@@ -171,45 +202,64 @@ $(BUILD)/stitch.stamp: | $(BUILD)/place/place.odb
 $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch.stamp
 	$(call run_stage,stitch,$(PNR) flow/stitch.tcl)
 
-# The release layout is the patched one, whose chains are the start's. CI runs the check on the stitch
-# stage of a full build instead (SCAN_FROM=stitch).
-SCAN_FROM    ?= patch
-SCAN_NETLIST ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/$(TOP).v,$(BUILD)/patch/$(TOP).v)
-SCAN_CHAINS  ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/chains.rpt,$(BUILD)/start/chains.rpt)
+# A final layout's netlist keeps the chains of the stitch stage. SCAN_FROM=stitch judges the stitch stage
+# itself, as CI does, and otherwise the netlist of the layout that LAYOUT names.
+SCAN_FROM    ?= $(LAYOUT)
+SCAN_NETLIST ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/$(TOP).v,$(NETLIST_$(SCAN_FROM)))
+SCAN_CHAINS  ?= $(BUILD)/stitch/chains.rpt
 SRAM_MODELS  := $(foreach name,$(SRAMS),tb/models/$(name).v)
 
 # The simulation checks the chains that the report lists, so the report must also hold every
 # scan flop of the netlist but the spare cells' flops, whose inputs and clock are tied low.
-scan-sim: $(BUILD)/$(SCAN_FROM)/$(SCAN_FROM).odb
-	$(call run_stage,scan_sim,$(SCAN_SIM) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
+scan-sim: $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/stitch.odb,$(DB_$(SCAN_FROM)) $(BUILD)/start/start.odb)
+	$(call run_stage,scan_sim_$(SCAN_FROM),$(SCAN_SIM) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
 	  +chains=$(SCAN_CHAINS))
-	@grep -E '^(chain|scan shift)' $(BUILD)/scan_sim/scan_sim.log
+	@grep -E '^(chain|scan shift)' $(BUILD)/scan_sim_$(SCAN_FROM)/scan_sim_$(SCAN_FROM).log
 	@flops=$$(grep -E '^ *sky130_fd_sc_hd__s(e)?df' $(SCAN_NETLIST) | grep -vc ' spare_'); \
 	spares=$$(grep -E '^ *sky130_fd_sc_hd__s(e)?df' $(SCAN_NETLIST) | grep -c ' spare_'); \
 	chained=$$(awk '$$1 ~ /^[0-9]+$$/ {sum += $$3} END {print sum + 0}' $(SCAN_CHAINS)); \
 	echo "scan flops: $$flops in the netlist, $$chained on chains, and $$spares spare flops off the chains"; \
 	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ]
 
-xcheck:
-	$(call run_stage,xcheck,$(XCHECK) $(RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
+# The reset and directed runs take the RTL of the layout that LAYOUT names.
+xcheck: $(if $(filter frozen,$(LAYOUT)),,$(ECO1_SRC)/design.json)
+	$(call run_stage,xcheck_$(LAYOUT),$(XCHECK) $(RTL_$(LAYOUT)) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
 	  tests/xcheck/reset_x_tb.sv)
-	@grep -E '^(all resets|rst_|reset x check)' $(BUILD)/xcheck/xcheck.log
+	@grep -E '^(all resets|rst_|reset x check)' $(BUILD)/xcheck_$(LAYOUT)/xcheck_$(LAYOUT).log
 
-# Channel disable, core reset and register-port reset hazards, and a link drop count past bit 13, each run
-# with its own log. The target fails unless every log holds its pass line.
-DIRECTED_TESTS := disable_inflight core_reset_frame_read reg_reset_write link_drop_count
+# Channel disable, core reset and register-port reset hazards, a link drop count past bit 13 and a lock
+# clear held across a disable, each run with its own log, on the RTL and cases of the layout that LAYOUT
+# names. The target fails unless every log holds its pass line.
+DIRECTED_TESTS ?= disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
+CASES_frozen   :=
+CASES_$(ECO1)  := +cases=$(ECO1_SRC)/tests/cases
 
-directed:
+directed: $(if $(filter frozen,$(LAYOUT)),,$(ECO1_SRC)/design.json)
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
 	  began=$$(date +%s); \
-	  $(DIRECTED) $(RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
-	    +test=$$test > $(BUILD)/directed/$$test.log 2>&1; \
+	  $(DIRECTED) $(RTL_$(LAYOUT)) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	    +test=$$test $(CASES_$(LAYOUT)) > $(BUILD)/directed/$$test.log 2>&1; \
 	  echo "$$test: exit $$? in $$(( $$(date +%s) - began )) s"; \
 	done)
 	@status=0; for test in $(DIRECTED_TESTS); do \
 	  grep -E '^(DIRECTED|FIGURE)' $(BUILD)/directed/$$test.log; \
 	  grep -qx "DIRECTED PASS $$test" $(BUILD)/directed/$$test.log || status=1; \
 	done; cat $(BUILD)/directed/directed.log; exit $$status
+
+# SRAM HOLD AT THE FAST CORNER
+# Hold slack at every SRAM input at ff with the layout's extracted parasitics, and with the macros' early
+# delays and hold requirements derated by 0.90, 0.80 and 0.70. The SRAMs have a typical view only.
+# HOLD_FORCE_DERATE=0.5 derates every cell and net early and must make the target fail.
+HOLD_DB         ?= $(DB_$(LAST_ECO))
+HOLD_SPEF       ?= $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+HOLD_SRAM_VIEWS ?= $(BUILD)/lib
+
+.PHONY: sram-hold
+
+sram-hold:
+	$(call run_stage,sram_hold,HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SRAM_VIEWS=$(HOLD_SRAM_VIEWS) \
+	  HOLD_REPORTS=$(BUILD)/sram_hold $(PNR) flow/sram_hold.tcl)
+	@grep -E '^(worst|sram|PASS|FAIL)' $(BUILD)/sram_hold/sram_hold.log
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 # The tree starts from the stitched database once the scan stage exists, else from placement.
@@ -223,11 +273,11 @@ final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 STAMP_cts   := flow/cts.tcl flow/tree_sites.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl $(ROUTER_HOOKS) flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
 STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
-STAMP_final := flow/gds_merge.py $(BUILD)/patch/patch.odb
+STAMP_final := flow/gds_merge.py $(BUILD)/eco/eco.odb
 
 $(BUILD)/cts.stamp:   | $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
 $(BUILD)/route.stamp: | $(BUILD)/cts/cts.odb
-$(BUILD)/final.stamp: | $(BUILD)/patch/patch.odb
+$(BUILD)/final.stamp: | $(BUILD)/eco/eco.odb
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,cts,CTS_FROM=$(CTS_FROM) $(PNR) flow/cts.tcl)
@@ -250,31 +300,41 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
 	echo "eco $$(( $$(date +%s) - start )) s" > $(BUILD)/eco/runtime.txt; cat $(BUILD)/eco/runtime.txt; \
 	grep -E '^eco' $(BUILD)/eco/eco.log; exit $$status
 
-# START OF THE FUNCTIONAL ECO
-# Release 1.2's final database is rebuilt from its own commit, in a tree of its own under build/, by
-# release 1.2's Makefile at 8 threads. The rebuilt DEF must equal release 1.2's final DEF, whose SHA-256
-# is recorded here; start-check fails on any other DEF (START_DEF names another file to judge).
-START_COMMIT     := 51c5ed645f87c1b305ac7c48ac67285de26233f8
+# FIRST CHANGE: SOURCES AND SYNTHESIS
+.PHONY: eco1-sources eco1-synth eco1-patch eco1-final eco1-check
+eco1-sources: $(ECO1_SRC)/design.json
+eco1-synth:   $(ECO1_BUILD)/synth/$(TOP).v
+eco1-patch:   $(ECO1_BUILD)/patch/patch.odb
+eco1-final:   $(ECO1_BUILD)/final/$(TOP).gds $(ECO1_BUILD)/final/$(TOP).png
+
+STAMP_eco1_sources := $(ECO_INPUTS) $(wildcard eco/$(ECO1)/*.patch)
+STAMP_eco1_synth   := $(BUILD)/eco1_sources.stamp $(SDC) tools/synth.tcl tools/tools.mk
+$(BUILD)/eco1_synth.stamp: | $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: $(BUILD)/eco1_sources.stamp
+	$(call run_stage,$(ECO1)/sources,sh flow/eco_sources.sh $(ECO1_SRC) eco/$(ECO1))
+
+$(ECO1_BUILD)/synth/$(TOP).v: $(BUILD)/eco1_synth.stamp
+	$(call run_stage,$(ECO1)/synth,DESIGN_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_SDC=constraints/durian_ssc.sdc \
+	  RTL_FILES="$(ECO1_RTL)" $(SYNTHESIS))
+
+# START OF THE FIRST CHANGE
+# Release 1.2's final database, its netlist as the layout holds it and its chains. The DEF must equal
+# release 1.2's final DEF, whose SHA-256 is recorded here; start-check fails on any other DEF (START_DEF
+# names another file to judge).
 START_DEF_SHA256 := 07c3dda30476f1ff9b553f0cd70cadf61f6270f0f02d52f781a1b64ef93fed0c
-START_TREE       := build/start_tree
 START_DEF        ?= $(BUILD)/start/$(TOP).def
 
 .PHONY: start start-check
 start: $(BUILD)/start/start.odb
 
-$(BUILD)/start/start.odb:
-	@rm -rf $(START_TREE) $(BUILD)/start && mkdir -p $(START_TREE) $(BUILD)/start
-	git archive --format=tar $(START_COMMIT) | tar -x -C $(START_TREE)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -C $(START_TREE) eco THREADS=8 > $(BUILD)/start/start.log 2>&1; status=$$?; \
-	echo "start $$(( $$(date +%s) - start )) s" > $(BUILD)/start/runtime.txt; cat $(BUILD)/start/runtime.txt; \
-	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/start/start.log; exit $$status; fi
-	cp $(START_TREE)/build/flow/eco/$(TOP).def $(BUILD)/start/$(TOP).def
-	cp $(START_TREE)/build/flow/eco/eco.odb $(BUILD)/start/start.odb.new
-	@mkdir -p $(BUILD)/lib && cp $(START_TREE)/build/flow/lib/*.lef $(BUILD)/lib/
+$(BUILD)/start/start.odb: $(BUILD)/eco/eco.odb
+	@rm -rf $(BUILD)/start && mkdir -p $(BUILD)/start
+	cp $(BUILD)/eco/$(TOP).def $(BUILD)/start/$(TOP).def
+	cp $(BUILD)/eco/eco.odb $(BUILD)/start/start.odb.new
 	NETLIST_DB=$(BUILD)/start/start.odb.new NETLIST_OUT=$(BUILD)/start/$(TOP).v $(PNR) flow/write_netlist.tcl \
 	  > $(BUILD)/start/netlist.log 2>&1
-	cp $(START_TREE)/build/flow/stitch/chains.rpt $(BUILD)/start/chains.rpt
+	cp $(BUILD)/stitch/chains.rpt $(BUILD)/start/chains.rpt
 	@$(MAKE) --no-print-directory start-check || { rm -f $(BUILD)/start/start.odb.new; exit 1; }
 	mv $(BUILD)/start/start.odb.new $@
 
@@ -284,61 +344,68 @@ start-check:
 	if [ "$$sum" = "$(START_DEF_SHA256)" ]; then echo "START PASS: $(START_DEF) is release 1.2's final DEF ($$sum)"; \
 	else echo "START FAIL: $(START_DEF) has SHA-256 $$sum, release 1.2's final DEF has $(START_DEF_SHA256)"; exit 1; fi
 
-# FUNCTIONAL PATCH
-# The changed registers' fan-in cones are copied from the new netlist into the start, the gates that then
-# drive nothing are removed, and only the changed nets are routed again (flow/patch.tcl).
-PATCH_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(name).lef)
-STAMP_patch := flow/patch.tcl flow/patch_place.tcl flow/patch_spares.tcl flow/patch_cones.py flow/patch_registers.txt flow/trunk_keepouts.tcl flow/trunk_runs.tcl \
-  flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/synth/$(TOP).v \
-  $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
-$(BUILD)/patch.stamp: | $(BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
+# FIRST CHANGE: FUNCTIONAL PATCH
+# The changed registers' fan-in cones are copied from the change's netlist into the start, the gates that
+# then drive nothing are removed, and only the changed nets are routed again (flow/patch.tcl). The patched
+# DEF of release 1.3 is recorded here; eco1-check fails on any other DEF (ECO1_DEF names another file).
+ECO1_DEF_SHA256 := a33c086cb6294150dcb8aee2183b79a34c72067e56e688d079fb6bc856d6c5e5
+ECO1_DEF        ?= $(ECO1_BUILD)/patch/patch.def
 
-.PHONY: patch
+PATCH_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(name).lef)
+STAMP_eco1_patch := flow/patch.tcl flow/patch_place.tcl flow/patch_spares.tcl flow/patch_cones.py flow/patch_registers.txt \
+  flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl \
+  $(SDC) $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
+$(BUILD)/eco1_patch.stamp: | $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
+
 PATCH_SPARES ?= 1
-patch: $(BUILD)/patch/patch.odb
-$(BUILD)/patch/patch.odb: $(BUILD)/patch.stamp
-	@mkdir -p $(BUILD)/patch
-	python3 flow/patch_cones.py --netlist $(BUILD)/synth/$(TOP).v --top $(TOP) $(foreach lef,$(PATCH_LEFS),--lef $(lef)) \
+$(ECO1_BUILD)/patch/patch.odb: $(BUILD)/eco1_patch.stamp
+	@mkdir -p $(ECO1_BUILD)/patch
+	python3 flow/patch_cones.py --netlist $(ECO1_BUILD)/synth/$(TOP).v --top $(TOP) $(foreach lef,$(PATCH_LEFS),--lef $(lef)) \
 	  --registers flow/patch_registers.txt --reference $(BUILD)/start/$(TOP).v \
-	  --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(BUILD)/patch/cones.tcl
-	$(call run_stage,patch,PATCH_FROM=$(BUILD)/start/start.odb PATCH_CONES=$(BUILD)/patch/cones.tcl PATCH_SPARES=$(PATCH_SPARES) \
-	  PATCH_OUT=$@ $(PNR) flow/patch.tcl)
-	@grep -E '^(patch|antenna|router|diodes|timing)' $(BUILD)/patch/patch.log | grep -v '^patch removed:'
+	  --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(ECO1_BUILD)/patch/cones.tcl
+	$(call run_stage,$(ECO1)/patch,PATCH_FROM=$(BUILD)/start/start.odb PATCH_CONES=$(ECO1_BUILD)/patch/cones.tcl \
+	  PATCH_SPARES=$(PATCH_SPARES) PATCH_OUT=$@ $(PNR) flow/patch.tcl)
+	@grep -E '^(patch|antenna|router|diodes|timing)' $(ECO1_BUILD)/patch/patch.log | grep -v '^patch removed:'
+
+eco1-check: $(ECO1_BUILD)/patch/patch.odb
+	@test -f $(ECO1_DEF) || { echo "ECO1 FAIL: no patched DEF at $(ECO1_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(ECO1_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(ECO1_DEF_SHA256)" ]; then echo "ECO1 PASS: $(ECO1_DEF) is release 1.3's patched DEF ($$sum)"; \
+	else echo "ECO1 FAIL: $(ECO1_DEF) has SHA-256 $$sum, release 1.3's patched DEF has $(ECO1_DEF_SHA256)"; exit 1; fi
 
 # Every trunk net of the start must keep its wires in the patched layout, and every other net that the
 # patch did not route again must keep its wires too. The check must fail on a copy of the patched DEF
 # with one trunk wire moved.
 .PHONY: check-wires check-wires-bad
-check-wires: $(BUILD)/patch/patch.odb
-	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(BUILD)/patch/patch.def \
-	  --rerouted $(BUILD)/patch/patch_cells.txt
+check-wires: $(ECO1_BUILD)/patch/patch.odb
+	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(ECO1_BUILD)/patch/patch.def \
+	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt
 
-check-wires-bad: $(BUILD)/patch/patch.odb
+check-wires-bad: $(ECO1_BUILD)/patch/patch.odb
 	@mkdir -p build/bad
-	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(BUILD)/patch/patch.def \
-	  --rerouted $(BUILD)/patch/patch_cells.txt --shift-trunk build/bad/patch_trunk_moved.def > /dev/null
+	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(ECO1_BUILD)/patch/patch.def \
+	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt --shift-trunk build/bad/patch_trunk_moved.def > /dev/null
 	@if python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched build/bad/patch_trunk_moved.def \
-	  --rerouted $(BUILD)/patch/patch_cells.txt > build/bad/check_wires.log; then \
+	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt > build/bad/check_wires.log; then \
 	  echo "check-wires passed a moved trunk wire"; exit 1; fi
 	@grep -E '^(trunk|  trunk|WIRES)' build/bad/check_wires.log; echo "check-wires fails on a moved trunk wire as it must"
 
-# The four rule counts on the final routed database must each be zero. The final views are written
+# The four rule counts on a final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
-rule-report-route: $(BUILD)/rule_report_route/pass
-$(BUILD)/rule_report_route/pass: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.tcl
-	$(call run_stage,rule_report_route,RULE_STAGE=patch $(PNR) flow/rule_report.tcl)
-	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_route/rule_report_route.log
-	@touch $@
+.PHONY: rule-report-route
+rule-report-route: $(LAYOUT_DB)
+	$(call run_stage,rule_report_$(LAYOUT),RULE_STAGE=route RULE_DB=$(LAYOUT_DB) $(PNR) flow/rule_report.tcl)
+	@grep -E '^(trunk|padding|block|RULES)' $(BUILD)/rule_report_$(LAYOUT)/rule_report_$(LAYOUT).log
 
 # The rule report must fail once its trunk count sees a trunk net routed on met2, once it sees a run of
 # short met1 and met2 pieces, once it sees a met2 bridge over a pin, once its spacing count sees a shape
 # beside a trunk via pad, and once it sees a shape beside a trunk wire, which must raise the count of
 # the routed design.
-rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.tcl flow/rule_report_bad.tcl
+rule-report-bad: $(BUILD)/eco/eco.odb flow/rule_report.tcl flow/trunk_runs.tcl flow/rule_report_bad.tcl
 	$(call run_stage,rule_report_bad,BAD_CASE=layer $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) routed on met2 alone$$/\1/p' $(BUILD)/rule_report_bad/rule_report_bad.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/report.log 2>&1; then echo "rule report passed the bad case"; exit 1; fi; \
 	grep -E '^(trunk|RULES)' $(BUILD)/rule_report_bad/report.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/report.log || \
@@ -347,7 +414,7 @@ rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.t
 	$(call run_stage,rule_report_bad_split,BAD_CASE=split $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) split run at .*/\1/p' $(BUILD)/rule_report_bad_split/rule_report_bad_split.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_split.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_split.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/split.log 2>&1; then echo "rule report passed the split case"; exit 1; fi; \
 	grep -E "^(trunk segments off|RULES)|low-layer run of $$net:" $(BUILD)/rule_report_bad/split.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/split.log || \
@@ -356,7 +423,7 @@ rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.t
 	$(call run_stage,rule_report_bad_bridge,BAD_CASE=bridge $(PNR) flow/rule_report_bad.tcl)
 	@net=$$(sed -n 's/^bad case: \([^ ]*\) met2 bridge over .*/\1/p' $(BUILD)/rule_report_bad_bridge/rule_report_bad_bridge.log); \
 	[ -n "$$net" ] || { echo "bad case not made"; exit 1; }; \
-	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_bridge.odb $(PNR) flow/rule_report.tcl \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_bridge.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/bridge.log 2>&1; then echo "rule report passed the bridge case"; exit 1; fi; \
 	grep -E "^(trunk segments off|RULES)|low-layer run of $$net:" $(BUILD)/rule_report_bad/bridge.log; \
 	grep -q "trunk segment on met2: $$net " $(BUILD)/rule_report_bad/bridge.log || \
@@ -364,7 +431,7 @@ rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.t
 	echo "rule report counts the bridge of $$net as it must"
 	$(call run_stage,rule_report_bad_pad,BAD_CASE=pad $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction on met4 beside a via pad' $(BUILD)/rule_report_bad_pad/rule_report_bad_pad.log || { echo "bad case not made"; exit 1; }
-	@if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_pad.odb $(PNR) flow/rule_report.tcl \
+	@if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_pad.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/pad.log 2>&1; then echo "rule report passed the pad case"; exit 1; fi; \
 	grep -E '^trunk segments closer|^RULES' $(BUILD)/rule_report_bad/pad.log; \
 	grep -q "closer than twice minimum spacing on met4: .* um from obstruction of block" $(BUILD)/rule_report_bad/pad.log || \
@@ -372,8 +439,8 @@ rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.t
 	echo "rule report counts the via pad beside the obstruction as it must"
 	$(call run_stage,rule_report_bad_spacing,BAD_CASE=spacing $(PNR) flow/rule_report_bad.tcl)
 	@grep '^bad case: obstruction' $(BUILD)/rule_report_bad_spacing/rule_report_bad_spacing.log || { echo "bad case not made"; exit 1; }
-	@RULE_STAGE=patch $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
-	if RULE_STAGE=patch RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
+	@RULE_STAGE=eco $(PNR) flow/rule_report.tcl > $(BUILD)/rule_report_bad/routed.log 2>&1; \
+	if RULE_STAGE=eco RULE_DB=$(BUILD)/rule_report_bad/bad_spacing.odb $(PNR) flow/rule_report.tcl \
 	  > $(BUILD)/rule_report_bad/spacing.log 2>&1; then echo "rule report passed the spacing case"; exit 1; fi; \
 	count='s/^trunk segments closer than twice minimum spacing: \([0-9]*\) of .*/\1/p'; \
 	routed=$$(sed -n "$$count" $(BUILD)/rule_report_bad/routed.log); \
@@ -385,9 +452,9 @@ rule-report-bad: $(BUILD)/patch/patch.odb flow/rule_report.tcl flow/trunk_runs.t
 
 # Every port-1 pin of the six SRAMs must be driven by a tie cell and touched by a routed wire of its net.
 .PHONY: check-ties
-check-ties: $(BUILD)/patch/patch.odb
-	$(call run_stage,check_ties,$(PNR) flow/check_ties.tcl)
-	@grep -E '^(port-1|  |TIES)' $(BUILD)/check_ties/check_ties.log
+check-ties: $(LAYOUT_DB)
+	$(call run_stage,check_ties_$(LAYOUT),CHECK_DB=$(LAYOUT_DB) $(PNR) flow/check_ties.tcl)
+	@grep -E '^(port-1|  |TIES)' $(BUILD)/check_ties_$(LAYOUT)/check_ties_$(LAYOUT).log
 
 # SRAM PORT 1
 # Port 1 samples its select only on a clock edge, so a tied clock leaves the select register as it powered
@@ -406,35 +473,54 @@ sram-port1:
 	if [ $$status -ne 1 ]; then echo "sram-port1: clk1 low ends with exit $$status, not a failure"; exit 1; fi; \
 	echo "sram-port1: fails with clk1 low as it must"
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
-	@mkdir -p $(BUILD)/final
-	cp $(BUILD)/patch/patch.def $(BUILD)/final/$(TOP).def
-	$(call run_stage,final,$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
+# GDS
+# The DEF of a final database merged with the cells' and SRAMs' layouts, and a picture of it.
+define merge_gds
+	@mkdir -p $(dir $(2))
+	cp $(1) $(dir $(2))$(TOP).def
+	$(call run_stage,$(3),$(PYTHON_EXE) flow/gds_merge.py --def $(dir $(2))$(TOP).def --top $(TOP) \
 	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  $(foreach name,$(SRAMS),--lef $(BUILD)/lib/$(name).lef) \
 	  --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
-	  $(foreach name,$(SRAMS),--gds $(KIT)/sky130_sram_macros/gds/$(name).gds) --out $@)
+	  $(foreach name,$(SRAMS),--gds $(KIT)/sky130_sram_macros/gds/$(name).gds) --out $(2))
+endef
+
+define draw_layout
+	$(call run_stage,$(2),QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(dir $(1))$(TOP).def PICTURE_PNG=$(1) \
+	  openroad -exit flow/picture.tcl)
+	convert $(1) -colors 48 PNG8:$(1)
+endef
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
+	$(call merge_gds,$(BUILD)/eco/$(TOP).def,$@,final)
 
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).gds flow/picture.tcl
-	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ \
-	  openroad -exit flow/picture.tcl)
-	convert $@ -colors 48 PNG8:$@
+	$(call draw_layout,$@,picture)
+
+STAMP_eco1_final := flow/gds_merge.py $(ECO1_BUILD)/patch/patch.odb
+$(BUILD)/eco1_final.stamp: | $(ECO1_BUILD)/patch/patch.odb
+
+$(ECO1_BUILD)/final/$(TOP).gds: $(BUILD)/eco1_final.stamp
+	$(call merge_gds,$(ECO1_BUILD)/patch/patch.def,$@,$(ECO1)/final)
+
+$(ECO1_BUILD)/final/$(TOP).png: $(ECO1_BUILD)/final/$(TOP).gds flow/picture.tcl
+	$(call draw_layout,$@,$(ECO1)/picture)
 
 # Insertion delay and skew at the slow corner against the specification's limits.
 clock-report: $(BUILD)/cts/cts.odb
 	$(call run_stage,clock_report_cts,CLOCK_STAGE=cts $(PNR) flow/clock_report.tcl)
 	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_cts/clock_report_cts.log
 
-clock-report-route: $(BUILD)/patch/patch.odb
-	$(call run_stage,clock_report_route,CLOCK_STAGE=patch $(PNR) flow/clock_report.tcl)
-	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_route/clock_report_route.log
+clock-report-route: $(LAYOUT_DB)
+	$(call run_stage,clock_report_$(LAYOUT),CLOCK_STAGE=$(LAYOUT) CLOCK_DB=$(LAYOUT_DB) $(PNR) flow/clock_report.tcl)
+	@grep -E '^(clk_|PASS|FAIL|CLOCK| +SRAM)' $(BUILD)/clock_report_$(LAYOUT)/clock_report_$(LAYOUT).log
 
 # HAND-OFF VIEWS
-# The views come from the final layout, which a clean checkout builds first. VIEWS_FROM can name a copy
-# of the final folder.
+# The views come from the last change's final layout, which a clean checkout builds first. VIEWS_FROM
+# can name a copy of a final folder.
 VIEWS        := build/views
-VIEWS_FROM   ?= $(BUILD)/final
+VIEWS_FROM   ?= $(BUILD)/$(LAST_ECO)/final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_STEPS   := layout func shift $(VIEW_CORNERS)
 
@@ -455,7 +541,7 @@ endef
 # each corner's timing model is written in a session of its own. The project's own checks then judge
 # the abstract against the layout and each model against the netlist, and the rule compliance report is
 # written from the rule report. Every check runs, and the target fails if any did.
-views: $(if $(wildcard $(VIEWS_FROM)/$(TOP).gds),,$(BUILD)/final/$(TOP).gds)
+views: $(if $(wildcard $(VIEWS_FROM)/$(TOP).gds),,$(BUILD)/$(LAST_ECO)/final/$(TOP).gds)
 	@test -f $(VIEWS_FROM)/$(TOP).def || { echo "no layout in $(VIEWS_FROM)"; exit 1; }
 	@rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS)/log $(VIEWS_WORK)
 	@for step in $(VIEW_STEPS); do \
@@ -476,7 +562,7 @@ views: $(if $(wildcard $(VIEWS_FROM)/$(TOP).gds),,$(BUILD)/final/$(TOP).gds)
 	  grep -E '^(FAIL|clock|arcs|liberty|LIBERTY)' $(VIEWS)/log/check_liberty_model_$$corner.log; \
 	  grep -q "^LIBERTY PASS $$corner" $(VIEWS)/log/check_liberty_model_$$corner.log || status=1; \
 	done; \
-	RULE_STAGE=patch $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
+	RULE_STAGE=route RULE_DB=$(DB_$(LAST_ECO)) $(PNR) flow/rule_report.tcl > $(VIEWS)/log/rule_report.log 2>&1; \
 	python3 flow/compliance_report.py --log $(VIEWS)/log/rule_report.log --rules $(BUILD)/rules/rules.tcl \
 	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --out $(VIEWS)/rule_compliance.rst || status=1; \
 	ls -l $(VIEWS); \
@@ -512,14 +598,34 @@ views-bad:
 	@echo "every view check fails on its bad case"
 
 # SIGN-OFF
-# Rebuilds the layout and the hand-off views, runs the project's own checks and then the sign-off
-# command. Every step runs even after one fails, and the target fails if any did.
+# Builds the frozen design and every change, writes the hand-off views from the last one, runs the
+# project's own checks on each layout and then the sign-off command on every configuration, side by side.
+# Every step runs even after one fails, and the target fails if any did.
+CONFIGS      := $(TOP) $(TOP)_eco1
+SIGNOFF_JOBS ?= 6
+
 .PHONY: signoff
-signoff: final
+signoff: final eco1-final
 	@status=0; \
-	for target in start-check check-wires views rule-report-route clock-report-route check-floorplan check-ties sram-port1 \
-	  equiv-synth scan-sim xcheck; do \
+	for target in start-check eco1-check check-wires views check-floorplan sram-port1; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	signoff run signoff/$(TOP).toml -j 8 || status=1; \
+	for layout in $(LAYOUTS); do \
+	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck; do \
+	    echo "== $$target, layout $$layout"; \
+	    $(MAKE) --no-print-directory $$target LAYOUT=$$layout || status=1; \
+	  done; \
+	done; \
+	mkdir -p build/signoff; \
+	pids=""; \
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for config in $(CONFIGS); do \
+	  echo "== signoff/$$config.toml"; tail -n 40 build/signoff/$$config.log; \
+	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS ' || status=1; \
+	done; \
 	exit $$status

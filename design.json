@@ -46,7 +46,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=link",
+      "+test=link_toggle",
+      "+test=link_random",
       "+test=disable",
       "+test=core_reset",
       "+test=adc_reset",
@@ -54,7 +55,6 @@
       "+test=reg_reset",
       "+test=freeze",
       "+test=lpos",
-      "+test=short_frames",
       "+test=regmap +case=speed_change",
       "+test=stress"
     ]

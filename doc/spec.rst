@@ -907,15 +907,31 @@ fe46d5f  a frame invalid when its first stripe lies  46,487 (7,240 flops)
          the last frame that it closed (bench
          runs ``regmap`` on ``speed_change``
          and ``stress``)
-32ee1b3  a valid record job holds the first-stripe    46,593 (7,268 flops)
-         spacing that it was given until it ends,
-         because a frame shorter than the job
-         closed before the record left, and the
-         record of the frame before it took the
-         spacing after the short frame and went
-         out valid (bench run ``short_frames``,
-         ``runs/bench-short-frames.rst``)
 =======  ==========================================  ========================
 
 The outline derived from that netlist is the frozen one (46.07% starting
 utilization on the same die).
+
+Engineering changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (commit 51c5ed6) is the frozen design, and its RTL, testbench,
+model and cases stay in the tree as they were. A change after it is an
+engineering change in a folder of ``eco/``. The folder holds the change to
+the RTL and to the tests as patches, which the build applies to a copy of
+the sources on top of the changes before it, and the change's layout is a
+script on the database of the layout before it.
+
+=======================  ====================================  ========================
+folder                   change and reason                     cells after synthesis
+=======================  ====================================  ========================
+``01_record_spacing``    a valid record job holds the first-   46,593 (7,268 flops)
+                         stripe spacing that it was given
+                         until it ends, because a frame
+                         shorter than the job closed before
+                         the record left, and the record of
+                         the frame before it took the spacing
+                         after the short frame and went out
+                         valid (bench run ``short_frames``,
+                         ``runs/bench-short-frames.rst``)
+=======================  ====================================  ========================

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_layout_libraries
 set stage $::env(CLOCK_STAGE)
-read_db $build/$stage/$stage.odb
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/$stage/$stage.odb"}]
+read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/durian_ssc.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
 read_layout_libraries
-read_db $build/patch/patch.odb
+read_db $build/eco/eco.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -114,31 +114,6 @@ def drop_windows(events, reader, cycles):
     return windows
 
 
-def halted_cycles(events, reader, cycles, restarts):
-    """ADC cycles in which the channel of this reader is disabled or its core held in reset.
-
-    Its clock is stopped there, so a record that waits for its spacing does not age. The old channel
-    of a core reset gets no further cycles, because the reset has cleared its waiting record.
-    """
-    halted = np.zeros(cycles, dtype=bool)
-    disabled_at = None
-    for event in sorted(events, key=lambda item: item["cycle"]):
-        kind = event["kind"]
-        cycle = int(event["cycle"])
-        if kind == "core_reset":
-            end = cycle + int(event.get("length", 0)) + CORE_RESET_TAIL
-            restart = min((start for start in restarts if start >= end), default=cycles)
-            halted[max(0, cycle):restart] = True
-        elif kind == "disable" and event.get("reader") == reader:
-            disabled_at = cycle
-        elif kind == "enable" and event.get("reader") == reader and disabled_at is not None:
-            halted[max(0, disabled_at):cycle + ENABLE_TAIL] = True
-            disabled_at = None
-    if disabled_at is not None:
-        halted[max(0, disabled_at):] = True
-    return halted
-
-
 def core_restarts(events, valid):
     """Restart cycle after each core reset, and whether it is exact.
 
@@ -186,7 +161,6 @@ def run_reader(reader, valid, data, registers, events, cycles, tap_cycles=()):
     for start, end in windows:
         dropped[max(0, start):min(cycles, end)] = True
     restarts = core_restarts(events, valid)
-    halted = halted_cycles(events, reader, cycles, restarts)
     freezes = freeze_changes(events, reader)
 
     segments = []
@@ -214,10 +188,8 @@ def run_reader(reader, valid, data, registers, events, cycles, tap_cycles=()):
             registers.channel[reader][model.CH_CONTROL] = control
         if dropped[cycle]:
             gap = True
-        if halted[cycle]:
             continue
-        if dropped[cycle] or not valid[cycle]:
-            segment.channel.idle()
+        if not valid[cycle]:
             continue
         sample = segment.channel.push(int(data[cycle]), gap)
         gap = False

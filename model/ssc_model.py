@@ -390,17 +390,6 @@ class Channel:
     SLIPS_TO_UNLOCK = 3
     PASSES_TO_RELOCK = 2
 
-    # spacing wait, in core cycles while enabled
-    # The design counts the wait from the end of the record job to the detection of the stripe, and the
-    # model from the frame close to the sample at which it finds the stripe. RECORD_JOB is the difference
-    # for a refined frame (the job with its six rereads, less the later detection), which puts the model's
-    # limit within a few cycles of the design's at steps 1.25 and 2.0. The job of an unrefined frame is
-    # about 110 cycles shorter and is not timed here, so a wait that ends within about 120 core cycles
-    # below the limit can time out on the design and not in the model.
-    CORE_PER_ADC = 2
-    SPACING_WAIT = 16383
-    RECORD_JOB = 123
-
     def __init__(self, channel_id, registers=None, taps=None):
         self.channel_id = channel_id
         self.registers = dict(CHANNEL_RESET)
@@ -430,8 +419,6 @@ class Channel:
         self.last_a0 = 0
         self.spacing_inside = None
         self.waiting = None
-        self.core_cycle = 0
-        self.waiting_since = 0
 
         self.buffers = [[None] * self.BUFFER_SAMPLES, [None] * self.BUFFER_SAMPLES]
         self.tags = [None, None]
@@ -463,7 +450,6 @@ class Channel:
         return bool(self.registers[CH_CONTROL] & 8)
 
     def push(self, x, gap):
-        self.advance(1)
         registers = self.registers
         control = registers[CH_CONTROL]
         self.input_count += 1
@@ -475,17 +461,6 @@ class Channel:
         if sample is not None:
             self.grid(sample)
         return sample
-
-    def idle(self, cycles=1):
-        """ADC cycles without a sample while the channel is enabled."""
-        self.advance(cycles)
-
-    def advance(self, cycles):
-        self.core_cycle += self.CORE_PER_ADC * cycles
-        waited = self.core_cycle - self.waiting_since
-        if self.waiting is not None and waited >= self.SPACING_WAIT + self.RECORD_JOB:
-            frame, self.waiting = self.waiting, None
-            self.make_records(frame, False)
 
     def grid(self, sample):
         registers = self.registers
@@ -573,9 +548,6 @@ class Channel:
             self.make_records(frame, self.spacing_inside)
 
     def boundary(self, j_b):
-        # The frame that the previous boundary closed has finished by now, so its spacing is not lost: the
-        # trellis puts two boundaries at least 50 grid samples apart, and a frame starts 64 samples after
-        # its boundary, which reaches here 15 samples late.
         self.first_stripe = True
         self.spacing_inside = None
         if self.boundary_count > 0:
@@ -613,7 +585,6 @@ class Channel:
             self.make_records(frame, self.spacing_inside)
         else:
             self.waiting = frame
-            self.waiting_since = self.core_cycle
 
     def end_of_samples(self):
         """The samples stop for good. A record that waits for the next frame's first stripe times out invalid."""

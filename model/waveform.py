@@ -129,9 +129,7 @@ def pattern_jumps(reader):
     A burst replay [frame, spacing] jumps back to just before the first D stripe of that frame as soon
     as the burst has ended, and plays its four stripes again with spacing grid samples between them, by
     a jump forward after each stripe. The replayed burst is a burst of four right after a burst of four,
-    so it marks a frame boundary, and the frame that it closes is about 43 + 3 spacing grid samples
-    long. A frame listed again plays its D burst once more after the replay before, which closes
-    another short frame right after the first.
+    so it marks a frame boundary, and the frame that it closes is about 100 grid samples long.
 
     Every jump is a whole number of grid samples, so the grid keeps its phase.
     """
@@ -148,20 +146,15 @@ def pattern_jumps(reader):
             stripes = [frame * FRAME + origin + 20 * i + d for i in range(count)]
             moves.append((frame, 0, stripes[0] - 2 * PULSE_REACH, -int(delay)))
             moves.append((frame, 1, stripes[-1] + BURST_END + 1, int(delay)))
-    replays = {}
     for frame, spacing in reader["burst_replays"]:
         if not 3 <= spacing <= 20:
             raise ValueError(f"burst replay of frame {frame}: spacing {spacing} outside 3 to 20")
         stripes = [frame * FRAME + origin + 20 * i + d for i in range(count)]
         at = stripes[-1] + BURST_END + REPLAY_GAP - 1
-
-        # a further replay of the same frame takes the kinds after those of the replay before it
-        kind = 2 + count * replays.get(frame, 0)
-        replays[frame] = replays.get(frame, 0) + 1
-        moves.append((frame, kind, at, round(stripes[0] - REPLAY_LEAD - at)))
+        moves.append((frame, 2, at, round(stripes[0] - REPLAY_LEAD - at)))
         if spacing != 20:
             for i in range(count - 1):
-                moves.append((frame, kind + 1 + i, stripes[i] + REPLAY_AFTER, 20 - spacing))
+                moves.append((frame, 3 + i, stripes[i] + REPLAY_AFTER, 20 - spacing))
     frames = {}
     for frame, kind, _, _ in moves:
         frames.setdefault(frame, set()).add(kind > 1)

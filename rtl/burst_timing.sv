@@ -281,13 +281,11 @@ module burst_timing (
   // The first stripe of a frame (A0) is not moved by the lateral offset, so the spacing from one frame's
   // first stripe to the next frame's is 960 grid samples within the rounding of the two indices. The
   // record of a frame that is otherwise valid waits for that spacing, which the first stripe after the
-  // frame's closing boundary gives. A valid job holds the spacing it was given until it ends, because a
-  // frame shorter than the job can close and start another frame before the record leaves.
+  // frame's closing boundary gives.
   logic [15:0] first_index;
   logic [15:0] spacing;
   logic        spacing_ready;
   logic        spacing_inside;
-  logic        spacing_held;
 
   assign spacing = det_index - first_index;
 
@@ -297,15 +295,11 @@ module burst_timing (
       spacing_ready <= 1'b0;
       spacing_inside <= 1'b0;
     end else if (boundary) begin
-      if (!spacing_held) begin
-        spacing_ready <= 1'b0;
-      end
+      spacing_ready <= 1'b0;
     end else if (stripe && stripe_number == 5'd0) begin
       first_index <= det_index;
-      if (!spacing_held) begin
-        spacing_ready <= 1'b1;
-        spacing_inside <= (spacing >= SPACING_SHORTEST) & (spacing <= SPACING_LONGEST);
-      end
+      spacing_ready <= 1'b1;
+      spacing_inside <= (spacing >= SPACING_SHORTEST) & (spacing <= SPACING_LONGEST);
     end
   end
 
@@ -494,7 +488,6 @@ module burst_timing (
                          | ((state == FRACTION) & (slot != 3'd5));
   assign late = buffer_reused & (buffer_reused_id == job_buffer) & reread_active;
   assign spacing_timeout = &spacing_wait;
-  assign spacing_held = job_valid & (state != IDLE) & spacing_ready;
   assign frame_emit = (state == FRAME_RECORD) & (holdoff == 2'd0) & divider_free
                       & (~job_valid | spacing_ready | spacing_timeout);
   assign frame_valid = job_valid & spacing_ready & spacing_inside;

@@ -1,16 +1,31 @@
 name,figure,value
 durian_ssc,bench_cycles,54800
 durian_ssc,bench_samples_per_kcycle,500
-durian_ssc,cell_area_um2,569088
+durian_ssc,cell_area_um2,563647
 durian_ssc,core_area_um2,4.51039e+06
 durian_ssc,die_area_um2,4.60257e+06
 durian_ssc,excepted_endpoints,11708
 durian_ssc,exceptions,12
-durian_ssc,hold_slack_ns,0.09427
+durian_ssc,hold_slack_ns,0.094267
 durian_ssc,max_delays_ns,12.5
 durian_ssc,period_ns,12.5
-durian_ssc,power_mw,93.8633
-durian_ssc,setup_slack_ns,0.461924
-durian_ssc,synth_cells,46587
+durian_ssc,power_mw,93.8486
+durian_ssc,setup_slack_ns,0.464984
+durian_ssc,synth_cells,46424
 durian_ssc,timed_endpoints,45572
-durian_ssc,wire_length_um,2.60298e+06
+durian_ssc,wire_length_um,2.59359e+06
+durian_ssc_eco1,bench_cycles,54800
+durian_ssc_eco1,bench_samples_per_kcycle,500
+durian_ssc_eco1,cell_area_um2,569088
+durian_ssc_eco1,core_area_um2,4.51039e+06
+durian_ssc_eco1,die_area_um2,4.60257e+06
+durian_ssc_eco1,excepted_endpoints,11708
+durian_ssc_eco1,exceptions,12
+durian_ssc_eco1,hold_slack_ns,0.09427
+durian_ssc_eco1,max_delays_ns,12.5
+durian_ssc_eco1,period_ns,12.5
+durian_ssc_eco1,power_mw,93.8633
+durian_ssc_eco1,setup_slack_ns,0.461924
+durian_ssc_eco1,synth_cells,46587
+durian_ssc_eco1,timed_endpoints,45572
+durian_ssc_eco1,wire_length_um,2.60298e+06
