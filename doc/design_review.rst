@@ -520,3 +520,86 @@ that lengthen the reread, ADC resets that hold the core clock near a short
 frame, or disables outside a valid gap. The interface notes' sentence on
 frames before an ADC reset was made exact, since it could be read as such a
 frame staying valid.
+
+Review of release 1.4
+---------------------
+
+The three cases that the review of the changes raised but did not show were
+worked on release 1.3's RTL (commit 52a83e4) and on the sign-off timing
+views of patch-01. Each was shown by a directed run or a timing report, and
+each check was seen to fail on a broken input: the pause run on release
+1.3 itself, the lock run on two altered copies of ``frame_buffer`` and the
+hold report under a forced early derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - The ADC samples at every ``clk_adc`` edge, so a pause of
+       ``adcN_valid`` is lost tape, but ``sample_fifo`` flags a gap only
+       for a sample that it drops. At step 2.0, pauses of one to three ADC
+       cycles inside a frame set no gap flag, and 9 of the 12 frames that
+       held one went out valid with the position 31 to 101 of 65,536 off
+       the tape (three cycles between bursts A and B: 96 to 100, between B
+       and C: 101, inside burst A: 52, one cycle: 31 to 39), 5 of them
+       beyond the bench's 64. The other three fell to 958 samples and were
+       invalid. The velocity stays within 1, since the length and the
+       period lose the same samples. A pause between frames made the frame
+       before it invalid by its spacing. The design gives the model's
+       records exactly.
+     - serious
+     - Not fixed. The write side sets ``write_gap`` at every edge without
+       an accepted sample (``write_gap <= ~write_accept``, the ``wr_valid``
+       term dropped), so the frame that holds a pause is invalid as after an
+       ADC reset. On a copy of the RTL the run passes, with every valid
+       frame within 4 of the tape. Synthesis of ``sample_fifo`` gives 311
+       cells against 313 and no new flop. The interface notes must say that
+       ``adcN_valid`` low at a ``clk_adc`` edge is a lost sample, and the
+       case generator must flag the sample after a pause, which changes
+       the expected records of the cases with valid pauses.
+     - directed run ``adc_valid_pause`` (case ``valid_pause``, ``make
+       directed DIRECTED_TESTS=adc_valid_pause``), which fails on release
+       1.3 and is left out of ``make directed`` until the fix
+   * - R40
+     - The hold checks at the SRAM inputs at the fast corner rest on the
+       macros' typical view, whose hold requirement is -0.056 ns on every
+       pin. On patch-01 at ``ff_n40C_1v95`` (func mode, sign-off
+       parasitics) the worst slack is +0.213 ns (``addr0[0]`` of reader
+       0's history SRAM, sign-off's own path and figure), +0.234 ns on
+       ``din0``, +0.243 ns on ``csb0`` and +0.292 ns on ``web0``.
+       ``wmask0`` and the port-1 pins carry constants and have no check.
+     - minor
+     - No fault. A requirement up to +0.157 ns still passes. With the
+       macros' early delays and hold requirements derated by 0.90, 0.80
+       and 0.70 the worst slack into the SRAMs is 0.208, 0.202 and 0.197
+       ns, and out of them 6.4 ns. The figures stay estimates until the
+       macros have a fast view.
+     - ``make sram-hold`` (``flow/sram_hold.tcl``), which fails with
+       ``HOLD_FORCE_DERATE=0.5`` (-0.215 ns)
+   * - R41
+     - A lock clear held across a disable was run by no test.
+     - minor
+     - No fault. Five clears per reader, each by three short frames in a
+       row, met a disable in the cycle of the clear (score 63 before, 0 at
+       the first datapath edge after the re-enable), a ``CONFIG`` disable
+       in the first frame after the clear or after the first frame that
+       passed, or a forced disable of 2 to 8 core cycles that leaves the
+       frame with the gap inside the length window (956 to 958 samples).
+       The lock bit equalled the loop's lock masked by the relock wait in
+       every cycle, and ``STATUS`` and ``CH_STATUS`` read 0 while disabled
+       and 1 after the relock.
+     - directed run ``lock_clear_disable`` (case ``lock_clear``, in ``make
+       directed``), which fails without the held clear and when a frame
+       with a gap counts toward the relock
+
+In 4 of the 10 disables the frame after the one that holds the gap spanned
+234 to 695 samples without a gap, because a disable that cuts a burst of
+five to four stripes marks a false boundary after the burst of four before
+it. That frame is invalid by its length and counts as one slipped frame,
+and the frame after it starts the count again.

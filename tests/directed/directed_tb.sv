@@ -1,5 +1,5 @@
 // Directed runs of the channel disable, core reset and register-port reset hazards, checked inside the RTL,
-// and of the link drop count.
+// of the link drop count, of pauses of the ADC valid and of a lock clear held across a disable.
 `timescale 1ns/1ps
 
 module directed_tb;
@@ -43,6 +43,7 @@ module directed_tb;
   // REGISTER MAP
   localparam logic [11:0] A_ID      = 12'h000;
   localparam logic [11:0] A_CONFIG  = 12'h001;
+  localparam logic [11:0] A_STATUS  = 12'h002;
   localparam logic [11:0] A_SCRATCH = 12'h003;
 
   localparam logic [11:0] A_LINK_DROP0 = 12'h004;
@@ -53,6 +54,7 @@ module directed_tb;
   localparam int O_DC_SHIFT  = 'h03;
   localparam int O_STEP      = 'h04;
   localparam int O_LOOP_GAIN = 'h05;
+  localparam int O_CH_STATUS = 'h0A;
   localparam int O_FRAME_SEQ = 'h0B;
   localparam int O_EQ_TAP    = 'h10;
   localparam int EQ_TAPS     = 6;
@@ -901,6 +903,378 @@ module directed_tb;
     expect_reg(A_LINK_DROP0, 32'd0, "LINK_DROP0 after a write");
   endtask
 
+  // RUN 5: ADC VALID PAUSES
+  // The case pauses adcN_valid for one to six ADC cycles inside bursts, between bursts and around frame
+  // starts. Every record must match the model's, and every valid frame record must lie within the
+  // bench's tolerance of the tape's true position and velocity.
+  localparam int RECORDS_MAX        = 256;
+  localparam int POSITION_TOLERANCE = 64;
+  localparam int VELOCITY_TOLERANCE = 32;
+  localparam int VALID_FRAMES_LEAST = 20;     // per reader, so that a design that drops every frame fails
+  localparam int DRAIN_WAIT         = 24000;  // core cycles, past the 16,383-cycle spacing wait
+
+  logic [63:0] model_records0 [RECORDS_MAX];
+  logic [63:0] model_records1 [RECORDS_MAX];
+  logic [31:0] truth0 [RECORDS_MAX];
+  logic [31:0] truth1 [RECORDS_MAX];
+  logic [63:0] link_records [2][$];
+  bit          link_capture = 0;
+
+  always @(posedge clk_core) begin
+    if (link_capture && pos_valid && pos_ready) link_records[pos_data[61]].push_back(pos_data);
+  end
+
+  task automatic play_once();
+    for (int c = 0; c < adc_cycles; c++) begin
+      @(negedge clk_adc);
+      adc0_data  = stim[c][9:0];
+      adc0_valid = stim[c][10];
+      adc1_data  = stim[c][21:12];
+      adc1_valid = stim[c][22];
+    end
+    adc0_valid = 0;
+    adc1_valid = 0;
+    stimulus_passes++;
+  endtask
+
+  function automatic int signed_difference(logic [15:0] value, logic [15:0] truth);
+    return int'(value) - int'(truth);
+  endfunction
+
+  task automatic run_adc_valid_pause();
+    logic [31:0] data;
+    bit          model_exact = 1;
+    int          counts [2];
+    int          exact_records, valid_frames, off_truth, worst_position, worst_velocity;
+    int          position_error, velocity_error;
+    logic [63:0] expected, record;
+    logic [31:0] truth;
+
+    if ($value$plusargs("model_exact=%d", model_exact)) ;
+    counts[0] = int'(meta[1]);
+    counts[1] = int'(meta[2]);
+    if (meta[14] != 1 || counts[0] > RECORDS_MAX || counts[1] > RECORDS_MAX) begin
+      fail($sformatf("case %s: needs true values and at most %0d records a reader", case_dir, RECORDS_MAX));
+      finish_run();
+    end
+    $readmemh({case_dir, "/rec0.hex"}, model_records0, 0, counts[0] - 1);
+    $readmemh({case_dir, "/rec1.hex"}, model_records1, 0, counts[1] - 1);
+    $readmemh({case_dir, "/truth0.hex"}, truth0, 0, counts[0] - 1);
+    $readmemh({case_dir, "/truth1.hex"}, truth1, 0, counts[1] - 1);
+
+    link_capture = 1;
+    apply_config();
+    fork play_once(); join_none
+
+    // the first sample after the reset carries a gap, so the gap bits are cleared once streaming
+    repeat (4000) @(posedge clk_core);
+    write_reg(ch_addr(0, O_CH_STATUS), 32'h2);
+    write_reg(ch_addr(1, O_CH_STATUS), 32'h2);
+    wait (stimulus_passes == 1);
+    repeat (DRAIN_WAIT) @(posedge clk_core);
+
+    for (int reader = 0; reader < 2; reader++) begin
+      read_reg(ch_addr(reader, O_CH_STATUS), data);
+      figure($sformatf("reader%0d_gap_seen_after_pauses", reader), int'(data[1]));
+      exact_records = 0;
+      valid_frames = 0;
+      off_truth = 0;
+      worst_position = 0;
+      worst_velocity = 0;
+      if (link_records[reader].size() != counts[reader])
+        fail($sformatf("reader %0d: %0d records on the link, the model makes %0d", reader, link_records[reader].size(),
+                       counts[reader]));
+      foreach (link_records[reader][i]) begin
+        if (i >= counts[reader]) break;
+        record = link_records[reader][i];
+        expected = reader == 0 ? model_records0[i] : model_records1[i];
+        truth = reader == 0 ? truth0[i] : truth1[i];
+        if (record === expected) exact_records++;
+        else if (model_exact) fail($sformatf("reader %0d record %0d: %h, the model gives %h", reader, i, record, expected));
+        else $display("NOTE reader %0d record %0d: %h, the model gives %h", reader, i, record, expected);
+        if (record[63:62] != 2'b01 || record[60]) continue;
+        valid_frames++;
+        position_error = signed_difference(record[31:16], truth[31:16]);
+        velocity_error = signed_difference(record[15:0], truth[15:0]);
+        if (position_error < 0 ? -position_error > worst_position : position_error > worst_position)
+          worst_position = position_error < 0 ? -position_error : position_error;
+        if (velocity_error < 0 ? -velocity_error > worst_velocity : velocity_error > worst_velocity)
+          worst_velocity = velocity_error < 0 ? -velocity_error : velocity_error;
+        if (position_error > POSITION_TOLERANCE || position_error < -POSITION_TOLERANCE ||
+            velocity_error > VELOCITY_TOLERANCE || velocity_error < -VELOCITY_TOLERANCE) begin
+          off_truth++;
+          fail($sformatf("reader %0d frame %0d valid with position %0d and velocity %0d, the tape gives %0d and %0d (%0d, %0d)",
+                         reader, record[55:44], record[31:16], record[15:0], truth[31:16], truth[15:0], position_error,
+                         velocity_error));
+        end
+      end
+      figure($sformatf("reader%0d_records", reader), link_records[reader].size());
+      figure($sformatf("reader%0d_records_as_model", reader), exact_records);
+      figure($sformatf("reader%0d_valid_frames", reader), valid_frames);
+      figure($sformatf("reader%0d_valid_frames_off_tape", reader), off_truth);
+      figure($sformatf("reader%0d_worst_position_error", reader), worst_position);
+      figure($sformatf("reader%0d_worst_velocity_error", reader), worst_velocity);
+      if (valid_frames < VALID_FRAMES_LEAST)
+        fail($sformatf("reader %0d: %0d valid frame records, at least %0d needed", reader, valid_frames, VALID_FRAMES_LEAST));
+    end
+  endtask
+
+  // RUN 6: LOCK CLEAR HELD ACROSS A DISABLE
+  // Three short frames in a row clear the lock of a reader, five times on each reader. Each clear meets
+  // one disable: forced in the cycle of the clear (the clear is held until the re-enable), written to
+  // CONFIG inside the first frame after the clear or after the first frame that passes, or forced for a
+  // few cycles at those two points, so that the frame with the gap stays inside the length window. A
+  // reference of the relock rule follows the frame closes, and the lock bit must equal the loop's lock
+  // masked by the reference's wait in every cycle.
+  localparam int CLEARS_PER_READER = 5;
+  localparam int RELOCK_WAIT_LIMIT = 40000;  // core cycles from a clear, about ten frames
+  localparam int FORCED_LENGTH     = 300;    // core cycles of the disable aimed at the clear
+  localparam int SHORTEST_FRAME    = 955;
+  localparam int LONGEST_FRAME     = 965;
+
+  bit lock_checks = 0;
+  int reference_slips [2];
+  bit reference_wait [2];
+  int reference_passes [2];
+  int reference_clears [2];
+  int frames_in_wait [2];
+  int gap_frames_in_wait [2];
+  int gap_frames_inside_window [2];
+  int lock_bit_errors = 0;               // core cycles with a wrong lock bit
+  bit lock_wrong [2];
+  bit lock_was_wrong [2];
+
+  function automatic bit frame_closing(int reader);
+    return reader == 0 ? dut.u_channel0.u_frame_buffer.frame_close : dut.u_channel1.u_frame_buffer.frame_close;
+  endfunction
+
+  function automatic int frame_length(int reader);
+    return reader == 0 ? int'(dut.u_channel0.u_frame_buffer.frame_count) : int'(dut.u_channel1.u_frame_buffer.frame_count);
+  endfunction
+
+  // A frame holds a gap when one of its samples, or the sample that ends it, carries the gap flag.
+  function automatic bit frame_holds_gap(int reader);
+    return reader == 0 ? dut.u_channel0.u_frame_buffer.frame_gap | dut.u_channel0.u_frame_buffer.eq_gap :
+                         dut.u_channel1.u_frame_buffer.frame_gap | dut.u_channel1.u_frame_buffer.eq_gap;
+  endfunction
+
+  function automatic logic lock_bit(int reader);
+    return reader == 0 ? dut.u_channel0.lock : dut.u_channel1.lock;
+  endfunction
+
+  function automatic logic loop_lock(int reader);
+    return reader == 0 ? dut.u_channel0.loop_lock : dut.u_channel1.loop_lock;
+  endfunction
+
+  function automatic int lock_score(int reader);
+    return reader == 0 ? int'(dut.u_channel0.u_timing_loop.u_phase_detector.score) :
+                         int'(dut.u_channel1.u_timing_loop.u_phase_detector.score);
+  endfunction
+
+  // Three frames in a row outside the length window and without a gap clear the lock. From then the bit
+  // reads 0 until two frames in a row close inside the window without a gap.
+  always @(posedge clk_core) begin
+    bit closing [2];
+    bit outside, gap;
+    for (int reader = 0; reader < 2; reader++) begin
+      closing[reader] = frame_closing(reader);
+      if (closing[reader]) begin
+        outside = frame_length(reader) < SHORTEST_FRAME || frame_length(reader) > LONGEST_FRAME;
+        gap = frame_holds_gap(reader);
+        reference_slips[reader] = outside && !gap ? reference_slips[reader] + 1 : 0;
+        if (reference_slips[reader] == 3) begin
+          reference_slips[reader] = 0;
+          reference_wait[reader] = 1;
+          reference_passes[reader] = 0;
+          reference_clears[reader]++;
+        end else if (reference_wait[reader]) begin
+          frames_in_wait[reader]++;
+          gap_frames_in_wait[reader] += int'(gap);
+          gap_frames_inside_window[reader] += int'(gap && !outside);
+          $display("NOTE reader %0d frame closed in the relock wait: %0d grid samples%s", reader, frame_length(reader),
+                   gap ? ", with a gap" : "");
+          reference_passes[reader] = !outside && !gap ? reference_passes[reader] + 1 : 0;
+          if (reference_passes[reader] == 2) reference_wait[reader] = 0;
+        end
+      end
+    end
+    #1;
+    // one line for each stretch of wrong cycles
+    if (lock_checks)
+      for (int reader = 0; reader < 2; reader++) begin
+        lock_wrong[reader] = lock_bit(reader) !== (loop_lock(reader) & !reference_wait[reader]);
+        if (lock_wrong[reader]) begin
+          lock_bit_errors++;
+          if (!lock_was_wrong[reader])
+            fail($sformatf("reader %0d lock bit %b, loop lock %b with the relock wait %0s", reader, lock_bit(reader),
+                           loop_lock(reader), reference_wait[reader] ? "set" : "over"));
+        end
+        lock_was_wrong[reader] = lock_wrong[reader];
+      end
+  end
+
+  logic [31:0] config_value = 32'h3;
+
+  task automatic set_enable(int reader, bit on);
+    config_value[reader] = on;
+    write_reg(A_CONFIG, config_value);
+  endtask
+
+  // Reads STATUS and CH_STATUS, whose lock bits must both give the expected value.
+  task automatic expect_lock_registers(int reader, bit expected, string what);
+    logic [31:0] status, channel_status;
+    read_reg(A_STATUS, status);
+    read_reg(ch_addr(reader, O_CH_STATUS), channel_status);
+    if (status[reader] !== expected || channel_status[0] !== expected)
+      fail($sformatf("reader %0d %s: STATUS %h and CH_STATUS %h, lock bit %b expected", reader, what, status,
+                     channel_status, expected));
+  endtask
+
+  task automatic wait_clear(int reader, int number);
+    int waited = 0;
+    while (reference_clears[reader] < number) begin
+      @(posedge clk_core);
+      #1;
+      if (++waited > 4 * RELOCK_WAIT_LIMIT) begin
+        fail($sformatf("reader %0d: no lock clear in %0d core cycles", reader, waited));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_relock(int reader, string what);
+    int waited = 0;
+    while (reference_wait[reader] || !loop_lock(reader)) begin
+      @(posedge clk_core);
+      if (++waited > RELOCK_WAIT_LIMIT) begin
+        fail($sformatf("reader %0d did not lock again within %0d core cycles (%s)", reader, RELOCK_WAIT_LIMIT, what));
+        return;
+      end
+    end
+    repeat (20) @(posedge clk_core);
+    expect_lock_registers(reader, 1'b1, {"after the relock, ", what});
+  endtask
+
+  // A disable forced for a few cycles, shorter than a register write allows.
+  task automatic forced_disable(int reader, int length);
+    @(posedge clk_core);
+    #2;
+    enable_forced = dut.u_register_file.channel_enable;
+    enable_forced[reader] = 1'b0;
+    force dut.u_register_file.channel_enable = enable_forced;
+    repeat (length) @(posedge clk_core);
+    #2;
+    enable_forced[reader] = 1'b1;
+    #0.1;
+    release dut.u_register_file.channel_enable;
+    #0.1;
+    if (dut.u_register_file.channel_enable !== config_value[1:0])
+      fail($sformatf("channel_enable is %b after the release", dut.u_register_file.channel_enable));
+  endtask
+
+  task automatic clear_trial(int reader, int kind, int number);
+    int    passes, length, first_tick;
+    string what;
+
+    if (reference_clears[reader] >= number) begin
+      fail($sformatf("reader %0d: clear %0d came before its trial", reader, number));
+      return;
+    end
+
+    if (kind == 0) begin
+      // the clear and a disable in one cycle
+      what = "disable in the cycle of the clear";
+      forever begin
+        @(posedge clk_core);
+        #1;
+        if (reader == 0 ? dut.u_channel0.u_frame_buffer.slip_unlock : dut.u_channel1.u_frame_buffer.slip_unlock) break;
+      end
+      #1;
+      enable_forced = dut.u_register_file.channel_enable;
+      enable_forced[reader] = 1'b0;
+      force dut.u_register_file.channel_enable = enable_forced;
+      figure($sformatf("reader%0d_score_at_clear", reader), lock_score(reader));
+      repeat (FORCED_LENGTH / 2) @(posedge clk_core);
+      if (reference_wait[reader] !== 1'b1) fail($sformatf("reader %0d: the clear was not seen", reader));
+      expect_lock_registers(reader, 1'b0, "while disabled after the clear");
+      repeat (FORCED_LENGTH / 2) @(posedge clk_core);
+      #2;
+      enable_forced[reader] = 1'b1;
+      #0.1;
+      release dut.u_register_file.channel_enable;
+      #0.1;
+      if (dut.u_register_file.channel_enable !== config_value[1:0])
+        fail($sformatf("channel_enable is %b after the release", dut.u_register_file.channel_enable));
+
+      // the held clear reaches the score at the first datapath edge after the re-enable
+      first_tick = 0;
+      do begin
+        @(posedge clk_core);
+        #1;
+        first_tick++;
+      end while (!datapath_clock(reader) && first_tick < 8);
+      if (!datapath_clock(reader)) fail($sformatf("reader %0d: no datapath clock edge after the re-enable", reader));
+      if (lock_score(reader) > 1 || loop_lock(reader) !== 1'b0)
+        fail($sformatf("reader %0d: score %0d and loop lock %b after the re-enable, the held clear was lost", reader,
+                       lock_score(reader), loop_lock(reader)));
+      figure($sformatf("reader%0d_score_after_reenable", reader), lock_score(reader));
+    end else begin
+      wait_clear(reader, number);
+      if (kind == 1 || kind == 3) begin
+        what = "disable in the first frame after the clear";
+        repeat (1500) @(posedge clk_core);
+      end else begin
+        what = "disable after the first frame that passes";
+        passes = 0;
+        while (reference_passes[reader] == 0) begin
+          @(posedge clk_core);
+          if (++passes > RELOCK_WAIT_LIMIT) begin
+            fail($sformatf("reader %0d: no frame passed after the clear", reader));
+            break;
+          end
+        end
+        repeat (800) @(posedge clk_core);
+        if (reference_passes[reader] != 1) fail($sformatf("reader %0d: %0d passes before the disable", reader, reference_passes[reader]));
+      end
+      if (kind <= 2) begin
+        length = rand_range(20, 400);
+        set_enable(reader, 0);
+        expect_lock_registers(reader, 1'b0, {"disabled, ", what});
+        repeat (length) @(posedge clk_core);
+        set_enable(reader, 1);
+      end else begin
+        length = rand_range(2, 8);
+        what = $sformatf("%s, forced for %0d cycles", what, length);
+        forced_disable(reader, length);
+        expect_lock_registers(reader, 1'b0, {"after a short disable, ", what});
+      end
+    end
+    $display("NOTE reader %0d clear %0d: %s", reader, number, what);
+    wait_relock(reader, what);
+  endtask
+
+  task automatic run_lock_clear_disable();
+    int readers [10] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+    int kinds [10]   = '{0, 3, 1, 4, 2, 0, 3, 2, 4, 1};
+    apply_config();
+    fork play_once(); join_none
+    lock_checks = 1;
+    for (int trial = 0; trial < 2 * CLEARS_PER_READER; trial++) clear_trial(readers[trial], kinds[trial], trial / 2 + 1);
+    for (int reader = 0; reader < 2; reader++) begin
+      figure($sformatf("reader%0d_lock_clears", reader), reference_clears[reader]);
+      figure($sformatf("reader%0d_frames_in_relock_wait", reader), frames_in_wait[reader]);
+      figure($sformatf("reader%0d_gap_frames_in_relock_wait", reader), gap_frames_in_wait[reader]);
+      figure($sformatf("reader%0d_gap_frames_inside_window", reader), gap_frames_inside_window[reader]);
+      if (gap_frames_inside_window[reader] == 0)
+        fail($sformatf("reader %0d: no frame with a gap closed inside the length window in a relock wait", reader));
+      if (reference_clears[reader] != CLEARS_PER_READER)
+        fail($sformatf("reader %0d: %0d lock clears, %0d expected", reader, reference_clears[reader], CLEARS_PER_READER));
+      if (gap_frames_in_wait[reader] < CLEARS_PER_READER)
+        fail($sformatf("reader %0d: %0d frames with a gap in the relock waits", reader, gap_frames_in_wait[reader]));
+    end
+    figure("lock_bit_errors", lock_bit_errors);
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -915,12 +1289,23 @@ module directed_tb;
       "core_reset_frame_read": watchdog_ns = 1.0e8;
       "reg_reset_write":       watchdog_ns = 6.0e7;
       "link_drop_count":       watchdog_ns = 4.0e7;
+      "adc_valid_pause": begin
+        watchdog_ns = 3.0e6;
+        case_dir = "tests/cases/valid_pause";
+      end
+      "lock_clear_disable": begin
+        watchdog_ns = 3.0e6;
+        case_dir = "tests/cases/lock_clear";
+      end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
       end
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) ;
+
+    // an engineering change's copy of the sources keeps its own cases
+    if ($value$plusargs("cases=%s", text)) case_dir = {text, case_dir.substr(11, case_dir.len() - 1)};
     load_case();
 
     core_start = 0.5 * real'(rand_range(1, 24));
@@ -942,11 +1327,13 @@ module directed_tb;
     rst_core_n = 1;
     repeat (8) @(posedge clk_reg);
 
-    if (test_name != "reg_reset_write" && test_name != "link_drop_count") fork play_stimulus(); join_none
+    if (test_name inside {"disable_inflight", "core_reset_frame_read"}) fork play_stimulus(); join_none
     case (test_name)
       "disable_inflight":      run_disable_inflight();
       "core_reset_frame_read": run_core_reset_frame_read();
       "link_drop_count":       run_link_drop_count();
+      "adc_valid_pause":       run_adc_valid_pause();
+      "lock_clear_disable":    run_lock_clear_disable();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
