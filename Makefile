@@ -17,22 +17,32 @@ ECO1       := 01_record_spacing
 ECO1_SRC   := build/eco/$(ECO1)
 ECO1_BUILD := $(BUILD)/$(ECO1)
 ECO1_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO2       := 02_valid_pause
+ECO2_SRC   := build/eco/$(ECO2)
+ECO2_BUILD := $(BUILD)/$(ECO2)
+ECO2_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
 ECO_INPUTS := $(shell find rtl tb model tests/cases -type f | LC_ALL=C sort) tests/test_model.py design.json \
   flow/eco_sources.sh flow/eco_design.py
 
 # LAYOUT names the layout that a check judges: frozen, or a change's folder name.
-LAST_ECO   := $(ECO1)
+LAST_ECO   := $(ECO2)
 LAYOUT     ?= $(LAST_ECO)
-LAYOUTS    := frozen $(ECO1)
+LAYOUTS    := frozen $(ECO1) $(ECO2)
 DB_frozen  := $(BUILD)/eco/eco.odb
 DB_$(ECO1) := $(ECO1_BUILD)/patch/patch.odb
+DB_$(ECO2) := $(ECO2_BUILD)/metal/metal.odb
 LAYOUT_DB  := $(DB_$(LAYOUT))
 NETLIST_frozen  := $(BUILD)/start/$(TOP).v
 NETLIST_$(ECO1) := $(ECO1_BUILD)/patch/$(TOP).v
+NETLIST_$(ECO2) := $(ECO2_BUILD)/metal/$(TOP).v
 SYNTH_frozen    := $(BUILD)/synth
 SYNTH_$(ECO1)   := $(ECO1_BUILD)/synth
+SYNTH_$(ECO2)   := $(ECO2_BUILD)/synth
 RTL_frozen       = $(RTL)
 RTL_$(ECO1)      = $(ECO1_RTL)
+RTL_$(ECO2)      = $(ECO2_RTL)
+SRC_$(ECO1)     := $(ECO1_SRC)
+SRC_$(ECO2)     := $(ECO2_SRC)
 
 
 comma := ,
@@ -222,7 +232,7 @@ scan-sim: $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/stitch.odb,$(DB_$(S
 	[ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ]
 
 # The reset and directed runs take the RTL of the layout that LAYOUT names.
-xcheck: $(if $(filter frozen,$(LAYOUT)),,$(ECO1_SRC)/design.json)
+xcheck: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	$(call run_stage,xcheck_$(LAYOUT),$(XCHECK) $(RTL_$(LAYOUT)) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
 	  tests/xcheck/reset_x_tb.sv)
 	@grep -E '^(all resets|rst_|reset x check)' $(BUILD)/xcheck_$(LAYOUT)/xcheck_$(LAYOUT).log
@@ -230,11 +240,15 @@ xcheck: $(if $(filter frozen,$(LAYOUT)),,$(ECO1_SRC)/design.json)
 # Channel disable, core reset and register-port reset hazards, a link drop count past bit 13 and a lock
 # clear held across a disable, each run with its own log, on the RTL and cases of the layout that LAYOUT
 # names. The target fails unless every log holds its pass line.
-DIRECTED_TESTS ?= disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
+# The pause run joins from the second change on, which mends what it shows; directed-fault shows that it
+# fails before.
+DIRECTED_BASE  := disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
+DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2),$(LAYOUT)),adc_valid_pause)
 CASES_frozen   :=
 CASES_$(ECO1)  := +cases=$(ECO1_SRC)/tests/cases
+CASES_$(ECO2)  := +cases=$(ECO2_SRC)/tests/cases
 
-directed: $(if $(filter frozen,$(LAYOUT)),,$(ECO1_SRC)/design.json)
+directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
 	  began=$$(date +%s); \
 	  $(DIRECTED) $(RTL_$(LAYOUT)) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
@@ -245,6 +259,18 @@ directed: $(if $(filter frozen,$(LAYOUT)),,$(ECO1_SRC)/design.json)
 	  grep -E '^(DIRECTED|FIGURE)' $(BUILD)/directed/$$test.log; \
 	  grep -qx "DIRECTED PASS $$test" $(BUILD)/directed/$$test.log || status=1; \
 	done; cat $(BUILD)/directed/directed.log; exit $$status
+
+# The pause run must fail on the first change's RTL and cases, with a position mismatch.
+.PHONY: directed-fault
+directed-fault: $(ECO1_SRC)/design.json
+	@mkdir -p $(BUILD)/directed
+	@if $(DIRECTED) $(ECO1_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	  +test=adc_valid_pause $(CASES_$(ECO1)) > $(BUILD)/directed/adc_valid_pause_$(ECO1).log 2>&1 \
+	  && grep -qx "DIRECTED PASS adc_valid_pause" $(BUILD)/directed/adc_valid_pause_$(ECO1).log; then \
+	  echo "adc_valid_pause passed on $(ECO1)"; exit 1; fi
+	@grep -E '^(MISMATCH|DIRECTED)' $(BUILD)/directed/adc_valid_pause_$(ECO1).log | head -8
+	@grep -q "^MISMATCH" $(BUILD)/directed/adc_valid_pause_$(ECO1).log || { echo "no mismatch line"; exit 1; }
+	@echo "adc_valid_pause fails on $(ECO1) as it must"
 
 # SRAM HOLD AT THE FAST CORNER
 # Hold slack at every SRAM input at ff with the layout's extracted parasitics, and with the macros' early
@@ -353,8 +379,8 @@ ECO1_DEF        ?= $(ECO1_BUILD)/patch/patch.def
 
 PATCH_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(name).lef)
 STAMP_eco1_patch := flow/patch.tcl flow/patch_place.tcl flow/patch_spares.tcl flow/patch_cones.py flow/patch_registers.txt \
-  flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl \
-  $(SDC) $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
+  flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl flow/held_routing.tcl $(ROUTER_HOOKS) flow/corners.tcl \
+  flow/reserved_tracks.tcl $(SDC) $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
 $(BUILD)/eco1_patch.stamp: | $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
 
 PATCH_SPARES ?= 1
@@ -389,6 +415,51 @@ check-wires-bad: $(ECO1_BUILD)/patch/patch.odb
 	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt > build/bad/check_wires.log; then \
 	  echo "check-wires passed a moved trunk wire"; exit 1; fi
 	@grep -E '^(trunk|  trunk|WIRES)' build/bad/check_wires.log; echo "check-wires fails on a moved trunk wire as it must"
+
+# SECOND CHANGE: METAL-ONLY
+# The second change's sources carry both folders' patches. Its layout is a metal-only change on the first
+# change's final database (flow/metal_eco.tcl): the edit in eco/$(ECO2)/metal.tcl rewires existing cells
+# and spare cells on the metal layers, and only the touched nets are routed again.
+.PHONY: eco2-sources eco2-synth eco2-metal eco2-final check-wires-eco2
+eco2-sources: $(ECO2_SRC)/design.json
+eco2-synth:   $(ECO2_BUILD)/synth/$(TOP).v
+eco2-metal:   $(ECO2_BUILD)/metal/metal.odb
+eco2-final:   $(ECO2_BUILD)/final/$(TOP).gds $(ECO2_BUILD)/final/$(TOP).png
+
+STAMP_eco2_sources := $(ECO_INPUTS) $(wildcard eco/$(ECO1)/*.patch) $(wildcard eco/$(ECO2)/*.patch)
+STAMP_eco2_synth   := $(BUILD)/eco2_sources.stamp $(SDC) tools/synth.tcl tools/tools.mk
+$(BUILD)/eco2_synth.stamp: | $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(BUILD)/eco2_sources.stamp
+	$(call run_stage,$(ECO2)/sources,sh flow/eco_sources.sh $(ECO2_SRC) eco/$(ECO1) eco/$(ECO2))
+
+$(ECO2_BUILD)/synth/$(TOP).v: $(BUILD)/eco2_synth.stamp
+	$(call run_stage,$(ECO2)/synth,DESIGN_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_SDC=constraints/durian_ssc.sdc \
+	  RTL_FILES="$(ECO2_RTL)" $(SYNTHESIS))
+
+STAMP_eco2_metal := flow/metal_eco.tcl flow/held_routing.tcl eco/$(ECO2)/metal.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl $(ROUTER_HOOKS) \
+  flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/rules/rules.tcl $(ECO1_BUILD)/patch/patch.odb
+$(BUILD)/eco2_metal.stamp: | $(BUILD)/rules/rules.tcl $(ECO1_BUILD)/patch/patch.odb
+
+$(ECO2_BUILD)/metal/metal.odb: $(BUILD)/eco2_metal.stamp
+	$(call run_stage,$(ECO2)/metal,METAL_FROM=$(ECO1_BUILD)/patch/patch.odb METAL_EDIT=eco/$(ECO2)/metal.tcl \
+	  METAL_OUT=$@ $(PNR) flow/metal_eco.tcl)
+	@grep -E '^(metal eco figures|nets not|antenna|router|timing)' $(ECO2_BUILD)/metal/metal.log
+
+STAMP_eco2_final := flow/gds_merge.py $(ECO2_BUILD)/metal/metal.odb
+$(BUILD)/eco2_final.stamp: | $(ECO2_BUILD)/metal/metal.odb
+
+$(ECO2_BUILD)/final/$(TOP).gds: $(BUILD)/eco2_final.stamp
+	$(call merge_gds,$(ECO2_BUILD)/metal/metal.def,$@,$(ECO2)/final)
+
+$(ECO2_BUILD)/final/$(TOP).png: $(ECO2_BUILD)/final/$(TOP).gds flow/picture.tcl
+	$(call draw_layout,$@,$(ECO2)/picture)
+
+# The metal change keeps every wire of the first change's layout but those of the nets it touched, the
+# trunk's above all.
+check-wires-eco2: $(ECO2_BUILD)/metal/metal.odb
+	@python3 flow/wire_compare.py --start $(ECO1_BUILD)/patch/patch.def --patched $(ECO2_BUILD)/metal/metal.def \
+	  --rerouted $(ECO2_BUILD)/metal/metal_nets.txt
 
 # The four rule counts on a final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
@@ -601,17 +672,17 @@ views-bad:
 # Builds the frozen design and every change, writes the hand-off views from the last one, runs the
 # project's own checks on each layout and then the sign-off command on every configuration, side by side.
 # Every step runs even after one fails, and the target fails if any did.
-CONFIGS      := $(TOP) $(TOP)_eco1
+CONFIGS      := $(TOP) $(TOP)_eco1 $(TOP)_eco2
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
-signoff: final eco1-final
+signoff: final eco1-final eco2-final
 	@status=0; \
-	for target in start-check eco1-check check-wires views check-floorplan sram-port1; do \
+	for target in start-check eco1-check check-wires check-wires-eco2 views check-floorplan sram-port1 sram-hold directed-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	for layout in $(LAYOUTS); do \
-	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck; do \
+	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck directed; do \
 	    echo "== $$target, layout $$layout"; \
 	    $(MAKE) --no-print-directory $$target LAYOUT=$$layout || status=1; \
 	  done; \
