@@ -34,7 +34,7 @@ DB_$(ECO2) := $(ECO2_BUILD)/metal/metal.odb
 LAYOUT_DB  := $(DB_$(LAYOUT))
 NETLIST_frozen  := $(BUILD)/start/$(TOP).v
 NETLIST_$(ECO1) := $(ECO1_BUILD)/patch/$(TOP).v
-NETLIST_$(ECO2) := $(ECO2_BUILD)/metal/$(TOP).v
+NETLIST_$(ECO2) := $(ECO2_BUILD)/metal/metal.v
 SYNTH_frozen    := $(BUILD)/synth
 SYNTH_$(ECO1)   := $(ECO1_BUILD)/synth
 SYNTH_$(ECO2)   := $(ECO2_BUILD)/synth
@@ -455,6 +455,15 @@ $(ECO2_BUILD)/final/$(TOP).gds: $(BUILD)/eco2_final.stamp
 $(ECO2_BUILD)/final/$(TOP).png: $(ECO2_BUILD)/final/$(TOP).gds flow/picture.tcl
 	$(call draw_layout,$@,$(ECO2)/picture)
 
+# The nets that the metal edit gives each write_gap flop must equal the inverse of its channel's write
+# accept in the first change's layout netlist, over every value of the cone's register inputs.
+.PHONY: gap-cone-check
+gap-cone-check: $(ECO1_BUILD)/patch/patch.odb
+	@mkdir -p $(ECO2_BUILD)
+	@python3 flow/gap_cone_check.py $(ECO1_BUILD)/patch/$(TOP).v \
+	  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib 0:_013392_ 1:_009864_ \
+	  > $(ECO2_BUILD)/gap_cone_check.log 2>&1; status=$$?; grep -E 'PASS|FAIL' $(ECO2_BUILD)/gap_cone_check.log; exit $$status
+
 # The metal change keeps every wire of the first change's layout but those of the nets it touched, the
 # trunk's above all.
 check-wires-eco2: $(ECO2_BUILD)/metal/metal.odb
@@ -678,7 +687,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff: final eco1-final eco2-final
 	@status=0; \
-	for target in start-check eco1-check check-wires check-wires-eco2 views check-floorplan sram-port1 sram-hold directed-fault; do \
+	for target in start-check eco1-check check-wires check-wires-eco2 gap-cone-check views check-floorplan sram-port1 sram-hold directed-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	for layout in $(LAYOUTS); do \

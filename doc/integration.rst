@@ -95,44 +95,108 @@ Physical
   the six SRAMs, where the macros' own met4 lies; the abstract check's log
   lists each closed span.
 
-Engineering change and spare cells
-----------------------------------
+Engineering changes and spare cells
+-----------------------------------
 
-Release 1.3 is release 1.2's routed layout with one functional change, the
-record spacing fix of ``burst_timing`` (``doc/spec.rst``, Changes after
-freeze), patched in. Every start cell keeps its place, and the clock tree,
-pins, outline and trunk wires are those of release 1.2.
+Release 1.2's design is frozen, and the tree holds it as it was released.
+Each later change is a folder of ``eco/`` with its RTL and test changes as
+patches, and its layout is a script on the database of the layout before
+it. Each layout has a sign-off configuration of its own, with the same
+locked limits and the modes, macros, ports, crossings and supply sources
+of ``signoff/common.toml``:
 
-* ``make start`` rebuilds release 1.2's final database from its commit
-  (51c5ed6) in ``build/start_tree`` with release 1.2's own Makefile, and
-  checks that its DEF has release 1.2's SHA-256 (``make start-check``). It
-  takes about 8 minutes on 15 cores.
-* ``make patch`` copies the fan-in cones of the four changed registers from
-  the new netlist into that database. A cone stops at a register, a port, a
-  macro pin, or a net of the start whose logic is proved equal to the
-  cone's net there (random signatures, then an SMT proof). The start gates
-  that then drive nothing are removed. The new cells take free sites near
-  the logic they connect, with the padding rule, where held wires leave
-  their pins and internal metal clear. Only the new nets and the nets whose
-  pins changed are routed again, with the trunk held as in the routing
-  stage and every other net held in place. It took 378 s on 15 cores for
-  release 1.3, 64 s of it without the spare cells.
-* ``make final`` merges the patched DEF into the GDS, and ``make
-  check-wires`` compares the routed wires of the start and the patched
-  DEFs net by net.
+=========================  ====================================  ===================================  =========
+configuration              layout                                folder of the final DEF and GDS      release
+=========================  ====================================  ===================================  =========
+``durian_ssc.toml``        frozen design (route-20)              ``build/flow/final``                 1.2
+``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``     1.3
+``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``        1.4
+=========================  ====================================  ===================================  =========
+
+The hand-off views are those of the last one, ``eco/02_valid_pause``.
+
+* ``make final`` builds the frozen design by the stages that built release
+  1.2, and ``make start-check`` checks that its DEF has release 1.2's
+  SHA-256.
+* ``make eco1-sources`` and ``make eco2-sources`` copy the sources to
+  ``build/eco/FOLDER`` and apply the patches of that change and of every
+  change before it. The copy's cases are generated again by its own
+  generator, and its ``design.json`` names the copy's files.
+* ``make eco1-final`` synthesizes the first change's copy and patches it
+  into the frozen design's database (``flow/patch.tcl``). It copies the
+  fan-in cones of the four changed registers from the new netlist. A cone
+  stops at a register, a port, a macro pin, or a net of the start whose
+  logic is proved equal to the cone's net there (random signatures, then an
+  SMT proof). The start gates that then drive nothing are removed. The new
+  cells take free sites near the logic they connect, with the padding rule,
+  where held wires leave their pins and internal metal clear. Only the new
+  nets and the nets whose pins changed are routed again, with the trunk
+  held as in the routing stage and every other net held in place. It took
+  383 s on 15 cores, and ``make eco1-check`` checks that the DEF is
+  release 1.3's.
+* ``make eco2-final`` runs the second change's edit,
+  ``eco/02_valid_pause/metal.tcl``, on the first change's database with
+  the metal-only stage (``flow/metal_eco.tcl``), and merges the GDS.
+* ``make check-wires`` and ``make check-wires-eco2`` compare each change's
+  routed wires with those of the layout before it, net by net.
 
 The spare cells stand in groups of seven on free sites spread over the
 logic area: a tie cell (``conb_1``), ``nand2_2``, ``nor2_2``, ``inv_4``,
 ``buf_4``, ``mux2_2`` and a scan flop ``sdfrtp_1``. Every input of a group,
 the flop's clock and reset included, is tied low by the group's tie cell on
 net ``spare_N_low``, and every output is open. The cells are named
-``spare_N_ROLE``, fixed, and marked don't-touch in the database. A
-metal-only change takes a spare cell near the logic it mends, cuts its
-input from the tie net, and wires its pins on the metal layers; the base
-layers stay those of this release. The spare flop is on no scan chain and no
-clock net until such a change puts it there. The 72 groups lie between x
-498 and 2,021 um and y 280 and 1,580 um, and the DEF gives each cell's
-place.
+``spare_N_ROLE``, fixed, and marked don't-touch in the database. The 72
+groups lie between x 498 and 2,021 um and y 280 and 1,580 um, and the DEF
+gives each cell's place. ``flow/spare_reach.py`` lists the groups within a
+radius of named logic. The second change needed none of them, because the
+logic it needed was already in the layout, and all 72 groups are free.
+
+The edit file of a metal-only change is Tcl and calls these procedures of
+the stage:
+
+=============================  ===============================================
+procedure                      effect
+=============================  ===============================================
+``take_spare TYPE NEAR``       the nearest free spare of the type (``nand``,
+                               ``nor``, ``inv``, ``buf``, ``mux``, ``flop``) to
+                               a cell or a point in um, its inputs taken off
+                               the tie net; returns the cell's name
+``new_net NAME``               a new net
+``connect CELL PIN NET``       an open pin onto a net
+``move_load CELL PIN NET``     a load pin from its net onto another
+``hook_flop CELL CLOCK ROOT``  a taken spare flop's ``CLK`` onto the nearest
+                               ungated leaf clock net of the clock, and
+                               ``RESET_B`` onto the nearest net of the reset
+                               tree from ``ROOT`` that resets registers of
+                               that clock
+=============================  ===============================================
+
+A spare is free while every input is on its tie net and every output is
+open, so the database itself tells which spares a change has used. A spare
+flop keeps ``SCD`` and ``SCE`` on the tie net, so it stays off the scan
+chains and captures ``D`` in shift as well. For the core reset, ``ROOT`` is
+the output of the core synchronizer's test-mode multiplexer (net
+``_009328_`` in patch-01).
+
+Only the touched nets are routed again: the new nets, the nets whose pins
+changed and the tie nets of the used spares. The trunk and every other net
+are held as in the patch stage. The stage stops with an error, and writes
+its database as ``*_failed.odb``, when
+
+* a cell differs from the input in name, master, place or status, fill,
+  ties and diodes included (compared after the edit and after routing),
+* an input of a used spare is left open, a touched net has more than one
+  driver, or a net's pins changed outside the procedures above,
+* a routed net does not reach every pin, the router's check finds a
+  violation, or the antenna check finds a net.
+
+Otherwise it writes the database, its DEF, netlist and SPEF (the flow's
+extraction rules), setup and hold reports at both corners, and a listing
+``*_nets.txt`` of the used spares, moved pins and routed nets. Note that the
+leaf clock net of a new spare flop is routed again whole, so the clock
+arrival of its other registers moves. In a trial on patch-01, a spare flop
+on a leaf of 16 registers 65 um away made them 18 to 19 ps later at the
+slow corner.
 
 Test
 ----

@@ -45,6 +45,15 @@ sample flagged as a gap, when the channel is disabled, when the FIFO is full
 (the ADC faster than half the core clock), during ``rst_core_n`` (as seen
 through its synchronizer in ``clk_adc``), and while ``rst_adc_n`` is low.
 
+The ADC delivers one sample at every ``clk_adc`` edge, so ``adcN_valid``
+must stay high in operation. An edge with ``adcN_valid`` low is a lost
+sample, and from release 1.4 on it flags the next stored sample as a gap as
+well, so the frame that holds the pause is invalid. Release 1.3 and earlier
+set no flag for a pause, and a frame with a pause of one to three cycles
+could go out valid with its position up to about 100 of 65,536 off. An
+interface that toggles ``adcN_valid`` at a lower sample rate is not
+supported.
+
 Position link
 -------------
 

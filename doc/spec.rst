@@ -72,8 +72,10 @@ A captured sample (``adcN_valid`` high at the edge) is written into the
 8-entry asynchronous FIFO (``sample_fifo``) with a gap flag. The write side
 drops a sample when the FIFO is full, when the channel is disabled, or while
 the core side's flush level is high, and then sets the gap flag of the next
-sample it writes. The first sample after ``rst_adc_n`` also carries the gap
-flag.
+sample it writes. An edge with ``adcN_valid`` low sets the flag too, because
+the ADC samples at every edge and a pause is lost tape (engineering change
+``02_valid_pause``). The first sample after ``rst_adc_n`` also carries the
+gap flag.
 
 The read side, on ``clk_core``, delivers at most one sample every second
 core cycle. The timing loop relies on this spacing (see below). The read
@@ -934,4 +936,17 @@ folder                   change and reason                     cells after synth
                          after the short frame and went out
                          valid (bench run ``short_frames``,
                          ``runs/bench-short-frames.rst``)
+``02_valid_pause``       every ``clk_adc`` edge without an      46,711 (7,268 flops)
+                         accepted sample flags the next
+                         stored sample as a gap,
+                         ``adcN_valid`` low included,
+                         because a pause of one to three
+                         ADC cycles inside a frame set no
+                         flag and the frame went out valid
+                         with its position up to 101 of
+                         65,536 off (directed run
+                         ``adc_valid_pause``,
+                         ``runs/directed-valid-pause.rst``);
+                         a metal-only change of release
+                         1.3's layout
 =======================  ====================================  ========================
