@@ -28,7 +28,7 @@ plusargs = [
 [frozen]
 start = "build/flow/01_record_spacing/final/durian_ssc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["via4", "met5"]
+layers = ["via3", "met4", "via4", "met5"]
 reason = "metal-only change of release 1.3's layout: the gap flag of each channel's sample FIFO takes the existing net that holds the inverse of the write accept, so only the two flops' data pins move and no cell is added, removed, moved or resized"
 
 # ECO TARGETS
