@@ -50,7 +50,7 @@ comma := ,
 export THREADS PDK_ROOT FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth synth-units rules floorplan pdn scan place check-floorplan timing rule-report early equiv ci FORCE
+.PHONY: synth synth-units rules floorplan pdn scan place check-floorplan timing rule-report early equiv ci ci-quick FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
@@ -182,12 +182,27 @@ endef
 
 QUICK := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
+# The quick checks of the three configurations run side by side, each with its own folder and log.
+ci-quick: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml --only $(QUICK) -j 5 --out build/signoff/ci-$$config \
+	    > build/signoff/ci-$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(CONFIGS); do \
+	  cat build/signoff/ci-$$config.log; \
+	  tail -n 1 build/signoff/ci-$$config.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' || status=1; \
+	done; \
+	exit $$status
+
 ci:
 	python3 -m pytest -q tests
-	$(call signoff_verdict,signoff run signoff/$(TOP).toml --only $(QUICK) -j 8 --out build/signoff/ci-bench,ci-bench)
-	$(MAKE) eco1-sources
+	$(MAKE) eco1-sources eco2-sources
 	python3 -m pytest -q $(ECO1_SRC)/tests
-	$(call signoff_verdict,signoff run signoff/$(TOP)_eco1.toml --only $(QUICK) -j 8 --out build/signoff/ci-bench-eco1,ci-bench-eco1)
+	python3 -m pytest -q $(ECO2_SRC)/tests
+	$(MAKE) ci-quick
 	$(MAKE) place THREADS=8
 	$(MAKE) check-floorplan
 	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
