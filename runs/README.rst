@@ -261,6 +261,16 @@ are estimated from placement.
      - 0
      - 46,593
      - 47%
+   * - `metal-01 <metal-01.rst>`_
+     - 101a88e
+     - GDS, metal-only change of patch-01
+     - +0.262
+     - 0
+     - +0.101 (fast)
+     - not noted
+     - 0
+     - 46,711
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -272,6 +282,12 @@ sign-off runs in `signoff-01 <signoff-01.rst>`_,
 `signoff-08 <signoff-08.rst>`_ and `signoff-09 <signoff-09.rst>`_. The release runs of release 1.0 are in
 `release-1.0 <release-1.0.rst>`_, those of release 1.1 in
 `release-1.1 <release-1.1.rst>`_, those of release 1.2 in
-`release-1.2 <release-1.2.rst>`_, and those of release 1.3 in
-`release-1.3 <release-1.3.rst>`_. The bench runs of the short-frame cases on the
-release 1.2 RTL are in `bench-short-frames <bench-short-frames.rst>`_.
+`release-1.2 <release-1.2.rst>`_, those of release 1.3 in
+`release-1.3 <release-1.3.rst>`_, and those of release 1.4 in
+`release-1.4 <release-1.4.rst>`_. The bench runs of the short-frame cases on the
+release 1.2 RTL are in `bench-short-frames <bench-short-frames.rst>`_. The
+rebuild of release 1.3 as an engineering change is in
+`eco-01-rebuild <eco-01-rebuild.rst>`_, the open faults counted against the
+spare cells in `eco-candidates <eco-candidates.rst>`_, the valid-pause run in
+`directed-valid-pause <directed-valid-pause.rst>`_, and the sign-off runs of
+the three configurations in `signoff-10 <signoff-10.rst>`_.

@@ -1,7 +1,7 @@
 metal-01: the valid-pause change on the metal layers
 ====================================================
 
-Layout of the engineering change ``eco/02_valid_pause`` (release 1.4): a
+Layout of the engineering change ``eco/02_valid_pause`` (release 1.4), built on commit 101a88e: a
 metal-only change of release 1.3's routed layout (patch-01), made by
 ``flow/metal_eco.tcl`` with the edit ``eco/02_valid_pause/metal.tcl``, at 8
 threads in 55 s.

@@ -29,3 +29,18 @@ durian_ssc_eco1,setup_slack_ns,0.461924
 durian_ssc_eco1,synth_cells,46587
 durian_ssc_eco1,timed_endpoints,45572
 durian_ssc_eco1,wire_length_um,2.60298e+06
+durian_ssc_eco2,bench_cycles,54800
+durian_ssc_eco2,bench_samples_per_kcycle,500
+durian_ssc_eco2,cell_area_um2,569088
+durian_ssc_eco2,core_area_um2,4.51039e+06
+durian_ssc_eco2,die_area_um2,4.60257e+06
+durian_ssc_eco2,excepted_endpoints,11708
+durian_ssc_eco2,exceptions,12
+durian_ssc_eco2,hold_slack_ns,0.09427
+durian_ssc_eco2,max_delays_ns,12.5
+durian_ssc_eco2,period_ns,12.5
+durian_ssc_eco2,power_mw,93.8633
+durian_ssc_eco2,setup_slack_ns,0.461924
+durian_ssc_eco2,synth_cells,46705
+durian_ssc_eco2,timed_endpoints,45572
+durian_ssc_eco2,wire_length_um,2.60298e+06
