@@ -700,7 +700,7 @@ CONFIGS      := $(TOP) $(TOP)_eco1 $(TOP)_eco2
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
-signoff: final eco1-final eco2-final
+signoff: final eco1-final eco2-final eco1-synth eco2-synth
 	@status=0; \
 	for target in start-check eco1-check check-wires check-wires-eco2 gap-cone-check views check-floorplan sram-port1 sram-hold directed-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
