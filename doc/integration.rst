@@ -12,8 +12,14 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other, and every crossing between
-them goes through the block's own synchronizers, so the top needs no timing
-relation between them.
+them goes through the block's own synchronizers, so their phases are free.
+Their rates are bound, though. ``clk_adc`` must not run faster than half of
+``clk_core``, because the FIFO delivers at most one sample every second core
+cycle (``doc/spec.rst``, section Throughput). With an ADC clock 100 ppm fast
+the FIFO drops a sample about every 250 us and flags the next one as a gap,
+so each drop invalidates a frame. Both clocks must therefore come from one
+reference, or ``clk_core`` must run fast of twice the ADC clock by at least
+the two oscillators' combined tolerance.
 
 =============  ========  ==========================================  ============================
 clock          period    entry                                       insertion, ss / tt / ff
@@ -218,15 +224,23 @@ on ``clk_reg``. Shift runs every clock at 50 ns with ``scan_en`` and
 Known weaknesses
 ----------------
 
-These affect the servo controller and are listed with their figures in the
-README.
+These affect the servo controller, and the README lists them among its open
+items.
 
-* The timing loop acquires from a speed error of about 1% at the reset loop
-  gains (up to about 25 frames). A larger speed step or ramp is not followed.
-  Frames are then marked invalid by the spacing check and the lock falls,
-  but the loop does not acquire again by itself, so the controller must
-  disable and re-enable the channel, or raise the loop gains, after a speed
-  change beyond that range.
+* The timing loop acquires from a speed error of about 0.2% at the reset
+  loop gains, with five valid frames in a row within 1 to 20 frames. From
+  0.5% or 1% it gives no valid frame within 40 frames, because the spacing
+  lies outside its window in every frame, or the loop slips and the lock
+  clears. These figures are at step 2.0, on the specification's PR4 dibit
+  and on the Lorentzian dibits of run model-01 (PW50 1.5 grid samples, 300
+  LSB, 2 LSB rms noise), where the design and the reference model agree.
+* A larger speed step or ramp is not followed. Frames are then marked
+  invalid by the spacing check and the lock falls, but the loop does not
+  acquire again by itself. A disable and re-enable does not help, because
+  it only stops the datapath clock and the loops keep their state, nor do
+  loop gains raised up to 16-fold. The controller must write ``STEP`` for
+  the new nominal speed. After a 3% step that write gave 28 to 30 valid
+  frames of about 30.
 * A loop phase correction between bursts enters the position, up to 34 of
   65,536 for half a grid sample.
 * A single slipped grid sample that the rounding of the stripe indices

@@ -105,8 +105,8 @@ frame's first stripe, or the number of grid samples that it spans, lies
 outside its window in the specification (``doc/spec.rst``, section Burst
 timing), as when the loop slips grid samples in a speed change. The record
 of an otherwise valid frame is therefore made only after the next frame's
-first stripe, or as invalid once it has waited 16,383 core cycles. That
-stripe is the first one detected after the boundary that closes the frame,
+first stripe, or as invalid once it has waited 16,383 enabled core cycles.
+That stripe is the first one detected after the boundary that closes the frame,
 and it alone judges the record. A later frame cannot change it, even when
 the next frame is a short one (a replayed burst, say) that closes before
 the record leaves. Three frames in a row whose length lies outside its window
@@ -151,8 +151,8 @@ addr     name            access  reset         contents
 0x001    ``CONFIG``      RW      0             bit 0 reader 0 enable, bit 1 reader 1 enable
 0x002    ``STATUS``      RO                    bit 0 reader 0 lock, bit 1 reader 1 lock
 0x003    ``SCRATCH``     RW      0             32 bits, no function
-0x004    ``LINK_DROP0``  RC      0             records of reader 0 dropped at the queue (16 bits, saturating); a write clears it
-0x005    ``LINK_DROP1``  RC      0             the same for reader 1
+0x004    ``LINK_DROP0``  RO/WC   0             records of reader 0 dropped at the queue (16 bits, saturating), cleared by any write
+0x005    ``LINK_DROP1``  RO/WC   0             the same for reader 1
 =======  ==============  ======  ============  ========================================
 
 Channel registers, at 0x040 for reader 0 and 0x080 for reader 1, plus:
@@ -164,7 +164,7 @@ offset   name               access  reset         contents
 0x01     ``OFFSET``         RW      0             12-bit signed offset used when dc_mode is 1
 0x02     ``GAIN``           RW      32            8-bit unsigned gain, 1.0 = 32
 0x03     ``DC_SHIFT``       RW      8             4 bits, DC tracker time constant (0 holds it)
-0x04     ``STEP``           RW      0x4000_0000   nominal NCO step, 29 fractional bits (2.0)
+0x04     ``STEP``           RW      0x4000_0000   nominal NCO step, unsigned, 29 fractional bits (2.0)
 0x05     ``LOOP_GAIN``      RW      0x0811        bits 4:0 KP, bits 12:8 KI
 0x06     ``SLICE_THR``      RW      90            11 bits, phase-detector slicer threshold
 0x07     ``LOCK_THR``       RW      192           13 bits, lock error threshold
@@ -197,7 +197,7 @@ Where requests meet on one address or resource, the outcome is as follows.
   until freeze is cleared.
 * Link queue full: the new record is dropped and counted, and the next record
   to enter that queue carries the overflow flag. The history still receives
-  every record.
+  every record, with the overflow bit clear.
 * A register write during a frame takes effect at the next sample that the
   unit processes after the write is carried out, so its effect on the frame
   in progress depends on timing. A tap write while ``adapt_enable`` is set

@@ -143,14 +143,17 @@ samples) into ``s[k] = +1`` if ``y >= SLICE_THR``, ``-1`` if
     e[k]  = y[k] * s[k-1] - y[k-1] * s[k]
     valid = s[k] != 0 or s[k-1] != 0
 
-The loop filter then updates, for the input sample ``n`` that produced grid
-sample ``k``, if ``valid`` and ``loop_enable``::
+The loop filter updates once for every input sample ``n``. If
+``loop_enable`` is set and ``n`` produced grid sample ``k`` with ``valid``::
 
     I[n] = sat_32(I[n-1] + (e << KI))
     K[n] = clamp(e << KP, -2^27, 2^27)
 
-and otherwise ``I[n] = I[n-1]`` and ``K[n] = 0``. Clearing ``loop_enable``
-also clears ``I``. ``KP`` and ``KI`` are shifts from ``LOOP_GAIN``.
+If ``loop_enable`` is set and ``n`` gave no valid error, ``I[n] = I[n-1]``
+and ``K[n] = 0``. While ``loop_enable`` is 0, ``I[n] = 0`` and ``K[n] = 0``
+for every input sample, so clearing and setting it with no sample processed
+between leaves ``I`` as it was. ``KP`` and ``KI`` are shifts from
+``LOOP_GAIN``.
 
 The lock detector keeps a score (0 to 63, reset 0). For each valid error, the
 score rises by 1 if ``|e| < LOCK_THR`` and falls by 4 (not below 0)
@@ -197,14 +200,16 @@ by half an LSB per sample. Samples and errors before
 the reset count as 0.
 
 Adaptation hold. A grid sample is a fault if it carries the gap flag, if its
-lock flag is clear, or if its decision and the one before are both nonzero.
-A fault holds the taps for the next 255 samples::
+lock flag is clear, or if it and the sample before both exceed half the
+level in magnitude. For every level from 1 up, that is two nonzero
+decisions in a row. A fault holds the taps for the next 255 samples::
 
-    fault[m] = gap[m] or not lock[m] or (a[m] != 0 and a[m-1] != 0)
+    fault[m] = gap[m] or not lock[m]
+               or (|z[m]| > (EQ_LEVEL >> 1) and |z[m-1]| > (EQ_LEVEL >> 1))
     hold[m]  = fault[m] ? 255 : max(hold[m-1] - 1, 0)
 
 The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
-before the reset count as faults, with ``a = 0``.
+before the reset count as faults, with ``z = 0``.
 
 The hold exists because a decision-directed update is only as good as its
 decisions. After a gap or a phase jump the loop can stay for thousands of
@@ -291,7 +296,8 @@ into records. Stripe indices are detector indices (equal to grid indices).
   stripes (A0 to A4, B0 to B4, C0 to C3, D0 to D3).
 
 A frame ``f`` runs from ``F[f]`` to ``F[f+1]``, and its sequence number is
-the count of boundaries before ``F[f]``, modulo 2^12 (the first frame is 0).
+the count of boundaries before its opening boundary, modulo 2^12 (the first
+frame is 0).
 The frame is invalid if its format is not correct, or if any of its samples
 ``m`` in ``[F[f], F[f+1])`` has the lock flag clear or the gap flag set, or
 if the spacing ``S = A0[f+1] - A0[f]`` from its first stripe to the next
@@ -332,9 +338,10 @@ later. Nothing detected after ``A0[f+1]`` changes it. In particular, when
 frame ``f+1`` is shorter than the record job, so that its own closing
 boundary and the first stripe after it come while the record of frame
 ``f`` is still being made, the record still uses ``A0[f+1]``. Frame
-``f+1`` itself is then invalid by its length, and its record follows. A record that has waited 16,383 core cycles while the
-channel is enabled is made invalid, so that a reader whose samples stop
-still reports the last frame that it closed.
+``f+1`` itself is then invalid by its length, and its record follows. A
+record that has waited 16,383 enabled core cycles from the start of its
+job's last division (the position) is made invalid, so that a reader whose
+samples stop still reports the last frame that it closed.
 
 The window passes a single slip that the index rounding hides. The model
 gives these frames, with the velocity of the record and of the tape:
@@ -449,12 +456,15 @@ Frame buffer
 Each channel has two 512x32 SRAMs used as ping-pong frame stores. Equalized
 samples are packed two to a word, sample ``2w`` in bits [15:0] and ``2w+1``
 in bits [31:16] of word ``w``, and a word is written once its second sample
-arrives (at most every other cycle). At each frame start ``F`` the writer
-moves to the other SRAM and sets its tag to the new frame's sequence number.
-If the freeze bit is set at a frame start, that frame and the following ones
-are not stored, and both SRAMs keep their contents and tags. Storage resumes
-at the first frame start after freeze is cleared. A frame longer than 1024
-samples stops being stored at 1024.
+arrives (at most every other cycle). At each frame start ``F`` that it
+stores, the writer moves to the other SRAM and sets its tag to the new
+frame's sequence number. The first frame stored after a core reset goes to
+SRAM 0 (windows 0x400 and 0x800). If the freeze bit is set at a frame start,
+that frame and the following ones are not stored, and both SRAMs keep their
+contents and tags. Storage resumes at the first frame start after freeze is
+cleared. The first frame stored after freeze therefore goes to the SRAM
+that does not hold the last stored frame. A frame longer than 1024 samples
+stops being stored at 1024.
 
 Port 0 of each SRAM serves, in priority order, the frame write, a register
 port read, and the rereading of ``burst_timing``. Read data arrives after the
@@ -469,18 +479,22 @@ frame record that completed it. Every record is written into the channel's
 256x32 history ring (two words a record, 128 records) and offered to the link
 queue. Formats are in the interface document.
 
-Each channel's link queue holds 4 records. When it is full, the new record is
-dropped, counted in ``LINK_DROPn``, and the next record that enters the
-queue carries the overflow flag. The link takes records from the two queues
+Each channel's link queue holds 4 records besides the one held on
+``pos_data``. When it is full, the new record is dropped, counted in
+``LINK_DROPn``, and the next record that enters the queue carries the
+overflow flag. The link takes records from the two queues
 round-robin and holds each on ``pos_data`` until it is taken.
 
 Throughput
 ----------
 
-Every unit can take a new sample in every core cycle, twice the nominal
-rate, so the FIFO stays nearly empty and no sample is dropped while the ADC
-clock is at most half the core clock. The bench measures accepted samples
-per channel per 1000 core cycles over at least 40,000 cycles (at least 499).
+The FIFO read side delivers at most one sample every second core cycle
+(section Capture and FIFO), which is exactly the nominal rate. An ADC clock
+faster than half the core clock therefore fills the FIFO, and from then on
+the write side drops a sample, and flags the next one as a gap, each time
+the ADC gains one more sample on the read side. The bench measures accepted
+samples per channel per 1000 core cycles over at least 40,000 cycles (at
+least 499).
 
 Clocks, resets and modes
 ------------------------
