@@ -13,3 +13,7 @@ XCHECK = $(SIMULATOR) --top reset_x_tb --seed 1
 # DIRECTED HAZARD RUNS
 # The RTL with white-box checks, one simulation a test.
 DIRECTED = $(SIMULATOR) --top directed_tb --seed 1
+
+# BENCH RUN
+# One run of the bench outside the sign-off command, to show a case failing on an earlier RTL.
+BENCH = $(SIMULATOR) --top durian_ssc_tb --seed 1
