@@ -21,12 +21,27 @@ module directed_tb;
   localparam int RECORD_WAIT       = 12000;  // core cycles, about five frames
   localparam int FIRST_RECORDS     = 3;
 
+  // DISABLE STROBE RUN
+  localparam int STROBE_ROUNDS      = 2;      // each reader meets every anchor and offset this often
+  localparam int STROBE_SETTLE      = 6000;   // core cycles after a re-enable, more than a frame at step 2.0
+  localparam int LOCK_WAIT          = 40000;  // core cycles
+
+  // A disable shorter than this may not reach the FIFO's write side, which then leaves no pause after the
+  // re-enable in which the conditioner drains.
+  localparam int STROBE_SHORTEST    = 12;     // core cycles
+
+  // RESET RACE RUNS
+  // A testbench-only delay on one sampled path, longer than the reset is placed ahead of the edge.
+  localparam real PATH_DELAY = 0.3;         // ns
+  localparam int  RACE_HOLD_CYCLES = 3;     // clk_reg cycles of each reset
+
   // CORE RESET RUN
   localparam real SWEEP_END   = 250.0;      // ns from the request
   localparam int  SWEEPS      = 2;
   localparam int  RESUME_WAIT = 40000;      // core cycles until frame writes resume
   localparam int  LOWEST_WORD = 48;
   localparam int  AIMED_TRIES = 40;         // reads a held read may take, on average
+  localparam int  AIM_SPREAD  = 8;          // most core cycles before an aimed read is raised again
 
   // REGISTER RESET RUN
   localparam real WRITE_SWEEP_END = 140.0;  // ns from the request, three and a half clk_reg periods
@@ -143,7 +158,7 @@ module directed_tb;
     int total;
     if (finished) return;
     finished = 1;
-    total = errors + monitor0.errors + monitor1.errors;
+    total = errors + monitor0.errors + monitor1.errors + strobes0.errors + strobes1.errors;
     figure("core_cycles", core_cycle);
     if (total == 0) $display("DIRECTED PASS %s", test_name);
     else $display("DIRECTED FAIL %s (%0d errors)", test_name, total);
@@ -376,6 +391,37 @@ module directed_tb;
 
 `undef CHANNEL_MONITOR
 
+  bit strobe_checks = 0;
+
+`define STROBE_MONITOR(NAME, NUMBER, PATH) \
+  strobe_account_monitor #(.CHANNEL (NUMBER)) NAME ( \
+    .clk             (clk_core), \
+    .checking        (strobe_checks), \
+    .conditioner_clk (PATH.u_input_conditioner.u_clock_gate.gated_clk), \
+    .loop_clk        (PATH.u_timing_loop.u_nco.u_clock_gate.gated_clk), \
+    .detector_clk    (PATH.u_ml_detector.u_clock_gate.gated_clk), \
+    .smp_valid       (PATH.smp_valid), \
+    .smp_data        (PATH.smp_data), \
+    .cond_valid      (PATH.cond_valid), \
+    .cond_data       (PATH.cond_data), \
+    .dc_estimate     (PATH.u_input_conditioner.dc_estimate), \
+    .dc_mode         (PATH.cfg_dc_mode), \
+    .offset          (PATH.cfg_offset), \
+    .gain            (PATH.cfg_gain), \
+    .dc_shift        (PATH.cfg_dc_shift), \
+    .eq_valid        (PATH.eq_valid), \
+    .eq_index        (PATH.eq_index), \
+    .eq_sample       (PATH.eq_sample), \
+    .det_bit         (PATH.det_bit), \
+    .det_index       (PATH.det_index), \
+    .eq_level        (PATH.cfg_eq_level) \
+  );
+
+  `STROBE_MONITOR(strobes0, 0, dut.u_channel0)
+  `STROBE_MONITOR(strobes1, 1, dut.u_channel1)
+
+`undef STROBE_MONITOR
+
   function automatic string kind_name(int kind);
     case (kind)
       0: return "eq_valid";
@@ -549,6 +595,7 @@ module directed_tb;
   bit pending_last = 0;
   int aimed_trials = 0;
   int aimed_retries = 0;
+  int aimed_words_picked = 0;
 
   always @(posedge clk_core) begin
     if (dut.u_channel0.u_frame_buffer.register_pending && !pending_last) reads_held++;
@@ -569,15 +616,9 @@ module directed_tb;
     end
   endtask
 
-  // With aimed set, the reset falls the given delay after the edge at which the read is held behind a
-  // write. A read that is not held completes as an ordinary read and the trial is tried again.
-  task automatic frame_read_trial(real delay, bit aimed = 0);
-    int          word, buffer, hold;
-    logic [11:0] address;
-    logic [31:0] first_read, trial_read, second_read;
-    bit          pending, in_buffer;
-
-    // a word of the buffer being written, already written in this frame
+  // A word of the buffer being written, already written in this frame, and its value.
+  task automatic pick_frame_word(output int buffer, output int word, output logic [11:0] address,
+                                 output logic [31:0] first_read);
     wait_frame_writes(LOWEST_WORD);
     buffer = int'(dut.u_channel0.u_frame_buffer.frame_ram);
     word = int'(dut.u_channel0.u_frame_buffer.frame_count[9:1]) - rand_range(8, 40);
@@ -586,6 +627,22 @@ module directed_tb;
 
     // another word in between, so that stale read data cannot pass for the right word
     expect_reg(A_ID, ID_VALUE, "ID before the trial");
+  endtask
+
+  function automatic bit writing_buffer(int buffer);
+    return dut.u_channel0.u_frame_buffer.frame_open && dut.u_channel0.u_frame_buffer.frame_stored &&
+           !dut.u_channel0.u_frame_buffer.frame_count[10] && int'(dut.u_channel0.u_frame_buffer.frame_ram) == buffer;
+  endfunction
+
+  // With aimed set, the reset falls the given delay after the edge at which the read is held behind a
+  // write. A read that is not held completes as an ordinary read and the trial is tried again.
+  task automatic frame_read_trial(real delay, bit aimed = 0);
+    int          word, buffer, hold;
+    logic [11:0] address;
+    logic [31:0] first_read, trial_read, second_read;
+    bit          pending, in_buffer;
+
+    pick_frame_word(buffer, word, address, first_read);
     trial_note = $sformatf("rst_core_n %0.1f ns after the request%s", delay, aimed ? " is held" : "");
     @(negedge clk_reg);
     raise_request(0, address, 0);
@@ -600,6 +657,17 @@ module directed_tb;
             fail($sformatf("reads of reader 0's frame buffer are not held behind writes (%0d tries)", aimed_retries));
             finish_run();
           end
+
+          // A read is held only behind a write to its own SRAM, and the next frame in that SRAM writes the
+          // word again. Once the writer has left the word's SRAM, a new word is picked in the frame being written.
+          if (!writing_buffer(buffer)) begin
+            pick_frame_word(buffer, word, address, first_read);
+            aimed_words_picked++;
+          end
+
+          // A retry raised at a fixed phase after the acknowledge can miss the write cycles every time, so
+          // it waits a random number of core cycles first.
+          repeat (rand_range(1, AIM_SPREAD)) @(posedge clk_core);
           @(negedge clk_reg);
           raise_request(0, address, 0);
         end
@@ -660,6 +728,7 @@ module directed_tb;
     figure("reads_held_behind_write", reads_held);
     figure("aimed_trials", aimed_trials);
     figure("aimed_reads_not_held", aimed_retries);
+    figure("aimed_words_picked_again", aimed_words_picked);
     figure("requests", requests_seen);
     figure("acknowledges", acknowledges_seen);
     if (requests_seen != acknowledges_seen)
@@ -1275,6 +1344,415 @@ module directed_tb;
     figure("lock_bit_errors", lock_bit_errors);
   endtask
 
+  // RUN 7: STROBES AROUND A DISABLE
+  // A reader is disabled in each phase of the grid-sample cadence, counted from the edge at which the
+  // equalizer's gated clock loads a grid sample and from the edge at which the conditioner's level stage
+  // loads an input sample. Once the units have drained after the re-enable, the DC estimate must hold
+  // exactly the samples that reached the timing loop, every equalized sample must have reached the
+  // detector, and every decision must match the trellis of the equalized samples.
+  int strobe_trials = 0;
+
+  function automatic int anchor_cycle(int reader, int anchor);
+    if (reader == 0) return anchor == 0 ? strobes0.equalizer_load_cycle : strobes0.level_load_cycle;
+    return anchor == 0 ? strobes1.equalizer_load_cycle : strobes1.level_load_cycle;
+  endfunction
+
+  function automatic int strobe_cycle(int reader);
+    return reader == 0 ? strobes0.cycles : strobes1.cycles;
+  endfunction
+
+  function automatic int drained_checks(int reader, int kind);
+    if (reader == 0) return kind == 0 ? strobes0.detector_checks : strobes0.conditioner_checks;
+    return kind == 0 ? strobes1.detector_checks : strobes1.conditioner_checks;
+  endfunction
+
+  task automatic wait_loop_lock(int reader);
+    int waited = 0;
+    while (loop_lock(reader) !== 1'b1) begin
+      @(posedge clk_core);
+      if (++waited > LOCK_WAIT) begin
+        fail($sformatf("reader %0d did not lock in %0d core cycles", reader, LOCK_WAIT));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic strobe_trial(int reader, int anchor, int offset, int length);
+    int    waited = 0;
+    int    detector_before = drained_checks(reader, 0);
+    int    conditioner_before = drained_checks(reader, 1);
+    int    errors_before = reader == 0 ? strobes0.errors : strobes1.errors;
+    string what = $sformatf("%s load, offset %0d, %0d cycles", anchor == 0 ? "equalizer" : "level stage", offset, length);
+
+    wait_loop_lock(reader);
+
+    // the anchor edge, seen once the monitor has looked at it
+    forever begin
+      @(posedge clk_core);
+      #1.5;
+      if (anchor_cycle(reader, anchor) == strobe_cycle(reader)) break;
+      if (++waited > EVENT_WAIT) begin
+        fail($sformatf("reader %0d: no %s load in %0d core cycles", reader, anchor == 0 ? "equalizer" : "level stage",
+                       EVENT_WAIT));
+        return;
+      end
+    end
+
+    // Forcing the flop 2 ns after an edge acts as if it had been written at that edge.
+    #0.5;
+    repeat (offset) begin
+      @(posedge clk_core);
+      #2;
+    end
+    enable_forced = dut.u_register_file.channel_enable;
+    enable_forced[reader] = 1'b0;
+    force dut.u_register_file.channel_enable = enable_forced;
+    repeat (length) @(posedge clk_core);
+
+    #2;
+    enable_forced[reader] = 1'b1;
+    #0.1;
+    release dut.u_register_file.channel_enable;
+    #0.1;
+    if (dut.u_register_file.channel_enable !== 2'b11)
+      fail($sformatf("channel_enable is %b after the release", dut.u_register_file.channel_enable));
+
+    repeat (STROBE_SETTLE) @(posedge clk_core);
+    strobe_trials++;
+    $display("NOTE strobe trial reader %0d: %s, %0d mismatches", reader, what,
+             (reader == 0 ? strobes0.errors : strobes1.errors) - errors_before);
+    if (drained_checks(reader, 0) == detector_before)
+      fail($sformatf("reader %0d: the detector never drained after the re-enable (%s)", reader, what));
+    if (drained_checks(reader, 1) == conditioner_before)
+      fail($sformatf("reader %0d: the conditioner never drained after the re-enable (%s)", reader, what));
+    wait_record_after(reader, what);
+  endtask
+
+  task automatic run_disable_strobe();
+    apply_config();
+    disable_checks = 1;
+    strobe_checks = 1;
+    while (monitor0.records_made < FIRST_RECORDS || monitor1.records_made < FIRST_RECORDS) begin
+      @(posedge clk_core);
+      if (core_cycle > 10 * RECORD_WAIT) begin
+        fail("the readers made no records before the trials");
+        finish_run();
+      end
+    end
+
+    for (int round = 0; round < STROBE_ROUNDS; round++)
+      for (int reader = 0; reader < 2; reader++)
+        for (int anchor = 0; anchor < 2; anchor++)
+          for (int offset = 0; offset < (anchor == 0 ? 4 : 2); offset++)
+            strobe_trial(reader, anchor, offset, rand_range(STROBE_SHORTEST, 40));
+
+    repeat (100) @(posedge clk_core);
+    monitor0.final_check();
+    monitor1.final_check();
+    figure("strobe_trials", strobe_trials);
+    figure("stimulus_passes", stimulus_passes);
+    monitor0.report();
+    monitor1.report();
+    strobes0.report();
+    strobes1.report();
+    if (strobes0.decisions_checked == 0 || strobes1.decisions_checked == 0) fail("no detector decision was checked");
+  endtask
+
+  // RUN 8: REGISTER-PORT RESET AS THE REGISTER FILE SAMPLES THE REQUEST
+  // rst_reg_n clears the bridge's acc_req asynchronously. A copy of the register file's acc_req delayed by
+  // PATH_DELAY stands for the longer of its sampled paths. At an edge where the copy still holds the request
+  // and the signal itself has already fallen, the flop at the end of that path takes what the request would
+  // have given it: acc_busy for a channel address, bit 0 of channel_enable for a CONFIG write. The copy
+  // follows the sampled signal itself, so a request that changes only at clock edges leaves it idle.
+  logic acc_req_delayed = 0;
+  bit   request_race_on = 0;
+  int   request_races = 0, request_trials = 0, request_aimed = 0;
+
+  always @(dut.u_register_file.acc_req) acc_req_delayed <= #(PATH_DELAY) dut.u_register_file.acc_req;
+
+  function automatic bit channel_address(logic [11:0] addr);
+    return (addr >= 12'h040 && addr < 12'h0C0) || (addr >= 12'h400 && addr < 12'hE00);
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic        write;
+    if (request_race_on && acc_req_delayed === 1'b1 && dut.u_register_file.acc_req === 1'b0) begin
+      addr = dut.u_register_file.acc_addr;
+      wdata = dut.u_register_file.acc_wdata;
+      write = dut.u_register_file.acc_write;
+      request_races++;
+      #0.05;
+      if (channel_address(addr)) begin
+        force dut.u_register_file.acc_busy = 1'b1;
+        #0.01;
+        release dut.u_register_file.acc_busy;
+      end else if (write && addr == A_CONFIG) begin
+        force dut.u_register_file.channel_enable = {dut.u_register_file.channel_enable[1], wdata[0]};
+        #0.01;
+        release dut.u_register_file.channel_enable;
+      end
+      $display("NOTE request race at the edge before %t, address %h: %s", $realtime, addr,
+               channel_address(addr) ? "acc_busy took the request" : "bit 0 of channel_enable took the write");
+    end
+  end
+
+  task automatic wait_register_file(string signal);
+    int waited = 0;
+    forever begin
+      @(posedge clk_core);
+      #0.1;
+      if (signal == "acc_req" ? dut.u_register_file.acc_req === 1'b1 : dut.u_register_file.acc_done === 1'b1) break;
+      if (++waited > 4 * ACK_TIMEOUT) begin
+        fail($sformatf("register_file never showed %s", signal));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic request_race_trial(logic [11:0] addr, real lead, logic [31:0] old_written, logic [31:0] new_written);
+    int          target = field_index(addr);
+    logic [31:0] old_value = field_read(fields[target], old_written);
+    logic [31:0] new_value = field_read(fields[target], new_written);
+    string       what = $sformatf("write %h to %h, rst_reg_n %0.2f ns before the edge that samples acc_req", new_written,
+                                  addr, lead);
+
+    write_reg(addr, old_written);
+    shadow[target] = old_value;
+
+    @(negedge clk_reg);
+    raise_request(1, addr, new_written);
+    trial_note = what;
+    wait_register_file("acc_req");
+    #(CORE_PERIOD - 0.1 - lead);
+    request_aimed += int'(dut.u_register_file.acc_req === 1'b1);
+    rst_reg_n = 0;
+    #1;
+    reg_req = 0;
+    #(REG_PERIOD * RACE_HOLD_CYCLES);
+    rst_reg_n = 1;
+    repeat (3) @(posedge clk_reg);
+
+    request_trials++;
+    check_registers(target, old_value, new_value, what);
+    trial_note = "";
+  endtask
+
+  task automatic run_reg_reset_race();
+    real         leads [7] = '{0.05, 0.1, 0.2, 0.25, 0.5, 1.0, 6.0};
+    logic [31:0] data;
+    build_fields();
+
+    // a distinct value in every RW register, both readers disabled
+    foreach (fields[i]) begin
+      data = fields[i].addr == A_CONFIG ? 32'h0 : 32'h2468_ACE1 * (i + 3);
+      write_reg(fields[i].addr, data);
+      shadow[i] = field_read(fields[i], data);
+    end
+
+    request_race_on = 1;
+    foreach (leads[l]) begin
+      request_race_trial(A_CONFIG, leads[l], 32'h2, 32'h1);
+      request_race_trial(A_CONFIG, leads[l], 32'h1, 32'h2);
+      request_race_trial(ch_addr(0, O_STEP), leads[l], rand32() | 32'h1, rand32() & ~32'h1);
+    end
+    request_race_on = 0;
+
+    // the port still takes writes and reads
+    write_reg(A_SCRATCH, 32'h5A5A_0F0F);
+    expect_reg(A_SCRATCH, 32'h5A5A_0F0F, "SCRATCH after the trials");
+    expect_reg(A_ID, ID_VALUE, "ID after the trials");
+
+    figure("trials", request_trials);
+    figure("reset_with_request_before_the_edge", request_aimed);
+    figure("edges_where_the_delayed_path_differed", request_races);
+    figure("writes_done", writes_done);
+    figure("writes_not_done", writes_not_done);
+    if (request_aimed < request_trials) fail($sformatf("%0d of %0d resets fell with acc_req low", request_trials - request_aimed,
+                                                     request_trials));
+  endtask
+
+  // RUN 9: CORE RESET AS THE BRIDGE SAMPLES THE ACKNOWLEDGE
+  // rst_core_n clears register_file's acc_done and acc_rdata asynchronously. The bridge's acc_done input
+  // takes a copy of acc_done delayed by PATH_DELAY, while acc_rdata reaches it at once. The copy follows the
+  // register file's output itself, so an acknowledge that changes only at clock edges leaves it idle.
+  logic acc_done_delayed = 0;
+  int   done_trials = 0, done_aimed = 0, done_old = 0, done_later = 0;
+
+  always @(dut.u_register_file.acc_done) acc_done_delayed <= #(PATH_DELAY) dut.u_register_file.acc_done;
+
+  task automatic done_race_trial(logic [11:0] addr, real lead, logic [31:0] old_value, logic [31:0] later_value);
+    logic [31:0] data, scratch;
+    string       what = $sformatf("read of %h, rst_core_n %0.2f ns before the edge that samples acc_done", addr, lead);
+
+    if (addr != A_ID) write_reg(addr, old_value);
+
+    @(negedge clk_reg);
+    raise_request(0, addr, 0);
+    trial_note = what;
+    wait_register_file("acc_done");
+    #(CORE_PERIOD - 0.1 - lead);
+    done_aimed += int'(dut.u_register_file.acc_done === 1'b1);
+    rst_core_n = 0;
+    repeat (RACE_HOLD_CYCLES) @(posedge clk_reg);
+    rst_core_n = 1;
+    complete_access(data);
+    trial_note = "";
+    done_trials++;
+    if (data === old_value) done_old++;
+    else if (data === later_value) done_later++;
+    else fail($sformatf("%s: acknowledged with %h, neither the old read %h nor the later one %h", what, data, old_value,
+                        later_value));
+
+    // the port still takes writes and reads
+    scratch = rand32();
+    write_reg(A_SCRATCH, scratch);
+    expect_reg(A_SCRATCH, scratch, {"SCRATCH after ", what});
+    expect_reg(A_ID, ID_VALUE, {"ID after ", what});
+  endtask
+
+  task automatic run_core_reset_race();
+    real leads [6] = '{0.05, 0.1, 0.2, 0.25, 0.5, 2.0};
+    force dut.u_reg_bridge.acc_done = acc_done_delayed;
+    foreach (leads[l]) begin
+      done_race_trial(ch_addr(0, O_STEP), leads[l], rand32() | 32'h1, 32'h4000_0000);
+      done_race_trial(A_ID, leads[l], ID_VALUE, ID_VALUE);
+    end
+    release dut.u_reg_bridge.acc_done;
+    figure("trials", done_trials);
+    figure("reset_with_acknowledge_before_the_edge", done_aimed);
+    figure("old_reads", done_old);
+    figure("later_reads", done_later);
+    figure("requests", requests_seen);
+    figure("acknowledges", acknowledges_seen);
+    if (requests_seen != acknowledges_seen)
+      fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
+    if (done_aimed < done_trials) fail($sformatf("%0d of %0d resets fell with acc_done low", done_trials - done_aimed,
+                                               done_trials));
+  endtask
+
+  // RUN 10: CORE RESET AS THE REGISTER FILE LOADS A READ
+  // rst_core_n clears SCRATCH, CONFIG and the channel registers asynchronously. The odd bits of the word
+  // that register_file loads into acc_rdata take a copy of their source delayed by PATH_DELAY, and so does
+  // the channel's acc_done, so a reset just ahead of the loading edge loads a mix of old and cleared bits.
+  // The channel path is forced for the whole run, because its copies follow the channel's own ports and
+  // lag only by PATH_DELAY. local_data serves every shared address, so it is forced only around the edge.
+  localparam logic [31:0] TORN_BITS = 32'hAAAA_AAAA;
+  localparam real         LOAD_VIEW = 2.0 * PATH_DELAY;   // ns after an edge, once the delayed copies settle
+
+  logic [11:0] torn_address = A_SCRATCH;
+  logic [31:0] shared_word;
+  logic [31:0] shared_word_delayed = 0;
+  logic [31:0] channel_rdata_delayed = 0;
+  logic        channel_done_delayed = 0;
+  int          torn_trials = 0, torn_loads = 0, torn_old = 0, torn_later = 0;
+
+  assign shared_word = torn_address == A_CONFIG ? {30'd0, dut.u_register_file.channel_enable}
+                                                : dut.u_register_file.scratch;
+
+  always @(shared_word) shared_word_delayed <= #(PATH_DELAY) shared_word;
+  always @(dut.u_channel0.u_channel_registers.acc_rdata)
+    channel_rdata_delayed <= #(PATH_DELAY) dut.u_channel0.u_channel_registers.acc_rdata;
+  always @(dut.u_channel0.u_channel_registers.acc_done)
+    channel_done_delayed <= #(PATH_DELAY) dut.u_channel0.u_channel_registers.acc_done;
+
+  // Returns LOAD_VIEW after the edge before the one at which register_file loads acc_rdata for the read.
+  task automatic wait_read_load();
+    int waited = 0;
+    forever begin
+      @(posedge clk_core);
+      #(LOAD_VIEW);
+      if (dut.u_register_file.local_access === 1'b1 ||
+          (dut.u_register_file.acc_busy === 1'b1 && dut.u_register_file.channel_acc_done[0] === 1'b1)) break;
+      if (++waited > 4 * ACK_TIMEOUT) begin
+        fail("register_file never loaded acc_rdata for the read");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic torn_read_trial(logic [11:0] addr, real lead, logic [31:0] old_value, logic [31:0] later_value);
+    logic [31:0] data, loaded, scratch;
+    int          acknowledges;
+    bit          shared, torn;
+    string       what = $sformatf("read of %h, rst_core_n %0.2f ns before the edge that loads acc_rdata", addr, lead);
+
+    shared = addr == A_SCRATCH || addr == A_CONFIG;
+    torn_address = addr;
+    write_reg(addr, old_value);
+
+    @(negedge clk_reg);
+    acknowledges = acknowledges_seen;
+    raise_request(0, addr, 0);
+    trial_note = what;
+    wait_read_load();
+    #(CORE_PERIOD - LOAD_VIEW - lead);
+    if (shared) force dut.u_register_file.local_data = (shared_word_delayed & TORN_BITS) | (shared_word & ~TORN_BITS);
+    rst_core_n = 0;
+
+    // the word loaded at the edge
+    @(posedge clk_core);
+    #(LOAD_VIEW);
+    loaded = dut.u_register_file.acc_rdata;
+    torn = dut.u_register_file.acc_done === 1'b1 && loaded !== old_value && loaded !== later_value;
+    torn_loads += int'(torn);
+    if (shared) release dut.u_register_file.local_data;
+    if (lead < PATH_DELAY && !torn)
+      fail($sformatf("%s: register_file loaded %h with acc_done %b, not a mix of the old read %h and the later one %h",
+                     what, loaded, dut.u_register_file.acc_done, old_value, later_value));
+    else if (torn)
+      $display("NOTE %s: register_file loaded the mixed word %h", what, loaded);
+
+    repeat (RACE_HOLD_CYCLES) @(posedge clk_reg);
+    rst_core_n = 1;
+    complete_access(data);
+    trial_note = "";
+    torn_trials++;
+    if (acknowledges_seen - acknowledges != 1)
+      fail($sformatf("%s: %0d acknowledges for one request", what, acknowledges_seen - acknowledges));
+    if (data === old_value) torn_old++;
+    else if (data === later_value) torn_later++;
+    else fail($sformatf("%s: acknowledged with %h, neither the old read %h nor the later one %h", what, data, old_value,
+                        later_value));
+
+    // the port still takes writes and reads
+    scratch = rand32();
+    write_reg(A_SCRATCH, scratch);
+    expect_reg(A_SCRATCH, scratch, {"SCRATCH after ", what});
+    expect_reg(A_ID, ID_VALUE, {"ID after ", what});
+  endtask
+
+  task automatic run_core_reset_torn_read();
+    real leads [6] = '{0.05, 0.1, 0.2, 0.25, 0.5, 2.0};
+    int  close_leads = 0;
+    force dut.u_register_file.channel0_acc_rdata = (channel_rdata_delayed & TORN_BITS) |
+                                                   (dut.u_channel0.u_channel_registers.acc_rdata & ~TORN_BITS);
+    force dut.u_register_file.channel_acc_done = {dut.u_channel1.u_channel_registers.acc_done, channel_done_delayed};
+
+    // Each old value has bit 0 and bit 1 set, so that its mix with a cleared word is neither it nor the
+    // reset value.
+    foreach (leads[l]) begin
+      torn_read_trial(A_SCRATCH, leads[l], rand32() | 32'h3, 32'h0);
+      torn_read_trial(A_CONFIG, leads[l], 32'h3, 32'h0);
+      torn_read_trial(ch_addr(0, O_STEP), leads[l], rand32() | 32'h3, 32'h4000_0000);
+      close_leads += leads[l] < PATH_DELAY ? 3 : 0;
+    end
+    release dut.u_register_file.channel0_acc_rdata;
+    release dut.u_register_file.channel_acc_done;
+
+    figure("trials", torn_trials);
+    figure("mixed_words_loaded", torn_loads);
+    figure("old_reads", torn_old);
+    figure("later_reads", torn_later);
+    figure("requests", requests_seen);
+    figure("acknowledges", acknowledges_seen);
+    if (requests_seen != acknowledges_seen)
+      fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
+    if (torn_loads < close_leads)
+      fail($sformatf("%0d of %0d resets inside PATH_DELAY loaded no mixed word", close_leads - torn_loads, close_leads));
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -1297,6 +1775,13 @@ module directed_tb;
         watchdog_ns = 3.0e6;
         case_dir = "tests/cases/lock_clear";
       end
+      "disable_strobe": begin
+        watchdog_ns = 4.0e6;
+        case_dir = "tests/cases/adc_boundary";
+      end
+      "reg_reset_race":        watchdog_ns = 2.0e6;
+      "core_reset_race":       watchdog_ns = 2.0e6;
+      "core_reset_torn_read":  watchdog_ns = 2.0e6;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -1327,13 +1812,17 @@ module directed_tb;
     rst_core_n = 1;
     repeat (8) @(posedge clk_reg);
 
-    if (test_name inside {"disable_inflight", "core_reset_frame_read"}) fork play_stimulus(); join_none
+    if (test_name inside {"disable_inflight", "core_reset_frame_read", "disable_strobe"}) fork play_stimulus(); join_none
     case (test_name)
       "disable_inflight":      run_disable_inflight();
       "core_reset_frame_read": run_core_reset_frame_read();
       "link_drop_count":       run_link_drop_count();
       "adc_valid_pause":       run_adc_valid_pause();
       "lock_clear_disable":    run_lock_clear_disable();
+      "disable_strobe":        run_disable_strobe();
+      "reg_reset_race":        run_reg_reset_race();
+      "core_reset_race":       run_core_reset_race();
+      "core_reset_torn_read":  run_core_reset_torn_read();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
@@ -1594,6 +2083,233 @@ module channel_disable_monitor #(
     $display("FIGURE %srefined_frame_records %0d", prefix, refined_records);
     $display("FIGURE %slpos_records %0d", prefix, lpos_records);
     $display("FIGURE %sread_wait_longest %0d", prefix, read_wait_longest);
+  endfunction
+
+endmodule
+
+// Account of the samples that cross between one channel's gated and ungated units, and of the detector's
+// decisions against the trellis of the equalized samples that the equalizer put out.
+module strobe_account_monitor #(
+  parameter int CHANNEL = 0
+) (
+  input  logic        clk,
+  input  logic        checking,
+  input  logic        conditioner_clk,
+  input  logic        loop_clk,
+  input  logic        detector_clk,
+  input  logic        smp_valid,
+  input  logic [9:0]  smp_data,
+  input  logic        cond_valid,
+  input  logic [11:0] cond_data,
+  input  logic [21:0] dc_estimate,
+  input  logic        dc_mode,
+  input  logic [11:0] offset,
+  input  logic [7:0]  gain,
+  input  logic [3:0]  dc_shift,
+  input  logic        eq_valid,
+  input  logic [15:0] eq_index,
+  input  logic [15:0] eq_sample,
+  input  logic        det_bit,
+  input  logic [15:0] det_index,
+  input  logic [14:0] eq_level
+);
+
+  localparam int DRAIN_EDGES = 6;          // gated edges without a new sample before a unit counts as drained
+  localparam int DECISION_LAG = 15;        // eq_index - det_index of a drained detector
+  localparam int STATES = 4;
+  localparam logic [19:0] METRIC_MAX = '1;
+
+  int errors = 0;
+  int cycles = 0;
+  int level_loads = 0, loop_takes = 0, samples_delivered = 0, samples_dropped = 0;
+  int conditioner_idle = 0, detector_idle = 0;
+  int conditioner_checks = 0, detector_checks = 0, decisions_checked = 0, decisions_unknown = 0;
+  int level_load_cycle = -1, equalizer_load_cycle = -1;
+  logic [15:0] detector_lag = 16'(DECISION_LAG);
+  logic [15:0] decided;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 200) $display("MISMATCH at %t, reader %0d: %s", $realtime, CHANNEL, message);
+  endfunction
+
+  // SHADOW TRELLIS
+  logic [19:0] metric [STATES];
+  logic [15:0] survivor [STATES];
+  bit          decision_known [65536];
+  bit          decision_bit [65536];
+  bit          trellis_started = 0;
+  logic [15:0] last_eq_index = 16'hFFFF;
+  logic [15:0] last_det_index = 16'hFFF0;
+
+  initial
+    for (int state = 0; state < STATES; state++) begin
+      metric[state] = '0;
+      survivor[state] = '0;
+    end
+
+  function automatic logic [19:0] saturated(longint value);
+    return value > longint'(METRIC_MAX) ? METRIC_MAX : 20'(value);
+  endfunction
+
+  function automatic void trellis_step(logic [15:0] index, logic signed [15:0] z, int level);
+    logic [19:0] next_metric [STATES];
+    logic [15:0] next_survivor [STATES];
+    logic [19:0] candidate [2];
+    logic [19:0] lowest;
+    int          b, p, chosen, best;
+    for (int state = 0; state < STATES; state++) begin
+      b = state / 2;
+      p = state % 2;
+      for (int q = 0; q < 2; q++) begin
+        longint branch = longint'(z) - longint'(level) * longint'(b - q);
+        if (branch < 0) branch = -branch;
+        candidate[q] = saturated(longint'(metric[2 * p + q]) + branch);
+        if (b == 1 && (p == 1 || q == 1)) candidate[q] = METRIC_MAX;
+      end
+      chosen = candidate[0] <= candidate[1] ? 0 : 1;
+      next_metric[state] = candidate[chosen];
+      next_survivor[state] = {survivor[2 * p + chosen][14:0], 1'(b)};
+    end
+    lowest = next_metric[0];
+    for (int state = 1; state < STATES; state++) if (next_metric[state] < lowest) lowest = next_metric[state];
+    best = -1;
+    for (int state = 0; state < STATES; state++) begin
+      metric[state] = next_metric[state] - lowest;
+      survivor[state] = next_survivor[state];
+      if (best < 0 && metric[state] == 0) best = state;
+    end
+    decision_known[16'(index - 16'(DECISION_LAG))] = 1;
+    decision_bit[16'(index - 16'(DECISION_LAG))] = survivor[best][15];
+  endfunction
+
+  // SHADOW CONDITIONER
+  // The FIFO's samples queue up until the timing loop takes one. A queued sample that the loop's value does
+  // not match was dropped whole, and only the samples that the loop took move the shadow DC estimate.
+  logic signed [21:0] shadow_estimate = '0;
+  logic signed [9:0]  delivered [$];
+
+  function automatic logic signed [11:0] conditioned(logic signed [9:0] x, logic signed [21:0] estimate);
+    logic signed [12:0] difference;
+    logic signed [9:0]  level;
+    logic signed [19:0] scaled;
+    logic signed [11:0] removed = dc_mode ? offset : estimate[21:10];
+    difference = 13'(x) - 13'(removed);
+    level = difference > 13'sd511 ? 10'sd511 : difference < -13'sd512 ? -10'sd512 : difference[9:0];
+    scaled = (20'(level) * 20'(signed'({1'b0, gain}))) >>> 5;
+    return scaled > 20'sd2047 ? 12'sd2047 : scaled < -20'sd2048 ? -12'sd2048 : scaled[11:0];
+  endfunction
+
+  // After a sample that matches nothing the shadow waits for the next drained check to take the design's
+  // estimate again, so that one fault gives one line.
+  bit conditioner_lost = 0;
+
+  function automatic void conditioner_take(logic signed [11:0] value);
+    logic signed [9:0] x;
+    if (conditioner_lost) return;
+    forever begin
+      if (delivered.size() == 0) begin
+        if (checking)
+          fail($sformatf("the timing loop took %0d, which no queued FIFO sample gives with the DC estimate %0d", value,
+                         shadow_estimate));
+        conditioner_lost = 1;
+        return;
+      end
+      x = delivered.pop_front();
+      if (conditioned(x, shadow_estimate) == value) break;
+      samples_dropped++;
+    end
+    if (dc_shift != 4'd0) shadow_estimate = shadow_estimate + ((22'(x) <<< 10) - shadow_estimate >>> dc_shift);
+  endfunction
+
+  // EDGE VIEW
+  logic       view_smp_valid, view_cond_valid, view_eq_valid;
+  logic [9:0] view_smp_data;
+  logic [11:0] view_cond_data;
+
+  always @(posedge clk) begin
+    view_smp_valid = smp_valid;
+    view_smp_data = smp_data;
+    view_cond_valid = cond_valid;
+    view_cond_data = cond_data;
+    view_eq_valid = eq_valid;
+
+    // a gated clock is high through this phase if its gate let the edge pass
+    #1;
+    cycles++;
+
+    // CONDITIONER TO TIMING LOOP
+    if (view_smp_valid) begin
+      delivered.push_back(view_smp_data);
+      samples_delivered++;
+    end
+    if (conditioner_clk && view_smp_valid) begin
+      level_loads++;
+      level_load_cycle = cycles;
+    end
+    if (loop_clk && view_cond_valid) begin
+      loop_takes++;
+      conditioner_take(view_cond_data);
+    end
+    if (conditioner_clk) begin
+      conditioner_idle = view_smp_valid || view_cond_valid ? 0 : conditioner_idle + 1;
+      if (conditioner_idle == DRAIN_EDGES) begin
+        conditioner_checks += int'(checking);
+        if (dc_estimate !== shadow_estimate && !conditioner_lost && checking)
+          fail($sformatf("DC estimate %0d with the conditioner drained, the samples that reached the timing loop give %0d",
+                         $signed(dc_estimate), shadow_estimate));
+        shadow_estimate = dc_estimate;
+        conditioner_lost = 0;
+        delivered.delete();
+      end
+    end
+
+    // EQUALIZER TO DETECTOR
+    if (eq_index !== last_eq_index) begin
+      if (checking && !trellis_started && eq_index !== 16'h0000)
+        fail($sformatf("first equalized sample has index %0d", eq_index));
+      trellis_started = 1;
+      trellis_step(eq_index, eq_sample, int'(eq_level));
+      last_eq_index = eq_index;
+      equalizer_load_cycle = cycles;
+    end
+    if (detector_clk) begin
+      detector_idle = view_eq_valid ? 0 : detector_idle + 1;
+      if (detector_idle == DRAIN_EDGES && checking && trellis_started) begin
+        detector_checks++;
+        if (16'(eq_index - det_index) != detector_lag) begin
+          fail($sformatf("eq_index %0d and det_index %0d differ by %0d with the detector drained, %0d expected", eq_index,
+                         det_index, 16'(eq_index - det_index), detector_lag));
+          detector_lag = 16'(eq_index - det_index);
+        end
+      end
+    end
+    // After a lost or repeated sample the decisions are judged at the lag last seen, so that each trial
+    // shows its own fault rather than the first one's.
+    if (det_index !== last_det_index) begin
+      last_det_index = det_index;
+      decided = 16'(det_index + detector_lag - 16'(DECISION_LAG));
+      if (!decision_known[decided]) begin
+        decisions_unknown++;
+      end else begin
+        decisions_checked++;
+        if (det_bit !== decision_bit[decided] && checking)
+          fail($sformatf("decision for grid sample %0d is %b, the trellis of the equalized samples gives %b", det_index,
+                         det_bit, decision_bit[decided]));
+      end
+    end
+  end
+
+  function automatic void report();
+    string prefix = $sformatf("reader%0d_", CHANNEL);
+    $display("FIGURE %ssamples_delivered %0d", prefix, samples_delivered);
+    $display("FIGURE %ssamples_dropped_whole %0d", prefix, samples_dropped);
+    $display("FIGURE %slevel_loads %0d", prefix, level_loads);
+    $display("FIGURE %sloop_takes %0d", prefix, loop_takes);
+    $display("FIGURE %sconditioner_drained_checks %0d", prefix, conditioner_checks);
+    $display("FIGURE %sdetector_drained_checks %0d", prefix, detector_checks);
+    $display("FIGURE %sdecisions_checked %0d", prefix, decisions_checked);
+    $display("FIGURE %sdecisions_before_the_trellis %0d", prefix, decisions_unknown);
   endfunction
 
 endmodule
