@@ -3,7 +3,8 @@ BUILD   := build/flow
 TOP     := durian_ssc
 KIT     := $(PDK_ROOT)/sky130A/libs.ref
 SRAMS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN  ?= design.json
+RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC     := constraints/durian_ssc.sdc constraints/func.sdc constraints/shift.sdc
 LOADER  := flow/libraries.tcl flow/reserved_tracks.tcl
 
@@ -11,8 +12,9 @@ include tools/tools.mk
 
 # ENGINEERING CHANGES
 # The stages below build release 1.2's design, which is frozen. Each change is a folder under eco/ whose
-# patches apply to a copy of this tree's sources under build/eco, on top of the changes before it. Its
-# layout is a script on the database of the layout before it.
+# patches apply to a copy of this tree's sources under build/eco, on top of the changes before it. The
+# first two changes' layouts are scripts on the database of the layout before them. The third change is
+# laid out anew by the same stages, from its copy's design file (DESIGN) in a build folder of its own.
 ECO1       := 01_record_spacing
 ECO1_SRC   := build/eco/$(ECO1)
 ECO1_BUILD := $(BUILD)/$(ECO1)
@@ -21,33 +23,49 @@ ECO2       := 02_valid_pause
 ECO2_SRC   := build/eco/$(ECO2)
 ECO2_BUILD := $(BUILD)/$(ECO2)
 ECO2_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+ECO3       := 03_crossings
+ECO3_SRC   := build/eco/$(ECO3)
+ECO3_BUILD := $(BUILD)/$(ECO3)
+ECO3_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))')
 ECO_INPUTS := $(shell find rtl tb model tests/cases -type f | LC_ALL=C sort) tests/test_model.py design.json \
   flow/eco_sources.sh flow/eco_design.py
 
 # LAYOUT names the layout that a check judges: frozen, or a change's folder name.
-LAST_ECO   := $(ECO2)
+LAST_ECO   := $(ECO3)
 LAYOUT     ?= $(LAST_ECO)
-LAYOUTS    := frozen $(ECO1) $(ECO2)
+LAYOUTS    := frozen $(ECO1) $(ECO2) $(ECO3)
 DB_frozen  := $(BUILD)/eco/eco.odb
 DB_$(ECO1) := $(ECO1_BUILD)/patch/patch.odb
 DB_$(ECO2) := $(ECO2_BUILD)/metal/metal.odb
+DB_$(ECO3) := $(ECO3_BUILD)/eco/eco.odb
 LAYOUT_DB  := $(DB_$(LAYOUT))
 NETLIST_frozen  := $(BUILD)/start/$(TOP).v
 NETLIST_$(ECO1) := $(ECO1_BUILD)/patch/$(TOP).v
 NETLIST_$(ECO2) := $(ECO2_BUILD)/metal/metal.v
+NETLIST_$(ECO3) := $(ECO3_BUILD)/final/$(TOP).v
 SYNTH_frozen    := $(BUILD)/synth
 SYNTH_$(ECO1)   := $(ECO1_BUILD)/synth
 SYNTH_$(ECO2)   := $(ECO2_BUILD)/synth
+SYNTH_$(ECO3)   := $(ECO3_BUILD)/synth
 RTL_frozen       = $(RTL)
 RTL_$(ECO1)      = $(ECO1_RTL)
 RTL_$(ECO2)      = $(ECO2_RTL)
+RTL_$(ECO3)      = $(ECO3_RTL)
 SRC_$(ECO1)     := $(ECO1_SRC)
 SRC_$(ECO2)     := $(ECO2_SRC)
+SRC_$(ECO3)     := $(ECO3_SRC)
+CHAINS_frozen   := $(BUILD)/stitch/chains.rpt
+CHAINS_$(ECO1)  := $(CHAINS_frozen)
+CHAINS_$(ECO2)  := $(CHAINS_frozen)
+CHAINS_$(ECO3)  := $(ECO3_BUILD)/stitch/chains.rpt
 
 
 comma := ,
 
 export THREADS PDK_ROOT FLOW_HOME
+ifdef ANTENNA_SPLIT_RATIO
+export ANTENNA_SPLIT_RATIO
+endif
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: synth synth-units rules floorplan pdn scan place check-floorplan timing rule-report early equiv ci ci-quick FORCE
@@ -104,11 +122,16 @@ synth-units: $(BUILD)/synth.stamp
 	  RTL_FILES="$(RTL)" $(SYNTHESIS))
 
 # RULES
-# The flow's SRAM views drop the 0.04 ns input slew limit, which no cell meets, so that repair runs.
+# The SRAM views limit addr0, wmask0 and addr1 to 0.04 ns of slew, which no cell meets. The flow's run-time
+# copies drop that limit, or with SRAM_PIN_SLEW set hold those pins to it instead, so that repair runs and
+# meets it. The third change's layout is built with 0.5 ns, the views' own default limit.
+SRAM_PIN_SLEW ?=
+SRAM_VIEW_EDIT := $(if $(SRAM_PIN_SLEW),s/max_transition *: *0.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/,/max_transition *: *0.04 *;/d)
+
 $(BUILD)/rules/rules.tcl: $(BUILD)/rules.stamp
 	@mkdir -p $(BUILD)/lib
 	for name in $(SRAMS); do \
-	  sed '/max_transition *: *0.04 *;/d' $(KIT)/sky130_sram_macros/lib/$${name}_TT_1p8V_25C.lib \
+	  sed '$(SRAM_VIEW_EDIT)' $(KIT)/sky130_sram_macros/lib/$${name}_TT_1p8V_25C.lib \
 	    > $(BUILD)/lib/$${name}_TT_1p8V_25C.lib; \
 	done
 	$(call run_stage,rules,$(PNR) flow/rules.tcl)
@@ -182,8 +205,8 @@ endef
 
 QUICK := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
-# The quick checks of the three configurations run side by side, each with its own folder and log.
-ci-quick: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json
+# The quick checks of the four configurations run side by side, each with its own folder and log.
+ci-quick: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/design.json
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for config in $(CONFIGS); do \
@@ -199,10 +222,13 @@ ci-quick: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json
 
 ci:
 	python3 -m pytest -q tests
-	$(MAKE) eco1-sources eco2-sources
+	$(MAKE) eco1-sources eco2-sources eco3-sources
 	python3 -m pytest -q $(ECO1_SRC)/tests
 	python3 -m pytest -q $(ECO2_SRC)/tests
+	python3 -m pytest -q $(ECO3_SRC)/tests
 	$(MAKE) ci-quick
+	$(MAKE) reset-crossings LAYOUT=$(ECO3)
+	$(MAKE) reset-crossings-fault
 	$(MAKE) place THREADS=8
 	$(MAKE) check-floorplan
 	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
@@ -231,7 +257,7 @@ $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch.stamp
 # itself, as CI does, and otherwise the netlist of the layout that LAYOUT names.
 SCAN_FROM    ?= $(LAYOUT)
 SCAN_NETLIST ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/$(TOP).v,$(NETLIST_$(SCAN_FROM)))
-SCAN_CHAINS  ?= $(BUILD)/stitch/chains.rpt
+SCAN_CHAINS  ?= $(if $(filter stitch,$(SCAN_FROM)),$(BUILD)/stitch/chains.rpt,$(CHAINS_$(SCAN_FROM)))
 SRAM_MODELS  := $(foreach name,$(SRAMS),tb/models/$(name).v)
 
 # The simulation checks the chains that the report lists, so the report must also hold every
@@ -258,10 +284,13 @@ xcheck: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 # The pause run joins from the second change on, which mends what it shows; directed-fault shows that it
 # fails before.
 DIRECTED_BASE  := disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
-DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2),$(LAYOUT)),adc_valid_pause)
+DIRECTED_ECO3  := disable_strobe reg_reset_race core_reset_race core_reset_torn_read
+DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3),$(LAYOUT)),adc_valid_pause) \
+  $(if $(filter $(ECO3),$(LAYOUT)),$(DIRECTED_ECO3))
 CASES_frozen   :=
 CASES_$(ECO1)  := +cases=$(ECO1_SRC)/tests/cases
 CASES_$(ECO2)  := +cases=$(ECO2_SRC)/tests/cases
+CASES_$(ECO3)  := +cases=$(ECO3_SRC)/tests/cases
 
 directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
@@ -275,9 +304,13 @@ directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	  grep -qx "DIRECTED PASS $$test" $(BUILD)/directed/$$test.log || status=1; \
 	done; cat $(BUILD)/directed/directed.log; exit $$status
 
-# The pause run must fail on the first change's RTL and cases, with a position mismatch.
+# The pause run must fail on the first change's RTL and cases, with a position mismatch, and each run that
+# the third change adds must fail on the second change's RTL with a mismatch, as must the bench run of the
+# case frame_end_gap. The torn read run is left out: the second change's register file clears its answer
+# at once, so no mixed word can form there, and the run fails on that count instead. Its failure on an
+# answer acknowledged without the bridge's hold is recorded in runs/route-21.rst.
 .PHONY: directed-fault
-directed-fault: $(ECO1_SRC)/design.json
+directed-fault: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/design.json
 	@mkdir -p $(BUILD)/directed
 	@if $(DIRECTED) $(ECO1_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
 	  +test=adc_valid_pause $(CASES_$(ECO1)) > $(BUILD)/directed/adc_valid_pause_$(ECO1).log 2>&1 \
@@ -286,6 +319,68 @@ directed-fault: $(ECO1_SRC)/design.json
 	@grep -E '^(MISMATCH|DIRECTED)' $(BUILD)/directed/adc_valid_pause_$(ECO1).log | head -8
 	@grep -q "^MISMATCH" $(BUILD)/directed/adc_valid_pause_$(ECO1).log || { echo "no mismatch line"; exit 1; }
 	@echo "adc_valid_pause fails on $(ECO1) as it must"
+	@for test in $(filter-out core_reset_torn_read,$(DIRECTED_ECO3)); do \
+	  log=$(BUILD)/directed/$${test}_$(ECO2).log; \
+	  $(DIRECTED) $(ECO2_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	    +test=$$test $(CASES_$(ECO3)) > $$log 2>&1; \
+	  if grep -qx "DIRECTED PASS $$test" $$log; then echo "$$test passed on $(ECO2)"; exit 1; fi; \
+	  grep -q "^MISMATCH" $$log || { tail -5 $$log; echo "$$test: no mismatch line on $(ECO2)"; exit 1; }; \
+	  grep -m 2 -E '^MISMATCH' $$log; echo "$$test fails on $(ECO2) as it must"; \
+	done
+	@log=$(BUILD)/directed/frame_end_gap_$(ECO2).log; \
+	$(BENCH) $(ECO2_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(ECO3_SRC)/tb/durian_ssc_tb.sv \
+	  +test=adc_reset +case=frame_end_gap $(CASES_$(ECO3)) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log; then echo "frame_end_gap passed on $(ECO2)"; exit 1; fi; \
+	grep -q "^MISMATCH" $$log || { tail -5 $$log; echo "frame_end_gap: no mismatch line on $(ECO2)"; exit 1; }; \
+	grep -m 2 -E '^MISMATCH' $$log; echo "frame_end_gap fails on $(ECO2) as it must"
+
+# RESET CROSSINGS
+# No flop that one reset clears asynchronously may be sampled by a flop outside that reset, but for the
+# first stage of a declared synchronizer. The RTL of the layout that LAYOUT names is elaborated flat. The
+# second change's RTL breaks the rule at the register bridge and the FIFO write sides, and
+# reset-crossings-fault requires that failure.
+RESET_CROSSINGS = python3 flow/reset_crossings.py $(RTL_$(1)) $(foreach model,$(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v,--lib $(model)) \
+  --crossings signoff/common.toml
+
+.PHONY: reset-crossings reset-crossings-fault
+reset-crossings: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
+	@mkdir -p $(BUILD)/reset_crossings
+	@$(call RESET_CROSSINGS,$(LAYOUT)) > $(BUILD)/reset_crossings/$(LAYOUT).log 2>&1; status=$$?; \
+	grep -E '^(flops|crossings|reset_crossings)' $(BUILD)/reset_crossings/$(LAYOUT).log; \
+	if [ $$status -eq 0 ]; then echo "RESET CROSSINGS PASS $(LAYOUT)"; else echo "RESET CROSSINGS FAIL $(LAYOUT)"; exit 1; fi
+
+reset-crossings-fault: $(ECO2_SRC)/design.json
+	@mkdir -p $(BUILD)/reset_crossings
+	@$(call RESET_CROSSINGS,$(ECO2)) > $(BUILD)/reset_crossings/$(ECO2)_fault.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then tail -5 $(BUILD)/reset_crossings/$(ECO2)_fault.log; \
+	  echo "reset-crossings ends with exit $$status on $(ECO2), not a failure"; exit 1; fi; \
+	grep -q 'u_reg_bridge.acc_req (rst_reg_n)' $(BUILD)/reset_crossings/$(ECO2)_fault.log || \
+	  { echo "reset-crossings failed on $(ECO2), but not on the bridge's request"; exit 1; }; \
+	grep -E '^crossings' $(BUILD)/reset_crossings/$(ECO2)_fault.log; \
+	echo "reset-crossings fails on $(ECO2) as it must"
+
+# SRAM PIN SLEW
+# Slew at every SRAM address and mask pin of the layout that LAYOUT names, at each corner with its own
+# extraction, against the views' own default limit of 0.5 ns. The frozen design, whose flow held these
+# pins only to the design limit of 1.5 ns, misses it, and sram-slew-fault requires that failure.
+SRAM_SLEW_LIMIT := 0.5
+
+.PHONY: sram-slew sram-slew-fault
+sram-slew: $(LAYOUT_DB)
+	@mkdir -p $(BUILD)/sram_slew_$(LAYOUT)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  SLEW_CORNER=$$corner SLEW_LIMIT=$(SRAM_SLEW_LIMIT) SLEW_DB=$(LAYOUT_DB) \
+	    SLEW_REPORT=$(BUILD)/sram_slew_$(LAYOUT)/$$corner.rpt $(PNR) flow/sram_slew.tcl \
+	    > $(BUILD)/sram_slew_$(LAYOUT)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(sram slew|SRAM SLEW)' $(BUILD)/sram_slew_$(LAYOUT)/$$corner.log || { tail -5 $(BUILD)/sram_slew_$(LAYOUT)/$$corner.log; status=1; }; \
+	done; exit $$status
+
+sram-slew-fault: $(DB_frozen)
+	@if $(MAKE) --no-print-directory sram-slew LAYOUT=frozen > $(BUILD)/sram_slew_fault.log 2>&1; then \
+	  cat $(BUILD)/sram_slew_fault.log; echo "sram-slew passed the frozen design"; exit 1; fi
+	@grep -q '^SRAM SLEW FAIL ss_100C_1v60' $(BUILD)/sram_slew_fault.log || { cat $(BUILD)/sram_slew_fault.log; echo "sram-slew failed, but not on its count"; exit 1; }
+	@grep -E '^sram slew' $(BUILD)/sram_slew_fault.log
+	@echo "sram-slew fails on the frozen design as it must"
 
 # SRAM HOLD AT THE FAST CORNER
 # Hold slack at every SRAM input at ff with the layout's extracted parasitics, and with the macros' early
@@ -313,7 +408,7 @@ route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 STAMP_cts   := flow/cts.tcl flow/tree_sites.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl $(ROUTER_HOOKS) flow/corners.tcl $(SDC) $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
-STAMP_route := flow/route.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
+STAMP_route := flow/route.tcl flow/skew_taps.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl $(ROUTER_HOOKS) flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/cts/cts.odb
 STAMP_final := flow/gds_merge.py $(BUILD)/eco/eco.odb
 
 $(BUILD)/cts.stamp:   | $(BUILD)/$(CTS_FROM)/$(CTS_FROM).odb
@@ -469,6 +564,39 @@ $(ECO2_BUILD)/final/$(TOP).gds: $(BUILD)/eco2_final.stamp
 
 $(ECO2_BUILD)/final/$(TOP).png: $(ECO2_BUILD)/final/$(TOP).gds flow/picture.tcl
 	$(call draw_layout,$@,$(ECO2)/picture)
+
+# THIRD CHANGE: NEW LAYOUT
+# The third change's sources carry all three folders' patches. Its RTL adds registers on the gated clocks
+# and changes the reset of registers at the register bridge, and its SRAM address nets need repair for
+# the 0.5 ns pin limit, so it is laid out anew by the frozen design's stages in a build folder of its own.
+# The final netlist is written from the final database for the scan check.
+.PHONY: eco3-sources eco3-final
+eco3-sources: $(ECO3_SRC)/design.json
+
+STAMP_eco3_sources := $(ECO_INPUTS) $(foreach change,$(ECO1) $(ECO2) $(ECO3),$(wildcard eco/$(change)/*.patch))
+
+$(ECO3_SRC)/design.json: $(BUILD)/eco3_sources.stamp
+	$(call run_stage,$(ECO3)/sources,sh flow/eco_sources.sh $(ECO3_SRC) eco/$(ECO1) eco/$(ECO2) eco/$(ECO3))
+
+# The third change's routing also splits wires that rest on three diodes past a side-area ratio of 2,600
+# (flow/antennas.tcl), since three diodes allow 3,121 by the kit's rule and the router's own check does
+# not see such wires as long.
+ECO3_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO3_BUILD) DESIGN=$(ECO3_SRC)/design.json SRAM_PIN_SLEW=0.5 \
+  ANTENNA_SPLIT_RATIO=2600
+
+eco3-final: $(ECO3_SRC)/design.json
+	+@$(ECO3_MAKE) final
+	@if [ ! -f $(NETLIST_$(ECO3)) ] || [ $(DB_$(ECO3)) -nt $(NETLIST_$(ECO3)) ]; then \
+	  NETLIST_DB=$(DB_$(ECO3)) NETLIST_OUT=$(NETLIST_$(ECO3)) $(PNR) flow/write_netlist.tcl \
+	    > $(ECO3_BUILD)/final/netlist.log 2>&1 || { tail -20 $(ECO3_BUILD)/final/netlist.log; exit 1; }; \
+	fi
+
+$(DB_$(ECO3)) $(NETLIST_$(ECO3)) $(ECO3_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO3))/$(TOP).v: eco3-final ;
+
+# Stages of the third change's own build, by name (ECO3_TARGET=check-floorplan, for one).
+.PHONY: eco3-stage
+eco3-stage: $(ECO3_SRC)/design.json
+	+@$(ECO3_MAKE) $(ECO3_TARGET)
 
 # The nets that the metal edit gives each write_gap flop must equal the inverse of its channel's write
 # accept in the first change's layout netlist, over every value of the cone's register inputs.
@@ -696,15 +824,17 @@ views-bad:
 # Builds the frozen design and every change, writes the hand-off views from the last one, runs the
 # project's own checks on each layout and then the sign-off command on every configuration, side by side.
 # Every step runs even after one fails, and the target fails if any did.
-CONFIGS      := $(TOP) $(TOP)_eco1 $(TOP)_eco2
-SIGNOFF_JOBS ?= 6
+CONFIGS      := $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_eco3
+SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
-signoff: final eco1-final eco2-final eco1-synth eco2-synth
+signoff: final eco1-final eco2-final eco1-synth eco2-synth eco3-final
 	@status=0; \
-	for target in start-check eco1-check check-wires check-wires-eco2 gap-cone-check views check-floorplan sram-port1 sram-hold directed-fault; do \
+	for target in start-check eco1-check check-wires check-wires-eco2 gap-cone-check views check-floorplan sram-port1 sram-hold \
+	  directed-fault sram-slew sram-slew-fault reset-crossings reset-crossings-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco3-stage ECO3_TARGET=check-floorplan || status=1; \
 	for layout in $(LAYOUTS); do \
 	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck directed; do \
 	    echo "== $$target, layout $$layout"; \

@@ -86,6 +86,20 @@ proc supply_halos {net layer_name area} {
   }
   return $made
 }
+# When every miss is a trunk wire too close to another signal net's wire, only those other nets are
+# routed again, around the held trunk, which keeps them three spacings away. Rerouting the trunk net
+# as well moved a miss onto met2 at a driver's output pin, round after round.
+set clearance_only 1
+foreach miss $misses {
+  lassign $miss net box neighbour layer
+  set other [expr {$neighbour eq "" ? "NULL" : [$block findNet [string map {\\ {}} $neighbour]]}]
+  if {$other eq "NULL" || [$other isSpecial] || [$other getNonDefaultRule] eq $trunk_rule} {
+    set clearance_only 0
+  }
+}
+if {$clearance_only} {
+  puts "eco: every miss is close to a signal wire, so only those nets are routed again"
+}
 set keepouts [strap_halos]
 set areas {}
 set reroute [dict create]
@@ -93,6 +107,11 @@ set pins_done [dict create]
 set near [ord::microns_to_dbu 2.0]
 foreach miss $misses {
   lassign $miss net box neighbour layer
+  if {$clearance_only} {
+    set other [$block findNet [string map {\\ {}} $neighbour]]
+    dict set reroute [$other getName] $other
+    continue
+  }
   dict set reroute [$net getName] $net
   if {$neighbour ne ""} {
     set other [$block findNet [string map {\\ {}} $neighbour]]
@@ -172,22 +191,10 @@ thaw_trunk_wires $held
 # ANTENNAS
 set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# The detailed router repairs antennas itself and inserts lone diodes, which get their partners here too.
-set antennas [check_antennas]
-for {set round 1} {($antennas > 0 || [llength [lone_diodes]]) && $round <= 3} {incr round} {
-  puts "antenna round $round: $antennas nets, [llength [lone_diodes]] diodes without partners"
-  if {$antennas > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  }
-  remove_fillers
-  add_diode_partners
-  filler_placement $fillers
-  global_connect
-  check_placement
-  route_around_trunks $trunk_nets [file rootname $out]_drc.rpt
-  set antennas [check_antennas]
-}
-
+# The detailed router repairs antennas itself and inserts lone diodes, which get their partners here too,
+# in the rounds of the routing stage (antenna_rounds).
+antenna_rounds eco $trunk_nets [file rootname $out]_drc.rpt [file rootname $out]_antenna_round
+split_diode_wires eco $trunk_nets [file rootname $out]_drc.rpt [file rootname $out]_antenna
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
 }

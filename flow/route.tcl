@@ -94,6 +94,13 @@ puts "global route: no overflow"
 estimate_parasitics -global_routing
 report_corners global_route
 
+# CLOCK SPREAD
+# A spread over 0.55 ns on the global routes gets tap delays (flow/skew_taps.tcl), ahead of the repair,
+# which then sees the delayed clocks. The specification allows 0.6 ns, and the routed spread came out
+# up to 0.06 ns either side of this reading.
+source [file join [file dirname [info script]] skew_taps.tcl]
+delay_early_taps 0.55
+
 # REPAIR ON GLOBAL ROUTES
 # Setup repair after the tree left an SRAM address net of 850 um on a clkinv_2, 1.56 ns of slew once
 # routed against the 1.5 ns limit, so slew and capacitance are repaired here too, with a margin. Wires
@@ -169,22 +176,10 @@ global_connect
 check_placement
 route_around_trunks $trunk_nets $report_dir/drc.rpt
 
-# Long wires found only on the detailed routes get diodes or repeaters in further rounds, each followed by
-# another detailed route of the nets it touched.
-set antennas [check_antennas]
-for {set round 1} {($antennas > 0 || [llength [lone_diodes]]) && $round <= 3} {incr round} {
-  puts "antenna round $round: $antennas nets, [llength [lone_diodes]] diodes without partners"
-  if {$antennas > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  }
-  remove_fillers
-  add_diode_partners
-  filler_placement $fillers
-  global_connect
-  check_placement
-  route_around_trunks $trunk_nets $report_dir/drc.rpt
-  set antennas [check_antennas]
-}
+# Long wires found only on the detailed routes are mended in further rounds (antenna_rounds), and with
+# ANTENNA_SPLIT_RATIO set, wires too long for their diodes are split (split_diode_wires).
+antenna_rounds route $trunk_nets $report_dir/drc.rpt $report_dir/antenna_round
+split_diode_wires route $trunk_nets $report_dir/drc.rpt $report_dir/antenna
 
 # The antenna repair routes the nets it changes again itself, trunk nets among them, without the trunk's
 # keep-outs, and left new misses there. They are mended once more, with every other net held in place.

@@ -54,11 +54,6 @@ modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
-# SRAM PINS
-[[timing.macro_pin]]
-name = ["u_channel*.u_frame_ram*.u_macro/addr0*", "u_channel*.u_frame_ram*.u_macro/wmask0*", "u_channel*.u_history_ram.u_macro/addr0*", "u_channel*.u_history_ram.u_macro/wmask0*"]
-reason = "the SRAM views limit addr0 and wmask0 to 0.04 ns of slew, the edge of their tables, which no cell can drive; the constraints hold them to the design limit of 1.5 ns"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
