@@ -284,7 +284,8 @@ xcheck: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 # The pause run joins from the second change on, which mends what it shows; directed-fault shows that it
 # fails before.
 DIRECTED_BASE  := disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
-DIRECTED_ECO3  := disable_strobe reg_reset_race core_reset_race core_reset_torn_read
+DIRECTED_FAULTS := disable_strobe reg_reset_race core_reset_race
+DIRECTED_ECO3  := $(DIRECTED_FAULTS) core_reset_torn_read history_read_collision reg_reset_short_pulse
 DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3),$(LAYOUT)),adc_valid_pause) \
   $(if $(filter $(ECO3),$(LAYOUT)),$(DIRECTED_ECO3))
 CASES_frozen   :=
@@ -306,9 +307,9 @@ directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 
 # The pause run must fail on the first change's RTL and cases, with a position mismatch, and each run that
 # the third change adds must fail on the second change's RTL with a mismatch, as must the bench run of the
-# case frame_end_gap. The torn read run is left out: the second change's register file clears its answer
-# at once, so no mixed word can form there, and the run fails on that count instead. Its failure on an
-# answer acknowledged without the bridge's hold is recorded in runs/route-21.rst.
+# case frame_end_gap. The other runs of the third change are left out. The torn read run needs a register
+# file whose answer does not clear at once, and the last two runs were written for mutants that the bench
+# left alive; their failures are recorded in runs/route-21.rst.
 .PHONY: directed-fault
 directed-fault: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/design.json
 	@mkdir -p $(BUILD)/directed
@@ -319,7 +320,7 @@ directed-fault: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/desi
 	@grep -E '^(MISMATCH|DIRECTED)' $(BUILD)/directed/adc_valid_pause_$(ECO1).log | head -8
 	@grep -q "^MISMATCH" $(BUILD)/directed/adc_valid_pause_$(ECO1).log || { echo "no mismatch line"; exit 1; }
 	@echo "adc_valid_pause fails on $(ECO1) as it must"
-	@for test in $(filter-out core_reset_torn_read,$(DIRECTED_ECO3)); do \
+	@for test in $(DIRECTED_FAULTS); do \
 	  log=$(BUILD)/directed/$${test}_$(ECO2).log; \
 	  $(DIRECTED) $(ECO2_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
 	    +test=$$test $(CASES_$(ECO3)) > $$log 2>&1; \

@@ -1753,6 +1753,438 @@ module directed_tb;
       fail($sformatf("%0d of %0d resets inside PATH_DELAY loaded no mixed word", close_leads - torn_loads, close_leads));
   endtask
 
+  // RUN 11: HISTORY READS AGAINST RECORD WRITES
+  // A register read of a history window that reaches record_history in the cycle of a record's low word
+  // write or of its high word write is held behind the writes and served after them. The bench keeps its
+  // own copy of each ring from the record strobes, and the word a read must return is the copy's word at
+  // the edge the read arrives. Reads are aimed at the record that follows a close report, at the offset
+  // from close report to record seen on earlier frames, and the path from reg_req to record_history is
+  // timed for each phase of the clk_reg edges against clk_core.
+  localparam int HISTORY_SLOTS      = 128;     // records in each ring
+  localparam int HISTORY_FILL       = 128;     // records of each reader before the trials, so every word is known
+  localparam int HISTORY_TRIALS     = 96;      // close reports, the readers in turn
+  localparam int HISTORY_READ_BOUND = 5;       // core cycles from rd_req to rd_done, behind both record words
+  localparam int HISTORY_ACK_BOUND  = 32;      // clk_reg cycles from the request to reg_ack
+  localparam int HISTORY_IDLE       = 6;       // clk_reg cycles between reads, so the bridge is idle
+  localparam int HISTORY_FILL_WAIT  = 400000;  // core cycles
+  localparam int CLOSE_WAIT         = 20000;   // core cycles for a close report
+  localparam int OFFSETS_KEPT       = 32;
+  localparam int AIM_CHOICES        = 8;
+
+  bit          history_checks = 0;
+  logic [31:0] history_shadow [2][2 * HISTORY_SLOTS];
+  bit          history_known [2][2 * HISTORY_SLOTS];
+  int          history_slot [2];
+  int          history_records [2];
+  bit          history_valid_last [2];
+  longint      history_take_time [2];
+  longint      history_close_time [2];
+  int          history_offsets [2][$];
+  int          history_age [2] = '{-1, -1};
+  bit          history_pending_last [2];
+  int          history_reads_held [2];
+  int          history_met_low [2];
+  int          history_met_high [2];
+  longint      history_latency [longint];
+  int          history_latency_changes = 0;
+
+  // the read in flight
+  bit          history_raised = 0;
+  int          history_reader = 0;
+  int          history_word = 0;
+  longint      history_raise_time = 0;
+  bit          history_arrived = 0;
+  longint      history_arrival = 0;
+  bit          history_met_write = 0;
+  logic [31:0] history_expected;
+
+  int          history_reads = 0;
+  int          history_aimed = 0;
+  int          history_out_of_reach = 0;
+  int          history_off_aim = 0;
+
+  function automatic logic [11:0] history_addr(int reader, int word);
+    return 12'(12'hC00 + 'h100 * reader + word);
+  endfunction
+
+  function automatic logic close_report(int reader);
+    return reader == 0 ? dut.u_channel0.fc_valid : dut.u_channel1.fc_valid;
+  endfunction
+
+  function automatic logic record_strobe(int reader);
+    return reader == 0 ? dut.u_channel0.rec_valid : dut.u_channel1.rec_valid;
+  endfunction
+
+  function automatic logic [63:0] record_word(int reader);
+    return reader == 0 ? dut.u_channel0.rec_data : dut.u_channel1.rec_data;
+  endfunction
+
+  function automatic logic history_request(int reader);
+    return reader == 0 ? dut.u_channel0.u_record_history.rd_req : dut.u_channel1.u_record_history.rd_req;
+  endfunction
+
+  function automatic logic history_done(int reader);
+    return reader == 0 ? dut.u_channel0.u_record_history.rd_done : dut.u_channel1.u_record_history.rd_done;
+  endfunction
+
+  function automatic logic history_held(int reader);
+    return reader == 0 ? dut.u_channel0.u_record_history.register_pending :
+                         dut.u_channel1.u_record_history.register_pending;
+  endfunction
+
+  function automatic longint core_phase(longint time_ps);
+    return (time_ps - picoseconds(core_origin)) % picoseconds(CORE_PERIOD);
+  endfunction
+
+  // RING COPY AND READ CHECKS
+  // Every strobe is seen at the edge that ends its cycle, so a read meets the low word write at the edge
+  // of the record strobe and the high word write one edge later.
+  always @(posedge clk_core) begin
+    longint      now;
+    logic [63:0] record;
+    int          slot;
+    now = picoseconds($realtime);
+    for (int reader = 0; reader < 2 && history_checks; reader++) begin
+      if (close_report(reader)) history_close_time[reader] = now;
+
+      if (record_strobe(reader) && !history_valid_last[reader]) begin
+        record = record_word(reader);
+        slot = history_slot[reader];
+        history_shadow[reader][2 * slot] = record[31:0];
+        history_shadow[reader][2 * slot + 1] = record[63:32];
+        history_known[reader][2 * slot] = 1;
+        history_known[reader][2 * slot + 1] = 1;
+        history_slot[reader] = (slot + 1) % HISTORY_SLOTS;
+        history_records[reader]++;
+        if (record[63:62] == 2'b01 && history_close_time[reader] > history_take_time[reader]) begin
+          history_offsets[reader].push_back(int'((now - history_close_time[reader]) / picoseconds(CORE_PERIOD)));
+          if (history_offsets[reader].size() > OFFSETS_KEPT) void'(history_offsets[reader].pop_front());
+        end
+        history_take_time[reader] = now;
+      end
+      history_valid_last[reader] = record_strobe(reader);
+
+      if (history_held(reader) && !history_pending_last[reader]) history_reads_held[reader]++;
+      history_pending_last[reader] = history_held(reader);
+
+      if (history_done(reader)) begin
+        if (history_age[reader] < 0) fail($sformatf("record_history of reader %0d returned a word with no read", reader));
+        history_age[reader] = -1;
+      end else if (history_age[reader] >= 0 && ++history_age[reader] >= HISTORY_READ_BOUND) begin
+        fail($sformatf("read of %h not returned by record_history within %0d core cycles%s",
+                       history_addr(reader, history_word), HISTORY_READ_BOUND,
+                       history_met_write ? ", it met a record write" : ""));
+        history_age[reader] = -1;
+      end
+
+      if (history_request(reader)) begin
+        if (!history_raised || reader != history_reader || history_arrived) begin
+          fail($sformatf("a read reached reader %0d's record_history with no history read of that reader raised", reader));
+        end else begin
+          history_arrived = 1;
+          history_arrival = now;
+          history_expected = history_shadow[reader][history_word];
+          history_met_low[reader] += int'(now == history_take_time[reader]);
+          history_met_high[reader] += int'(now == history_take_time[reader] + picoseconds(CORE_PERIOD));
+          history_met_write = now == history_take_time[reader] || now == history_take_time[reader] + picoseconds(CORE_PERIOD);
+          if (history_latency.exists(core_phase(history_raise_time)) &&
+              history_latency[core_phase(history_raise_time)] != now - history_raise_time)
+            history_latency_changes++;
+          history_latency[core_phase(history_raise_time)] = now - history_raise_time;
+        end
+        if (history_age[reader] >= 0)
+          fail($sformatf("a second read reached reader %0d's record_history before the first returned", reader));
+        history_age[reader] = 0;
+      end
+    end
+  end
+
+  // Raised at a falling clk_reg edge with the port idle, so the path to record_history takes the time
+  // learned for the edge's phase.
+  task automatic raise_history_read(int reader, int word);
+    history_reader = reader;
+    history_word = word;
+    history_arrived = 0;
+    history_met_write = 0;
+    history_raise_time = picoseconds($realtime);
+    history_raised = 1;
+    raise_request(0, history_addr(reader, word), 0);
+  endtask
+
+  task automatic complete_history_read(string what);
+    logic [31:0] data;
+    int          acknowledges = acknowledges_seen;
+    int          waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1) break;
+      if (++waited > HISTORY_ACK_BOUND) begin
+        fail($sformatf("reg_ack stayed low for %0d clk_reg cycles after a read of %h (%s%s)", HISTORY_ACK_BOUND, reg_addr,
+                       what, history_met_write ? ", it met a record write" : ""));
+        finish_run();
+      end
+    end
+    data = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 0;
+    wait_ack(1'b0, "release");
+    history_raised = 0;
+    history_reads++;
+    if (acknowledges_seen - acknowledges != 1)
+      fail($sformatf("read of %h (%s): %0d acknowledges for one request", reg_addr, what, acknowledges_seen - acknowledges));
+    if (!history_arrived)
+      fail($sformatf("read of %h (%s) acknowledged without reaching record_history", reg_addr, what));
+    else if (data !== history_expected)
+      fail($sformatf("read of %h (%s%s): expected %h, got %h", reg_addr, what,
+                     history_met_write ? ", it met a record write" : "", history_expected, data));
+  endtask
+
+  // A word of the last record or of the slot that the next record takes, once that slot holds a record.
+  function automatic int pick_history_word(int reader);
+    int slot = history_slot[reader];
+    if (rand32() % 2 == 0 || !history_known[reader][2 * slot]) slot = (slot + HISTORY_SLOTS - 1) % HISTORY_SLOTS;
+    return 2 * slot + int'(rand32() % 2);
+  endfunction
+
+  task automatic history_trial(int reader);
+    longint close, target, first, edge_time, arrival;
+    int     offset, chosen, waited;
+    string  what;
+
+    repeat (HISTORY_IDLE) @(negedge clk_reg);
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      if (close_report(reader)) break;
+      if (++waited > CLOSE_WAIT) begin
+        fail($sformatf("reader %0d made no close report in %0d core cycles", reader, CLOSE_WAIT));
+        finish_run();
+      end
+    end
+    close = picoseconds($realtime);
+    if (history_offsets[reader].size() == 0) begin
+      history_out_of_reach++;
+      return;
+    end
+
+    // the falling clk_reg edge whose read arrives at the low or the high word write of an offset seen before
+    @(negedge clk_reg);
+    first = picoseconds($realtime);
+    chosen = -1;
+    for (int choice = 0; choice < AIM_CHOICES && chosen < 0; choice++) begin
+      offset = history_offsets[reader][rand_range(0, history_offsets[reader].size() - 1)];
+      target = close + longint'(offset) * picoseconds(CORE_PERIOD);
+      for (int k = 0; first + k * picoseconds(REG_PERIOD) <= target && chosen < 0; k++) begin
+        edge_time = first + k * picoseconds(REG_PERIOD);
+        if (!history_latency.exists(core_phase(edge_time))) continue;
+        arrival = edge_time + history_latency[core_phase(edge_time)];
+        if (arrival == target || arrival == target + picoseconds(CORE_PERIOD)) chosen = k;
+      end
+    end
+    if (chosen < 0) begin
+      history_out_of_reach++;
+      return;
+    end
+
+    repeat (chosen) @(negedge clk_reg);
+    arrival = picoseconds($realtime) + history_latency[core_phase(picoseconds($realtime))];
+    raise_history_read(reader, pick_history_word(reader));
+    what = $sformatf("reader %0d, aimed %0d core cycles after a close report", reader,
+                     (arrival - close) / picoseconds(CORE_PERIOD));
+    complete_history_read(what);
+    history_aimed++;
+    history_off_aim += int'(history_arrival != arrival);
+  endtask
+
+  task automatic run_history_read_collision();
+    int reader;
+    history_checks = 1;
+    apply_config();
+    fork play_stimulus(); join_none
+
+    // a full ring of records in each history, read at random meanwhile
+    while (history_records[0] < HISTORY_FILL || history_records[1] < HISTORY_FILL) begin
+      repeat (rand_range(HISTORY_IDLE, 400)) @(negedge clk_reg);
+      if (core_cycle > HISTORY_FILL_WAIT) begin
+        fail($sformatf("the readers made %0d and %0d records in %0d core cycles, %0d each needed", history_records[0],
+                       history_records[1], HISTORY_FILL_WAIT, HISTORY_FILL));
+        finish_run();
+      end
+      reader = rand_range(0, 1);
+      if (history_records[reader] == 0) continue;
+      raise_history_read(reader, pick_history_word(reader));
+      complete_history_read($sformatf("reader %0d, random", reader));
+    end
+    figure("history_reads_while_filling", history_reads);
+    figure("history_phases_timed", history_latency.num());
+    if (history_latency.num() == 0) begin
+      fail("no read reached record_history to time the path");
+      finish_run();
+    end
+
+    for (int trial = 0; trial < HISTORY_TRIALS; trial++) history_trial(trial % 2);
+
+    // every word of both rings
+    for (reader = 0; reader < 2; reader++)
+      for (int word = 0; word < 2 * HISTORY_SLOTS; word++) begin
+        repeat (HISTORY_IDLE) @(negedge clk_reg);
+        raise_history_read(reader, word);
+        complete_history_read($sformatf("reader %0d, ring read back", reader));
+      end
+
+    figure("history_reads", history_reads);
+    figure("history_aimed_reads", history_aimed);
+    figure("history_aims_out_of_reach", history_out_of_reach);
+    figure("history_reads_off_aim", history_off_aim);
+    figure("history_latency_changes", history_latency_changes);
+    for (reader = 0; reader < 2; reader++) begin
+      figure($sformatf("reader%0d_records", reader), history_records[reader]);
+      figure($sformatf("reader%0d_reads_met_low_word_write", reader), history_met_low[reader]);
+      figure($sformatf("reader%0d_reads_met_high_word_write", reader), history_met_high[reader]);
+      figure($sformatf("reader%0d_reads_held", reader), history_reads_held[reader]);
+      if (history_reads_held[reader] == 0)
+        fail($sformatf("no read of reader %0d's history was held behind a record write", reader));
+      if (history_reads_held[reader] != history_met_low[reader] + history_met_high[reader])
+        fail($sformatf("%0d reads of reader %0d's history met a record write, %0d were held", history_met_low[reader] +
+                       history_met_high[reader], reader, history_reads_held[reader]));
+    end
+    figure("requests", requests_seen);
+    figure("acknowledges", acknowledges_seen);
+    if (requests_seen != acknowledges_seen)
+      fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
+  endtask
+
+  // RUN 12: SHORT REGISTER-PORT RESET AFTER AN ACKNOWLEDGE
+  // A rst_reg_n pulse shorter than a clk_reg period falls between the edge that raises reg_ack and the next
+  // one, and the next request is raised as it ends, so reg_req is high at every clk_reg edge. reg_rst_n
+  // releases two edges after the pulse, and the bridge's synchronized clear lands one edge later. A pulse
+  // that starts late enough leaves the bridge at that edge with the answered request and its view of the
+  // core side's acknowledge still high.
+  localparam real PULSE_WIDTHS [5]    = '{0.5, 2.0, 6.0, 10.0, 20.0};
+  localparam real PULSE_END_LEADS [4] = '{0.5, 3.0, 8.0, 15.0};   // ns from the end of the pulse to the next clk_reg edge
+  localparam int  PULSE_RELEASE_BOUND = 4;    // clk_reg cycles from reg_req falling to reg_ack falling
+  localparam int  PULSE_SETTLE        = 16;   // clk_reg cycles reg_ack must then stay low
+
+  logic [11:0] pulse_targets [2] = '{A_SCRATCH, ch_addr(0, O_STEP)};
+  logic [31:0] pulse_shadow [2];
+  bit          pulse_armed = 0;
+  bit          pulse_counting = 0;
+  int          pulse_acknowledges = 0;
+  bit          pulse_window;
+  int          pulse_trials = 0, pulse_clears = 0, pulse_windows = 0;
+
+  always @(posedge reg_ack) if (pulse_counting) pulse_acknowledges++;
+
+  // WINDOW GUARD
+  // acknowledge_level itself has fallen by then, because the core side of the bridge follows rst_reg_n
+  // within three clk_core edges. The bridge's synchronized copy of it still shows the acknowledge.
+  always @(posedge clk_reg) begin
+    if (pulse_armed && dut.u_reg_bridge.reg_clear_n === 1'b0) begin
+      pulse_armed = 0;
+      pulse_clears++;
+      pulse_window = dut.u_reg_bridge.reg_rst_n === 1'b1 && dut.u_reg_bridge.answered === 1'b1
+                     && dut.u_reg_bridge.request_level === 1'b1 && dut.u_reg_bridge.request_in === 1'b1
+                     && dut.u_reg_bridge.acknowledge_synced === 1'b1;
+      pulse_windows += int'(pulse_window);
+    end
+  end
+
+  task automatic pulse_recover();
+    reg_req = 0;
+    rst_reg_n = 0;
+    #(REG_PERIOD * RACE_HOLD_CYCLES);
+    rst_reg_n = 1;
+    repeat (3) @(posedge clk_reg);
+  endtask
+
+  task automatic short_pulse_trial(bit cut_write, int cut_target, bit new_write, int new_target, real width, real end_lead);
+    logic [31:0] cut_value = rand32(), new_value = rand32(), data;
+    string       what = $sformatf("%s %h cut by a %0.1f ns rst_reg_n ending %0.1f ns before a clk_reg edge, then %s %h",
+                                  cut_write ? "write to" : "read of", pulse_targets[cut_target], width, end_lead,
+                                  new_write ? "write to" : "read of", pulse_targets[new_target]);
+    int          waited = 0;
+    bit          released = 0;
+
+    // the cut request
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+    raise_request(cut_write, pulse_targets[cut_target], cut_value);
+    trial_note = what;
+    forever begin
+      @(posedge clk_reg);
+      #0.1;
+      if (reg_ack === 1'b1) break;
+      if (++waited > ACK_TIMEOUT) begin
+        fail($sformatf("reg_ack stayed low for %0d clk_reg cycles (%s)", ACK_TIMEOUT, what));
+        finish_run();
+      end
+    end
+    if (cut_write) pulse_shadow[cut_target] = cut_value;
+
+    // pulse and next request
+    #(REG_PERIOD - 0.1 - end_lead - width);
+    pulse_armed = 1;
+    rst_reg_n = 0;
+    reg_req = 0;
+    #(width);
+    rst_reg_n = 1;
+    pulse_acknowledges = 0;
+    pulse_counting = 1;
+    raise_request(new_write, pulse_targets[new_target], new_value);
+    wait_ack(1'b1, "acknowledge");
+    data = reg_rdata;
+    // release and settle
+    @(negedge clk_reg);
+    reg_req = 0;
+    for (int cycle = 0; cycle < PULSE_RELEASE_BOUND + PULSE_SETTLE; cycle++) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b0) released = 1;
+      else if (released || cycle >= PULSE_RELEASE_BOUND) break;
+    end
+    pulse_counting = 0;
+    trial_note = "";
+    pulse_trials++;
+
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack high with reg_req low", what));
+      pulse_recover();
+    end
+    if (pulse_acknowledges != 1) fail($sformatf("%s: %0d acknowledges", what, pulse_acknowledges));
+    if (!new_write && data !== pulse_shadow[new_target])
+      fail($sformatf("%s: read %h, expected %h", what, data, pulse_shadow[new_target]));
+    if (new_write) pulse_shadow[new_target] = new_value;
+
+    // read back
+    foreach (pulse_targets[t]) begin
+      read_reg(pulse_targets[t], data);
+      if (data !== pulse_shadow[t]) begin
+        fail($sformatf("%s: register %h holds %h, expected %h", what, pulse_targets[t], data, pulse_shadow[t]));
+        pulse_shadow[t] = data;
+      end
+    end
+  endtask
+
+  task automatic run_reg_reset_short_pulse();
+    foreach (pulse_targets[t]) begin
+      pulse_shadow[t] = rand32();
+      write_reg(pulse_targets[t], pulse_shadow[t]);
+    end
+    foreach (PULSE_WIDTHS[w])
+      foreach (PULSE_END_LEADS[e])
+        for (int kind = 0; kind < 4; kind++)
+          short_pulse_trial(kind[1], rand_range(0, 1), kind[0], rand_range(0, 1), PULSE_WIDTHS[w], PULSE_END_LEADS[e]);
+
+    figure("trials", pulse_trials);
+    figure("clears_after_a_pulse", pulse_clears);
+    figure("clears_that_met_the_answered_request", pulse_windows);
+    figure("requests", requests_seen);
+    figure("acknowledges", acknowledges_seen);
+    if (pulse_windows == 0) fail("no bridge clear after a pulse met the answered request with the acknowledge high");
+    if (pulse_clears != pulse_trials) fail($sformatf("%0d trials, %0d bridge clears seen", pulse_trials, pulse_clears));
+    if (requests_seen != acknowledges_seen)
+      fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -1782,6 +2214,8 @@ module directed_tb;
       "reg_reset_race":        watchdog_ns = 2.0e6;
       "core_reset_race":       watchdog_ns = 2.0e6;
       "core_reset_torn_read":  watchdog_ns = 2.0e6;
+      "history_read_collision": watchdog_ns = 1.0e7;
+      "reg_reset_short_pulse": watchdog_ns = 4.0e6;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -1823,6 +2257,8 @@ module directed_tb;
       "reg_reset_race":        run_reg_reset_race();
       "core_reset_race":       run_core_reset_race();
       "core_reset_torn_read":  run_core_reset_torn_read();
+      "history_read_collision": run_history_read_collision();
+      "reg_reset_short_pulse": run_reg_reset_short_pulse();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
