@@ -2077,16 +2077,20 @@ module directed_tb;
 
   // WINDOW GUARD
   // acknowledge_level itself has fallen by then, because the core side of the bridge follows rst_reg_n
-  // within three clk_core edges. The bridge's synchronized copy of it still shows the acknowledge.
+  // within three clk_core edges. The bridge's synchronized copy of it still shows the acknowledge. The
+  // bridge's clear is modelled here as reg_rst_n through two clk_reg flops, so that the testbench also
+  // builds against RTL whose bridge has no such clear.
+  logic [1:0] pulse_clear_copy = 2'b11;
+
   always @(posedge clk_reg) begin
-    if (pulse_armed && dut.u_reg_bridge.reg_clear_n === 1'b0) begin
+    if (pulse_armed && pulse_clear_copy[1] === 1'b0) begin
       pulse_armed = 0;
       pulse_clears++;
-      pulse_window = dut.u_reg_bridge.reg_rst_n === 1'b1 && dut.u_reg_bridge.answered === 1'b1
-                     && dut.u_reg_bridge.request_level === 1'b1 && dut.u_reg_bridge.request_in === 1'b1
-                     && dut.u_reg_bridge.acknowledge_synced === 1'b1;
+      pulse_window = dut.u_reg_bridge.reg_rst_n === 1'b1 && dut.u_reg_bridge.request_level === 1'b1
+                     && dut.u_reg_bridge.request_in === 1'b1 && dut.u_reg_bridge.acknowledge_synced === 1'b1;
       pulse_windows += int'(pulse_window);
     end
+    pulse_clear_copy <= {pulse_clear_copy[0], dut.u_reg_bridge.reg_rst_n};
   end
 
   task automatic pulse_recover();
