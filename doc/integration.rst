@@ -74,6 +74,9 @@ alone, as the interface document's reset section describes.
 
 * A register request raised during a reset is acknowledged once, after the
   reset ends. A request cut by a core reset is issued again by the block.
+  The block holds every answer two core cycles before it acknowledges it,
+  so that an answer taken as a core reset asserts is issued again rather
+  than returned.
 * The first request in the first register-port cycle after a reset is
   carried out normally. Registers hold their reset values until written.
 * After a core reset both readers are disabled (``CONFIG`` is 0). Position
@@ -106,8 +109,9 @@ Engineering changes and spare cells
 
 Release 1.2's design is frozen, and the tree holds it as it was released.
 Each later change is a folder of ``eco/`` with its RTL and test changes as
-patches, and its layout is a script on the database of the layout before
-it. Each layout has a sign-off configuration of its own, with the same
+patches. The first two changes' layouts are scripts on the database of the
+layout before them, and the third is laid out anew by the frozen design's
+stages. Each layout has a sign-off configuration of its own, with the same
 locked limits and the modes, macros, ports, crossings and supply sources
 of ``signoff/common.toml``:
 
@@ -117,9 +121,10 @@ configuration              layout                                folder of the f
 ``durian_ssc.toml``        frozen design (route-20)              ``build/flow/final``                 1.2
 ``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``     1.3
 ``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``        1.4
+``durian_ssc_eco3.toml``   ``eco/03_crossings`` (route-21)       ``build/flow/03_crossings``          1.5
 =========================  ====================================  ===================================  =========
 
-The hand-off views are those of the last one, ``eco/02_valid_pause``.
+The hand-off views are those of the last one, ``eco/03_crossings``.
 
 * ``make final`` builds the frozen design by the stages that built release
   1.2, and ``make start-check`` checks that its DEF has release 1.2's
@@ -145,17 +150,23 @@ The hand-off views are those of the last one, ``eco/02_valid_pause``.
   the metal-only stage (``flow/metal_eco.tcl``), and merges the GDS.
 * ``make check-wires`` and ``make check-wires-eco2`` compare each change's
   routed wires with those of the layout before it, net by net.
+* ``make eco3-final`` synthesizes the third change's copy and runs every
+  stage of the frozen design's flow on it in ``build/flow/03_crossings``.
+  Its run-time SRAM views hold the address and mask pins to 0.5 ns, and
+  its routing splits wires too long for their diodes
+  (``runs/route-21.rst``). Its layout has no spare cells.
 
-The spare cells stand in groups of seven on free sites spread over the
-logic area: a tie cell (``conb_1``), ``nand2_2``, ``nor2_2``, ``inv_4``,
-``buf_4``, ``mux2_2`` and a scan flop ``sdfrtp_1``. Every input of a group,
-the flop's clock and reset included, is tied low by the group's tie cell on
-net ``spare_N_low``, and every output is open. The cells are named
-``spare_N_ROLE``, fixed, and marked don't-touch in the database. The 72
-groups lie between x 498 and 2,021 um and y 280 and 1,580 um, and the DEF
-gives each cell's place. ``flow/spare_reach.py`` lists the groups within a
-radius of named logic. The second change needed none of them, because the
-logic it needed was already in the layout, and all 72 groups are free.
+The spare cells of patch-01 and metal-01 stand in groups of seven on free
+sites spread over the logic area: a tie cell (``conb_1``), ``nand2_2``,
+``nor2_2``, ``inv_4``, ``buf_4``, ``mux2_2`` and a scan flop ``sdfrtp_1``.
+Every input of a group, the flop's clock and reset included, is tied low by
+the group's tie cell on net ``spare_N_low``, and every output is open. The
+cells are named ``spare_N_ROLE``, fixed, and marked don't-touch in the
+database. The 72 groups lie between x 498 and 2,021 um and y 280 and 1,580
+um, and the DEF gives each cell's place. ``flow/spare_reach.py`` lists the
+groups within a radius of named logic. The second change needed none of
+them, because the logic it needed was already in the layout, and all 72
+groups are free.
 
 The edit file of a metal-only change is Tcl and calls these procedures of
 the stage:

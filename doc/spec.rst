@@ -311,7 +311,9 @@ frame's period ends at that sample's time stamp and a gap just before it
 shortens the period. A gap flag therefore invalidates the frame that holds
 the flagged sample, and also the frame before when the flagged sample is the
 first of its frame. A gap before the first stripe of a frame shortens the
-spacing ``S`` of the frame before, which is then invalid as well.
+spacing ``S`` of the frame before, so a gap flag on any sample from
+``F[f+1]`` up to and including ``A0[f+1]`` makes frame ``f`` invalid as
+well.
 
 Stripe spacing. The loop holds the grid to the pattern, so the first
 stripes of two consecutive frames lie 960 grid samples apart on the tape.
@@ -513,21 +515,35 @@ address and data), and is bounded by one core period (12.5 ns).
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. In another domain it acts as a level through a synchronizer.
+A flop whose value is sampled by flops outside its reset must change only at
+its clock's edges, or an assertion near the sampling edge leaves those flops
+with a mix of old and cleared bits. Such flops (the bridge's core and port
+sides, the register file's access sequence, the capture registers and the
+FIFO write sides) therefore clear on a copy of their reset taken through two
+flops of their own clock, two or three edges after the assertion and two
+after the release. The ADC reset level falls only once that copy is
+released.
 
 * ``rst_core_n`` clears both channels, the register file and the link, and
   drops ``pos_valid``. The FIFO write sides see it as a flush and drop
   samples. A register access is held off during the reset and carried out
   afterwards. An access that the bridge issued before the reset and that the
   register file or a memory lost with it is issued again once the reset
-  ends, so it is acknowledged once, with the data of the later read.
+  ends, so it is acknowledged once, with the data of the later read. An
+  answer that the register file takes as the reset asserts can hold a mix of
+  old and cleared bits, and the reset reaches the bridge only two edges
+  later, so the bridge holds every answer for two core cycles before it
+  acknowledges it, and treats it as lost if the reset shows meanwhile.
 * ``rst_adc_n`` resets the capture registers and FIFO write sides. The core
   sides empty both FIFOs and flag the next sample as a gap. The gap flag
   travels with that sample, so the frame that holds it is invalid (with the
   frame before, if the flagged sample opens its frame), however far the
   earlier samples have gone down the pipeline. The loops keep their state.
-* ``rst_reg_n`` resets ``reg_bridge``. Its core side is reset by a
-  synchronizer that asserts at once and releases in ``clk_core``, so no
-  access is issued from the assertion on. The request registers (direction,
+* ``rst_reg_n`` resets ``reg_bridge``. Its core side clears two or three
+  ``clk_core`` edges after the assertion, so an access whose request was
+  already synchronized can still be issued in between, from request
+  registers that the reset leaves alone. ``reg_ack`` and ``reg_rdata`` clear
+  at once. The request registers (direction,
   address and write data) on both sides have no reset and change only when
   a request is taken, so a reset never alters an access that the core has
   already taken. A write that the register file has taken is carried out as
@@ -547,6 +563,9 @@ and channel registers stay on the ungated clock. No flop is behind two gates.
 A disable can fall in any cycle, so every strobe between the gated and the
 ungated units is taken exactly once:
 
+* Inside the gated units every strobe is a flop of the gated clock, the
+  conditioner's valid pipeline and the equalized-sample strobe included, so
+  a stopped clock holds it until the next unit's gated edge takes it.
 * From the gated units (equalized sample, frame start, reread request), the
   frame buffer takes a strobe only in a cycle that follows a gated clock
   edge, and the history takes a record only on the rising edge of its
@@ -555,9 +574,11 @@ ungated units is taken exactly once:
   buffer-reuse strobe until a cycle in which the gated clock runs, so the
   record of a frame that closes as the channel is disabled is made after the
   re-enable.
-* A sample that the conditioner misses as the clock stops is followed by
-  the gap flag that the re-enable sets. A reread word that arrives while the
-  clock is stopped is asked for again three cycles after the grant.
+* A FIFO sample that arrives as the clock stops is held, and the
+  conditioner takes it at its first gated edge after the re-enable, ahead
+  of the sample that carries the gap flag that the re-enable sets. A reread
+  word that arrives while the clock is stopped is asked for again three
+  cycles after the grant.
 
 Floorplan
 ---------
@@ -935,8 +956,10 @@ Release 1.2 (commit 51c5ed6) is the frozen design, and its RTL, testbench,
 model and cases stay in the tree as they were. A change after it is an
 engineering change in a folder of ``eco/``. The folder holds the change to
 the RTL and to the tests as patches, which the build applies to a copy of
-the sources on top of the changes before it, and the change's layout is a
-script on the database of the layout before it.
+the sources on top of the changes before it. The first two changes' layouts
+are scripts on the database of the layout before them. The third adds
+registers on the gated clocks and changes the reset of registers at the
+register bridge, so it is laid out anew by the frozen design's stages.
 
 =======================  ====================================  ========================
 folder                   change and reason                     cells after synthesis
@@ -963,4 +986,24 @@ folder                   change and reason                     cells after synth
                          ``runs/directed-valid-pause.rst``);
                          a metal-only change of release
                          1.3's layout
+``03_crossings``         every strobe between the gated and    46,655 (7,331 flops)
+                         the ungated units is taken once by
+                         each unit however a disable falls,
+                         because a disable could leave a
+                         sample in one unit and not the next
+                         (directed run ``disable_strobe``);
+                         a gap flag up to the next frame's
+                         first stripe invalidates the frame
+                         before (case ``frame_end_gap``); a
+                         flop sampled outside its reset
+                         clears only at clock edges, and the
+                         bridge holds each answer two core
+                         cycles, because a reset near a
+                         sampling edge could hang the port
+                         or acknowledge a mixed word
+                         (directed runs ``reg_reset_race``,
+                         ``core_reset_race``,
+                         ``core_reset_torn_read``); laid out
+                         anew with the SRAM address and mask
+                         pins held to 0.5 ns (route-21)
 =======================  ====================================  ========================

@@ -271,6 +271,16 @@ are estimated from placement.
      - 0
      - 46,711
      - 47%
+   * - `route-21 <route-21.rst>`_
+     - abc074b
+     - GDS, new layout of the third change
+     - +0.875 (sign-off)
+     - 0
+     - +0.094 (fast, sign-off)
+     - 0
+     - 0
+     - 46,655
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -290,4 +300,6 @@ rebuild of release 1.3 as an engineering change is in
 `eco-01-rebuild <eco-01-rebuild.rst>`_, the open faults counted against the
 spare cells in `eco-candidates <eco-candidates.rst>`_, the valid-pause run in
 `directed-valid-pause <directed-valid-pause.rst>`_, and the sign-off runs of
-the three configurations in `signoff-10 <signoff-10.rst>`_.
+the three configurations in `signoff-10 <signoff-10.rst>`_. The whole
+sign-off runs of the third change are in `signoff-11 <signoff-11.rst>`_,
+and the release runs of release 1.5 in `release-1.5 <release-1.5.rst>`_.

@@ -44,3 +44,18 @@ durian_ssc_eco2,setup_slack_ns,0.461924
 durian_ssc_eco2,synth_cells,46705
 durian_ssc_eco2,timed_endpoints,45572
 durian_ssc_eco2,wire_length_um,2.60298e+06
+durian_ssc_eco3,bench_cycles,54998
+durian_ssc_eco3,bench_samples_per_kcycle,500
+durian_ssc_eco3,cell_area_um2,573316
+durian_ssc_eco3,core_area_um2,4.51039e+06
+durian_ssc_eco3,die_area_um2,4.60257e+06
+durian_ssc_eco3,excepted_endpoints,11534
+durian_ssc_eco3,exceptions,12
+durian_ssc_eco3,hold_slack_ns,0.093853
+durian_ssc_eco3,max_delays_ns,12.5
+durian_ssc_eco3,period_ns,12.5
+durian_ssc_eco3,power_mw,92.879
+durian_ssc_eco3,setup_slack_ns,0.875146
+durian_ssc_eco3,synth_cells,46655
+durian_ssc_eco3,timed_endpoints,45530
+durian_ssc_eco3,wire_length_um,2.61482e+06
