@@ -69,6 +69,7 @@ module directed_tb;
   localparam int O_DC_SHIFT  = 'h03;
   localparam int O_STEP      = 'h04;
   localparam int O_LOOP_GAIN = 'h05;
+  localparam int O_SLICE_THR = 'h06;
   localparam int O_CH_STATUS = 'h0A;
   localparam int O_FRAME_SEQ = 'h0B;
   localparam int O_EQ_TAP    = 'h10;
@@ -2189,6 +2190,173 @@ module directed_tb;
       fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
   endtask
 
+  // RUN 13: SHORT REGISTER-PORT RESET WHILE THE ANSWER RETURNS
+  // A request to SCRATCH or SLICE_THR is cut by a rst_reg_n pulse shorter than a clk_reg period, placed
+  // 0 to 60 core cycles after it, and the host raises a write of SCRATCH before the next clk_reg edge. An
+  // answer that reaches the port as its reset releases must not leave reg_ack high after the new write.
+  localparam int  HANG_TRIALS    = 400;
+  localparam int  HANG_DELAY_MAX = 60;     // core cycles from the cut request to the pulse
+  localparam real HANG_MARGIN    = 0.25;   // ns kept between the pulse and either clk_reg edge
+  localparam int  HANG_ACK_WAIT  = 100;    // clk_reg cycles for the new write's acknowledge
+  localparam int  HANG_WAIT      = 400;    // clk_reg cycles after reg_req falls that count as a hang
+
+  logic [11:0] hang_targets [2] = '{A_SCRATCH, ch_addr(0, O_SLICE_THR)};
+  logic [31:0] slice_shadow;
+  real         reg_rise_time = 0.0;
+  bit          hang_counting = 0;
+  bit          hang_armed = 0;
+  bit          cut_answered = 0;
+  logic        synced_before = 1'b0;
+  int          hang_acknowledges = 0;
+  int          hang_trials = 0, hangs = 0, answers_in_flight = 0, rising_windows = 0;
+
+  always @(posedge clk_reg) reg_rise_time = $realtime;
+
+  always @(posedge reg_ack) begin
+    if (hang_counting) hang_acknowledges++;
+    if (hang_counting && rst_reg_n === 1'b0) fail("reg_ack rose during rst_reg_n");
+  end
+
+  always @(posedge clk_core) if (dut.u_reg_bridge.acc_done === 1'b1) cut_answered = 1;
+
+  // WINDOW GUARD
+  // Counts releases of the bridge's reg_rst_n at which its view of the core side's acknowledge has just
+  // risen for the cut request. These are the releases at which a pending answer can set reg_ack.
+  always @(posedge clk_reg) begin
+    if (hang_armed && dut.u_reg_bridge.reg_rst_n === 1'b1) begin
+      hang_armed = 0;
+      rising_windows += int'(dut.u_reg_bridge.request_level === 1'b1 && dut.u_reg_bridge.acknowledge_synced === 1'b1
+                             && synced_before === 1'b0);
+    end
+    synced_before = dut.u_reg_bridge.acknowledge_synced;
+  end
+
+  function automatic real fraction();
+    return real'(rand_range(0, 1000)) / 1000.0;
+  endfunction
+
+  task automatic hang_trial();
+    bit          cut_write = rand_range(0, 1);
+    int          cut_target = rand_range(0, 1);
+    int          delay = rand_range(0, HANG_DELAY_MAX);
+    real         width = 1.0 + real'(rand_range(0, 3800)) / 100.0;
+    logic [31:0] cut_value = rand32(), new_value = rand32(), data;
+    logic [31:0] old_value = slice_shadow;
+    real         next_rise, room;
+    int          waited = 0;
+    bit          released = 0, acknowledged = 0, in_flight;
+    string       what = $sformatf("%s %h cut %0d core cycles later by a %0.2f ns rst_reg_n, then write to %h",
+                                  cut_write ? "write to" : "read of", hang_targets[cut_target], delay, width, A_SCRATCH);
+
+    // the cut request
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+    cut_answered = 0;
+    raise_request(cut_write, hang_targets[cut_target], cut_value);
+    trial_note = what;
+    repeat (delay) @(posedge clk_core);
+    #0.01;
+
+    // pulse placement
+    // The pulse must lie between two clk_reg edges, so one that does not fit before the next edge moves
+    // past it.
+    next_rise = reg_rise_time + REG_PERIOD;
+    room = next_rise - $realtime - 2.0 * HANG_MARGIN;
+    if (width <= room) begin
+      #(HANG_MARGIN + fraction() * (room - width));
+    end else begin
+      @(posedge clk_reg);
+      #(HANG_MARGIN + fraction() * (REG_PERIOD - 2.0 * HANG_MARGIN - width));
+    end
+    in_flight = cut_answered && reg_ack === 1'b0;
+    answers_in_flight += int'(in_flight);
+
+    // pulse
+    hang_armed = 1;
+    hang_acknowledges = 0;
+    hang_counting = 1;
+    rst_reg_n = 0;
+    reg_req = 0;
+    #0.05;
+    if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack %b during rst_reg_n", what, reg_ack));
+    #(width - 0.1);
+    if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack %b at the end of rst_reg_n", what, reg_ack));
+    #0.05;
+    rst_reg_n = 1;
+
+    // The acknowledge monitor samples only clk_reg edges and cannot see a pulse between two of them, so
+    // the cut request is ended for it here.
+    request_level_seen = 0;
+    request_acknowledged = 0;
+
+    // the new write
+    #(fraction() * (reg_rise_time + REG_PERIOD - $realtime - HANG_MARGIN));
+    raise_request(1, A_SCRATCH, new_value);
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        acknowledged = 1;
+        break;
+      end
+      if (++waited > HANG_ACK_WAIT) break;
+    end
+    if (!acknowledged) fail($sformatf("%s: reg_ack stayed low for %0d clk_reg cycles", what, HANG_ACK_WAIT));
+
+    // release and settle
+    @(negedge clk_reg);
+    reg_req = 0;
+    for (int cycle = 0; cycle < PULSE_RELEASE_BOUND + PULSE_SETTLE; cycle++) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b0) released = 1;
+      else if (released || cycle >= PULSE_RELEASE_BOUND) break;
+    end
+    hang_counting = 0;
+    trial_note = "";
+    hang_trials++;
+
+    if (acknowledged && reg_ack !== 1'b0) begin
+      waited = PULSE_RELEASE_BOUND;
+      while (reg_ack === 1'b1 && waited < HANG_WAIT) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      if (reg_ack === 1'b1) begin
+        hangs++;
+        fail($sformatf("%s: reg_ack still high %0d clk_reg cycles after reg_req fell, so the port takes no request (%s)",
+                       what, HANG_WAIT, in_flight ? "answer in flight at the pulse" : "no answer in flight"));
+      end else if (released) begin
+        fail($sformatf("%s: reg_ack rose again with reg_req low", what));
+      end else begin
+        fail($sformatf("%s: reg_ack fell %0d clk_reg cycles after reg_req, %0d allowed", what, waited, PULSE_RELEASE_BOUND));
+      end
+    end
+    if (acknowledged && hang_acknowledges != 1) fail($sformatf("%s: %0d acknowledges", what, hang_acknowledges));
+    if (!acknowledged || reg_ack !== 1'b0) pulse_recover();
+
+    // read back
+    read_reg(A_SCRATCH, data);
+    if (acknowledged && data !== new_value)
+      fail($sformatf("%s: SCRATCH holds %h, the acknowledged write gave %h", what, data, new_value));
+    read_reg(hang_targets[1], data);
+    if (data !== old_value && !(cut_write && cut_target == 1 && data === (cut_value & 32'h7FF)))
+      fail($sformatf("%s: SLICE_THR holds %h, expected %h%s", what, data, old_value,
+                     cut_write && cut_target == 1 ? $sformatf(" or %h", cut_value & 32'h7FF) : ""));
+    slice_shadow = data;
+  endtask
+
+  task automatic run_reg_reset_ack_hang();
+    write_reg(A_CONFIG, 32'h0);
+    slice_shadow = rand32() & 32'h7FF;
+    write_reg(hang_targets[1], slice_shadow);
+    for (int trial = 0; trial < HANG_TRIALS; trial++) hang_trial();
+
+    figure("trials", hang_trials);
+    figure("pulses_with_the_answer_in_flight", answers_in_flight);
+    figure("releases_as_the_acknowledge_rose", rising_windows);
+    figure("hangs", hangs);
+    if (answers_in_flight == 0) fail("no pulse fell after the core answered and before reg_ack rose");
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -2220,6 +2388,7 @@ module directed_tb;
       "core_reset_torn_read":  watchdog_ns = 2.0e6;
       "history_read_collision": watchdog_ns = 1.0e7;
       "reg_reset_short_pulse": watchdog_ns = 4.0e6;
+      "reg_reset_ack_hang":    watchdog_ns = 1.0e7;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -2263,6 +2432,7 @@ module directed_tb;
       "core_reset_torn_read":  run_core_reset_torn_read();
       "history_read_collision": run_history_read_collision();
       "reg_reset_short_pulse": run_reg_reset_short_pulse();
+      "reg_reset_ack_hang":    run_reg_reset_ack_hang();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
