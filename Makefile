@@ -13,51 +13,52 @@ include tools/tools.mk
 # ENGINEERING CHANGES
 # The stages below build release 1.2's design, which is frozen. Each change is a folder under eco/ whose
 # patches apply to a copy of this tree's sources under build/eco, on top of the changes before it. The
-# first two changes' layouts are scripts on the database of the layout before them. The third change is
-# laid out anew by the same stages, from its copy's design file (DESIGN) in a build folder of its own.
+# third and fourth changes are laid out anew by the same stages, each from its copy's design file (DESIGN)
+# in a build folder of its own. The fourth change's layout is the released one.
 ECO1       := 01_record_spacing
 ECO1_SRC   := build/eco/$(ECO1)
-ECO1_BUILD := $(BUILD)/$(ECO1)
 ECO1_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
 ECO2       := 02_valid_pause
 ECO2_SRC   := build/eco/$(ECO2)
-ECO2_BUILD := $(BUILD)/$(ECO2)
 ECO2_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
 ECO3       := 03_crossings
 ECO3_SRC   := build/eco/$(ECO3)
 ECO3_BUILD := $(BUILD)/$(ECO3)
 ECO3_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))')
+ECO4       := 04_ack_and_lock
+ECO4_SRC   := build/eco/$(ECO4)
+ECO4_BUILD := $(BUILD)/$(ECO4)
+ECO4_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_SRC)/design.json"))["files"]))')
 ECO_INPUTS := $(shell find rtl tb model tests/cases -type f | LC_ALL=C sort) tests/test_model.py design.json \
   flow/eco_sources.sh flow/eco_design.py
 
-# LAYOUT names the layout that a check judges: frozen, or a change's folder name.
-LAST_ECO   := $(ECO3)
+# LAYOUT names the layout that a check judges: frozen, or a new layout's change folder name. The RTL
+# checks also take the first two changes' folder names.
+LAST_ECO   := $(ECO4)
 LAYOUT     ?= $(LAST_ECO)
-LAYOUTS    := frozen $(ECO1) $(ECO2) $(ECO3)
+LAYOUTS    := frozen $(ECO4)
 DB_frozen  := $(BUILD)/eco/eco.odb
-DB_$(ECO1) := $(ECO1_BUILD)/patch/patch.odb
-DB_$(ECO2) := $(ECO2_BUILD)/metal/metal.odb
 DB_$(ECO3) := $(ECO3_BUILD)/eco/eco.odb
+DB_$(ECO4) := $(ECO4_BUILD)/eco/eco.odb
 LAYOUT_DB  := $(DB_$(LAYOUT))
 NETLIST_frozen  := $(BUILD)/start/$(TOP).v
-NETLIST_$(ECO1) := $(ECO1_BUILD)/patch/$(TOP).v
-NETLIST_$(ECO2) := $(ECO2_BUILD)/metal/metal.v
 NETLIST_$(ECO3) := $(ECO3_BUILD)/final/$(TOP).v
+NETLIST_$(ECO4) := $(ECO4_BUILD)/final/$(TOP).v
 SYNTH_frozen    := $(BUILD)/synth
-SYNTH_$(ECO1)   := $(ECO1_BUILD)/synth
-SYNTH_$(ECO2)   := $(ECO2_BUILD)/synth
 SYNTH_$(ECO3)   := $(ECO3_BUILD)/synth
+SYNTH_$(ECO4)   := $(ECO4_BUILD)/synth
 RTL_frozen       = $(RTL)
 RTL_$(ECO1)      = $(ECO1_RTL)
 RTL_$(ECO2)      = $(ECO2_RTL)
 RTL_$(ECO3)      = $(ECO3_RTL)
+RTL_$(ECO4)      = $(ECO4_RTL)
 SRC_$(ECO1)     := $(ECO1_SRC)
 SRC_$(ECO2)     := $(ECO2_SRC)
 SRC_$(ECO3)     := $(ECO3_SRC)
+SRC_$(ECO4)     := $(ECO4_SRC)
 CHAINS_frozen   := $(BUILD)/stitch/chains.rpt
-CHAINS_$(ECO1)  := $(CHAINS_frozen)
-CHAINS_$(ECO2)  := $(CHAINS_frozen)
 CHAINS_$(ECO3)  := $(ECO3_BUILD)/stitch/chains.rpt
+CHAINS_$(ECO4)  := $(ECO4_BUILD)/stitch/chains.rpt
 
 
 comma := ,
@@ -161,9 +162,11 @@ timing: $(BUILD)/place/place.odb
 rule-report: $(BUILD)/place/place.odb
 	$(call run_stage,rule_report,RULE_STAGE=place $(PNR) flow/rule_report.tcl)
 
-# EARLY_OUT gives the run a folder of its own.
+# EARLY_OUT gives the run a folder of its own, and EARLY_CONFIG names a change's configuration.
+EARLY_CONFIG ?= signoff/$(TOP).toml
+
 early: $(BUILD)/place/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def $(if $(EARLY_OUT),--out $(EARLY_OUT))
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/place/$(TOP).def $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
 # The netlist of a layout stage against the RTL, with the synthesis stages as hints. EQUIV_FROM=stitch
 # proves the netlist with its scan chains.
@@ -205,36 +208,40 @@ endef
 
 QUICK := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
-# The quick checks of the four configurations run side by side, each with its own folder and log.
-ci-quick: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/design.json
+# The quick checks of the frozen design and of the released change run side by side, each with its own
+# folder and log.
+CI_CONFIGS := $(TOP) $(TOP)_eco4
+
+ci-quick: $(ECO4_SRC)/design.json
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
-	for config in $(CONFIGS); do \
+	for config in $(CI_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only $(QUICK) -j 5 --out build/signoff/ci-$$config \
 	    > build/signoff/ci-$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(CONFIGS); do \
+	for config in $(CI_CONFIGS); do \
 	  cat build/signoff/ci-$$config.log; \
 	  tail -n 1 build/signoff/ci-$$config.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' || status=1; \
 	done; \
 	exit $$status
 
+# The flow through placement, its checks and the proof run on the released change's copy.
 ci:
-	python3 -m pytest -q tests
-	$(MAKE) eco1-sources eco2-sources eco3-sources
-	python3 -m pytest -q $(ECO1_SRC)/tests
-	python3 -m pytest -q $(ECO2_SRC)/tests
-	python3 -m pytest -q $(ECO3_SRC)/tests
+	python3 -m pytest -q tests/test_model.py
+	$(MAKE) eco2-sources eco3-sources eco4-sources
+	python3 -m pytest -q $(ECO4_SRC)/tests
 	$(MAKE) ci-quick
-	$(MAKE) reset-crossings LAYOUT=$(ECO3)
+	$(MAKE) reset-crossings LAYOUT=$(ECO4)
 	$(MAKE) reset-crossings-fault
-	$(MAKE) place THREADS=8
-	$(MAKE) check-floorplan
-	$(call signoff_verdict,$(MAKE) --no-print-directory early EARLY_OUT=build/signoff/ci-early,ci-early)
-	$(MAKE) equiv
-	$(MAKE) stitch THREADS=8
-	$(MAKE) scan-sim SCAN_FROM=stitch
+	$(MAKE) directed-fault-eco4
+	$(MAKE) eco4-stage ECO4_TARGET=place THREADS=8
+	$(MAKE) eco4-stage ECO4_TARGET=check-floorplan
+	$(call signoff_verdict,$(MAKE) --no-print-directory eco4-stage ECO4_TARGET=early \
+	  EARLY_CONFIG=signoff/$(TOP)_eco4.toml EARLY_OUT=build/signoff/ci-early,ci-early)
+	$(MAKE) eco4-stage ECO4_TARGET=equiv
+	$(MAKE) eco4-stage ECO4_TARGET=stitch THREADS=8
+	$(MAKE) eco4-stage ECO4_TARGET=scan-sim SCAN_FROM=stitch
 	for layout in $(LAYOUTS); do $(MAKE) xcheck LAYOUT=$$layout && $(MAKE) directed LAYOUT=$$layout || exit 1; done
 
 # SCAN CHAINS
@@ -286,12 +293,13 @@ xcheck: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 DIRECTED_BASE  := disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
 DIRECTED_FAULTS := disable_strobe reg_reset_race core_reset_race
 DIRECTED_ECO3  := $(DIRECTED_FAULTS) core_reset_torn_read history_read_collision reg_reset_short_pulse
-DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3),$(LAYOUT)),adc_valid_pause) \
-  $(if $(filter $(ECO3),$(LAYOUT)),$(DIRECTED_ECO3))
+DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3) $(ECO4),$(LAYOUT)),adc_valid_pause) \
+  $(if $(filter $(ECO3) $(ECO4),$(LAYOUT)),$(DIRECTED_ECO3)) $(if $(filter $(ECO4),$(LAYOUT)),reg_reset_ack_hang)
 CASES_frozen   :=
 CASES_$(ECO1)  := +cases=$(ECO1_SRC)/tests/cases
 CASES_$(ECO2)  := +cases=$(ECO2_SRC)/tests/cases
 CASES_$(ECO3)  := +cases=$(ECO3_SRC)/tests/cases
+CASES_$(ECO4)  := +cases=$(ECO4_SRC)/tests/cases
 
 directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
@@ -334,6 +342,24 @@ directed-fault: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/desi
 	if grep -q '^BENCH PASS' $$log; then echo "frame_end_gap passed on $(ECO2)"; exit 1; fi; \
 	grep -q "^MISMATCH" $$log || { tail -5 $$log; echo "frame_end_gap: no mismatch line on $(ECO2)"; exit 1; }; \
 	grep -m 2 -E '^MISMATCH' $$log; echo "frame_end_gap fails on $(ECO2) as it must"
+
+# The directed run that the fourth change adds must fail on the third change's RTL with a mismatch, and
+# the bench case half_sample must fail there on its acquisition check.
+.PHONY: directed-fault-eco4
+directed-fault-eco4: $(ECO3_SRC)/design.json $(ECO4_SRC)/design.json
+	@mkdir -p $(BUILD)/directed
+	@log=$(BUILD)/directed/reg_reset_ack_hang_$(ECO3).log; \
+	$(DIRECTED) $(ECO3_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	  +test=reg_reset_ack_hang $(CASES_$(ECO3)) > $$log 2>&1; \
+	if grep -qx "DIRECTED PASS reg_reset_ack_hang" $$log; then echo "reg_reset_ack_hang passed on $(ECO3)"; exit 1; fi; \
+	grep -q "^MISMATCH" $$log || { tail -5 $$log; echo "reg_reset_ack_hang: no mismatch line on $(ECO3)"; exit 1; }; \
+	grep -m 2 -E '^MISMATCH' $$log; echo "reg_reset_ack_hang fails on $(ECO3) as it must"
+	@log=$(BUILD)/directed/half_sample_$(ECO3).log; \
+	$(BENCH) $(ECO3_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(ECO4_SRC)/tb/durian_ssc_tb.sv \
+	  +test=workload +case=half_sample +acquire_within=20 $(CASES_$(ECO4)) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log; then echo "half_sample passed on $(ECO3)"; exit 1; fi; \
+	grep -q "^MISMATCH.*valid frame records in a row" $$log || { tail -5 $$log; echo "half_sample: no acquisition mismatch on $(ECO3)"; exit 1; }; \
+	grep -m 3 -E '^MISMATCH' $$log; echo "half_sample fails on $(ECO3) as it must"
 
 # RESET CROSSINGS
 # No flop that one reset clears asynchronously may be sampled by a flop outside that reset, but for the
@@ -437,25 +463,26 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
 	echo "eco $$(( $$(date +%s) - start )) s" > $(BUILD)/eco/runtime.txt; cat $(BUILD)/eco/runtime.txt; \
 	grep -E '^eco' $(BUILD)/eco/eco.log; exit $$status
 
-# FIRST CHANGE: SOURCES AND SYNTHESIS
-.PHONY: eco1-sources eco1-synth eco1-patch eco1-final eco1-check
+# FIRST AND SECOND CHANGES: SOURCES
+# The first two changes were laid out as a patch of release 1.2's database and a metal-only edit of that
+# patch. The later changes are laid out anew, so those layouts and their scripts (flow/patch.tcl,
+# flow/metal_eco.tcl and the files they use) are no longer built; they run at the commit that the README
+# names. The two changes' patches apply to every later copy, and their own copies serve the fault
+# demonstrations below.
+.PHONY: eco1-sources eco2-sources
 eco1-sources: $(ECO1_SRC)/design.json
-eco1-synth:   $(ECO1_BUILD)/synth/$(TOP).v
-eco1-patch:   $(ECO1_BUILD)/patch/patch.odb
-eco1-final:   $(ECO1_BUILD)/final/$(TOP).gds $(ECO1_BUILD)/final/$(TOP).png
+eco2-sources: $(ECO2_SRC)/design.json
 
 STAMP_eco1_sources := $(ECO_INPUTS) $(wildcard eco/$(ECO1)/*.patch)
-STAMP_eco1_synth   := $(BUILD)/eco1_sources.stamp $(SDC) tools/synth.tcl tools/tools.mk
-$(BUILD)/eco1_synth.stamp: | $(ECO1_SRC)/design.json
+STAMP_eco2_sources := $(ECO_INPUTS) $(wildcard eco/$(ECO1)/*.patch) $(wildcard eco/$(ECO2)/*.patch)
 
 $(ECO1_SRC)/design.json: $(BUILD)/eco1_sources.stamp
 	$(call run_stage,$(ECO1)/sources,sh flow/eco_sources.sh $(ECO1_SRC) eco/$(ECO1))
 
-$(ECO1_BUILD)/synth/$(TOP).v: $(BUILD)/eco1_synth.stamp
-	$(call run_stage,$(ECO1)/synth,DESIGN_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_SDC=constraints/durian_ssc.sdc \
-	  RTL_FILES="$(ECO1_RTL)" $(SYNTHESIS))
+$(ECO2_SRC)/design.json: $(BUILD)/eco2_sources.stamp
+	$(call run_stage,$(ECO2)/sources,sh flow/eco_sources.sh $(ECO2_SRC) eco/$(ECO1) eco/$(ECO2))
 
-# START OF THE FIRST CHANGE
+# START
 # Release 1.2's final database, its netlist as the layout holds it and its chains. The DEF must equal
 # release 1.2's final DEF, whose SHA-256 is recorded here; start-check fails on any other DEF (START_DEF
 # names another file to judge).
@@ -480,91 +507,6 @@ start-check:
 	@sum=$$(sha256sum $(START_DEF) | cut -d' ' -f1); \
 	if [ "$$sum" = "$(START_DEF_SHA256)" ]; then echo "START PASS: $(START_DEF) is release 1.2's final DEF ($$sum)"; \
 	else echo "START FAIL: $(START_DEF) has SHA-256 $$sum, release 1.2's final DEF has $(START_DEF_SHA256)"; exit 1; fi
-
-# FIRST CHANGE: FUNCTIONAL PATCH
-# The changed registers' fan-in cones are copied from the change's netlist into the start, the gates that
-# then drive nothing are removed, and only the changed nets are routed again (flow/patch.tcl). The patched
-# DEF of release 1.3 is recorded here; eco1-check fails on any other DEF (ECO1_DEF names another file).
-ECO1_DEF_SHA256 := a33c086cb6294150dcb8aee2183b79a34c72067e56e688d079fb6bc856d6c5e5
-ECO1_DEF        ?= $(ECO1_BUILD)/patch/patch.def
-
-PATCH_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(name).lef)
-STAMP_eco1_patch := flow/patch.tcl flow/patch_place.tcl flow/patch_spares.tcl flow/patch_cones.py flow/patch_registers.txt \
-  flow/trunk_keepouts.tcl flow/trunk_runs.tcl flow/antennas.tcl flow/held_routing.tcl $(ROUTER_HOOKS) flow/corners.tcl \
-  flow/reserved_tracks.tcl $(SDC) $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
-$(BUILD)/eco1_patch.stamp: | $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/rules/rules.tcl $(BUILD)/start/start.odb
-
-PATCH_SPARES ?= 1
-$(ECO1_BUILD)/patch/patch.odb: $(BUILD)/eco1_patch.stamp
-	@mkdir -p $(ECO1_BUILD)/patch
-	python3 flow/patch_cones.py --netlist $(ECO1_BUILD)/synth/$(TOP).v --top $(TOP) $(foreach lef,$(PATCH_LEFS),--lef $(lef)) \
-	  --registers flow/patch_registers.txt --reference $(BUILD)/start/$(TOP).v \
-	  --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(ECO1_BUILD)/patch/cones.tcl
-	$(call run_stage,$(ECO1)/patch,PATCH_FROM=$(BUILD)/start/start.odb PATCH_CONES=$(ECO1_BUILD)/patch/cones.tcl \
-	  PATCH_SPARES=$(PATCH_SPARES) PATCH_OUT=$@ $(PNR) flow/patch.tcl)
-	@grep -E '^(patch|antenna|router|diodes|timing)' $(ECO1_BUILD)/patch/patch.log | grep -v '^patch removed:'
-
-eco1-check: $(ECO1_BUILD)/patch/patch.odb
-	@test -f $(ECO1_DEF) || { echo "ECO1 FAIL: no patched DEF at $(ECO1_DEF)"; exit 1; }
-	@sum=$$(sha256sum $(ECO1_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" = "$(ECO1_DEF_SHA256)" ]; then echo "ECO1 PASS: $(ECO1_DEF) is release 1.3's patched DEF ($$sum)"; \
-	else echo "ECO1 FAIL: $(ECO1_DEF) has SHA-256 $$sum, release 1.3's patched DEF has $(ECO1_DEF_SHA256)"; exit 1; fi
-
-# Every trunk net of the start must keep its wires in the patched layout, and every other net that the
-# patch did not route again must keep its wires too. The check must fail on a copy of the patched DEF
-# with one trunk wire moved.
-.PHONY: check-wires check-wires-bad
-check-wires: $(ECO1_BUILD)/patch/patch.odb
-	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(ECO1_BUILD)/patch/patch.def \
-	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt
-
-check-wires-bad: $(ECO1_BUILD)/patch/patch.odb
-	@mkdir -p build/bad
-	@python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched $(ECO1_BUILD)/patch/patch.def \
-	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt --shift-trunk build/bad/patch_trunk_moved.def > /dev/null
-	@if python3 flow/wire_compare.py --start $(BUILD)/start/$(TOP).def --patched build/bad/patch_trunk_moved.def \
-	  --rerouted $(ECO1_BUILD)/patch/patch_cells.txt > build/bad/check_wires.log; then \
-	  echo "check-wires passed a moved trunk wire"; exit 1; fi
-	@grep -E '^(trunk|  trunk|WIRES)' build/bad/check_wires.log; echo "check-wires fails on a moved trunk wire as it must"
-
-# SECOND CHANGE: METAL-ONLY
-# The second change's sources carry both folders' patches. Its layout is a metal-only change on the first
-# change's final database (flow/metal_eco.tcl): the edit in eco/$(ECO2)/metal.tcl rewires existing cells
-# and spare cells on the metal layers, and only the touched nets are routed again.
-.PHONY: eco2-sources eco2-synth eco2-metal eco2-final check-wires-eco2
-eco2-sources: $(ECO2_SRC)/design.json
-eco2-synth:   $(ECO2_BUILD)/synth/$(TOP).v
-eco2-metal:   $(ECO2_BUILD)/metal/metal.odb
-eco2-final:   $(ECO2_BUILD)/final/$(TOP).gds $(ECO2_BUILD)/final/$(TOP).png
-
-STAMP_eco2_sources := $(ECO_INPUTS) $(wildcard eco/$(ECO1)/*.patch) $(wildcard eco/$(ECO2)/*.patch)
-STAMP_eco2_synth   := $(BUILD)/eco2_sources.stamp $(SDC) tools/synth.tcl tools/tools.mk
-$(BUILD)/eco2_synth.stamp: | $(ECO2_SRC)/design.json
-
-$(ECO2_SRC)/design.json: $(BUILD)/eco2_sources.stamp
-	$(call run_stage,$(ECO2)/sources,sh flow/eco_sources.sh $(ECO2_SRC) eco/$(ECO1) eco/$(ECO2))
-
-$(ECO2_BUILD)/synth/$(TOP).v: $(BUILD)/eco2_synth.stamp
-	$(call run_stage,$(ECO2)/synth,DESIGN_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_SDC=constraints/durian_ssc.sdc \
-	  RTL_FILES="$(ECO2_RTL)" $(SYNTHESIS))
-
-STAMP_eco2_metal := flow/metal_eco.tcl flow/held_routing.tcl eco/$(ECO2)/metal.tcl flow/trunk_keepouts.tcl flow/trunk_runs.tcl $(ROUTER_HOOKS) \
-  flow/corners.tcl flow/reserved_tracks.tcl $(SDC) $(BUILD)/rules/rules.tcl $(ECO1_BUILD)/patch/patch.odb
-$(BUILD)/eco2_metal.stamp: | $(BUILD)/rules/rules.tcl $(ECO1_BUILD)/patch/patch.odb
-
-$(ECO2_BUILD)/metal/metal.odb: $(BUILD)/eco2_metal.stamp
-	$(call run_stage,$(ECO2)/metal,METAL_FROM=$(ECO1_BUILD)/patch/patch.odb METAL_EDIT=eco/$(ECO2)/metal.tcl \
-	  METAL_OUT=$@ $(PNR) flow/metal_eco.tcl)
-	@grep -E '^(metal eco figures|nets not|antenna|router|timing)' $(ECO2_BUILD)/metal/metal.log
-
-STAMP_eco2_final := flow/gds_merge.py $(ECO2_BUILD)/metal/metal.odb
-$(BUILD)/eco2_final.stamp: | $(ECO2_BUILD)/metal/metal.odb
-
-$(ECO2_BUILD)/final/$(TOP).gds: $(BUILD)/eco2_final.stamp
-	$(call merge_gds,$(ECO2_BUILD)/metal/metal.def,$@,$(ECO2)/final)
-
-$(ECO2_BUILD)/final/$(TOP).png: $(ECO2_BUILD)/final/$(TOP).gds flow/picture.tcl
-	$(call draw_layout,$@,$(ECO2)/picture)
 
 # THIRD CHANGE: NEW LAYOUT
 # The third change's sources carry all three folders' patches. Its RTL adds registers on the gated clocks
@@ -599,20 +541,33 @@ $(DB_$(ECO3)) $(NETLIST_$(ECO3)) $(ECO3_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO3))
 eco3-stage: $(ECO3_SRC)/design.json
 	+@$(ECO3_MAKE) $(ECO3_TARGET)
 
-# The nets that the metal edit gives each write_gap flop must equal the inverse of its channel's write
-# accept in the first change's layout netlist, over every value of the cone's register inputs.
-.PHONY: gap-cone-check
-gap-cone-check: $(ECO1_BUILD)/patch/patch.odb
-	@mkdir -p $(ECO2_BUILD)
-	@python3 flow/gap_cone_check.py $(ECO1_BUILD)/patch/$(TOP).v \
-	  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib 0:_013392_ 1:_009864_ \
-	  > $(ECO2_BUILD)/gap_cone_check.log 2>&1; status=$$?; grep -E 'PASS|FAIL' $(ECO2_BUILD)/gap_cone_check.log; exit $$status
+# FOURTH CHANGE: NEW LAYOUT
+# The fourth change adds gates to the phase detector, the equalizer's hold and the register bridge of
+# every channel, and the third change's layout has no spare cells, so it is laid out anew by the same
+# stages and settings as the third.
+.PHONY: eco4-sources eco4-final eco4-stage
+eco4-sources: $(ECO4_SRC)/design.json
 
-# The metal change keeps every wire of the first change's layout but those of the nets it touched, the
-# trunk's above all.
-check-wires-eco2: $(ECO2_BUILD)/metal/metal.odb
-	@python3 flow/wire_compare.py --start $(ECO1_BUILD)/patch/patch.def --patched $(ECO2_BUILD)/metal/metal.def \
-	  --rerouted $(ECO2_BUILD)/metal/metal_nets.txt
+STAMP_eco4_sources := $(ECO_INPUTS) $(foreach change,$(ECO1) $(ECO2) $(ECO3) $(ECO4),$(wildcard eco/$(change)/*.patch))
+
+$(ECO4_SRC)/design.json: $(BUILD)/eco4_sources.stamp
+	$(call run_stage,$(ECO4)/sources,sh flow/eco_sources.sh $(ECO4_SRC) eco/$(ECO1) eco/$(ECO2) eco/$(ECO3) eco/$(ECO4))
+
+ECO4_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO4_BUILD) DESIGN=$(ECO4_SRC)/design.json SRAM_PIN_SLEW=0.5 \
+  ANTENNA_SPLIT_RATIO=2600
+
+eco4-final: $(ECO4_SRC)/design.json
+	+@$(ECO4_MAKE) final
+	@if [ ! -f $(NETLIST_$(ECO4)) ] || [ $(DB_$(ECO4)) -nt $(NETLIST_$(ECO4)) ]; then \
+	  NETLIST_DB=$(DB_$(ECO4)) NETLIST_OUT=$(NETLIST_$(ECO4)) $(PNR) flow/write_netlist.tcl \
+	    > $(ECO4_BUILD)/final/netlist.log 2>&1 || { tail -20 $(ECO4_BUILD)/final/netlist.log; exit 1; }; \
+	fi
+
+$(DB_$(ECO4)) $(NETLIST_$(ECO4)) $(ECO4_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO4))/$(TOP).v: eco4-final ;
+
+# Stages of the fourth change's own build, by name (ECO4_TARGET=place, for one).
+eco4-stage: $(ECO4_SRC)/design.json
+	+@$(ECO4_MAKE) $(ECO4_TARGET)
 
 # The four rule counts on a final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
@@ -722,15 +677,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final.stamp
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).gds flow/picture.tcl
 	$(call draw_layout,$@,picture)
 
-STAMP_eco1_final := flow/gds_merge.py $(ECO1_BUILD)/patch/patch.odb
-$(BUILD)/eco1_final.stamp: | $(ECO1_BUILD)/patch/patch.odb
-
-$(ECO1_BUILD)/final/$(TOP).gds: $(BUILD)/eco1_final.stamp
-	$(call merge_gds,$(ECO1_BUILD)/patch/patch.def,$@,$(ECO1)/final)
-
-$(ECO1_BUILD)/final/$(TOP).png: $(ECO1_BUILD)/final/$(TOP).gds flow/picture.tcl
-	$(call draw_layout,$@,$(ECO1)/picture)
-
 # Insertion delay and skew at the slow corner against the specification's limits.
 clock-report: $(BUILD)/cts/cts.odb
 	$(call run_stage,clock_report_cts,CLOCK_STAGE=cts $(PNR) flow/clock_report.tcl)
@@ -822,20 +768,20 @@ views-bad:
 	@echo "every view check fails on its bad case"
 
 # SIGN-OFF
-# Builds the frozen design and every change, writes the hand-off views from the last one, runs the
-# project's own checks on each layout and then the sign-off command on every configuration, side by side.
-# Every step runs even after one fails, and the target fails if any did.
-CONFIGS      := $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_eco3
-SIGNOFF_JOBS ?= 4
+# Builds the frozen design and the released change, writes the hand-off views from the change, runs the
+# project's own checks on both layouts and then the sign-off command on both configurations, side by
+# side. Every step runs even after one fails, and the target fails if any did.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco4
+SIGNOFF_JOBS    ?= 4
 
 .PHONY: signoff
-signoff: final eco1-final eco2-final eco1-synth eco2-synth eco3-final
+signoff: final eco4-final eco1-sources eco2-sources eco3-sources
 	@status=0; \
-	for target in start-check eco1-check check-wires check-wires-eco2 gap-cone-check views check-floorplan sram-port1 sram-hold \
-	  directed-fault sram-slew sram-slew-fault reset-crossings reset-crossings-fault; do \
+	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 sram-slew \
+	  sram-slew-fault reset-crossings reset-crossings-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco3-stage ECO3_TARGET=check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco4-stage ECO4_TARGET=check-floorplan || status=1; \
 	for layout in $(LAYOUTS); do \
 	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck directed; do \
 	    echo "== $$target, layout $$layout"; \
@@ -844,13 +790,13 @@ signoff: final eco1-final eco2-final eco1-synth eco2-synth eco3-final
 	done; \
 	mkdir -p build/signoff; \
 	pids=""; \
-	for config in $(CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > build/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do \
 	  wait $$pid || status=1; \
 	done; \
-	for config in $(CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== signoff/$$config.toml"; tail -n 40 build/signoff/$$config.log; \
 	  tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS ' || status=1; \
 	done; \

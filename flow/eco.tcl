@@ -26,22 +26,25 @@ keep_nets_on_layers $trunk_nets [lindex $rule_clock_layers 0] [lindex $rule_cloc
 
 # TRUNK MISSES
 # The rule report of the routed design lists each trunk segment off the trunk layers or too close to
-# another shape. A line that names no net of the design stops the stage.
+# another shape. ECO_REPORT can also name the reports of later rounds that were not kept, so that a round
+# mends what those rounds ran into as well. A line that names no net of the design stops the stage.
 set misses {}
-set in [open $::env(ECO_REPORT)]
-foreach line [split [read $in] \n] {
-  if {![regexp {^  trunk segment (?:closer than twice minimum spacing )?on (met\d): (\S+) \(([\d.]+) ([\d.]+)\) to \(([\d.]+) ([\d.]+)\)(?:, [\d.]+ um from \S+(?: \S+)? of (\S+))?$} \
-      $line -> layer name x0 y0 x1 y1 neighbour]} {
-    continue
+foreach report $::env(ECO_REPORT) {
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^  trunk segment (?:closer than twice minimum spacing )?on (met\d): (\S+) \(([\d.]+) ([\d.]+)\) to \(([\d.]+) ([\d.]+)\)(?:, [\d.]+ um from \S+(?: \S+)? of (\S+))?$} \
+        $line -> layer name x0 y0 x1 y1 neighbour]} {
+      continue
+    }
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      error "rule report names no net of the design: $name"
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    lappend misses [list $net $box $neighbour $layer]
   }
-  set net [$block findNet [string map {\\ {}} $name]]
-  if {$net eq "NULL"} {
-    error "rule report names no net of the design: $name"
-  }
-  set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
-  lappend misses [list $net $box $neighbour $layer]
+  close $in
 }
-close $in
 puts "eco: [llength $misses] trunk segments to mend"
 if {[llength $misses] == 0} {
   error "the rule report lists no trunk segment to mend"
@@ -53,6 +56,21 @@ if {[llength $misses] == 0} {
 proc grow {box margin} {
   lassign $box x0 y0 x1 y1
   return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+proc pins_extent {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x0 y0 x1 y1
+      continue
+    }
+    set x0 [expr {min($x0, [$pin xMin])}]
+    set y0 [expr {min($y0, [$pin yMin])}]
+    set x1 [expr {max($x1, [$pin xMax])}]
+    set y1 [expr {max($y1, [$pin yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
 }
 proc overlaps {box other} {
   lassign $box x0 y0 x1 y1
@@ -117,7 +135,31 @@ foreach miss $misses {
     set other [$block findNet [string map {\\ {}} $neighbour]]
     if {$other eq "NULL"} {
     } elseif {[$other isSpecial]} {
-      lappend keepouts {*}[supply_halos $other $layer [grow $box [ord::microns_to_dbu 1.0]]]
+      # The trunk net is routed again whole, and halos beside the one shape alone let it meet another
+      # supply shape elsewhere. Every supply shape on met3 and met4 within its pins' extent gets one,
+      # but for those near a pin of the net, which would close the via stack straight up from the pin.
+      set extent [grow [pins_extent $net] [ord::microns_to_dbu 5.0]]
+      set pin_areas {}
+      foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        lappend pin_areas [grow [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] [ord::microns_to_dbu 2.0]]
+      }
+      foreach supply [$block getNets] {
+        if {![$supply isSpecial]} {
+          continue
+        }
+        foreach halo_layer {met3 met4} {
+          foreach obstruction [supply_halos $supply $halo_layer $extent] {
+            set shape [$obstruction getBBox]
+            set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[lsearch -exact [lmap area $pin_areas {overlaps $area $shape_box}] 1] >= 0} {
+              odb::dbObstruction_destroy $obstruction
+            } else {
+              lappend keepouts $obstruction
+            }
+          }
+        }
+      }
     } else {
       dict set reroute [$other getName] $other
     }

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Up to five rounds of flow/eco.tcl on the routed design, each from the best round so far and its rule
-# report. The round with the fewest trunk misses becomes eco.odb, among those with every trunk net routed
+# report, with the reports of the later rounds that were not kept. The round with the fewest trunk misses becomes eco.odb, among those with every trunk net routed
 # and no router violation, antenna violation or lone diode. Round 0 is the routed design itself, judged
 # by the routing stage's log. The stage fails when no round qualifies.
 set -u
@@ -29,10 +29,11 @@ all_routed() {
 
 best=-1
 best_count=0
+missed=""
 round=0
 while :; do
   if [ "$round" -gt 0 ]; then
-    if ! ECO_FROM=$dir/round$best.odb ECO_REPORT=$dir/round${best}_rule.log ECO_OUT=$dir/round$round.odb \
+    if ! ECO_FROM=$dir/round$best.odb ECO_REPORT="$dir/round${best}_rule.log$missed" ECO_OUT=$dir/round$round.odb \
         $PNR flow/eco.tcl > "$dir/round$round.log" 2>&1; then
       tail -20 "$dir/round$round.log"
       echo "eco round $round: stopped with an error, not kept"
@@ -51,6 +52,9 @@ while :; do
   if [ $clean -eq 1 ] && { [ "$best" -lt 0 ] || [ "$count" -lt "$best_count" ]; }; then
     best=$round
     best_count=$count
+    missed=""
+  else
+    missed="$missed $dir/round${round}_rule.log"
   fi
   if [ "$best" -lt 0 ]; then
     echo "eco: round $round is not clean, and no round to start from"
