@@ -1,10 +1,10 @@
 diff --git a/model/acquisition.py b/model/acquisition.py
 new file mode 100644
-index 0000000..5a83ca8
+index 0000000..3c6f275
 --- /dev/null
 +++ b/model/acquisition.py
-@@ -0,0 +1,167 @@
-+# usage: python3 model/acquisition.py [--plain] [--slower] [--phases] [--readers N] [--workers N] [--seed N]
+@@ -0,0 +1,243 @@
++# usage: python3 model/acquisition.py [--plain] [--slower] [--phases | --steps | --lateral] [--readers N] [--workers N] [--seed N]
 +import argparse
 +from multiprocessing import Pool
 +
@@ -21,11 +21,18 @@ index 0000000..5a83ca8
 +PHASES = 50
 +
 +
++STEPS = (1.0, 1.01, 1.25, 1.5, 2.0)
++LATERAL_OFFSETS = (10.0, 10.25, 10.4, 10.5, 10.6, 10.75)
++LATERAL_STARTS = (100.1, 300.37, 580.8)
++LATERAL_FRAMES = 25
++
++
 +class Reader(ssc_model.Channel):
 +    """Channel at reset that notes the input cycle at which each frame starts and the validity of its record."""
 +
-+    def __init__(self):
++    def __init__(self, step=STEP):
 +        super().__init__(0)
++        self.registers[ssc_model.STEP] = round(step * (1 << 29))
 +        self.start_cycles = {}
 +        self.outcomes = []
 +
@@ -107,6 +114,69 @@ index 0000000..5a83ca8
 +    print_table(heading, rows)
 +
 +
++def run_lorentzian(job):
++    seed, step, start = job
++    reader = {"step": step, "start": start}
++    cycles = int((FRAMES + 1) * waveform.FRAME * step)
++    _, data = waveform.reader_signal(reader, cycles, np.random.default_rng(seed))
++    channel = Reader(step)
++    for index, x in enumerate(data):
++        channel.push(int(x), index == 0)
++    return first_run(channel.outcomes, step)
++
++
++def step_table(args, pool):
++    readers = args.readers or 20
++    jobs = [((args.seed, 3, series, index), step, index / readers)
++            for series, step in enumerate(STEPS) for index in range(readers)]
++    results = pool.map(run_lorentzian, jobs)
++
++    print(f"STEP set to the tape's step, Lorentzian dibit, start fractions 0 to {1 - 1 / readers:.2f}, {FRAMES} frames.")
++    print()
++    rows = []
++    for series, step in enumerate(STEPS):
++        runs = results[series * readers:(series + 1) * readers]
++        failed = [index for index, run in enumerate(runs) if run is None or run[1] > EARLY_FRAMES]
++        rows.append((f"{step:.2f}", str(readers - len(failed)), spans(failed, readers) or "-"))
++    print_table(("Step", f"Five in a row by frame {EARLY_FRAMES}", "Start fractions without"), rows)
++
++
++def run_lateral(job):
++    seed, pulse, lateral, start = job
++    reader = {"pulse": pulse, "amplitude": 256 if pulse == "pr4" else 300, "start": start, "lateral": lateral}
++    cycles = int(LATERAL_FRAMES * waveform.FRAME * STEP)
++    _, data = waveform.reader_signal(reader, cycles, np.random.default_rng(seed))
++    channel = Reader()
++    for index, x in enumerate(data):
++        channel.push(int(x), index == 0)
++    frames = [record for record in channel.records if record >> 62 == 1]
++    valid = [record for record in frames if not (record >> 60) & 1]
++    return len(frames), [((record >> 16) & 0xFFFF) for record in valid[3:]]
++
++
++def lateral_table(args, pool):
++    pulses = ("pr4", "lorentzian")
++    jobs = [((args.seed, 4, index), pulse, lateral, start) for pulse in pulses for lateral in LATERAL_OFFSETS
++            for index, start in enumerate(LATERAL_STARTS)]
++    results = pool.map(run_lateral, jobs)
++
++    print(f"Nominal speed, lateral offset d, {len(LATERAL_STARTS)} readers each, {LATERAL_FRAMES} frames; "
++          "position error of the valid frame records after the first three, against (480 + 2 d) / 960.")
++    print()
++    rows = []
++    count = len(LATERAL_STARTS)
++    for series, (pulse, lateral) in enumerate((pulse, lateral) for pulse in pulses for lateral in LATERAL_OFFSETS):
++        runs = results[series * count:(series + 1) * count]
++        frames = sum(run[0] for run in runs)
++        truth = (480 + 2 * lateral) / 960 * 65536
++        errors = np.array([position - truth for run in runs for position in run[1]])
++        valid = sum(len(run[1]) + 3 for run in runs)
++        rms = f"{np.sqrt(np.mean(errors ** 2)):.0f}" if errors.size else "-"
++        worst = f"{np.max(np.abs(errors)):.0f}" if errors.size else "-"
++        rows.append((pulse, f"{lateral:.2f}", f"{valid} of {frames}", rms, worst))
++    print_table(("Pulse", "d", "Valid frames", "Position error rms", "Worst"), rows)
++
++
 +def phase_table(args, pool):
 +    readers = args.readers or PHASES
 +    fractions = [index / readers for index in range(readers)]
@@ -157,6 +227,8 @@ index 0000000..5a83ca8
 +    parser.add_argument("--plain", action="store_true", help="no DC offset and no lateral motion")
 +    parser.add_argument("--slower", action="store_true", help="tape slower than nominal")
 +    parser.add_argument("--phases", action="store_true", help="start-phase sweep at nominal speed")
++    parser.add_argument("--steps", action="store_true", help="start-phase sweep at several steps, Lorentzian dibit")
++    parser.add_argument("--lateral", action="store_true", help="valid frames and position at fractional lateral offsets")
 +    parser.add_argument("--readers", type=int, help="readers per speed error (48, or 24 with --plain)")
 +    parser.add_argument("--workers", type=int, default=4, choices=range(1, 9))
 +    parser.add_argument("--seed", type=int, default=1)
@@ -165,6 +237,10 @@ index 0000000..5a83ca8
 +    with Pool(args.workers) as pool:
 +        if args.phases:
 +            phase_table(args, pool)
++        elif args.steps:
++            step_table(args, pool)
++        elif args.lateral:
++            lateral_table(args, pool)
 +        else:
 +            speed_table(args, pool)
 +
