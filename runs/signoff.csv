@@ -59,3 +59,18 @@ durian_ssc_eco3,setup_slack_ns,0.875146
 durian_ssc_eco3,synth_cells,46655
 durian_ssc_eco3,timed_endpoints,45530
 durian_ssc_eco3,wire_length_um,2.61482e+06
+durian_ssc_eco4,bench_cycles,54998
+durian_ssc_eco4,bench_samples_per_kcycle,500
+durian_ssc_eco4,cell_area_um2,576064
+durian_ssc_eco4,core_area_um2,4.51039e+06
+durian_ssc_eco4,die_area_um2,4.60257e+06
+durian_ssc_eco4,excepted_endpoints,11542
+durian_ssc_eco4,exceptions,12
+durian_ssc_eco4,hold_slack_ns,0.085458
+durian_ssc_eco4,max_delays_ns,12.5
+durian_ssc_eco4,period_ns,12.5
+durian_ssc_eco4,power_mw,94.6343
+durian_ssc_eco4,setup_slack_ns,0.572278
+durian_ssc_eco4,synth_cells,47397
+durian_ssc_eco4,timed_endpoints,45634
+durian_ssc_eco4,wire_length_um,2.58949e+06
