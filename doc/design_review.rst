@@ -261,14 +261,13 @@ a circuit simulation or a layout report.
        row, so the hold for such pairs stops adaptation altogether (0 tap
        updates in 19,193 grid samples of reader 0).
      - serious
-     - Not fixed. The loop settles there at a second stable point, half a
-       grid sample off, where adapting on plain decisions drives the taps to
-       a wrong set. Rules that read a pair as one shifted stripe adapted in
-       ``workload`` but moved reader 0 of ``adapt_disable`` by a tap. The
-       specification (section Equalizer) records the figures, and the
-       README lists it as open.
-     - bench case ``adapt_disable`` (start taps written, 16 disables in
-       traffic, taps within 320 of the model's)
+     - Fixed by R46 in the fourth engineering change. The loop settled
+       there at a second stable point, half a grid sample off, where
+       adapting on plain decisions drives the taps to a wrong set. The
+       loop now leaves that point, and at step 1.25 the taps adapt from
+       their reset values.
+     - bench runs ``workload`` and ``adapt_disable`` (start taps written,
+       16 disables in traffic, taps within 800 of the model's)
    * - R22
      - The frame-length window of 958 to 962 grid samples still passed
        slipped or jumped frames with a wrong position or velocity (a phase
@@ -705,6 +704,33 @@ of release 1.3, and a third took release 1.3's ``sample_fifo`` whole.
      - bench runs ``pause_edges`` and ``pause_toggle`` (``+test=stress``),
        ``pause_enable`` (``disable``), ``pause_adc_reset`` (``adc_reset``),
        ``pause_core_reset`` (``core_reset``) on both copies
+   * - R46
+     - At step 2.0 with every register at reset, on the specification's
+       PR4 dibit, a reader whose stripes fall 0.48 to 0.50 grid samples
+       from its first grid samples locks half a grid sample off (grid
+       samples +128, +128, -128, -128 per stripe, error 0) and reports no
+       valid frame.
+     - serious
+     - Two opposite decisions in a row within a factor of two take an
+       error that moves the smaller sample onto the crossing, and such an
+       error holds the equalizer for 255 samples (specification, Timing
+       loop and Equalizer). The acquisition range from a speed error
+       narrows at 0.15% and 0.2% (``runs/model-02.rst``).
+     - bench case ``half_sample`` with ``+acquire_within=20`` (fails on
+       release 1.5), model test ``test_reader_half_a_sample_off_acquires``
+   * - R47
+     - A ``rst_reg_n`` pulse shorter than one ``clk_reg`` period, while an
+       answer is on its way back, releases ``reg_ack``'s reset one edge
+       before ``reg_clear_n`` clears the bridge. The pending answer sets
+       ``reg_ack``, and nothing lowers it again.
+     - serious
+     - ``reg_ack`` is held low and ``reg_rdata`` unloaded while
+       ``reg_clear_n`` is low. The other flops that the third change put
+       on a later copy of a reset were checked for the same shape, and
+       none of them can stick. The cut access or the next one
+       can still be issued twice (integration notes, Known weaknesses).
+     - directed run ``reg_reset_ack_hang`` (400 trials; 13 hangs on
+       release 1.5)
 
 A pause while the FIFO is full was argued from the RTL only. The bench can
 hold the core clock for at most two edges, and the case generator has no

@@ -109,9 +109,9 @@ Engineering changes and spare cells
 
 Release 1.2's design is frozen, and the tree holds it as it was released.
 Each later change is a folder of ``eco/`` with its RTL and test changes as
-patches. The first two changes' layouts are scripts on the database of the
-layout before them, and the third is laid out anew by the frozen design's
-stages. Each layout has a sign-off configuration of its own, with the same
+patches. The first two changes' layouts were scripts on the database of
+the layout before them, and the third and fourth are laid out anew by the
+frozen design's stages. Each layout has a sign-off configuration of its own, with the same
 locked limits and the modes, macros, ports, crossings and supply sources
 of ``signoff/common.toml``:
 
@@ -122,14 +122,18 @@ configuration              layout                                folder of the f
 ``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``     1.3
 ``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``        1.4
 ``durian_ssc_eco3.toml``   ``eco/03_crossings`` (route-21)       ``build/flow/03_crossings``          1.5
+``durian_ssc_eco4.toml``   ``eco/04_ack_and_lock`` (route-22)    ``build/flow/04_ack_and_lock``       1.6
 =========================  ====================================  ===================================  =========
 
-The hand-off views are those of the last one, ``eco/03_crossings``.
+The hand-off views are those of the last one, ``eco/04_ack_and_lock``. The
+make targets of this tree build the frozen design, route-21 and route-22.
+The patch-01 and metal-01 targets below are those of commit 663d232, where
+their scripts run.
 
 * ``make final`` builds the frozen design by the stages that built release
   1.2, and ``make start-check`` checks that its DEF has release 1.2's
   SHA-256.
-* ``make eco1-sources`` and ``make eco2-sources`` copy the sources to
+* ``make eco1-sources`` to ``make eco4-sources`` copy the sources to
   ``build/eco/FOLDER`` and apply the patches of that change and of every
   change before it. The copy's cases are generated again by its own
   generator, and its ``design.json`` names the copy's files.
@@ -155,6 +159,9 @@ The hand-off views are those of the last one, ``eco/03_crossings``.
   Its run-time SRAM views hold the address and mask pins to 0.5 ns, and
   its routing splits wires too long for their diodes
   (``runs/route-21.rst``). Its layout has no spare cells.
+* ``make eco4-final`` does the same for the fourth change in
+  ``build/flow/04_ack_and_lock`` (``runs/route-22.rst``). Its layout has no
+  spare cells either.
 
 The spare cells of patch-01 and metal-01 stand in groups of seven on free
 sites spread over the logic area: a tie cell (``conb_1``), ``nand2_2``,
@@ -238,13 +245,17 @@ Known weaknesses
 These affect the servo controller, and the README lists them among its open
 items.
 
-* The timing loop acquires from a speed error of about 0.2% at the reset
-  loop gains, with five valid frames in a row within 1 to 20 frames. From
-  0.5% or 1% it gives no valid frame within 40 frames, because the spacing
-  lies outside its window in every frame, or the loop slips and the lock
-  clears. These figures are at step 2.0, on the specification's PR4 dibit
-  and on the Lorentzian dibits of run model-01 (PW50 1.5 grid samples, 300
-  LSB, 2 LSB rms noise), where the design and the reference model agree.
+* The timing loop acquires from a speed error of up to about 0.05% at the
+  reset loop gains within 4 frames, and from 0.1% in most starts within 20
+  frames. From 0.15% to 0.2% it fails to acquire in a growing share of
+  starts, and from 0.5% in every start. These figures are at step 2.0, on
+  the specification's PR4 dibit (256 LSB, 2 LSB rms noise) with a DC offset
+  within 40 LSB and a lateral offset within 20 grid samples swinging by up
+  to 15, 48 readers at random tape positions (run model-02), on the
+  reference model, which gives the design's records in every bench case.
+  The share that fails grows where
+  the lateral offset puts the B and D stripes about half a grid sample from
+  the A and C stripes.
 * A larger speed step or ramp is not followed. Frames are then marked
   invalid by the spacing check and the lock falls, but the loop does not
   acquire again by itself. A disable and re-enable does not help, because
@@ -258,9 +269,19 @@ items.
   hides still goes out valid, with a velocity up to about 11 off.
 * The record of a valid frame leaves once the next frame's first stripe has
   confirmed the frame's spacing, about 76 grid samples after the frame ends.
-* At some operating points the equalizer does not adapt from its reset taps
-  (step 1.25 in the bench). Frames are still found there, and firmware can
-  write a starting tap set from which it adapts.
+* At ``STEP`` exactly 1.0 the loop cannot move the grid earlier, because
+  the NCO phase is clamped at 0, so a reader whose nearest usual point lies
+  earlier does not acquire (4 of 20 start phases on the Lorentzian dibit,
+  run model-02; from 1.01 every phase acquires).
+* At the nominal speed a lateral offset whose fraction puts the B and D
+  stripes about half a grid sample off loses some valid frames while the
+  loop's half-sample rule acts on those bursts (up to 23 of 71, run
+  model-02).
+* A ``rst_reg_n`` pulse shorter than one ``clk_reg`` period can let the
+  bridge carry out the access that it cut, or the first access after it,
+  a second time. The value written is the same, so a register ends as
+  written, but a second write to ``LINK_DROP`` or a write-one-to-clear
+  register can clear counts or flags set in between.
 
 Views
 -----

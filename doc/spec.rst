@@ -143,6 +143,20 @@ samples) into ``s[k] = +1`` if ``y >= SLICE_THR``, ``-1`` if
     e[k]  = y[k] * s[k-1] - y[k-1] * s[k]
     valid = s[k] != 0 or s[k-1] != 0
 
+Two opposite decisions in a row (``s[k] = -s[k-1] != 0``) whose samples
+are within a factor of two in size (``2 * min(|y[k-1]|, |y[k]|) >=
+max(|y[k-1]|, |y[k]|)``) are a half-sample crossing. A stripe sampled half a
+grid sample off its usual point gives one, as ``+128, +128, -128, -128`` for
+the PR4 dibit below, and there the error above is 0 and stable, so the loop
+could lock half a sample off. At a half-sample crossing the error is
+instead::
+
+    e[k] = |y[k]| >= |y[k-1]| ? |y[k-1]| : -|y[k]|
+
+which moves the smaller sample onto the crossing, that is, toward the
+nearer usual point. The grid sample carries this as its escape flag, which
+holds the equalizer (section Equalizer).
+
 The loop filter updates once for every input sample ``n``. If
 ``loop_enable`` is set and ``n`` produced grid sample ``k`` with ``valid``::
 
@@ -200,11 +214,11 @@ by half an LSB per sample. Samples and errors before
 the reset count as 0.
 
 Adaptation hold. A grid sample is a fault if it carries the gap flag, if its
-lock flag is clear, or if it and the sample before both exceed half the
-level in magnitude. For every level from 1 up, that is two nonzero
+lock flag is clear, if its escape flag is set, or if it and the sample
+before both exceed half the level in magnitude. For every level from 1 up, that is two nonzero
 decisions in a row. A fault holds the taps for the next 255 samples::
 
-    fault[m] = gap[m] or not lock[m]
+    fault[m] = gap[m] or not lock[m] or escape[m]
                or (|z[m]| > (EQ_LEVEL >> 1) and |z[m-1]| > (EQ_LEVEL >> 1))
     hold[m]  = fault[m] ? 255 : max(hold[m-1] - 1, 0)
 
@@ -212,41 +226,21 @@ The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
 before the reset count as faults, with ``z = 0``.
 
 The hold exists because a decision-directed update is only as good as its
-decisions. After a gap or a phase jump the loop can stay for thousands of
-grid samples half a grid sample away from its usual point with the lock
-flag set, because the phase error is small there too. The equalized samples
-of a stripe then give two nonzero decisions in a row, which isolated
-stripes never give. Updates on such decisions drove the taps to a set that
+decisions. After a gap or a phase jump the loop is away from its usual
+point for a while with the lock flag set. Half a grid sample off, the
+equalized samples of a stripe give two nonzero decisions in a row, which
+isolated stripes never give, and the loop's error there is taken at a
+half-sample crossing. Updates on such decisions drove the taps to a set that
 gives exactly that pair, and from which they did not return once the loop
 was back. In the directed run of repeated disables, reader 0 then found
 few frames, and those it found were invalid. The 255 samples outlast the
 longest stretch without a stripe inside a frame (240 samples between
 bursts), so a loop that stays off its point keeps the taps held from one
 burst to the next. The taps also stay where they are while the loop
-acquires and for 255 samples after a gap.
-
-Limit of the hold. The phase detector has a second stable point half a
-grid sample off the usual one, where a stripe equalizes with the reset
-taps as four samples such as 126, 271, -283 and -122. At a step of 1.2506
-(bench case ``workload``) the loop settles there in normal operation, so
-every stripe gives a pair and the taps stay at their reset values. Holding
-on pairs is still the right choice there, because decisions taken at that
-point train the taps toward the wrong set. The model gives, for reader 0
-of ``workload`` from the reset taps:
-
-=============================  =========  ==============  ==============================
-rule                           updates    invalid frames  taps at the end
-=============================  =========  ==============  ==============================
-pair fault, hold 255           0          0 of 19         0, 0, 4096, 0, 0, 0
-no pair fault, hold 255        17,014     6 of 8          242, -1371, 3625, -1349, 249, -67
-no pair fault, hold 4095       3,991      13 of 19        314, -1123, 3681, -1122, 303, 91
-=============================  =========  ==============  ==============================
-
-At step 2.0 (``speed_change``) the loop sits at its usual point and the
-three rules give 25,830, 25,830 and 21,990 updates with every frame valid.
-A settling time alone therefore does not keep adaptation safe, and
-adaptation at the half-sample point needs a start set such as the one that
-``adapt_disable`` writes (0, 0, 2650, 2650, 0, 0).
+acquires, for 255 samples after a gap and for 255 samples after an error
+taken at a half-sample crossing. Without the escape flag's hold, a reader
+that came back from a disable in traffic half a sample off trained its
+taps on the decisions taken while the loop moved back.
 
 The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
@@ -959,7 +953,8 @@ the RTL and to the tests as patches, which the build applies to a copy of
 the sources on top of the changes before it. The first two changes' layouts
 are scripts on the database of the layout before them. The third adds
 registers on the gated clocks and changes the reset of registers at the
-register bridge, so it is laid out anew by the frozen design's stages.
+register bridge, so it is laid out anew by the frozen design's stages, and
+so is the fourth, since the third's layout has no spare cells.
 
 =======================  ====================================  ========================
 folder                   change and reason                     cells after synthesis
@@ -1006,4 +1001,18 @@ folder                   change and reason                     cells after synth
                          ``core_reset_torn_read``); laid out
                          anew with the SRAM address and mask
                          pins held to 0.5 ns (route-21)
+``04_ack_and_lock``      ``reg_ack`` held low while the        47,403 (7,341 flops)
+                         bridge's reset copy is low, because
+                         a ``rst_reg_n`` shorter than a
+                         ``clk_reg`` period left it high for
+                         good (directed run
+                         ``reg_reset_ack_hang``); an error
+                         that moves the loop off the
+                         half-sample point, which holds the
+                         equalizer, because a reader at step
+                         2.0 could lock half a grid sample
+                         off and report no valid frame (case
+                         ``half_sample``,
+                         ``runs/model-02.rst``); laid out
+                         anew (route-22)
 =======================  ====================================  ========================

@@ -281,6 +281,16 @@ are estimated from placement.
      - 0
      - 46,655
      - 47%
+   * - `route-22 <route-22.rst>`_
+     - fa3a781
+     - GDS, new layout of the fourth change
+     - +0.572 (sign-off)
+     - 0
+     - +0.085 (fast, sign-off)
+     - 0
+     - 0
+     - 47,403
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -303,3 +313,7 @@ spare cells in `eco-candidates <eco-candidates.rst>`_, the valid-pause run in
 the three configurations in `signoff-10 <signoff-10.rst>`_. The whole
 sign-off runs of the third change are in `signoff-11 <signoff-11.rst>`_,
 and the release runs of release 1.5 in `release-1.5 <release-1.5.rst>`_.
+The model runs that decided the fourth change's loop rule and give its
+acquisition figures are in `model-02 <model-02.rst>`_, the sign-off runs of
+the fourth change in `signoff-12 <signoff-12.rst>`_, and the release runs of
+release 1.6 in `release-1.6 <release-1.6.rst>`_.
