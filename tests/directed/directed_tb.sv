@@ -2357,6 +2357,198 @@ module directed_tb;
     if (answers_in_flight == 0) fail("no pulse fell after the core answered and before reg_ack rose");
   endtask
 
+  // RUN 14: SHORT REGISTER-PORT RESET AND THE ACCESS IT CUTS
+  // A read or write of SCRATCH or SLICE_THR is cut by a rst_reg_n pulse of 1 to 39 ns, placed 0 to 60 core
+  // cycles after the request, and the host raises a write of SCRATCH in the first clk_reg cycle after the
+  // pulse. One trial in four places a pulse of up to 10 ns within 20 ns of the request, before the bridge
+  // has taken it, so that the new write can meet the register side between its two copies of the reset.
+  // register_file must take the cut access once or not at all, and the new write exactly once. A
+  // repeated access writes the same value again and leaves these registers as they were, so the accesses are
+  // counted at the register file's request input.
+  localparam int REISSUE_TRIALS    = 600;
+  localparam int REISSUE_DELAY_MAX = 60;     // core cycles from the cut request to the pulse
+  localparam int REISSUE_ACK_WAIT  = 100;    // clk_reg cycles for the new write's acknowledge
+
+  logic [11:0] reissue_targets [2] = '{A_SCRATCH, ch_addr(0, O_SLICE_THR)};
+  logic [31:0] reissue_slice;
+  bit          reissue_counting = 0;
+  bit          reissue_new_raised = 0;
+  bit          reissue_cut_write;
+  logic [11:0] reissue_cut_addr;
+  logic [31:0] reissue_cut_value, reissue_new_value;
+  real         reissue_cut_times [$], reissue_new_times [$];
+  int          reissue_cuts_after_new, reissue_other_accesses, reissue_acknowledges;
+  string       reissue_other_text;
+  int          reissue_trials = 0, cuts_before_pulse = 0, cuts_not_issued = 0, repeats = 0, repeated_writes = 0;
+
+  // ACCESS COUNT
+  // Every clk_core edge at which acc_req is high is one access taken by register_file, sorted by what it
+  // carries. The cut and new accesses always differ in write, address or data.
+  always @(posedge clk_core) begin
+    if (reissue_counting && dut.acc_req === 1'b1) begin
+      if (reissue_new_raised && dut.acc_write === 1'b1 && dut.acc_addr === A_SCRATCH
+          && dut.acc_wdata === reissue_new_value) begin
+        reissue_new_times.push_back($realtime);
+      end else if (dut.acc_write === reissue_cut_write && dut.acc_addr === reissue_cut_addr
+                   && (!reissue_cut_write || dut.acc_wdata === reissue_cut_value)) begin
+        reissue_cut_times.push_back($realtime);
+        reissue_cuts_after_new += int'(reissue_new_times.size() > 0);
+      end else begin
+        reissue_other_accesses++;
+        reissue_other_text = $sformatf("%s %h data %h at %t", dut.acc_write === 1'b1 ? "write to" : "read of",
+                                       dut.acc_addr, dut.acc_wdata, $realtime);
+      end
+    end
+  end
+
+  always @(posedge reg_ack) if (reissue_counting && reissue_new_raised) reissue_acknowledges++;
+
+  function automatic string offsets(real times [$], real origin);
+    string text = "";
+    foreach (times[i]) text = {text, i == 0 ? "" : ", ", $sformatf("%+0.2f", times[i] - origin)};
+    return text;
+  endfunction
+
+  task automatic reissue_trial();
+    bit          cut_write = rand_range(0, 1);
+    int          cut_target = rand_range(0, 1);
+    bit          early_pulse = rand_range(0, 3) == 0;
+    int          delay = early_pulse ? 0 : rand_range(0, REISSUE_DELAY_MAX);
+    real         lead = 0.1 + 0.25 * real'(rand_range(0, early_pulse ? 79 : 49));
+    real         width = 1.0 + 0.25 * real'(rand_range(0, early_pulse ? 36 : 152));
+    logic [31:0] cut_value = rand32(), new_value = rand32(), data, expected;
+    logic [31:0] old_slice = reissue_slice;
+    real         pulse_time;
+    int          steps, waited = 0, issues, early;
+    bit          released = 0, acknowledged = 0;
+    string       what;
+
+    // The new write is told from a cut write of SCRATCH by its data.
+    while (new_value == cut_value) new_value = rand32();
+
+    // the cut request
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+    reissue_cut_write = cut_write;
+    reissue_cut_addr = reissue_targets[cut_target];
+    reissue_cut_value = cut_value;
+    reissue_new_value = new_value;
+    reissue_cut_times.delete();
+    reissue_cuts_after_new = 0;
+    reissue_new_times.delete();
+    reissue_other_accesses = 0;
+    reissue_acknowledges = 0;
+    reissue_new_raised = 0;
+    reissue_counting = 1;
+    raise_request(cut_write, reissue_cut_addr, cut_value);
+    repeat (delay) @(posedge clk_core);
+
+    // pulse
+    // Clock edges lie on a 0.25 ns grid, and the pulse and the new request are kept 0.1 ns off it, so no
+    // edge meets a change of rst_reg_n or reg_req.
+    #(lead);
+    pulse_time = $realtime;
+    what = $sformatf("%s %h cut by a %0.2f ns rst_reg_n at %t, %0d core cycles and %0.2f ns after the request",
+                     cut_write ? "write to" : "read of", reissue_cut_addr, width, pulse_time, delay, lead);
+    trial_note = what;
+    rst_reg_n = 0;
+    reg_req = 0;
+    #(width);
+    rst_reg_n = 1;
+
+    // The acknowledge monitor samples only clk_reg edges and cannot see a pulse between two of them, so
+    // the cut request is ended for it here.
+    request_level_seen = 0;
+    request_acknowledged = 0;
+
+    // the new write, before the next clk_reg edge
+    steps = int'($floor((reg_rise_time + REG_PERIOD - $realtime - 0.15) / 0.25));
+    #(0.25 * real'(rand_range(0, steps)));
+    reissue_new_raised = 1;
+    raise_request(1, A_SCRATCH, new_value);
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        acknowledged = 1;
+        break;
+      end
+      if (++waited > REISSUE_ACK_WAIT) break;
+    end
+
+    // release and settle
+    @(negedge clk_reg);
+    reg_req = 0;
+    for (int cycle = 0; cycle < PULSE_RELEASE_BOUND + PULSE_SETTLE; cycle++) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b0) released = 1;
+      else if (released || cycle >= PULSE_RELEASE_BOUND) break;
+    end
+    reissue_counting = 0;
+    reissue_trials++;
+
+    // accesses taken
+    issues = reissue_cut_times.size();
+    early = 0;
+    foreach (reissue_cut_times[i]) early += int'(reissue_cut_times[i] < pulse_time);
+    cuts_before_pulse += int'(early > 0);
+    cuts_not_issued += int'(issues == 0);
+    if (issues > 1) begin
+      repeats++;
+      repeated_writes += int'(cut_write);
+      fail($sformatf("%s: register_file took the cut access %0d times, at %s ns from the start of the pulse, %s", what,
+                     issues, offsets(reissue_cut_times, pulse_time),
+                     reissue_cuts_after_new > 0 ? "the last after the new write" : "before the new write"));
+    end else if (reissue_cuts_after_new > 0) begin
+      fail($sformatf("%s: register_file took the cut access after the new write, at %s ns from the start of the pulse",
+                     what, offsets(reissue_cut_times, pulse_time)));
+    end
+    if (reissue_other_accesses > 0)
+      fail($sformatf("%s: %0d accesses that the host did not request, the last a %s", what, reissue_other_accesses,
+                     reissue_other_text));
+    if (!acknowledged) fail($sformatf("%s: reg_ack stayed low for %0d clk_reg cycles after the new write", what,
+                                      REISSUE_ACK_WAIT));
+    else if (reissue_new_times.size() != 1)
+      fail($sformatf("%s: register_file took the new write %0d times, at %s ns from the pulse, the cut access %0d times",
+                     what, reissue_new_times.size(), offsets(reissue_new_times, pulse_time), issues));
+    if (acknowledged && reissue_acknowledges != 1)
+      fail($sformatf("%s: %0d acknowledges for the new write", what, reissue_acknowledges));
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack high with reg_req low", what));
+      pulse_recover();
+    end else if (!acknowledged) begin
+      pulse_recover();
+    end
+
+    // read back
+    // A cut write of SLICE_THR must have changed the register exactly when register_file took it.
+    read_reg(A_SCRATCH, data);
+    if (acknowledged && data !== new_value)
+      fail($sformatf("%s: SCRATCH holds %h, the acknowledged write gave %h", what, data, new_value));
+    read_reg(reissue_targets[1], data);
+    expected = cut_write && cut_target == 1 && issues > 0 ? cut_value & 32'h7FF : old_slice;
+    if (data !== expected)
+      fail($sformatf("%s: SLICE_THR holds %h, expected %h with the cut access taken %0d times", what, data, expected,
+                     issues));
+    reissue_slice = data;
+    trial_note = "";
+  endtask
+
+  task automatic run_reg_reset_reissue();
+    int trials = REISSUE_TRIALS;
+    if ($value$plusargs("reissue_trials=%d", trials)) ;
+    write_reg(A_CONFIG, 32'h0);
+    reissue_slice = rand32() & 32'h7FF;
+    write_reg(reissue_targets[1], reissue_slice);
+    for (int trial = 0; trial < trials; trial++) reissue_trial();
+
+    figure("trials", reissue_trials);
+    figure("cut_accesses_taken_before_the_pulse", cuts_before_pulse);
+    figure("cut_accesses_not_taken", cuts_not_issued);
+    figure("repeats", repeats);
+    figure("repeated_writes", repeated_writes);
+    if (cuts_before_pulse == 0) fail("no cut access was taken by register_file before its pulse");
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -2389,6 +2581,7 @@ module directed_tb;
       "history_read_collision": watchdog_ns = 1.0e7;
       "reg_reset_short_pulse": watchdog_ns = 4.0e6;
       "reg_reset_ack_hang":    watchdog_ns = 1.0e7;
+      "reg_reset_reissue":     watchdog_ns = 1.0e7;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -2433,6 +2626,7 @@ module directed_tb;
       "history_read_collision": run_history_read_collision();
       "reg_reset_short_pulse": run_reg_reset_short_pulse();
       "reg_reset_ack_hang":    run_reg_reset_ack_hang();
+      "reg_reset_reissue":     run_reg_reset_reissue();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
