@@ -13,8 +13,8 @@ include tools/tools.mk
 # ENGINEERING CHANGES
 # The stages below build release 1.2's design, which is frozen. Each change is a folder under eco/ whose
 # patches apply to a copy of this tree's sources under build/eco, on top of the changes before it. The
-# third and fourth changes are laid out anew by the same stages, each from its copy's design file (DESIGN)
-# in a build folder of its own. The fourth change's layout is the released one.
+# third, fourth and fifth changes are laid out anew by the same stages, each from its copy's design file
+# (DESIGN) in a build folder of its own. The fifth change's layout is the released one.
 ECO1       := 01_record_spacing
 ECO1_SRC   := build/eco/$(ECO1)
 ECO1_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
@@ -29,36 +29,46 @@ ECO4       := 04_ack_and_lock
 ECO4_SRC   := build/eco/$(ECO4)
 ECO4_BUILD := $(BUILD)/$(ECO4)
 ECO4_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_SRC)/design.json"))["files"]))')
+ECO5       := 05_escape_and_reissue
+ECO5_SRC   := build/eco/$(ECO5)
+ECO5_BUILD := $(BUILD)/$(ECO5)
+ECO5_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO5_SRC)/design.json"))["files"]))')
 ECO_INPUTS := $(shell find rtl tb model tests/cases -type f | LC_ALL=C sort) tests/test_model.py design.json \
   flow/eco_sources.sh flow/eco_design.py
 
 # LAYOUT names the layout that a check judges: frozen, or a new layout's change folder name. The RTL
 # checks also take the first two changes' folder names.
-LAST_ECO   := $(ECO4)
+LAST_ECO   := $(ECO5)
 LAYOUT     ?= $(LAST_ECO)
-LAYOUTS    := frozen $(ECO4)
+LAYOUTS    := frozen $(ECO5)
 DB_frozen  := $(BUILD)/eco/eco.odb
 DB_$(ECO3) := $(ECO3_BUILD)/eco/eco.odb
 DB_$(ECO4) := $(ECO4_BUILD)/eco/eco.odb
+DB_$(ECO5) := $(ECO5_BUILD)/eco/eco.odb
 LAYOUT_DB  := $(DB_$(LAYOUT))
 NETLIST_frozen  := $(BUILD)/start/$(TOP).v
 NETLIST_$(ECO3) := $(ECO3_BUILD)/final/$(TOP).v
 NETLIST_$(ECO4) := $(ECO4_BUILD)/final/$(TOP).v
+NETLIST_$(ECO5) := $(ECO5_BUILD)/final/$(TOP).v
 SYNTH_frozen    := $(BUILD)/synth
 SYNTH_$(ECO3)   := $(ECO3_BUILD)/synth
 SYNTH_$(ECO4)   := $(ECO4_BUILD)/synth
+SYNTH_$(ECO5)   := $(ECO5_BUILD)/synth
 RTL_frozen       = $(RTL)
 RTL_$(ECO1)      = $(ECO1_RTL)
 RTL_$(ECO2)      = $(ECO2_RTL)
 RTL_$(ECO3)      = $(ECO3_RTL)
 RTL_$(ECO4)      = $(ECO4_RTL)
+RTL_$(ECO5)      = $(ECO5_RTL)
 SRC_$(ECO1)     := $(ECO1_SRC)
 SRC_$(ECO2)     := $(ECO2_SRC)
 SRC_$(ECO3)     := $(ECO3_SRC)
 SRC_$(ECO4)     := $(ECO4_SRC)
+SRC_$(ECO5)     := $(ECO5_SRC)
 CHAINS_frozen   := $(BUILD)/stitch/chains.rpt
 CHAINS_$(ECO3)  := $(ECO3_BUILD)/stitch/chains.rpt
 CHAINS_$(ECO4)  := $(ECO4_BUILD)/stitch/chains.rpt
+CHAINS_$(ECO5)  := $(ECO5_BUILD)/stitch/chains.rpt
 
 
 comma := ,
@@ -210,9 +220,9 @@ QUICK := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 # The quick checks of the frozen design and of the released change run side by side, each with its own
 # folder and log.
-CI_CONFIGS := $(TOP) $(TOP)_eco4
+CI_CONFIGS := $(TOP) $(TOP)_eco5
 
-ci-quick: $(ECO4_SRC)/design.json
+ci-quick: $(ECO5_SRC)/design.json
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for config in $(CI_CONFIGS); do \
@@ -229,19 +239,20 @@ ci-quick: $(ECO4_SRC)/design.json
 # The flow through placement, its checks and the proof run on the released change's copy.
 ci:
 	python3 -m pytest -q tests/test_model.py
-	$(MAKE) eco2-sources eco3-sources eco4-sources
-	python3 -m pytest -q $(ECO4_SRC)/tests
+	$(MAKE) eco2-sources eco3-sources eco4-sources eco5-sources
+	python3 -m pytest -q $(ECO5_SRC)/tests
 	$(MAKE) ci-quick
-	$(MAKE) reset-crossings LAYOUT=$(ECO4)
+	$(MAKE) reset-crossings LAYOUT=$(ECO5)
 	$(MAKE) reset-crossings-fault
 	$(MAKE) directed-fault-eco4
-	$(MAKE) eco4-stage ECO4_TARGET=place THREADS=8
-	$(MAKE) eco4-stage ECO4_TARGET=check-floorplan
-	$(call signoff_verdict,$(MAKE) --no-print-directory eco4-stage ECO4_TARGET=early \
-	  EARLY_CONFIG=signoff/$(TOP)_eco4.toml EARLY_OUT=build/signoff/ci-early,ci-early)
-	$(MAKE) eco4-stage ECO4_TARGET=equiv
-	$(MAKE) eco4-stage ECO4_TARGET=stitch THREADS=8
-	$(MAKE) eco4-stage ECO4_TARGET=scan-sim SCAN_FROM=stitch
+	$(MAKE) directed-fault-eco5
+	$(MAKE) eco5-stage ECO5_TARGET=place THREADS=8
+	$(MAKE) eco5-stage ECO5_TARGET=check-floorplan
+	$(call signoff_verdict,$(MAKE) --no-print-directory eco5-stage ECO5_TARGET=early \
+	  EARLY_CONFIG=signoff/$(TOP)_eco5.toml EARLY_OUT=build/signoff/ci-early,ci-early)
+	$(MAKE) eco5-stage ECO5_TARGET=equiv
+	$(MAKE) eco5-stage ECO5_TARGET=stitch THREADS=8
+	$(MAKE) eco5-stage ECO5_TARGET=scan-sim SCAN_FROM=stitch
 	for layout in $(LAYOUTS); do $(MAKE) xcheck LAYOUT=$$layout && $(MAKE) directed LAYOUT=$$layout || exit 1; done
 
 # SCAN CHAINS
@@ -293,13 +304,15 @@ xcheck: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 DIRECTED_BASE  := disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
 DIRECTED_FAULTS := disable_strobe reg_reset_race core_reset_race
 DIRECTED_ECO3  := $(DIRECTED_FAULTS) core_reset_torn_read history_read_collision reg_reset_short_pulse
-DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3) $(ECO4),$(LAYOUT)),adc_valid_pause) \
-  $(if $(filter $(ECO3) $(ECO4),$(LAYOUT)),$(DIRECTED_ECO3)) $(if $(filter $(ECO4),$(LAYOUT)),reg_reset_ack_hang)
+DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3) $(ECO4) $(ECO5),$(LAYOUT)),adc_valid_pause) \
+  $(if $(filter $(ECO3) $(ECO4) $(ECO5),$(LAYOUT)),$(DIRECTED_ECO3)) \
+  $(if $(filter $(ECO4) $(ECO5),$(LAYOUT)),reg_reset_ack_hang) $(if $(filter $(ECO5),$(LAYOUT)),reg_reset_reissue)
 CASES_frozen   :=
 CASES_$(ECO1)  := +cases=$(ECO1_SRC)/tests/cases
 CASES_$(ECO2)  := +cases=$(ECO2_SRC)/tests/cases
 CASES_$(ECO3)  := +cases=$(ECO3_SRC)/tests/cases
 CASES_$(ECO4)  := +cases=$(ECO4_SRC)/tests/cases
+CASES_$(ECO5)  := +cases=$(ECO5_SRC)/tests/cases
 
 directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
@@ -360,6 +373,24 @@ directed-fault-eco4: $(ECO3_SRC)/design.json $(ECO4_SRC)/design.json
 	if grep -q '^BENCH PASS' $$log; then echo "half_sample passed on $(ECO3)"; exit 1; fi; \
 	grep -q "^MISMATCH.*valid frame records in a row" $$log || { tail -5 $$log; echo "half_sample: no acquisition mismatch on $(ECO3)"; exit 1; }; \
 	grep -m 3 -E '^MISMATCH' $$log; echo "half_sample fails on $(ECO3) as it must"
+
+# The directed run that the fifth change adds must fail on the fourth change's RTL with a mismatch, and
+# the bench case lateral_half must fail there on its check that frames stay valid after acquisition.
+.PHONY: directed-fault-eco5
+directed-fault-eco5: $(ECO4_SRC)/design.json $(ECO5_SRC)/design.json
+	@mkdir -p $(BUILD)/directed
+	@log=$(BUILD)/directed/reg_reset_reissue_$(ECO4).log; \
+	$(DIRECTED) $(ECO4_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	  +test=reg_reset_reissue $(CASES_$(ECO4)) > $$log 2>&1; \
+	if grep -qx "DIRECTED PASS reg_reset_reissue" $$log; then echo "reg_reset_reissue passed on $(ECO4)"; exit 1; fi; \
+	grep -q "^MISMATCH" $$log || { tail -5 $$log; echo "reg_reset_reissue: no mismatch line on $(ECO4)"; exit 1; }; \
+	grep -m 2 -E '^MISMATCH' $$log; echo "reg_reset_reissue fails on $(ECO4) as it must"
+	@log=$(BUILD)/directed/lateral_half_$(ECO4).log; \
+	$(BENCH) $(ECO4_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(ECO5_SRC)/tb/durian_ssc_tb.sv \
+	  +test=workload +case=lateral_half +acquire_within=10 +keep_valid +max_errors=1000 $(CASES_$(ECO5)) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log; then echo "lateral_half passed on $(ECO4)"; exit 1; fi; \
+	grep -q "^MISMATCH.*invalid, after" $$log || { tail -5 $$log; echo "lateral_half: no mismatch of a frame lost after acquisition on $(ECO4)"; exit 1; }; \
+	grep -m 3 -E '^MISMATCH.*invalid, after' $$log; echo "lateral_half fails on $(ECO4) as it must"
 
 # RESET CROSSINGS
 # No flop that one reset clears asynchronously may be sampled by a flop outside that reset, but for the
@@ -569,6 +600,34 @@ $(DB_$(ECO4)) $(NETLIST_$(ECO4)) $(ECO4_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO4))
 eco4-stage: $(ECO4_SRC)/design.json
 	+@$(ECO4_MAKE) $(ECO4_TARGET)
 
+# FIFTH CHANGE: NEW LAYOUT
+# The fifth change adds flops to the phase detector and the register bridge of every channel, and the
+# fourth change's layout has no spare cells, so it is laid out anew by the same stages and settings.
+.PHONY: eco5-sources eco5-final eco5-stage
+eco5-sources: $(ECO5_SRC)/design.json
+
+STAMP_eco5_sources := $(ECO_INPUTS) $(foreach change,$(ECO1) $(ECO2) $(ECO3) $(ECO4) $(ECO5),$(wildcard eco/$(change)/*.patch))
+
+$(ECO5_SRC)/design.json: $(BUILD)/eco5_sources.stamp
+	$(call run_stage,$(ECO5)/sources,sh flow/eco_sources.sh $(ECO5_SRC) eco/$(ECO1) eco/$(ECO2) eco/$(ECO3) eco/$(ECO4) \
+	  eco/$(ECO5))
+
+ECO5_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO5_BUILD) DESIGN=$(ECO5_SRC)/design.json SRAM_PIN_SLEW=0.5 \
+  ANTENNA_SPLIT_RATIO=2600
+
+eco5-final: $(ECO5_SRC)/design.json
+	+@$(ECO5_MAKE) final
+	@if [ ! -f $(NETLIST_$(ECO5)) ] || [ $(DB_$(ECO5)) -nt $(NETLIST_$(ECO5)) ]; then \
+	  NETLIST_DB=$(DB_$(ECO5)) NETLIST_OUT=$(NETLIST_$(ECO5)) $(PNR) flow/write_netlist.tcl \
+	    > $(ECO5_BUILD)/final/netlist.log 2>&1 || { tail -20 $(ECO5_BUILD)/final/netlist.log; exit 1; }; \
+	fi
+
+$(DB_$(ECO5)) $(NETLIST_$(ECO5)) $(ECO5_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO5))/$(TOP).v: eco5-final ;
+
+# Stages of the fifth change's own build, by name (ECO5_TARGET=place, for one).
+eco5-stage: $(ECO5_SRC)/design.json
+	+@$(ECO5_MAKE) $(ECO5_TARGET)
+
 # The four rule counts on a final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 .PHONY: rule-report-route
@@ -771,17 +830,17 @@ views-bad:
 # Builds the frozen design and the released change, writes the hand-off views from the change, runs the
 # project's own checks on both layouts and then the sign-off command on both configurations, side by
 # side. Every step runs even after one fails, and the target fails if any did.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco4
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco5
 SIGNOFF_JOBS    ?= 4
 
 .PHONY: signoff
-signoff: final eco4-final eco1-sources eco2-sources eco3-sources
+signoff: final eco5-final eco1-sources eco2-sources eco3-sources eco4-sources
 	@status=0; \
-	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 sram-slew \
+	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 directed-fault-eco5 sram-slew \
 	  sram-slew-fault reset-crossings reset-crossings-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco4-stage ECO4_TARGET=check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco5-stage ECO5_TARGET=check-floorplan || status=1; \
 	for layout in $(LAYOUTS); do \
 	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck directed; do \
 	    echo "== $$target, layout $$layout"; \
