@@ -17,3 +17,7 @@ DIRECTED = $(SIMULATOR) --top directed_tb --seed 1
 # BENCH RUN
 # One run of the bench outside the sign-off command, to show a case failing on an earlier RTL.
 BENCH = $(SIMULATOR) --top durian_ssc_tb --seed 1
+
+# UNIT RUNS
+# One module of the RTL against its own testbench.
+UNIT = $(SIMULATOR) --top $(1)_tb --seed 1
