@@ -246,6 +246,8 @@ ci:
 	$(MAKE) reset-crossings-fault
 	$(MAKE) directed-fault-eco4
 	$(MAKE) directed-fault-eco5
+	$(MAKE) unit LAYOUT=$(ECO5)
+	$(MAKE) unit-fault
 	$(MAKE) eco5-stage ECO5_TARGET=place THREADS=8
 	$(MAKE) eco5-stage ECO5_TARGET=check-floorplan
 	$(call signoff_verdict,$(MAKE) --no-print-directory eco5-stage ECO5_TARGET=early \
@@ -391,6 +393,30 @@ directed-fault-eco5: $(ECO4_SRC)/design.json $(ECO5_SRC)/design.json
 	if grep -q '^BENCH PASS' $$log; then echo "lateral_half passed on $(ECO4)"; exit 1; fi; \
 	grep -q "^MISMATCH.*invalid, after" $$log || { tail -5 $$log; echo "lateral_half: no mismatch of a frame lost after acquisition on $(ECO4)"; exit 1; }; \
 	grep -m 3 -E '^MISMATCH.*invalid, after' $$log; echo "lateral_half fails on $(ECO4) as it must"
+
+# UNIT RUN
+# The phase detector's slicer, error and half-sample run against the specification's rule, on the RTL of
+# the layout that LAYOUT names from the fifth change on. unit-fault requires a failure on a copy whose pair
+# comparison is off by two LSB of four times the sample, a mutant that the bench leaves alive.
+UNIT_FILES = $(filter %/clock_gate.sv %/phase_detector.sv,$(RTL_$(1))) tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
+  tests/units/phase_detector_tb.sv
+
+.PHONY: unit unit-fault
+unit: $(SRC_$(LAYOUT))/design.json
+	$(call run_stage,unit_$(LAYOUT),$(call UNIT,phase_detector) $(call UNIT_FILES,$(LAYOUT)))
+	@grep -E '^(MISMATCH|UNIT)' $(BUILD)/unit_$(LAYOUT)/unit_$(LAYOUT).log | tail -5
+	@grep -qx "UNIT PASS phase_detector" $(BUILD)/unit_$(LAYOUT)/unit_$(LAYOUT).log
+
+unit-fault: $(ECO5_SRC)/design.json
+	@rm -rf $(BUILD)/unit_fault && mkdir -p $(BUILD)/unit_fault
+	sed 's/previous_quintuple >= {1.b0, current_magnitude, 2.b00}/previous_quintuple >= {1'"'"'b0, current_magnitude, 2'"'"'b10}/' \
+	  $(ECO5_SRC)/rtl/phase_detector.sv > $(BUILD)/unit_fault/phase_detector.sv
+	@! cmp -s $(ECO5_SRC)/rtl/phase_detector.sv $(BUILD)/unit_fault/phase_detector.sv || { echo "unit-fault: no mutant made"; exit 1; }
+	@$(call UNIT,phase_detector) $(ECO5_SRC)/rtl/clock_gate.sv $(BUILD)/unit_fault/phase_detector.sv \
+	  tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/units/phase_detector_tb.sv > $(BUILD)/unit_fault/unit.log 2>&1; \
+	if grep -q "^UNIT PASS" $(BUILD)/unit_fault/unit.log; then echo "unit run passed the mutant"; exit 1; fi; \
+	grep -q "^MISMATCH" $(BUILD)/unit_fault/unit.log || { tail -5 $(BUILD)/unit_fault/unit.log; echo "unit-fault: no mismatch line"; exit 1; }; \
+	grep -m 2 "^MISMATCH" $(BUILD)/unit_fault/unit.log; echo "the unit run fails on the mutant as it must"
 
 # RESET CROSSINGS
 # No flop that one reset clears asynchronously may be sampled by a flop outside that reset, but for the
@@ -836,7 +862,7 @@ SIGNOFF_JOBS    ?= 4
 .PHONY: signoff
 signoff: final eco5-final eco1-sources eco2-sources eco3-sources eco4-sources
 	@status=0; \
-	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 directed-fault-eco5 sram-slew \
+	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 directed-fault-eco5 unit unit-fault sram-slew \
 	  sram-slew-fault reset-crossings reset-crossings-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
