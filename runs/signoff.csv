@@ -74,3 +74,18 @@ durian_ssc_eco4,setup_slack_ns,0.572278
 durian_ssc_eco4,synth_cells,47397
 durian_ssc_eco4,timed_endpoints,45634
 durian_ssc_eco4,wire_length_um,2.58949e+06
+durian_ssc_eco5,bench_cycles,54998
+durian_ssc_eco5,bench_samples_per_kcycle,500
+durian_ssc_eco5,cell_area_um2,579309
+durian_ssc_eco5,core_area_um2,4.51039e+06
+durian_ssc_eco5,die_area_um2,4.60257e+06
+durian_ssc_eco5,excepted_endpoints,11572
+durian_ssc_eco5,exceptions,12
+durian_ssc_eco5,hold_slack_ns,0.079031
+durian_ssc_eco5,max_delays_ns,12.5
+durian_ssc_eco5,period_ns,12.5
+durian_ssc_eco5,power_mw,93.8139
+durian_ssc_eco5,setup_slack_ns,0.638853
+durian_ssc_eco5,synth_cells,47355
+durian_ssc_eco5,timed_endpoints,45752
+durian_ssc_eco5,wire_length_um,2.64512e+06
