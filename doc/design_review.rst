@@ -261,13 +261,16 @@ a circuit simulation or a layout report.
        row, so the hold for such pairs stops adaptation altogether (0 tap
        updates in 19,193 grid samples of reader 0).
      - serious
-     - Fixed by R46 in the fourth engineering change. The loop settled
-       there at a second stable point, half a grid sample off, where
-       adapting on plain decisions drives the taps to a wrong set. The
-       loop now leaves that point, and at step 1.25 the taps adapt from
-       their reset values.
+     - Open. The bench's Lorentzian dibit is two transitions one grid
+       sample apart, so at its usual point a stripe gives two opposite
+       samples of about equal size. The fourth change's half-sample rule
+       (R46) moved the loop half a sample from there, where the reset taps
+       adapt. The fifth change's rule (R48) needs the flat pair of a
+       stripe sampled half a sample off and leaves that point alone, as
+       release 1.5 did. ``adapt_disable`` and ``disable_sweep`` therefore
+       write the ``1 + D`` start set again.
      - bench runs ``workload`` and ``adapt_disable`` (start taps written,
-       16 disables in traffic, taps within 800 of the model's)
+       16 disables in traffic, taps within 320 of the model's)
    * - R22
      - The frame-length window of 958 to 962 grid samples still passed
        slipped or jumped frames with a wrong position or velocity (a phase
@@ -715,7 +718,8 @@ of release 1.3, and a third took release 1.3's ``sample_fifo`` whole.
        error that moves the smaller sample onto the crossing, and such an
        error holds the equalizer for 255 samples (specification, Timing
        loop and Equalizer). The acquisition range from a speed error
-       narrows at 0.15% and 0.2% (``runs/model-02.rst``).
+       narrows at 0.15% and 0.2% (``runs/model-02.rst``). Narrowed to
+       runs of half-sample crossings by R48.
      - bench case ``half_sample`` with ``+acquire_within=20`` (fails on
        release 1.5), model test ``test_reader_half_a_sample_off_acquires``
    * - R47
@@ -727,10 +731,48 @@ of release 1.3, and a third took release 1.3's ``sample_fifo`` whole.
      - ``reg_ack`` is held low and ``reg_rdata`` unloaded while
        ``reg_clear_n`` is low. The other flops that the third change put
        on a later copy of a reset were checked for the same shape, and
-       none of them can stick. The cut access or the next one
-       can still be issued twice (integration notes, Known weaknesses).
+       none of them can stick. The cut access or the next one could
+       still be issued twice, which R49 mends.
      - directed run ``reg_reset_ack_hang`` (400 trials; 13 hangs on
        release 1.5)
+   * - R48
+     - The half-sample rule of R46 acts wherever two opposite decisions in
+       a row lie within a factor of two. A lateral offset whose fraction
+       is near 0.5 puts the B and D stripes alone there, and the rule
+       pulls the loop at every one of them. At the nominal speed readers
+       lost up to 33 of 35 frames after acquiring, the acquisition range
+       narrowed, and at a raised ``GAIN`` frames were lost with
+       ``SLICE_THR`` at reset.
+     - serious
+     - A half-sample crossing now needs the pair within a quarter of each
+       other and a sample before it on the first one's side within a
+       quarter of it, and the escape error is taken only after nine such
+       crossings in a row, more than a burst holds (specification, Timing
+       loop). Only a loop whose stripes all sit half a sample off is
+       moved. Acquisition, the raised level and the lateral offsets give
+       the figures of release 1.5 or better on the reference model, and
+       ``stress`` runs with ``SLICE_THR`` at reset again
+       (``runs/model-03.rst``).
+     - bench case ``lateral_half`` with ``+acquire_within=10 +keep_valid``
+       (fails on release 1.6), model tests
+       ``test_reader_with_stripes_half_a_sample_apart_keeps_its_frames``
+       and ``test_flat``
+   * - R49
+     - A ``rst_reg_n`` pulse shorter than one ``clk_reg`` period clears the
+       bridge's core side some 100 ns before ``reg_clear_n`` clears
+       ``request_level``, so the core side issues the cut request again.
+       A request taken by the register side while ``reg_rst_n`` is low,
+       ahead of its clear, is cleared and taken again as well.
+     - minor
+     - The core side's request synchronizer resets high, and the core side
+       issues nothing until it has seen the request low. The register side
+       sets ``request_level`` only while ``reg_rst_n`` is high. Every other
+       pair of bridge flops on different copies of ``rst_reg_n`` was
+       checked: the acknowledge synchronizer resets high, ``reg_ack`` is
+       held low by R47, and the request registers load only with
+       ``request_level`` low.
+     - directed run ``reg_reset_reissue`` (600 trials; 257 repeated cut
+       accesses and 116 repeated new writes on release 1.6)
 
 A pause while the FIFO is full was argued from the RTL only. The bench can
 hold the core clock for at most two edges, and the case generator has no

@@ -110,30 +110,33 @@ Engineering changes and spare cells
 Release 1.2's design is frozen, and the tree holds it as it was released.
 Each later change is a folder of ``eco/`` with its RTL and test changes as
 patches. The first two changes' layouts were scripts on the database of
-the layout before them, and the third and fourth are laid out anew by the
+the layout before them, and the third to fifth are laid out anew by the
 frozen design's stages. Each layout has a sign-off configuration of its own, with the same
 locked limits and the modes, macros, ports, crossings and supply sources
 of ``signoff/common.toml``:
 
-=========================  ====================================  ===================================  =========
-configuration              layout                                folder of the final DEF and GDS      release
-=========================  ====================================  ===================================  =========
-``durian_ssc.toml``        frozen design (route-20)              ``build/flow/final``                 1.2
-``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``     1.3
-``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``        1.4
-``durian_ssc_eco3.toml``   ``eco/03_crossings`` (route-21)       ``build/flow/03_crossings``          1.5
-``durian_ssc_eco4.toml``   ``eco/04_ack_and_lock`` (route-22)    ``build/flow/04_ack_and_lock``       1.6
-=========================  ====================================  ===================================  =========
+=========================  ====================================  ====================================  =======
+configuration              layout                                folder of the final DEF and GDS       release
+=========================  ====================================  ====================================  =======
+``durian_ssc.toml``        frozen design (route-20)              ``build/flow/final``                  1.2
+``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``      1.3
+``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``         1.4
+``durian_ssc_eco3.toml``   ``eco/03_crossings`` (route-21)       ``build/flow/03_crossings``           1.5
+``durian_ssc_eco4.toml``   ``eco/04_ack_and_lock`` (route-22)    ``build/flow/04_ack_and_lock``        1.6
+``durian_ssc_eco5.toml``   ``eco/05_escape_and_reissue``         ``build/flow/05_escape_and_reissue``  1.7
+                           (route-23)
+=========================  ====================================  ====================================  =======
 
-The hand-off views are those of the last one, ``eco/04_ack_and_lock``. The
-make targets of this tree build the frozen design, route-21 and route-22.
-The patch-01 and metal-01 targets below are those of commit 663d232, where
-their scripts run.
+The hand-off views are those of the last one, ``eco/05_escape_and_reissue``.
+The make targets of this tree build the frozen design, route-21, route-22
+and route-23, and the build, CI and ``make signoff`` take the frozen design
+and route-23. The patch-01 and metal-01 targets below are those of commit
+663d232, where their scripts run.
 
 * ``make final`` builds the frozen design by the stages that built release
   1.2, and ``make start-check`` checks that its DEF has release 1.2's
   SHA-256.
-* ``make eco1-sources`` to ``make eco4-sources`` copy the sources to
+* ``make eco1-sources`` to ``make eco5-sources`` copy the sources to
   ``build/eco/FOLDER`` and apply the patches of that change and of every
   change before it. The copy's cases are generated again by its own
   generator, and its ``design.json`` names the copy's files.
@@ -160,8 +163,9 @@ their scripts run.
   its routing splits wires too long for their diodes
   (``runs/route-21.rst``). Its layout has no spare cells.
 * ``make eco4-final`` does the same for the fourth change in
-  ``build/flow/04_ack_and_lock`` (``runs/route-22.rst``). Its layout has no
-  spare cells either.
+  ``build/flow/04_ack_and_lock`` (``runs/route-22.rst``), and ``make
+  eco5-final`` for the fifth in ``build/flow/05_escape_and_reissue``
+  (``runs/route-23.rst``). Neither layout has spare cells.
 
 The spare cells of patch-01 and metal-01 stand in groups of seven on free
 sites spread over the logic area: a tie cell (``conb_1``), ``nand2_2``,
@@ -245,17 +249,14 @@ Known weaknesses
 These affect the servo controller, and the README lists them among its open
 items.
 
-* The timing loop acquires from a speed error of up to about 0.05% at the
-  reset loop gains within 4 frames, and from 0.1% in most starts within 20
-  frames. From 0.15% to 0.2% it fails to acquire in a growing share of
-  starts, and from 0.5% in every start. These figures are at step 2.0, on
-  the specification's PR4 dibit (256 LSB, 2 LSB rms noise) with a DC offset
-  within 40 LSB and a lateral offset within 20 grid samples swinging by up
-  to 15, 48 readers at random tape positions (run model-02), on the
-  reference model, which gives the design's records in every bench case.
-  The share that fails grows where
-  the lateral offset puts the B and D stripes about half a grid sample from
-  the A and C stripes.
+* The timing loop acquires from a speed error of up to about 0.1% at the
+  reset loop gains within 8 frames, from 0.15% in most starts within 20
+  frames, from 0.2% in about a third of the starts, and from 0.5% in none.
+  These figures are at step 2.0, on the specification's PR4 dibit (256 LSB,
+  2 LSB rms noise) with a DC offset within 40 LSB and a lateral offset
+  within 20 grid samples swinging by up to 15, 48 readers at random tape
+  positions and either sign of the error (run model-03), on the reference
+  model, which gives the design's records in every bench case.
 * A larger speed step or ramp is not followed. Frames are then marked
   invalid by the spacing check and the lock falls, but the loop does not
   acquire again by itself. A disable and re-enable does not help, because
@@ -271,17 +272,16 @@ items.
   confirmed the frame's spacing, about 76 grid samples after the frame ends.
 * At ``STEP`` exactly 1.0 the loop cannot move the grid earlier, because
   the NCO phase is clamped at 0, so a reader whose nearest usual point lies
-  earlier does not acquire (4 of 20 start phases on the Lorentzian dibit,
-  run model-02; from 1.01 every phase acquires).
-* At the nominal speed a lateral offset whose fraction puts the B and D
-  stripes about half a grid sample off loses some valid frames while the
-  loop's half-sample rule acts on those bursts (up to 23 of 71, run
-  model-02).
-* A ``rst_reg_n`` pulse shorter than one ``clk_reg`` period can let the
-  bridge carry out the access that it cut, or the first access after it,
-  a second time. The value written is the same, so a register ends as
-  written, but a second write to ``LINK_DROP`` or a write-one-to-clear
-  register can clear counts or flags set in between.
+  earlier does not acquire (1 of 20 start phases on the Lorentzian
+  dibit, run model-03; from 1.01 every phase acquires).
+* A lateral offset whose fraction puts the B and D stripes about half a
+  grid sample from the A and C stripes can let the loop settle with one of
+  the two groups of bursts at its usual point and the other half a grid
+  sample off. The half-sample rule does not act there, because the other
+  group ends each run of half-sample crossings, and some such readers find
+  no frame. At the nominal speed, 7 of 96 readers at fractions 0.44 to
+  0.54 gave no five valid frames in a row in 40 frames, as on release 1.5
+  (run model-03). A reader that has acquired keeps its frames.
 
 Views
 -----

@@ -143,19 +143,36 @@ samples) into ``s[k] = +1`` if ``y >= SLICE_THR``, ``-1`` if
     e[k]  = y[k] * s[k-1] - y[k-1] * s[k]
     valid = s[k] != 0 or s[k-1] != 0
 
-Two opposite decisions in a row (``s[k] = -s[k-1] != 0``) whose samples
-are within a factor of two in size (``2 * min(|y[k-1]|, |y[k]|) >=
-max(|y[k-1]|, |y[k]|)``) are a half-sample crossing. A stripe sampled half a
-grid sample off its usual point gives one, as ``+128, +128, -128, -128`` for
-the PR4 dibit below, and there the error above is 0 and stable, so the loop
-could lock half a sample off. At a half-sample crossing the error is
-instead::
+A stripe sampled half a grid sample off its usual point gives two samples
+of about equal size on each side of its zero crossing, as ``+128, +128,
+-128, -128`` for the PR4 dibit below. There the error above is 0 and
+stable, so the loop could lock half a sample off. Grid sample ``k`` is a
+half-sample crossing when::
+
+    s[k] = -s[k-1] != 0 and s[k-2] = s[k-1]
+    5 * min(|y[k-1]|, |y[k]|)   >= 4 * max(|y[k-1]|, |y[k]|)
+    5 * min(|y[k-2]|, |y[k-1]|) >= 4 * max(|y[k-2]|, |y[k-1]|)
+
+that is, two opposite decisions in a row within a quarter of each other in
+size, after a sample on the first one's side within a quarter of it. Grid
+sample ``k`` is a crossing of another kind when ``s[k] != 0`` and either
+``s[k-1] = -s[k]`` or ``s[k-1] = 0`` and ``s[k-2] = -s[k]``. A run counter
+``R`` (0 to 9, reset 0) counts half-sample crossings in a row. A
+half-sample crossing with ``R = 9`` takes the escape error::
 
     e[k] = |y[k]| >= |y[k-1]| ? |y[k-1]| : -|y[k]|
 
 which moves the smaller sample onto the crossing, that is, toward the
-nearer usual point. The grid sample carries this as its escape flag, which
-holds the equalizer (section Equalizer).
+nearer usual point, and leaves ``R`` at 9. Any other half-sample crossing
+adds 1 to ``R``, and a crossing of another kind sets it to 0. The lateral
+position moves the B and D stripes against the A and C stripes and can put
+them alone half a grid sample off. A burst holds at most five stripes, so
+such a run then ends at every A and C burst, and only a loop whose stripes
+all sit half a sample off is moved. The grid sample carries the escape
+error as its escape flag, which holds the equalizer (section Equalizer).
+The usual point of the Lorentzian dibit of the bench's waveform gives two
+opposite samples of about equal size too, but the samples before them are
+smaller, so it gives no half-sample crossing.
 
 The loop filter updates once for every input sample ``n``. If
 ``loop_enable`` is set and ``n`` produced grid sample ``k`` with ``valid``::
@@ -229,18 +246,18 @@ The hold exists because a decision-directed update is only as good as its
 decisions. After a gap or a phase jump the loop is away from its usual
 point for a while with the lock flag set. Half a grid sample off, the
 equalized samples of a stripe give two nonzero decisions in a row, which
-isolated stripes never give, and the loop's error there is taken at a
-half-sample crossing. Updates on such decisions drove the taps to a set that
+isolated stripes never give, and the loop may take its escape error
+there. Updates on such decisions drove the taps to a set that
 gives exactly that pair, and from which they did not return once the loop
 was back. In the directed run of repeated disables, reader 0 then found
 few frames, and those it found were invalid. The 255 samples outlast the
 longest stretch without a stripe inside a frame (240 samples between
 bursts), so a loop that stays off its point keeps the taps held from one
 burst to the next. The taps also stay where they are while the loop
-acquires, for 255 samples after a gap and for 255 samples after an error
-taken at a half-sample crossing. Without the escape flag's hold, a reader
-that came back from a disable in traffic half a sample off trained its
-taps on the decisions taken while the loop moved back.
+acquires, for 255 samples after a gap and for 255 samples after an escape
+error. Without the escape flag's hold, a reader that comes back from a
+disable in traffic half a sample off would train its taps on the decisions
+taken while the loop moves back.
 
 The equalized sample ``z[m]`` keeps the lock, gap and
 time stamp of its grid sample. The taps adapt one grid sample at a time, so
@@ -542,7 +559,13 @@ released.
   a request is taken, so a reset never alters an access that the core has
   already taken. A write that the register file has taken is carried out as
   requested, one that the reset cuts before that is not carried out, and a
-  write already carried out stays done.
+  write already carried out stays done. The two sides leave the reset at
+  different times, so neither carries out an access twice. After the core
+  side clears, its request synchronizer reads high, and it issues nothing
+  until it has seen the request low, which the register side's clear
+  ensures. The register side takes no request while ``reg_rst_n`` is low
+  ahead of its own clear, since it would clear that request and take it
+  again.
 
 In scan shift (mode ``shift``) every clock runs at 50 ns with ``scan_en`` and
 ``test_mode`` high. There are 10 chains: 8 on ``clk_core``, one on
@@ -954,65 +977,84 @@ the sources on top of the changes before it. The first two changes' layouts
 are scripts on the database of the layout before them. The third adds
 registers on the gated clocks and changes the reset of registers at the
 register bridge, so it is laid out anew by the frozen design's stages, and
-so is the fourth, since the third's layout has no spare cells.
+so are the fourth and fifth, since the layout before each has no spare
+cells.
 
-=======================  ====================================  ========================
-folder                   change and reason                     cells after synthesis
-=======================  ====================================  ========================
-``01_record_spacing``    a valid record job holds the first-   46,593 (7,268 flops)
-                         stripe spacing that it was given
-                         until it ends, because a frame
-                         shorter than the job closed before
-                         the record left, and the record of
-                         the frame before it took the spacing
-                         after the short frame and went out
-                         valid (bench run ``short_frames``,
-                         ``runs/bench-short-frames.rst``)
-``02_valid_pause``       every ``clk_adc`` edge without an      46,711 (7,268 flops)
-                         accepted sample flags the next
-                         stored sample as a gap,
-                         ``adcN_valid`` low included,
-                         because a pause of one to three
-                         ADC cycles inside a frame set no
-                         flag and the frame went out valid
-                         with its position up to 101 of
-                         65,536 off (directed run
-                         ``adc_valid_pause``,
-                         ``runs/directed-valid-pause.rst``);
-                         a metal-only change of release
-                         1.3's layout
-``03_crossings``         every strobe between the gated and    46,655 (7,331 flops)
-                         the ungated units is taken once by
-                         each unit however a disable falls,
-                         because a disable could leave a
-                         sample in one unit and not the next
-                         (directed run ``disable_strobe``);
-                         a gap flag up to the next frame's
-                         first stripe invalidates the frame
-                         before (case ``frame_end_gap``); a
-                         flop sampled outside its reset
-                         clears only at clock edges, and the
-                         bridge holds each answer two core
-                         cycles, because a reset near a
-                         sampling edge could hang the port
-                         or acknowledge a mixed word
-                         (directed runs ``reg_reset_race``,
-                         ``core_reset_race``,
-                         ``core_reset_torn_read``); laid out
-                         anew with the SRAM address and mask
-                         pins held to 0.5 ns (route-21)
-``04_ack_and_lock``      ``reg_ack`` held low while the        47,403 (7,341 flops)
-                         bridge's reset copy is low, because
-                         a ``rst_reg_n`` shorter than a
-                         ``clk_reg`` period left it high for
-                         good (directed run
-                         ``reg_reset_ack_hang``); an error
-                         that moves the loop off the
-                         half-sample point, which holds the
-                         equalizer, because a reader at step
-                         2.0 could lock half a grid sample
-                         off and report no valid frame (case
-                         ``half_sample``,
-                         ``runs/model-02.rst``); laid out
-                         anew (route-22)
-=======================  ====================================  ========================
+=========================  ====================================  ========================
+folder                     change and reason                     cells after synthesis
+=========================  ====================================  ========================
+``01_record_spacing``      a valid record job holds the first-   46,593 (7,268 flops)
+                           stripe spacing that it was given
+                           until it ends, because a frame
+                           shorter than the job closed before
+                           the record left, and the record of
+                           the frame before it took the spacing
+                           after the short frame and went out
+                           valid (bench run ``short_frames``,
+                           ``runs/bench-short-frames.rst``)
+``02_valid_pause``         every ``clk_adc`` edge without an      46,711 (7,268 flops)
+                           accepted sample flags the next
+                           stored sample as a gap,
+                           ``adcN_valid`` low included,
+                           because a pause of one to three
+                           ADC cycles inside a frame set no
+                           flag and the frame went out valid
+                           with its position up to 101 of
+                           65,536 off (directed run
+                           ``adc_valid_pause``,
+                           ``runs/directed-valid-pause.rst``);
+                           a metal-only change of release
+                           1.3's layout
+``03_crossings``           every strobe between the gated and    46,655 (7,331 flops)
+                           the ungated units is taken once by
+                           each unit however a disable falls,
+                           because a disable could leave a
+                           sample in one unit and not the next
+                           (directed run ``disable_strobe``);
+                           a gap flag up to the next frame's
+                           first stripe invalidates the frame
+                           before (case ``frame_end_gap``); a
+                           flop sampled outside its reset
+                           clears only at clock edges, and the
+                           bridge holds each answer two core
+                           cycles, because a reset near a
+                           sampling edge could hang the port
+                           or acknowledge a mixed word
+                           (directed runs ``reg_reset_race``,
+                           ``core_reset_race``,
+                           ``core_reset_torn_read``); laid out
+                           anew with the SRAM address and mask
+                           pins held to 0.5 ns (route-21)
+``04_ack_and_lock``        ``reg_ack`` held low while the        47,403 (7,341 flops)
+                           bridge's reset copy is low, because
+                           a ``rst_reg_n`` shorter than a
+                           ``clk_reg`` period left it high for
+                           good (directed run
+                           ``reg_reset_ack_hang``); an error
+                           that moves the loop off the
+                           half-sample point, which holds the
+                           equalizer, because a reader at step
+                           2.0 could lock half a grid sample
+                           off and report no valid frame (case
+                           ``half_sample``,
+                           ``runs/model-02.rst``); laid out
+                           anew (route-22)
+``05_escape_and_reissue``  the half-sample error taken only      47,361 (7,356 flops)
+                           after ten half-sample crossings in a
+                           row, each a flat pair, because the
+                           rule of ``04_ack_and_lock`` acted on
+                           B and D stripes that the lateral
+                           position put half a sample off, and
+                           readers lost their frames (case
+                           ``lateral_half``,
+                           ``runs/model-03.rst``); the bridge's
+                           core side issues nothing after its
+                           reset until it has seen the request
+                           low, and the register side takes no
+                           request ahead of its clear, because
+                           a short ``rst_reg_n`` let a cut
+                           access be carried out twice
+                           (directed run
+                           ``reg_reset_reissue``); laid out
+                           anew (route-23)
+=========================  ====================================  ========================

@@ -291,6 +291,16 @@ are estimated from placement.
      - 0
      - 47,403
      - 47%
+   * - `route-23 <route-23.rst>`_
+     - 0943695
+     - GDS, new layout of the fifth change
+     - +0.639 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - 0
+     - 0
+     - 47,361
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -316,4 +326,8 @@ and the release runs of release 1.5 in `release-1.5 <release-1.5.rst>`_.
 The model runs that decided the fourth change's loop rule and give its
 acquisition figures are in `model-02 <model-02.rst>`_, the sign-off runs of
 the fourth change in `signoff-12 <signoff-12.rst>`_, and the release runs of
-release 1.6 in `release-1.6 <release-1.6.rst>`_.
+release 1.6 in `release-1.6 <release-1.6.rst>`_. The model runs that decided
+the fifth change's half-sample run and give its acquisition figures are in
+`model-03 <model-03.rst>`_, the sign-off runs of the fifth change in
+`signoff-13 <signoff-13.rst>`_, and the release runs of release 1.7 in
+`release-1.7 <release-1.7.rst>`_.
