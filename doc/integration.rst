@@ -279,9 +279,11 @@ items.
   the two groups of bursts at its usual point and the other half a grid
   sample off. The half-sample rule does not act there, because the other
   group ends each run of half-sample crossings, and some such readers find
-  no frame. At the nominal speed, 7 of 96 readers at fractions 0.44 to
-  0.54 gave no five valid frames in a row in 40 frames, as on release 1.5
-  (run model-03). A reader that has acquired keeps its frames.
+  no frame there. At the nominal speed, 7 of 96 readers at fractions 0.44
+  to 0.54 gave no five valid frames in a row in 40 frames (run model-03),
+  and a reader can also drift there after acquiring and lose its frames
+  (one of four readers at an offset of -10.455 grid samples, after eight
+  valid frames). Release 1.5 gives the same records.
 
 Views
 -----

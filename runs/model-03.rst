@@ -109,6 +109,16 @@ other half a grid sample off, find no frame boundary, and stay there,
 since the other group ends each run of half-sample crossings. Release 1.6
 moved them off that point and then lost frames elsewhere.
 
+Two scratch runs of readers drawn more widely, with the script's reader
+settings changed by hand, gave the same picture. Of 96 readers at random
+fractions 0.44 to 0.56, amplitudes 236 to 290 LSB, DC offsets within 40 LSB
+and noise 1.3 to 2.8 LSB, releases 1.5 and 1.7 kept every frame of 85
+after acquiring and 11 never acquired; release 1.6 acquired 95 and lost
+360 frames in 13 of them. Of four readers at an offset of -10.455 (236 LSB,
+-36 LSB, 1.3 LSB), releases 1.5 and 1.7 found no frame in one, and in
+another drifted into that point after eight valid frames and lost the
+rest; release 1.6 kept every frame of all four.
+
 Raised level (``--levels``): ``GAIN`` 40 to 140 with ``EQ_LEVEL`` at the
 level that reaches the loop, ``SLICE_THR`` at reset, DC offset and lateral
 motion, 48 readers, 40 frames:
