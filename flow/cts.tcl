@@ -531,6 +531,13 @@ set smaller [dict create \
   sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1 \
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
   sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1]
+# With CLOCK_INVERTER_FLOOR set, no inverter goes below clkinv_4. The input of a clkinv_2 lies between
+# two met3 tracks in one row orientation, and its output next to the input's track in the other, and the
+# router reached them by met1 runs beyond the pin access, as with the small buffers.
+if {[info exists ::env(CLOCK_INVERTER_FLOOR)]} {
+  dict unset smaller sky130_fd_sc_hd__clkinv_4
+  dict unset smaller sky130_fd_sc_hd__clkinv_2
+}
 set stage_slew 0.5
 set resized 0
 

@@ -593,6 +593,114 @@ proc mend_attempt {cluster pins close drc_report} {
   return $kept
 }
 
+# Other trunk nets whose met3 wire or via pad covers a point where a pin of the net could stack straight
+# up to met3. Two stage inputs on one row can share the met3 track over both pins, and a small
+# inverter's input net can cover its output pin, and the net under the other's wire then reaches its pin
+# by a met1 or met2 jog.
+proc stack_blockers {net pins} {
+  global supply_bin_size trunk_shapes
+  set half [expr {[[[ord::get_db_tech] findLayer met3] getWidth] / 2}]
+  set blockers {}
+  foreach iterm $pins {
+    foreach point [pin_crossings $iterm] {
+      lassign $point x y
+      set key met3,[expr {$x / $supply_bin_size}],[expr {$y / $supply_bin_size}]
+      if {![dict exists $trunk_shapes $key]} {
+        continue
+      }
+      foreach item [dict get $trunk_shapes $key] {
+        lassign $item owner rect
+        if {$owner == [$net getId] || [box_distance [list $x $y $x $y] $rect] > $half} {
+          continue
+        }
+        set other [odb::dbNet_getNet [ord::get_db_block] $owner]
+        if {$other ni $blockers} {
+          lappend blockers $other
+        }
+      }
+    }
+  }
+  return $blockers
+}
+
+# A net whose pin stacks another trunk net covers is mended in two routes: first the other nets alone,
+# with met3 obstructed over the stacks so that they leave them, then the net alone, with windows at its
+# pins. Judged and kept or undone as mend_attempt does.
+proc mend_blocked_stack {net blockers pins drc_report} {
+  set block [ord::get_db_block]
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set pad [expr {[$met3 getWidth] / 2 + [$met3 getSpacing]}]
+  set cluster [list $net {*}$blockers]
+  set before [all_trunk_misses]
+  set lengths [dict create]
+  foreach item $cluster {
+    dict set lengths $item [[$item getWire] getLength]
+  }
+  set violations_before [router_violations $drc_report]
+  set antennas_before [cluster_antennas $cluster]
+  set saved {}
+  foreach item $cluster {
+    lappend saved [list $item [$item getWire]]
+  }
+
+  set keepouts [strap_halos]
+  foreach iterm $pins {
+    foreach point [pin_crossings $iterm] {
+      lassign $point x y
+      lappend keepouts [odb::dbObstruction_create $block $met3 [expr {$x - $pad}] [expr {$y - $pad}] \
+        [expr {$x + $pad}] [expr {$y + $pad}]]
+    }
+  }
+  foreach item $blockers {
+    [$item getWire] detach
+  }
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 \
+    -droute_end_iter 10
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+
+  set keepouts [strap_halos]
+  foreach iterm $pins {
+    lappend keepouts {*}[pin_window $iterm 1]
+  }
+  [$net getWire] detach
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 \
+    -droute_end_iter 10
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+
+  set after [all_trunk_misses]
+  set longer 0
+  foreach item $cluster {
+    if {[$item getWire] eq "NULL"} {
+      set longer 1
+    } elseif {[[$item getWire] getLength] > 1.05 * [dict get $lengths $item] + [ord::microns_to_dbu 10]} {
+      set longer 1
+    }
+  }
+  set violations [router_violations $drc_report]
+  set antennas [cluster_antennas $cluster]
+  set kept [expr {$after < $before && !$longer && $violations <= $violations_before && $antennas <= $antennas_before}]
+  foreach item $saved {
+    lassign $item saved_net wire
+    if {$kept} {
+      odb::dbWire_destroy $wire
+    } else {
+      if {[$saved_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$saved_net getWire]
+      }
+      $wire attach $saved_net
+    }
+  }
+  trunk_bins $::trunk_nets_mended
+  puts [format "  %s, stacks cleared first: misses %d to %d, router violations %d to %d%s, %s" \
+    [join [lmap item $cluster {$item getName}] " "] $before $after $violations_before $violations \
+    [expr {$longer ? ", a net lengthened" : ""}] [expr {$kept ? "kept" : "undone"}]]
+  return $kept
+}
+
 proc mend_trunk_nets {nets drc_report} {
   global trunk_nets_mended
   set trunk_nets_mended $nets
@@ -612,40 +720,76 @@ proc mend_trunk_nets {nets drc_report} {
     }
   }
   puts "trunk mending: $total misses on [llength $missing] nets"
-  foreach net $missing {
-    lassign [trunk_net_misses $net] count pins close
-    if {$count == 0} {
-      continue
-    }
-    mend_attempt [list $net] $pins $close $drc_report
-    lassign [trunk_net_misses $net] count pins close
-    if {$count == 0} {
-      continue
-    }
-    set cluster [list $net]
-    foreach item $close {
-      set owner [lindex $item 2]
-      if {$owner ne "supply"} {
-        set other [odb::dbNet_getNet [ord::get_db_block] $owner]
-        if {$other ni $cluster} {
-          lappend cluster $other
+
+  # With TRUNK_STACK_BLOCKERS set, the nets that still miss get up to two more passes, since a net mended
+  # later can free the tracks that an earlier attempt lacked.
+  set passes [expr {[info exists ::env(TRUNK_STACK_BLOCKERS)] ? 3 : 1}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1} {
+      set missing {}
+      set before_pass $total
+      set total 0
+      foreach net $nets {
+        set count [lindex [trunk_net_misses $net] 0]
+        if {$count} {
+          lappend missing $net
+          incr total $count
         }
       }
+      if {$total == 0 || $total >= $before_pass} {
+        break
+      }
+      puts "trunk mending, pass $pass: $total misses on [llength $missing] nets"
     }
-    set cell_pins $pins
-    foreach iterm $pins {
-      foreach other [[$iterm getInst] getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && [dict exists $trunk $other_net] && $other ne $iterm} {
-          lappend cell_pins $other
-          if {$other_net ni $cluster} {
-            lappend cluster $other_net
+    foreach net $missing {
+      lassign [trunk_net_misses $net] count pins close
+      if {$count == 0} {
+        continue
+      }
+      mend_attempt [list $net] $pins $close $drc_report
+      lassign [trunk_net_misses $net] count pins close
+      if {$count == 0} {
+        continue
+      }
+      set cluster [list $net]
+      foreach item $close {
+        set owner [lindex $item 2]
+        if {$owner ne "supply"} {
+          set other [odb::dbNet_getNet [ord::get_db_block] $owner]
+          if {$other ni $cluster} {
+            lappend cluster $other
           }
         }
       }
-    }
-    if {[llength $cluster] > 1} {
-      mend_attempt $cluster $cell_pins $close $drc_report
+      set cell_pins $pins
+      foreach iterm $pins {
+        foreach other [[$iterm getInst] getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [dict exists $trunk $other_net] && $other ne $iterm} {
+            lappend cell_pins $other
+            if {$other_net ni $cluster} {
+              lappend cluster $other_net
+            }
+          }
+        }
+      }
+      if {[llength $cluster] > 1} {
+        mend_attempt $cluster $cell_pins $close $drc_report
+      }
+
+      # With TRUNK_STACK_BLOCKERS set, a net that still misses is mended once more together with the trunk
+      # nets whose met3 covers its pins' stacks, which are routed off those stacks first.
+      if {![info exists ::env(TRUNK_STACK_BLOCKERS)]} {
+        continue
+      }
+      lassign [trunk_net_misses $net] count pins close
+      if {$count == 0} {
+        continue
+      }
+      set blockers [stack_blockers $net $pins]
+      if {[llength $blockers]} {
+        mend_blocked_stack $net $blockers $pins $drc_report
+      }
     }
   }
   set total 0
