@@ -33,42 +33,52 @@ ECO5       := 05_escape_and_reissue
 ECO5_SRC   := build/eco/$(ECO5)
 ECO5_BUILD := $(BUILD)/$(ECO5)
 ECO5_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO5_SRC)/design.json"))["files"]))')
+ECO6       := 06_reissue_and_frame_checks
+ECO6_SRC   := build/eco/$(ECO6)
+ECO6_BUILD := $(BUILD)/$(ECO6)
+ECO6_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO6_SRC)/design.json"))["files"]))')
 ECO_INPUTS := $(shell find rtl tb model tests/cases -type f | LC_ALL=C sort) tests/test_model.py design.json \
   flow/eco_sources.sh flow/eco_design.py
 
 # LAYOUT names the layout that a check judges: frozen, or a new layout's change folder name. The RTL
 # checks also take the first two changes' folder names.
-LAST_ECO   := $(ECO5)
+LAST_ECO   := $(ECO6)
 LAYOUT     ?= $(LAST_ECO)
-LAYOUTS    := frozen $(ECO5)
+LAYOUTS    := frozen $(ECO6)
 DB_frozen  := $(BUILD)/eco/eco.odb
 DB_$(ECO3) := $(ECO3_BUILD)/eco/eco.odb
 DB_$(ECO4) := $(ECO4_BUILD)/eco/eco.odb
 DB_$(ECO5) := $(ECO5_BUILD)/eco/eco.odb
+DB_$(ECO6) := $(ECO6_BUILD)/eco/eco.odb
 LAYOUT_DB  := $(DB_$(LAYOUT))
 NETLIST_frozen  := $(BUILD)/start/$(TOP).v
 NETLIST_$(ECO3) := $(ECO3_BUILD)/final/$(TOP).v
 NETLIST_$(ECO4) := $(ECO4_BUILD)/final/$(TOP).v
 NETLIST_$(ECO5) := $(ECO5_BUILD)/final/$(TOP).v
+NETLIST_$(ECO6) := $(ECO6_BUILD)/final/$(TOP).v
 SYNTH_frozen    := $(BUILD)/synth
 SYNTH_$(ECO3)   := $(ECO3_BUILD)/synth
 SYNTH_$(ECO4)   := $(ECO4_BUILD)/synth
 SYNTH_$(ECO5)   := $(ECO5_BUILD)/synth
+SYNTH_$(ECO6)   := $(ECO6_BUILD)/synth
 RTL_frozen       = $(RTL)
 RTL_$(ECO1)      = $(ECO1_RTL)
 RTL_$(ECO2)      = $(ECO2_RTL)
 RTL_$(ECO3)      = $(ECO3_RTL)
 RTL_$(ECO4)      = $(ECO4_RTL)
 RTL_$(ECO5)      = $(ECO5_RTL)
+RTL_$(ECO6)      = $(ECO6_RTL)
 SRC_$(ECO1)     := $(ECO1_SRC)
 SRC_$(ECO2)     := $(ECO2_SRC)
 SRC_$(ECO3)     := $(ECO3_SRC)
 SRC_$(ECO4)     := $(ECO4_SRC)
 SRC_$(ECO5)     := $(ECO5_SRC)
+SRC_$(ECO6)     := $(ECO6_SRC)
 CHAINS_frozen   := $(BUILD)/stitch/chains.rpt
 CHAINS_$(ECO3)  := $(ECO3_BUILD)/stitch/chains.rpt
 CHAINS_$(ECO4)  := $(ECO4_BUILD)/stitch/chains.rpt
 CHAINS_$(ECO5)  := $(ECO5_BUILD)/stitch/chains.rpt
+CHAINS_$(ECO6)  := $(ECO6_BUILD)/stitch/chains.rpt
 
 
 comma := ,
@@ -76,6 +86,12 @@ comma := ,
 export THREADS PDK_ROOT FLOW_HOME
 ifdef ANTENNA_SPLIT_RATIO
 export ANTENNA_SPLIT_RATIO
+endif
+ifdef TRUNK_STACK_BLOCKERS
+export TRUNK_STACK_BLOCKERS
+endif
+ifdef CLOCK_INVERTER_FLOOR
+export CLOCK_INVERTER_FLOOR
 endif
 export FLOW_BUILD := $(BUILD)
 
@@ -220,9 +236,9 @@ QUICK := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 # The quick checks of the frozen design and of the released change run side by side, each with its own
 # folder and log.
-CI_CONFIGS := $(TOP) $(TOP)_eco5
+CI_CONFIGS := $(TOP) $(TOP)_eco6
 
-ci-quick: $(ECO5_SRC)/design.json
+ci-quick: $(ECO6_SRC)/design.json
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for config in $(CI_CONFIGS); do \
@@ -239,22 +255,23 @@ ci-quick: $(ECO5_SRC)/design.json
 # The flow through placement, its checks and the proof run on the released change's copy.
 ci:
 	python3 -m pytest -q tests/test_model.py
-	$(MAKE) eco2-sources eco3-sources eco4-sources eco5-sources
-	python3 -m pytest -q $(ECO5_SRC)/tests
+	$(MAKE) eco2-sources eco3-sources eco4-sources eco5-sources eco6-sources
+	python3 -m pytest -q $(ECO6_SRC)/tests
 	$(MAKE) ci-quick
-	$(MAKE) reset-crossings LAYOUT=$(ECO5)
+	$(MAKE) reset-crossings LAYOUT=$(ECO6)
 	$(MAKE) reset-crossings-fault
 	$(MAKE) directed-fault-eco4
 	$(MAKE) directed-fault-eco5
-	$(MAKE) unit LAYOUT=$(ECO5)
+	$(MAKE) directed-fault-eco6
+	$(MAKE) unit LAYOUT=$(ECO6)
 	$(MAKE) unit-fault
-	$(MAKE) eco5-stage ECO5_TARGET=place THREADS=8
-	$(MAKE) eco5-stage ECO5_TARGET=check-floorplan
-	$(call signoff_verdict,$(MAKE) --no-print-directory eco5-stage ECO5_TARGET=early \
-	  EARLY_CONFIG=signoff/$(TOP)_eco5.toml EARLY_OUT=build/signoff/ci-early,ci-early)
-	$(MAKE) eco5-stage ECO5_TARGET=equiv
-	$(MAKE) eco5-stage ECO5_TARGET=stitch THREADS=8
-	$(MAKE) eco5-stage ECO5_TARGET=scan-sim SCAN_FROM=stitch
+	$(MAKE) eco6-stage ECO6_TARGET=place THREADS=8
+	$(MAKE) eco6-stage ECO6_TARGET=check-floorplan
+	$(call signoff_verdict,$(MAKE) --no-print-directory eco6-stage ECO6_TARGET=early \
+	  EARLY_CONFIG=signoff/$(TOP)_eco6.toml EARLY_OUT=build/signoff/ci-early,ci-early)
+	$(MAKE) eco6-stage ECO6_TARGET=equiv
+	$(MAKE) eco6-stage ECO6_TARGET=stitch THREADS=8
+	$(MAKE) eco6-stage ECO6_TARGET=scan-sim SCAN_FROM=stitch
 	for layout in $(LAYOUTS); do $(MAKE) xcheck LAYOUT=$$layout && $(MAKE) directed LAYOUT=$$layout || exit 1; done
 
 # SCAN CHAINS
@@ -306,15 +323,17 @@ xcheck: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 DIRECTED_BASE  := disable_inflight core_reset_frame_read reg_reset_write link_drop_count lock_clear_disable
 DIRECTED_FAULTS := disable_strobe reg_reset_race core_reset_race
 DIRECTED_ECO3  := $(DIRECTED_FAULTS) core_reset_torn_read history_read_collision reg_reset_short_pulse
-DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3) $(ECO4) $(ECO5),$(LAYOUT)),adc_valid_pause) \
-  $(if $(filter $(ECO3) $(ECO4) $(ECO5),$(LAYOUT)),$(DIRECTED_ECO3)) \
-  $(if $(filter $(ECO4) $(ECO5),$(LAYOUT)),reg_reset_ack_hang) $(if $(filter $(ECO5),$(LAYOUT)),reg_reset_reissue)
+DIRECTED_TESTS ?= $(DIRECTED_BASE) $(if $(filter $(ECO2) $(ECO3) $(ECO4) $(ECO5) $(ECO6),$(LAYOUT)),adc_valid_pause) \
+  $(if $(filter $(ECO3) $(ECO4) $(ECO5) $(ECO6),$(LAYOUT)),$(DIRECTED_ECO3)) \
+  $(if $(filter $(ECO4) $(ECO5) $(ECO6),$(LAYOUT)),reg_reset_ack_hang) \
+  $(if $(filter $(ECO5) $(ECO6),$(LAYOUT)),reg_reset_reissue) $(if $(filter $(ECO6),$(LAYOUT)),core_reset_short_pulse_issue)
 CASES_frozen   :=
 CASES_$(ECO1)  := +cases=$(ECO1_SRC)/tests/cases
 CASES_$(ECO2)  := +cases=$(ECO2_SRC)/tests/cases
 CASES_$(ECO3)  := +cases=$(ECO3_SRC)/tests/cases
 CASES_$(ECO4)  := +cases=$(ECO4_SRC)/tests/cases
 CASES_$(ECO5)  := +cases=$(ECO5_SRC)/tests/cases
+CASES_$(ECO6)  := +cases=$(ECO6_SRC)/tests/cases
 
 directed: $(if $(filter frozen,$(LAYOUT)),,$(SRC_$(LAYOUT))/design.json)
 	$(call run_stage,directed,for test in $(DIRECTED_TESTS); do \
@@ -394,6 +413,26 @@ directed-fault-eco5: $(ECO4_SRC)/design.json $(ECO5_SRC)/design.json
 	grep -q "^MISMATCH.*invalid, after" $$log || { tail -5 $$log; echo "lateral_half: no mismatch of a frame lost after acquisition on $(ECO4)"; exit 1; }; \
 	grep -m 3 -E '^MISMATCH.*invalid, after' $$log; echo "lateral_half fails on $(ECO4) as it must"
 
+# The directed run that the sixth change adds must fail on the fifth change's RTL with a mismatch, and
+# the bench cases false_lock and lateral_trap must fail there on their acquisition check.
+.PHONY: directed-fault-eco6
+directed-fault-eco6: $(ECO5_SRC)/design.json $(ECO6_SRC)/design.json
+	@mkdir -p $(BUILD)/directed
+	@log=$(BUILD)/directed/core_reset_short_pulse_issue_$(ECO5).log; \
+	$(DIRECTED) $(ECO5_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/directed/directed_tb.sv \
+	  +test=core_reset_short_pulse_issue $(CASES_$(ECO5)) > $$log 2>&1; \
+	if grep -qx "DIRECTED PASS core_reset_short_pulse_issue" $$log; then echo "core_reset_short_pulse_issue passed on $(ECO5)"; exit 1; fi; \
+	grep -q "^MISMATCH" $$log || { tail -5 $$log; echo "core_reset_short_pulse_issue: no mismatch line on $(ECO5)"; exit 1; }; \
+	grep -m 2 -E '^MISMATCH' $$log; echo "core_reset_short_pulse_issue fails on $(ECO5) as it must"
+	@for case in false_lock lateral_trap; do \
+	  log=$(BUILD)/directed/$${case}_$(ECO5).log; \
+	  $(BENCH) $(ECO5_RTL) $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(ECO6_SRC)/tb/durian_ssc_tb.sv \
+	    +test=workload +case=$$case +acquire_within=10 +keep_valid +max_errors=1000 $(CASES_$(ECO6)) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then echo "$$case passed on $(ECO5)"; exit 1; fi; \
+	  grep -q "^MISMATCH.*valid frame records in a row" $$log || { tail -5 $$log; echo "$$case: no acquisition mismatch on $(ECO5)"; exit 1; }; \
+	  grep -m 2 -E '^MISMATCH.*valid frame records in a row' $$log; echo "$$case fails on $(ECO5) as it must"; \
+	done
+
 # UNIT RUN
 # The phase detector's slicer, error and half-sample run against the specification's rule, on the RTL of
 # the layout that LAYOUT names from the fifth change on. unit-fault requires a failure on a copy whose pair
@@ -407,12 +446,12 @@ unit: $(SRC_$(LAYOUT))/design.json
 	@grep -E '^(MISMATCH|UNIT)' $(BUILD)/unit_$(LAYOUT)/unit_$(LAYOUT).log | tail -5
 	@grep -qx "UNIT PASS phase_detector" $(BUILD)/unit_$(LAYOUT)/unit_$(LAYOUT).log
 
-unit-fault: $(ECO5_SRC)/design.json
+unit-fault: $(ECO6_SRC)/design.json
 	@rm -rf $(BUILD)/unit_fault && mkdir -p $(BUILD)/unit_fault
 	sed 's/previous_quintuple >= {1.b0, current_magnitude, 2.b00}/previous_quintuple >= {1'"'"'b0, current_magnitude, 2'"'"'b10}/' \
-	  $(ECO5_SRC)/rtl/phase_detector.sv > $(BUILD)/unit_fault/phase_detector.sv
-	@! cmp -s $(ECO5_SRC)/rtl/phase_detector.sv $(BUILD)/unit_fault/phase_detector.sv || { echo "unit-fault: no mutant made"; exit 1; }
-	@$(call UNIT,phase_detector) $(ECO5_SRC)/rtl/clock_gate.sv $(BUILD)/unit_fault/phase_detector.sv \
+	  $(ECO6_SRC)/rtl/phase_detector.sv > $(BUILD)/unit_fault/phase_detector.sv
+	@! cmp -s $(ECO6_SRC)/rtl/phase_detector.sv $(BUILD)/unit_fault/phase_detector.sv || { echo "unit-fault: no mutant made"; exit 1; }
+	@$(call UNIT,phase_detector) $(ECO6_SRC)/rtl/clock_gate.sv $(BUILD)/unit_fault/phase_detector.sv \
 	  tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/units/phase_detector_tb.sv > $(BUILD)/unit_fault/unit.log 2>&1; \
 	if grep -q "^UNIT PASS" $(BUILD)/unit_fault/unit.log; then echo "unit run passed the mutant"; exit 1; fi; \
 	grep -q "^MISMATCH" $(BUILD)/unit_fault/unit.log || { tail -5 $(BUILD)/unit_fault/unit.log; echo "unit-fault: no mismatch line"; exit 1; }; \
@@ -654,6 +693,38 @@ $(DB_$(ECO5)) $(NETLIST_$(ECO5)) $(ECO5_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO5))
 eco5-stage: $(ECO5_SRC)/design.json
 	+@$(ECO5_MAKE) $(ECO5_TARGET)
 
+# SIXTH CHANGE: NEW LAYOUT
+# The sixth change adds flops to the register bridge, the burst timing, the frame buffer, the equalizer
+# and the loop filter of every channel, and the fifth change's layout has no spare cells, so it is laid out
+# anew by the same stages and settings. Its trunk mending also routes again the trunk nets that cover a
+# missed pin's stack (TRUNK_STACK_BLOCKERS), since two stage inputs on one row shared a met3 track, and
+# its clock inverters go no smaller than clkinv_4 (CLOCK_INVERTER_FLOOR), whose pins the router left by
+# met1 runs.
+.PHONY: eco6-sources eco6-final eco6-stage
+eco6-sources: $(ECO6_SRC)/design.json
+
+STAMP_eco6_sources := $(ECO_INPUTS) $(foreach change,$(ECO1) $(ECO2) $(ECO3) $(ECO4) $(ECO5) $(ECO6),$(wildcard eco/$(change)/*.patch))
+
+$(ECO6_SRC)/design.json: $(BUILD)/eco6_sources.stamp
+	$(call run_stage,$(ECO6)/sources,sh flow/eco_sources.sh $(ECO6_SRC) eco/$(ECO1) eco/$(ECO2) eco/$(ECO3) eco/$(ECO4) \
+	  eco/$(ECO5) eco/$(ECO6))
+
+ECO6_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO6_BUILD) DESIGN=$(ECO6_SRC)/design.json SRAM_PIN_SLEW=0.5 \
+  ANTENNA_SPLIT_RATIO=2600 TRUNK_STACK_BLOCKERS=1 CLOCK_INVERTER_FLOOR=1
+
+eco6-final: $(ECO6_SRC)/design.json
+	+@$(ECO6_MAKE) final
+	@if [ ! -f $(NETLIST_$(ECO6)) ] || [ $(DB_$(ECO6)) -nt $(NETLIST_$(ECO6)) ]; then \
+	  NETLIST_DB=$(DB_$(ECO6)) NETLIST_OUT=$(NETLIST_$(ECO6)) $(PNR) flow/write_netlist.tcl \
+	    > $(ECO6_BUILD)/final/netlist.log 2>&1 || { tail -20 $(ECO6_BUILD)/final/netlist.log; exit 1; }; \
+	fi
+
+$(DB_$(ECO6)) $(NETLIST_$(ECO6)) $(ECO6_BUILD)/final/$(TOP).gds $(SYNTH_$(ECO6))/$(TOP).v: eco6-final ;
+
+# Stages of the sixth change's own build, by name (ECO6_TARGET=place, for one).
+eco6-stage: $(ECO6_SRC)/design.json
+	+@$(ECO6_MAKE) $(ECO6_TARGET)
+
 # The four rule counts on a final routed database must each be zero. The final views are written
 # whatever they are, so that sign-off can judge the layout, and make signoff runs this report too.
 .PHONY: rule-report-route
@@ -856,17 +927,17 @@ views-bad:
 # Builds the frozen design and the released change, writes the hand-off views from the change, runs the
 # project's own checks on both layouts and then the sign-off command on both configurations, side by
 # side. Every step runs even after one fails, and the target fails if any did.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco5
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco6
 SIGNOFF_JOBS    ?= 4
 
 .PHONY: signoff
-signoff: final eco5-final eco1-sources eco2-sources eco3-sources eco4-sources
+signoff: final eco6-final eco1-sources eco2-sources eco3-sources eco4-sources eco5-sources
 	@status=0; \
-	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 directed-fault-eco5 unit unit-fault sram-slew \
+	for target in start-check views check-floorplan sram-port1 sram-hold directed-fault directed-fault-eco4 directed-fault-eco5 directed-fault-eco6 unit unit-fault sram-slew \
 	  sram-slew-fault reset-crossings reset-crossings-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco5-stage ECO5_TARGET=check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco6-stage ECO6_TARGET=check-floorplan || status=1; \
 	for layout in $(LAYOUTS); do \
 	  for target in rule-report-route clock-report-route check-ties equiv-synth scan-sim xcheck directed; do \
 	    echo "== $$target, layout $$layout"; \

@@ -72,6 +72,7 @@ module directed_tb;
   localparam int O_SLICE_THR = 'h06;
   localparam int O_CH_STATUS = 'h0A;
   localparam int O_FRAME_SEQ = 'h0B;
+  localparam int O_SAMPLE_COUNT = 'h0D;
   localparam int O_EQ_TAP    = 'h10;
   localparam int EQ_TAPS     = 6;
 
@@ -2549,6 +2550,172 @@ module directed_tb;
     if (cuts_before_pulse == 0) fail("no cut access was taken by register_file before its pulse");
   endtask
 
+  // RUN 15: SHORT CORE RESET AS THE BRIDGE ISSUES
+  // Both readers stream while a write or a read of SCRATCH meets a rst_core_n pulse shorter than a clk_core
+  // period. The pulse is stepped in 0.5 ns across the edges around the one at which the bridge is due to
+  // issue the access, the third rising clk_core edge after the clk_reg edge that takes the request, and the
+  // bridge's acc_req shows where it did issue. A pulse wholly inside the clk_core period before the last one
+  // ahead of the issue resets the register file as it samples acc_req, yet has left the bridge's view of the
+  // reset before the issue ages out, so those pulses are counted apart.
+  // A core reset clears SCRATCH to 0, so a write reads back as written or 0 and a read returns the old word
+  // or 0. An access issued after the reset fell cannot have been carried out before it, so then only the
+  // written value, or 0 for a read, is allowed.
+  localparam real ISSUE_WIDTHS [6] = '{1.1, 2.3, 4.7, 6.8, 9.2, 12.1};   // ns of rst_core_n low
+  localparam int  ISSUE_ACK_WAIT   = 400;    // clk_reg cycles for the acknowledge and for its release
+  localparam int  ISSUE_IDLE       = 6;      // clk_reg cycles before the request, so the bridge is idle
+  localparam real ISSUE_NEAR       = 3.0;    // ns between the pulse and the issue edge that count as near
+
+  // Leads run from the end of the pulse to the expected issue edge. They sit 0.1 ns off the 0.25 ns clock
+  // grid, and so do the widths added to them, so no edge meets a change of rst_core_n.
+  localparam real ISSUE_LEAD_FIRST = -9.9;
+  localparam real ISSUE_LEAD_STEP  = 0.5;
+  localparam int  ISSUE_LEADS      = 85;     // up to 32.1 ns
+
+  bit          issue_counting = 0;
+  real         issue_times [$];
+  int          issue_acknowledges = 0;
+  int          issue_trials = 0, issue_hangs = 0, issues_again = 0, issues_as_expected = 0;
+  int          pulses_across_issue = 0, pulses_near_issue = 0, pulses_in_period [2] = '{0, 0};
+  int          cut_writes_done = 0, writes_cleared = 0, reads_old = 0, reads_cleared = 0;
+
+  always @(posedge dut.u_reg_bridge.acc_req) if (issue_counting) issue_times.push_back($realtime);
+  always @(posedge reg_ack) if (issue_counting) issue_acknowledges++;
+
+  function automatic real next_core_rise(real after);
+    longint base = picoseconds(core_origin + CORE_PERIOD / 2.0);
+    longint period = picoseconds(CORE_PERIOD);
+    return real'(base + ((picoseconds(after) - base) / period + 1) * period) / 1000.0;
+  endfunction
+
+  task automatic issue_trial(bit write, real width, real lead);
+    logic [31:0] old_value, new_value, data;
+    real         request_time, expected_issue, pulse_start, pulse_end, issue_time, to_issue;
+    int          waited = 0;
+    bit          acknowledged = 0, released = 0, after_reset;
+    string       what;
+
+    // re-enable and traffic before
+    apply_config();
+    old_value = rand32() | 32'h1;
+    write_reg(A_SCRATCH, old_value);
+    for (int ch = 0; ch < 2; ch++) begin
+      read_reg(ch_addr(ch, O_SAMPLE_COUNT), data);
+      if (data === 32'h0) fail($sformatf("reader %0d took no sample after its enable", ch));
+    end
+    do new_value = rand32(); while (new_value == old_value || new_value == 0);
+
+    // request and pulse
+    repeat (ISSUE_IDLE + rand_range(0, 4)) @(negedge clk_reg);
+    request_time = $realtime;
+    expected_issue = next_core_rise(request_time + 1.5 * REG_PERIOD) + 2.0 * CORE_PERIOD;
+    pulse_end = expected_issue - lead;
+    pulse_start = pulse_end - width;
+    what = $sformatf("%s SCRATCH, %0.1f ns rst_core_n ending %0.1f ns before the expected issue edge at %t",
+                     write ? "write to" : "read of", width, lead, expected_issue);
+    trial_note = what;
+    issue_times.delete();
+    issue_acknowledges = 0;
+    issue_counting = 1;
+    raise_request(write, A_SCRATCH, new_value);
+    #(pulse_start - $realtime);
+    rst_core_n = 0;
+    #(width);
+    rst_core_n = 1;
+
+    // acknowledge
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        acknowledged = 1;
+        break;
+      end
+      if (++waited >= ISSUE_ACK_WAIT) break;
+    end
+    data = reg_rdata;
+
+    // release and settle
+    @(negedge clk_reg);
+    reg_req = 0;
+    if (acknowledged) begin
+      for (int cycle = 0; cycle < ISSUE_ACK_WAIT && !released; cycle++) begin
+        @(posedge clk_reg);
+        released = reg_ack === 1'b0;
+      end
+      repeat (PULSE_SETTLE) @(posedge clk_reg);
+    end
+    issue_counting = 0;
+    issue_trials++;
+
+    // where the pulse fell
+    issue_time = issue_times.size() > 0 ? issue_times[0] : $realtime;
+    to_issue = issue_time - pulse_end;
+    issues_as_expected += int'(issue_times.size() > 0 && picoseconds(issue_time) == picoseconds(expected_issue));
+    issues_again += int'(issue_times.size() > 1);
+    pulses_across_issue += int'(pulse_start < issue_time && pulse_end > issue_time);
+    pulses_near_issue += int'(pulse_start <= issue_time + ISSUE_NEAR && pulse_end >= issue_time - ISSUE_NEAR);
+    for (int k = 0; k < 2; k++)
+      pulses_in_period[k] += int'(pulse_start > issue_time - real'(k + 1) * CORE_PERIOD &&
+                                  pulse_end < issue_time - real'(k) * CORE_PERIOD);
+    after_reset = pulse_start < issue_time;
+    what = $sformatf("%s, pulse end %0.1f ns before the %s issue edge", what, to_issue,
+                     issue_times.size() > 0 ? "first" : "missing");
+
+    if (!acknowledged) begin
+      issue_hangs++;
+      fail($sformatf("%s: reg_ack stayed low for %0d clk_reg cycles, acc_req rose %0d times", what, ISSUE_ACK_WAIT,
+                     issue_times.size()));
+    end else if (issue_acknowledges != 1) begin
+      fail($sformatf("%s: %0d acknowledges", what, issue_acknowledges));
+    end
+    if (acknowledged && reg_ack !== 1'b0) fail($sformatf("%s: reg_ack high with reg_req low", what));
+
+    // A port left waiting takes no request until rst_reg_n, so the run clears it with one and goes on.
+    if (!acknowledged || reg_ack !== 1'b0) pulse_recover();
+    trial_note = "";
+
+    // read data and read back
+    if (!write && acknowledged) begin
+      if (data === 32'h0) reads_cleared++;
+      else if (data === old_value && !after_reset) reads_old++;
+      else fail($sformatf("%s: read %h, expected 0%s", what, data, after_reset ? "" : $sformatf(" or %h", old_value)));
+    end
+    read_reg(A_SCRATCH, data);
+    if (write) begin
+      if (data === new_value) cut_writes_done++;
+      else if (data === 32'h0 && !after_reset) writes_cleared++;
+      else fail($sformatf("%s: SCRATCH holds %h, expected %h%s", what, data, new_value, after_reset ? "" : " or 0"));
+    end else if (data !== 32'h0) begin
+      fail($sformatf("%s: SCRATCH holds %h after the core reset, expected 0", what, data));
+    end
+    expect_reg(A_ID, ID_VALUE, {"ID after ", what});
+  endtask
+
+  task automatic run_core_reset_short_pulse_issue();
+    foreach (ISSUE_WIDTHS[w])
+      for (int step = 0; step < ISSUE_LEADS; step++)
+        for (int kind = 0; kind < 2; kind++)
+          issue_trial(kind == 0, ISSUE_WIDTHS[w], ISSUE_LEAD_FIRST + ISSUE_LEAD_STEP * real'(step));
+
+    figure("trials", issue_trials);
+    figure("issued_at_the_expected_edge", issues_as_expected);
+    figure("pulses_across_the_issue_edge", pulses_across_issue);
+    figure($sformatf("pulses_within_%0d_ns_of_the_issue_edge", int'(ISSUE_NEAR)), pulses_near_issue);
+    figure("pulses_inside_the_clk_core_period_before_the_issue", pulses_in_period[0]);
+    figure("pulses_inside_the_clk_core_period_before_that", pulses_in_period[1]);
+    figure("accesses_issued_again", issues_again);
+    figure("writes_done", cut_writes_done);
+    figure("writes_cleared_by_the_reset", writes_cleared);
+    figure("reads_old", reads_old);
+    figure("reads_cleared", reads_cleared);
+    figure("hangs", issue_hangs);
+    figure("requests", requests_seen);
+    figure("acknowledges", acknowledges_seen);
+    if (requests_seen != acknowledges_seen)
+      fail($sformatf("%0d requests raised, %0d acknowledged", requests_seen, acknowledges_seen));
+    if (pulses_near_issue == 0) fail("no pulse fell near the edge at which the bridge issued");
+    if (pulses_in_period[1] == 0) fail("no pulse fell inside the second clk_core period before the issue");
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -2582,6 +2749,7 @@ module directed_tb;
       "reg_reset_short_pulse": watchdog_ns = 4.0e6;
       "reg_reset_ack_hang":    watchdog_ns = 1.0e7;
       "reg_reset_reissue":     watchdog_ns = 1.0e7;
+      "core_reset_short_pulse_issue": watchdog_ns = 2.0e7;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -2612,7 +2780,8 @@ module directed_tb;
     rst_core_n = 1;
     repeat (8) @(posedge clk_reg);
 
-    if (test_name inside {"disable_inflight", "core_reset_frame_read", "disable_strobe"}) fork play_stimulus(); join_none
+    if (test_name inside {"disable_inflight", "core_reset_frame_read", "disable_strobe",
+                          "core_reset_short_pulse_issue"}) fork play_stimulus(); join_none
     case (test_name)
       "disable_inflight":      run_disable_inflight();
       "core_reset_frame_read": run_core_reset_frame_read();
@@ -2627,6 +2796,7 @@ module directed_tb;
       "reg_reset_short_pulse": run_reg_reset_short_pulse();
       "reg_reset_ack_hang":    run_reg_reset_ack_hang();
       "reg_reset_reissue":     run_reg_reset_reissue();
+      "core_reset_short_pulse_issue": run_core_reset_short_pulse_issue();
       default:                 run_reg_reset_write();
     endcase
     figure("handoff_violations", handoff_violations);
