@@ -106,21 +106,7 @@ proc supply_halos {net layer_name area} {
 }
 # When every miss is a trunk wire too close to another signal net's wire, only those other nets are
 # routed again, around the held trunk, which keeps them three spacings away. Rerouting the trunk net
-# as well moved a miss onto met2 at a driver's output pin, round after round. When only some are, a
-# round mends those alone and leaves the others to the next round, since rerouting trunk nets with
-# their windows in the same round brought signal nets next to other trunk wires, round after round.
-set signal_misses {}
-foreach miss $misses {
-  lassign $miss net box neighbour layer
-  set other [expr {$neighbour eq "" ? "NULL" : [$block findNet [string map {\\ {}} $neighbour]]}]
-  if {$other ne "NULL" && ![$other isSpecial] && [$other getNonDefaultRule] ne $trunk_rule} {
-    lappend signal_misses $miss
-  }
-}
-if {[llength $signal_misses] && [llength $signal_misses] < [llength $misses]} {
-  puts "eco: [llength $signal_misses] of [llength $misses] trunk segments are close to signal wires, mended first"
-  set misses $signal_misses
-}
+# as well moved a miss onto met2 at a driver's output pin, round after round.
 set clearance_only 1
 foreach miss $misses {
   lassign $miss net box neighbour layer
@@ -239,18 +225,8 @@ dict for {name net} $reroute {
 }
 global_route -end_incremental
 # The trunk nets that are not routed again are held, as in the routing stage, so that the router neither
-# moves them nor brings the rerouted nets closer to them than the held spacing. As in the routing stage,
-# the trunk nets of the set are routed first and alone, and the other nets after them around the whole
-# held trunk, because signal nets routed with them took the tracks over trunk pins.
-set rerouted_trunk [lmap net $trunk_nets {expr {[dict exists $reroute [$net getName]] ? $net : [continue]}}]
-if {[llength $rerouted_trunk]} {
-  set held_signals [hold_other_nets $trunk_nets]
-  set held [freeze_trunk_wires [lmap net $trunk_nets {expr {[dict exists $reroute [$net getName]] ? [continue] : $net}}]]
-  detailed_route -output_drc [file rootname $out]_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-  thaw_trunk_wires $held
-  release_nets $held_signals
-}
-set held [freeze_trunk_wires $trunk_nets]
+# moves them nor brings the rerouted nets closer to them than the held spacing.
+set held [freeze_trunk_wires [lmap net $trunk_nets {expr {[dict exists $reroute [$net getName]] ? [continue] : $net}}]]
 detailed_route -output_drc [file rootname $out]_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 thaw_trunk_wires $held
 
