@@ -5,8 +5,9 @@ patience = 4
 # The short core reset, spacing slip and frame watchdog change (eco/06_reissue_and_frame_checks) on top of
 # the first five changes, laid out anew by the frozen design's stages (route-24). The design file and the
 # bench are those of the change's source copy, which make eco6-sources writes, and the layout is make
-# eco6-final's. The change's design file runs the cases false_lock and lateral_trap among the design's
-# own bench runs, since only they reach the spacing slip and the frame watchdog.
+# eco6-final's. The change's design file runs the case frame_checks among the design's own bench runs,
+# since only it reaches the spacing slip and the frame watchdog, and the design file holds twelve runs at
+# most, so the second adc_reset run (adc_boundary) runs here.
 [vars]
 source = "build/eco/06_reissue_and_frame_checks"
 flow = "build/flow/06_reissue_and_frame_checks"
@@ -21,6 +22,7 @@ gds = "$flow/final/durian_ssc.gds"
 top = "durian_ssc_tb"
 files = ["$source/tb/durian_ssc_tb.sv"]
 plusargs = [
+  "+test=adc_reset +seed=2 +case=adc_boundary +cases=$source/tests/cases",
   "+test=adapt_disable +cases=$source/tests/cases",
   "+test=speed_slip +cases=$source/tests/cases",
   "+test=spacing_wait +cases=$source/tests/cases",
@@ -28,6 +30,8 @@ plusargs = [
   "+test=adc_reset +case=frame_end_gap +cases=$source/tests/cases",
   "+test=workload +case=half_sample +acquire_within=20 +cases=$source/tests/cases",
   "+test=workload +case=lateral_half +acquire_within=10 +keep_valid +cases=$source/tests/cases",
+  "+test=workload +case=false_lock +acquire_within=10 +keep_valid +cases=$source/tests/cases",
+  "+test=workload +case=lateral_trap +acquire_within=10 +keep_valid +cases=$source/tests/cases",
 ]
 
 # SRAM PINS

@@ -1,5 +1,5 @@
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 7fd065b..f9d6b82 100644
+index 7fd065b..3978874 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -21,7 +21,8 @@ The reader waveform (``model/waveform.py``) uses a dibit pulse made of two
@@ -12,7 +12,7 @@ index 7fd065b..f9d6b82 100644
  of 120,000 ADC cycles and a lateral ripple one of 150,000 ADC cycles. LPOS
  word ``v`` carries the sync ``0xFE`` followed by the seven base-15 digits of
  ``v``, most significant first.
-@@ -96,6 +97,18 @@ case                bench runs                                  contents
+@@ -96,6 +97,20 @@ case                bench runs                                  contents
                      ``+acquire_within=10 +keep_valid``          register at reset, lateral offsets 12.498
                                                                  (reader 0) and -10.455 (reader 1) grid
                                                                  samples, DC offsets 14 and -20 LSB
@@ -28,10 +28,12 @@ index 7fd065b..f9d6b82 100644
 +                                                                offset of -18.502 and DC offset 38.5 LSB
 +                                                                (reader 0), and of 256 LSB at 8.495 and
 +                                                                -5.8 LSB (reader 1)
++``frame_checks``    ``workload +case=frame_checks``             reader 0 of ``lateral_trap`` and reader 1
++                    ``+acquire_within=10 +keep_valid``          of ``false_lock``, with noise seed 29
  ``model_smoke``     none                                        model only
  ==================  ==========================================  =========================================
  
-@@ -133,6 +146,19 @@ phase detector took its half-sample error at each of them, and the loop left
+@@ -133,6 +148,24 @@ phase detector took its half-sample error at each of them, and the loop left
  the point after five to eleven valid frames, for frames whose spacing lay
  outside its window. The model now keeps every frame of both readers valid.
  
@@ -47,6 +49,11 @@ index 7fd065b..f9d6b82 100644
 +stripes are no longer found, so no frame boundary is found. The frame
 +watchdog then moves the grid a quarter of a grid sample and restores the
 +taps, and every frame record of both readers is valid.
++
++``frame_checks`` joins the trapped reader of ``lateral_trap`` on channel 0
++and the faster reader of ``false_lock`` on channel 1 in one case, so that
++one bench run of the design reaches both the frame watchdog and the
++spacing slip.
 +
  With ``+acquire_within=N`` the testbench requires of every reader that the
  case enables five valid frame records in a row within its first ``N`` frame
@@ -106,6 +113,63 @@ index 0000000..e2ab22e
 +    "velocity": 32
 +  }
 +}
+diff --git a/tests/cases/frame_checks/scenario.json b/tests/cases/frame_checks/scenario.json
+new file mode 100644
+index 0000000..ac1a002
+--- /dev/null
++++ b/tests/cases/frame_checks/scenario.json
+@@ -0,0 +1,50 @@
++{
++  "seed": 29,
++  "adc_cycles": 67200,
++  "config": [
++    [
++      1,
++      3
++    ]
++  ],
++  "readers": [
++    {
++      "step": 2.0,
++      "speed_ripple": 0.0,
++      "lateral": -18.502,
++      "lateral_ripple": 0.0,
++      "pulse": "pr4",
++      "amplitude": 273.0,
++      "width": 0.91,
++      "dc_offset": 38.5,
++      "noise": 0.6,
++      "start": 800.0,
++      "lpos_start": 43,
++      "lpos_bit": 0,
++      "dropouts": [],
++      "phase_jumps": [],
++      "valid_gaps": []
++    },
++    {
++      "step": 1.996,
++      "speed_ripple": 0.0,
++      "lateral": 19.61,
++      "lateral_ripple": 14.3,
++      "pulse": "pr4",
++      "amplitude": 256.0,
++      "dc_offset": 13.8,
++      "noise": 2.0,
++      "start": 238.2,
++      "lpos_start": 42,
++      "lpos_bit": 0,
++      "dropouts": [],
++      "phase_jumps": [],
++      "valid_gaps": []
++    }
++  ],
++  "events": [],
++  "tolerance": {
++    "position": 64,
++    "velocity": 32
++  }
++}
+\ No newline at end of file
 diff --git a/tests/cases/lateral_trap/scenario.json b/tests/cases/lateral_trap/scenario.json
 new file mode 100644
 index 0000000..cb1b97d
