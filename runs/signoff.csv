@@ -89,3 +89,18 @@ durian_ssc_eco5,setup_slack_ns,0.638853
 durian_ssc_eco5,synth_cells,47355
 durian_ssc_eco5,timed_endpoints,45752
 durian_ssc_eco5,wire_length_um,2.64512e+06
+durian_ssc_eco6,bench_cycles,54998
+durian_ssc_eco6,bench_samples_per_kcycle,500
+durian_ssc_eco6,cell_area_um2,590580
+durian_ssc_eco6,core_area_um2,4.51039e+06
+durian_ssc_eco6,die_area_um2,4.60257e+06
+durian_ssc_eco6,excepted_endpoints,11952
+durian_ssc_eco6,exceptions,12
+durian_ssc_eco6,hold_slack_ns,0.098824
+durian_ssc_eco6,max_delays_ns,12.5
+durian_ssc_eco6,period_ns,12.5
+durian_ssc_eco6,power_mw,94.0058
+durian_ssc_eco6,setup_slack_ns,0.500129
+durian_ssc_eco6,synth_cells,48820
+durian_ssc_eco6,timed_endpoints,46928
+durian_ssc_eco6,wire_length_um,2.68375e+06
