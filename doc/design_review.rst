@@ -773,6 +773,60 @@ of release 1.3, and a third took release 1.3's ``sample_fifo`` whole.
        ``request_level`` low.
      - directed run ``reg_reset_reissue`` (600 trials; 257 repeated cut
        accesses and 116 repeated new writes on release 1.6)
+   * - R50
+     - A ``rst_core_n`` pulse shorter than one ``clk_core`` period that
+       ends just before the bridge issues an access leaves the reset level
+       high to the next edge only, so ``core_held`` shows it for exactly
+       the three cycles that ``issue_age`` skips. The register file's
+       access sequence drops the access meanwhile, ``lost`` never rises,
+       and the port hangs until ``rst_reg_n``.
+     - serious
+     - The bridge keeps any view of the core reset between an issue and
+       the end of ``issue_age`` (``reset_seen``), and takes the loss from
+       it (specification, Resets). The bridge's answer hold, the register
+       file's access sequence and the channels' access sequences were
+       checked for the same shape: the answer hold drops an answer on any
+       view of the reset within its window, and the other two clear on
+       their own reset without judging one over a window.
+     - directed run ``core_reset_short_pulse_issue`` (1,020 trials; 160
+       hangs on release 1.7)
+   * - R51
+     - A loop about 0.2% off the tape moves the grid half a grid sample
+       against the pattern in each of the four gaps between bursts. The
+       phase error does not see a shift of half a sample, so the loop
+       settles with the lock set while every frame fails the spacing
+       window by two samples, and the frame-length count does not see it.
+       Readers started 0.2% off the tape and readers whose integrator
+       holds an old error after a ``STEP`` write stayed there.
+     - serious
+     - Two first-stripe spacings of 958 or 962 grid samples in a row clear
+       the lock score and step the integrator by ``STEP / 512`` toward the
+       tape (specification, Burst timing, Spacing slip). Acquisition from
+       0.15% and 0.2% errors now succeeds in 91 and 95 of 96 starts by
+       frame 20 (``runs/model-04.rst``).
+     - bench cases ``false_lock`` and ``frame_checks`` (reader 1) with
+       ``+acquire_within=10 +keep_valid``
+       (no five valid records in a row on release 1.7), model tests
+       ``test_reader_off_the_tape_by_two_samples_a_frame_leaves_the_false_lock``,
+       ``test_step_write_after_a_speed_step_gives_valid_frames`` and
+       ``test_spacing_slips_step_the_integrator``
+   * - R52
+     - At a lateral offset near half a grid sample the loop can settle with
+       one group of bursts at its usual point and the other half a grid
+       sample off. The equalizer's updates on that group's zero decisions
+       lower its gain until the group is no longer found, so no frame
+       boundary is found (no record in 40 frames for some readers).
+     - serious
+     - A frame watchdog: 2048 detector indices with bursts and no frame
+       boundary move the grid a quarter of a grid sample and restore the
+       reset taps, if the loop is locked (specification, Burst timing,
+       Frame watchdog). No bench cases but ``lateral_trap`` and
+       ``frame_checks`` reach it.
+     - bench cases ``lateral_trap`` and ``frame_checks`` (reader 0) with
+       ``+acquire_within=10 +keep_valid``
+       (no record on release 1.7), model tests
+       ``test_reader_with_one_group_of_bursts_half_a_sample_off_finds_its_frames``
+       and ``test_watchdog_shifts_the_grid_a_quarter_sample_once_locked``
 
 A pause while the FIFO is full was argued from the RTL only. The bench can
 hold the core clock for at most two edges, and the case generator has no

@@ -110,33 +110,35 @@ Engineering changes and spare cells
 Release 1.2's design is frozen, and the tree holds it as it was released.
 Each later change is a folder of ``eco/`` with its RTL and test changes as
 patches. The first two changes' layouts were scripts on the database of
-the layout before them, and the third to fifth are laid out anew by the
+the layout before them, and the third to sixth are laid out anew by the
 frozen design's stages. Each layout has a sign-off configuration of its own, with the same
 locked limits and the modes, macros, ports, crossings and supply sources
 of ``signoff/common.toml``:
 
-=========================  ====================================  ====================================  =======
-configuration              layout                                folder of the final DEF and GDS       release
-=========================  ====================================  ====================================  =======
-``durian_ssc.toml``        frozen design (route-20)              ``build/flow/final``                  1.2
-``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``      1.3
-``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``         1.4
-``durian_ssc_eco3.toml``   ``eco/03_crossings`` (route-21)       ``build/flow/03_crossings``           1.5
-``durian_ssc_eco4.toml``   ``eco/04_ack_and_lock`` (route-22)    ``build/flow/04_ack_and_lock``        1.6
-``durian_ssc_eco5.toml``   ``eco/05_escape_and_reissue``         ``build/flow/05_escape_and_reissue``  1.7
+=========================  ====================================  ==========================================  =======
+configuration              layout                                folder of the final DEF and GDS             release
+=========================  ====================================  ==========================================  =======
+``durian_ssc.toml``        frozen design (route-20)              ``build/flow/final``                        1.2
+``durian_ssc_eco1.toml``   ``eco/01_record_spacing`` (patch-01)  ``build/flow/01_record_spacing``            1.3
+``durian_ssc_eco2.toml``   ``eco/02_valid_pause`` (metal-01)     ``build/flow/02_valid_pause``               1.4
+``durian_ssc_eco3.toml``   ``eco/03_crossings`` (route-21)       ``build/flow/03_crossings``                 1.5
+``durian_ssc_eco4.toml``   ``eco/04_ack_and_lock`` (route-22)    ``build/flow/04_ack_and_lock``              1.6
+``durian_ssc_eco5.toml``   ``eco/05_escape_and_reissue``         ``build/flow/05_escape_and_reissue``        1.7
                            (route-23)
-=========================  ====================================  ====================================  =======
+``durian_ssc_eco6.toml``   ``eco/06_reissue_and_frame_checks``   ``build/flow/06_reissue_and_frame_checks``  1.8
+                           (route-24)
+=========================  ====================================  ==========================================  =======
 
-The hand-off views are those of the last one, ``eco/05_escape_and_reissue``.
-The make targets of this tree build the frozen design, route-21, route-22
-and route-23, and the build, CI and ``make signoff`` take the frozen design
-and route-23. The patch-01 and metal-01 targets below are those of commit
+The hand-off views are those of the last one, ``eco/06_reissue_and_frame_checks``.
+The make targets of this tree build the frozen design and route-21 to
+route-24, and the build, CI and ``make signoff`` take the frozen design
+and route-24. The patch-01 and metal-01 targets below are those of commit
 663d232, where their scripts run.
 
 * ``make final`` builds the frozen design by the stages that built release
   1.2, and ``make start-check`` checks that its DEF has release 1.2's
   SHA-256.
-* ``make eco1-sources`` to ``make eco5-sources`` copy the sources to
+* ``make eco1-sources`` to ``make eco6-sources`` copy the sources to
   ``build/eco/FOLDER`` and apply the patches of that change and of every
   change before it. The copy's cases are generated again by its own
   generator, and its ``design.json`` names the copy's files.
@@ -163,9 +165,12 @@ and route-23. The patch-01 and metal-01 targets below are those of commit
   its routing splits wires too long for their diodes
   (``runs/route-21.rst``). Its layout has no spare cells.
 * ``make eco4-final`` does the same for the fourth change in
-  ``build/flow/04_ack_and_lock`` (``runs/route-22.rst``), and ``make
+  ``build/flow/04_ack_and_lock`` (``runs/route-22.rst``), ``make
   eco5-final`` for the fifth in ``build/flow/05_escape_and_reissue``
-  (``runs/route-23.rst``). Neither layout has spare cells.
+  (``runs/route-23.rst``), and ``make eco6-final`` for the sixth in
+  ``build/flow/06_reissue_and_frame_checks`` (``runs/route-24.rst``). Its
+  trunk mending also routes again, first, the trunk nets whose met3 covers
+  a missed pin's stack. None of these layouts has spare cells.
 
 The spare cells of patch-01 and metal-01 stand in groups of seven on free
 sites spread over the logic area: a tie cell (``conb_1``), ``nand2_2``,
@@ -250,20 +255,22 @@ These affect the servo controller, and the README lists them among its open
 items.
 
 * The timing loop acquires from a speed error of up to about 0.1% at the
-  reset loop gains within 8 frames, from 0.15% in most starts within 20
-  frames, from 0.2% in about a third of the starts, and from 0.5% in none.
-  These figures are at step 2.0, on the specification's PR4 dibit (256 LSB,
-  2 LSB rms noise) with a DC offset within 40 LSB and a lateral offset
-  within 20 grid samples swinging by up to 15, 48 readers at random tape
-  positions and either sign of the error (run model-03), on the reference
-  model, which gives the design's records in every bench case.
+  reset loop gains within 8 frames, and from 0.15% and 0.2% within 20
+  frames in 91 and 95 of 96 starts and within 40 frames in all of them.
+  From 0.5% it acquires within 40 frames in 7 of 96 starts. These figures
+  are at step 2.0, on the specification's PR4 dibit (256 LSB, 2 LSB rms
+  noise) with a DC offset within 40 LSB and a lateral offset within 20 grid
+  samples swinging by up to 15, 48 readers at random tape positions for
+  each sign of the error (run model-04), on the reference model, which
+  gives the design's records in every bench case.
 * A larger speed step or ramp is not followed. Frames are then marked
   invalid by the spacing check and the lock falls, but the loop does not
   acquire again by itself. A disable and re-enable does not help, because
   it only stops the datapath clock and the loops keep their state, nor do
   loop gains raised up to 16-fold. The controller must write ``STEP`` for
-  the new nominal speed. After a 3% step that write gave 28 to 30 valid
-  frames of about 30.
+  the new nominal speed. After a 3% step, that write gave 25 to 33 valid
+  frames of 28 to 33, with at most four invalid, in 120 runs of three
+  readers with the write 12 to 16 frames after the step (run model-04).
 * A loop phase correction between bursts enters the position, up to 34 of
   65,536 for half a grid sample.
 * A single slipped grid sample that the rounding of the stripe indices
@@ -274,16 +281,18 @@ items.
   the NCO phase is clamped at 0, so a reader whose nearest usual point lies
   earlier does not acquire (1 of 20 start phases on the Lorentzian
   dibit, run model-03; from 1.01 every phase acquires).
-* A lateral offset whose fraction puts the B and D stripes about half a
-  grid sample from the A and C stripes can let the loop settle with one of
-  the two groups of bursts at its usual point and the other half a grid
-  sample off. The half-sample rule does not act there, because the other
-  group ends each run of half-sample crossings, and some such readers find
-  no frame there. At the nominal speed, 7 of 96 readers at fractions 0.44
-  to 0.54 gave no five valid frames in a row in 40 frames (run model-03),
-  and a reader can also drift there after acquiring and lose its frames
-  (one of four readers at an offset of -10.455 grid samples, after eight
-  valid frames). Release 1.5 gives the same records.
+* At a raised level (``GAIN`` 40 to 140 with ``EQ_LEVEL`` at the level that
+  reaches the loop, ``SLICE_THR`` and ``LOCK_THR`` at reset) with slow
+  lateral motion, readers still lose frames after acquiring: 13 of 48
+  readers lost 52 of 1,897 frames in 40 frames each. The losses come from
+  lock drops, since ``LOCK_THR`` at reset is small against errors that grow
+  with the level, and from slips while the lateral fraction crosses 0.5
+  (run model-04).
+* A reader that the frame watchdog recovers gives its first frame record
+  one or two frames later than a reader that acquires by itself (37 to 39
+  records in 40 frames, against 38 to 41), and its frames keep a position
+  error of 52 of 65,536 rms (65 at worst), against 41 (72) at the same
+  lateral offsets without a shift (run model-04).
 
 Views
 -----

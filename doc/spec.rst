@@ -177,22 +177,27 @@ smaller, so it gives no half-sample crossing.
 The loop filter updates once for every input sample ``n``. If
 ``loop_enable`` is set and ``n`` produced grid sample ``k`` with ``valid``::
 
-    I[n] = sat_32(I[n-1] + (e << KI))
-    K[n] = clamp(e << KP, -2^27, 2^27)
+    I[n] = sat_32(I[n-1] + D + (e << KI))
+    K[n] = clamp(e << KP, -2^27, 2^27) + Q
 
 If ``loop_enable`` is set and ``n`` gave no valid error, ``I[n] = I[n-1]``
-and ``K[n] = 0``. While ``loop_enable`` is 0, ``I[n] = 0`` and ``K[n] = 0``
+and ``K[n] = Q``. While ``loop_enable`` is 0, ``I[n] = 0`` and ``K[n] = 0``
 for every input sample, so clearing and setting it with no sample processed
 between leaves ``I`` as it was. ``KP`` and ``KI`` are shifts from
-``LOOP_GAIN``.
+``LOOP_GAIN``. ``D`` is the frequency step of a spacing slip and ``Q`` the
+grid shift of the frame watchdog (both section Burst timing), and both are
+0 otherwise. A frequency step is taken at the first valid error from the
+clear that comes with it, and a grid shift at grid sample ``W + 4``, where
+``W`` is the watchdog's index, whether its error is valid or not.
 
 The lock detector keeps a score (0 to 63, reset 0). For each valid error, the
 score rises by 1 if ``|e| < LOCK_THR`` and falls by 4 (not below 0)
 otherwise. Lock is set when the score reaches 48 and cleared when it falls
 below 16. The lock flag of a grid sample is the lock state after that
-sample's error. The frame-length check (section Burst timing) can also
-clear the score. It then reads 0, and lock is clear, before the error of
-grid sample ``F + 4``, where ``F`` is the first sample of the next frame.
+sample's error. The frame-length check and the spacing slip (section Burst
+timing) can also clear the score. It then reads 0, and lock is clear,
+before the error of grid sample ``F + 4``, where ``F`` is the first sample
+of the next frame.
 
 Timing-loop budget. The loop from the interpolator's window to the NCO
 phase that selects the next window is 8 cycles at most. We plan 7:
@@ -240,7 +245,10 @@ decisions in a row. A fault holds the taps for the next 255 samples::
     hold[m]  = fault[m] ? 255 : max(hold[m-1] - 1, 0)
 
 The update at sample ``m`` is made only if ``hold[m-3]`` is 0. Samples
-before the reset count as faults, with ``z = 0``.
+before the reset count as faults, with ``z = 0``. At the frame watchdog's
+grid shift (section Burst timing), if ``adapt_enable`` is set, the taps take
+their reset values in place of the update at sample ``W``, so ``z[W+1]`` is
+the first sample equalized with them.
 
 The hold exists because a decision-directed update is only as good as its
 decisions. After a gap or a phase jump the loop is away from its usual
@@ -392,6 +400,51 @@ slipping reaches three. The count starts again at 0 after the clear and
 after any other frame. The lock then falls for the loop to acquire again
 (at least 48 valid errors), and the filter keeps its state.
 
+Spacing slip. A loop whose frequency is about 0.2% off the tape moves the
+grid about half a grid sample against the pattern in each of the four gaps
+between bursts. The phase error does not see a shift of half a sample,
+because a stripe sampled half a grid sample off gives an error of 0 too
+(section Timing loop), so the loop settles there with a small phase error
+and the lock set, while the first stripes drift by two grid samples a frame
+and every frame fails the spacing window. ``L`` stays inside its window, so
+the frame-length count does not see it either. A first-stripe spacing ``S``
+of exactly 958 or 962 grid samples, with no gap flag from the boundary
+before the stripe up to the stripe, is a spacing slip. At each frame close
+the spacing of the frame before is judged, since its first stripe comes
+after that frame closed, and it counts only if that frame holds no gap
+flag. The first close after a reset counts none. Two spacing slips in a row
+clear the lock score as a slipped-frame clear does, set the relock wait,
+and step the integrator by::
+
+    D = ((S - 960) * STEP) >>> 10
+
+that is, ``STEP / 512`` up for 962 and down for 958, with ``S`` the
+second slip's spacing and ``STEP`` as it is at the clear. The count starts
+again after the clear and after any close that does not count. A loop that
+tracks the tape gives 959 to 961, a slip of one sample gives 959 or 961,
+and a loop that does not follow a large speed change gives spacings well
+outside 958 to 962, so neither is stepped. A step of ``STEP / 512`` is
+about 0.2% of the frequency, the offset of the slip, and from the tracking
+range the loop acquires as from reset.
+
+Frame watchdog. A lateral offset near half a grid sample can hold the loop
+with one group of bursts at its usual point and the other half a grid
+sample off. The half-sample samples of that group (as ``+0.5, +0.5, -0.5,
+-0.5`` of the level for the PR4 dibit) lie at the detector's threshold,
+their decisions are 0, and the equalizer's updates on them lower its gain
+until the group is no longer found (below the threshold at any gain for
+pulses narrower than one grid sample). Only the A and C bursts are then
+found, and no frame boundary. The watchdog counts detector indices from
+the last frame boundary, and after 2048 of them (more than two frames)
+with at least one burst ended since the boundary or the last count, it
+names the index ``W = p + 64``, where ``p`` is the index of the 2048th. If
+the lock flag of grid sample ``W`` is set, the grid moves a quarter of a
+grid sample later (``Q = STEP >> 2`` in the kick of grid sample ``W + 4``,
+section Timing loop) and the equalizer's taps take their reset values
+(section Equalizer). The count then starts again, with or without a shift.
+A quarter of a sample puts both groups a quarter of a sample from their
+usual points, where every stripe is found, and the loop keeps both there.
+
 Lock bit after a clear. The score of a loop that keeps slipping recovers
 within a frame, because its phase error is small between slips. The lock
 bit of ``STATUS`` and ``CH_STATUS`` is therefore the lock state masked by a
@@ -399,7 +452,7 @@ relock wait. The clear sets the wait, and it ends at the close of the
 second frame in a row that lies inside the window and holds no gap. A frame
 outside the window or with a gap starts the count again. The lock flag of
 the grid samples is not masked, so frame validity and the equalizer hold
-follow the score alone.
+follow the score alone. A spacing slip clear sets the wait as well.
 
 PPM bit. From the stripe indices of a frame with correct format::
 
@@ -540,7 +593,14 @@ released.
   samples. A register access is held off during the reset and carried out
   afterwards. An access that the bridge issued before the reset and that the
   register file or a memory lost with it is issued again once the reset
-  ends, so it is acknowledged once, with the data of the later read. An
+  ends, so it is acknowledged once, with the data of the later read. The
+  bridge sees the reset two edges late and until one edge past the release,
+  and cannot tell for three cycles after an issue whether the register file
+  took the access, so it judges the access then. It keeps every view of the
+  reset from the issue on, because a ``rst_core_n`` pulse shorter than a
+  core period shows for only those three cycles when the issue falls on the
+  edge before them, while the register file's access sequence drops the
+  access. An
   answer that the register file takes as the reset asserts can hold a mix of
   old and cleared bits, and the reset reaches the bridge only two edges
   later, so the bridge holds every answer for two core cycles before it
@@ -977,84 +1037,103 @@ the sources on top of the changes before it. The first two changes' layouts
 are scripts on the database of the layout before them. The third adds
 registers on the gated clocks and changes the reset of registers at the
 register bridge, so it is laid out anew by the frozen design's stages, and
-so are the fourth and fifth, since the layout before each has no spare
+so are the fourth to sixth, since the layout before each has no spare
 cells.
 
-=========================  ====================================  ========================
-folder                     change and reason                     cells after synthesis
-=========================  ====================================  ========================
-``01_record_spacing``      a valid record job holds the first-   46,593 (7,268 flops)
-                           stripe spacing that it was given
-                           until it ends, because a frame
-                           shorter than the job closed before
-                           the record left, and the record of
-                           the frame before it took the spacing
-                           after the short frame and went out
-                           valid (bench run ``short_frames``,
-                           ``runs/bench-short-frames.rst``)
-``02_valid_pause``         every ``clk_adc`` edge without an      46,711 (7,268 flops)
-                           accepted sample flags the next
-                           stored sample as a gap,
-                           ``adcN_valid`` low included,
-                           because a pause of one to three
-                           ADC cycles inside a frame set no
-                           flag and the frame went out valid
-                           with its position up to 101 of
-                           65,536 off (directed run
-                           ``adc_valid_pause``,
-                           ``runs/directed-valid-pause.rst``);
-                           a metal-only change of release
-                           1.3's layout
-``03_crossings``           every strobe between the gated and    46,655 (7,331 flops)
-                           the ungated units is taken once by
-                           each unit however a disable falls,
-                           because a disable could leave a
-                           sample in one unit and not the next
-                           (directed run ``disable_strobe``);
-                           a gap flag up to the next frame's
-                           first stripe invalidates the frame
-                           before (case ``frame_end_gap``); a
-                           flop sampled outside its reset
-                           clears only at clock edges, and the
-                           bridge holds each answer two core
-                           cycles, because a reset near a
-                           sampling edge could hang the port
-                           or acknowledge a mixed word
-                           (directed runs ``reg_reset_race``,
-                           ``core_reset_race``,
-                           ``core_reset_torn_read``); laid out
-                           anew with the SRAM address and mask
-                           pins held to 0.5 ns (route-21)
-``04_ack_and_lock``        ``reg_ack`` held low while the        47,403 (7,341 flops)
-                           bridge's reset copy is low, because
-                           a ``rst_reg_n`` shorter than a
-                           ``clk_reg`` period left it high for
-                           good (directed run
-                           ``reg_reset_ack_hang``); an error
-                           that moves the loop off the
-                           half-sample point, which holds the
-                           equalizer, because a reader at step
-                           2.0 could lock half a grid sample
-                           off and report no valid frame (case
-                           ``half_sample``,
-                           ``runs/model-02.rst``); laid out
-                           anew (route-22)
-``05_escape_and_reissue``  the half-sample error taken only      47,361 (7,356 flops)
-                           after ten half-sample crossings in a
-                           row, each a flat pair, because the
-                           rule of ``04_ack_and_lock`` acted on
-                           B and D stripes that the lateral
-                           position put half a sample off, and
-                           readers lost their frames (case
-                           ``lateral_half``,
-                           ``runs/model-03.rst``); the bridge's
-                           core side issues nothing after its
-                           reset until it has seen the request
-                           low, and the register side takes no
-                           request ahead of its clear, because
-                           a short ``rst_reg_n`` let a cut
-                           access be carried out twice
-                           (directed run
-                           ``reg_reset_reissue``); laid out
-                           anew (route-23)
-=========================  ====================================  ========================
+===============================  ====================================  ========================
+folder                           change and reason                     cells after synthesis
+===============================  ====================================  ========================
+``01_record_spacing``            a valid record job holds the first-   46,593 (7,268 flops)
+                                 stripe spacing that it was given
+                                 until it ends, because a frame
+                                 shorter than the job closed before
+                                 the record left, and the record of
+                                 the frame before it took the spacing
+                                 after the short frame and went out
+                                 valid (bench run ``short_frames``,
+                                 ``runs/bench-short-frames.rst``)
+``02_valid_pause``               every ``clk_adc`` edge without an      46,711 (7,268 flops)
+                                 accepted sample flags the next
+                                 stored sample as a gap,
+                                 ``adcN_valid`` low included,
+                                 because a pause of one to three
+                                 ADC cycles inside a frame set no
+                                 flag and the frame went out valid
+                                 with its position up to 101 of
+                                 65,536 off (directed run
+                                 ``adc_valid_pause``,
+                                 ``runs/directed-valid-pause.rst``);
+                                 a metal-only change of release
+                                 1.3's layout
+``03_crossings``                 every strobe between the gated and    46,655 (7,331 flops)
+                                 the ungated units is taken once by
+                                 each unit however a disable falls,
+                                 because a disable could leave a
+                                 sample in one unit and not the next
+                                 (directed run ``disable_strobe``);
+                                 a gap flag up to the next frame's
+                                 first stripe invalidates the frame
+                                 before (case ``frame_end_gap``); a
+                                 flop sampled outside its reset
+                                 clears only at clock edges, and the
+                                 bridge holds each answer two core
+                                 cycles, because a reset near a
+                                 sampling edge could hang the port
+                                 or acknowledge a mixed word
+                                 (directed runs ``reg_reset_race``,
+                                 ``core_reset_race``,
+                                 ``core_reset_torn_read``); laid out
+                                 anew with the SRAM address and mask
+                                 pins held to 0.5 ns (route-21)
+``04_ack_and_lock``              ``reg_ack`` held low while the        47,403 (7,341 flops)
+                                 bridge's reset copy is low, because
+                                 a ``rst_reg_n`` shorter than a
+                                 ``clk_reg`` period left it high for
+                                 good (directed run
+                                 ``reg_reset_ack_hang``); an error
+                                 that moves the loop off the
+                                 half-sample point, which holds the
+                                 equalizer, because a reader at step
+                                 2.0 could lock half a grid sample
+                                 off and report no valid frame (case
+                                 ``half_sample``,
+                                 ``runs/model-02.rst``); laid out
+                                 anew (route-22)
+``05_escape_and_reissue``        the half-sample error taken only      47,361 (7,356 flops)
+                                 after ten half-sample crossings in a
+                                 row, each a flat pair, because the
+                                 rule of ``04_ack_and_lock`` acted on
+                                 B and D stripes that the lateral
+                                 position put half a sample off, and
+                                 readers lost their frames (case
+                                 ``lateral_half``,
+                                 ``runs/model-03.rst``); the bridge's
+                                 core side issues nothing after its
+                                 reset until it has seen the request
+                                 low, and the register side takes no
+                                 request ahead of its clear, because
+                                 a short ``rst_reg_n`` let a cut
+                                 access be carried out twice
+                                 (directed run
+                                 ``reg_reset_reissue``); laid out
+                                 anew (route-23)
+``06_reissue_and_frame_checks``  the bridge keeps any view of the      48,826 (7,547 flops)
+                                 core reset from an issue on, because
+                                 a ``rst_core_n`` pulse shorter than
+                                 a core period hung the port
+                                 (directed run
+                                 ``core_reset_short_pulse_issue``);
+                                 two first-stripe spacings of 958 or
+                                 962 clear the lock and step the
+                                 integrator, because a loop 0.2% off
+                                 the tape stayed locked with every
+                                 frame invalid (case ``false_lock``);
+                                 a frame watchdog moves the grid a
+                                 quarter sample and restores the
+                                 taps, because a reader with one
+                                 group of bursts half a sample off
+                                 found no frame (case
+                                 ``lateral_trap``,
+                                 ``runs/model-04.rst``); laid out
+                                 anew (route-24)
+===============================  ====================================  ========================

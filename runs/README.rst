@@ -301,6 +301,16 @@ are estimated from placement.
      - 0
      - 47,361
      - 47%
+   * - `route-24 <route-24.rst>`_
+     - 9a5908e
+     - GDS, new layout of the sixth change
+     - SETUP (sign-off)
+     - 0
+     - HOLD (fast, sign-off)
+     - 0
+     - 0
+     - 48,826
+     - 47%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the
@@ -330,4 +340,8 @@ release 1.6 in `release-1.6 <release-1.6.rst>`_. The model runs that decided
 the fifth change's half-sample run and give its acquisition figures are in
 `model-03 <model-03.rst>`_, the sign-off runs of the fifth change in
 `signoff-13 <signoff-13.rst>`_, and the release runs of release 1.7 in
-`release-1.7 <release-1.7.rst>`_.
+`release-1.7 <release-1.7.rst>`_. The model runs that decided the sixth
+change's spacing slip and frame watchdog and give its acquisition figures
+are in `model-04 <model-04.rst>`_, the sign-off runs of the sixth change in
+`signoff-14 <signoff-14.rst>`_, and the release runs of release 1.8 in
+`release-1.8 <release-1.8.rst>`_.
