@@ -302,15 +302,15 @@ are estimated from placement.
      - 47,361
      - 47%
    * - `route-24 <route-24.rst>`_
-     - 9a5908e
+     - 104e3d7
      - GDS, new layout of the sixth change
-     - SETUP (sign-off)
+     - +0.500 (sign-off)
      - 0
-     - HOLD (fast, sign-off)
+     - +0.099 (fast, sign-off)
      - 0
      - 0
      - 48,826
-     - 47%
+     - 48%
 
 place-03 moved the channel logic toward the clock entry and stopped at the
 clock tree; it is recorded with route-13. The model runs that fixed the

@@ -11,11 +11,11 @@ side with the record run of signoff-14 and a CI run.
   ``make signoff SIGNOFF_CONFIGS=durian_ssc SIGNOFF_JOBS=4``: every own
   check, and the sign-off command on the frozen design. make rebuilt what
   changed (the source copy) and kept the layouts, whose inputs had not
-  changed. CLONE_A_TIME
+  changed. It took 3,505 s.
 * Clone B, built the same way (10 minutes for the frozen design and
   route-24, ``make -j2 final eco6-final``, and ``make start``), brought to
   759a0f2 and its source copy written again, ran ``signoff run
-  signoff/durian_ssc_eco6.toml --release -j 8``. CLONE_B_TIME The commits
+  signoff/durian_ssc_eco6.toml --release -j 8``, which took 1,947 s. The commits
   after 759a0f2 change only documents and run records.
 
 Both clones and the working tree built route-24 to the DEF whose SHA-256
@@ -55,12 +55,22 @@ Sign-off runs
 
 ::
 
-SIGNOFF_RESULT_LINES
+    SIGNOFF PASS durian_ssc: 30 passed; not applicable: frozen, rebuilt, levels, faults                   (clone A)
+    SIGNOFF PASS durian_ssc_eco6: 30 passed; not applicable: frozen, rebuilt, levels, faults              (clone B, --release)
+
+The release run compared its figures with the rows that signoff-14's
+record run wrote (``record`` passed) and applied the release bars, which
+count the design's own runs alone: mutants 93.3% over all modules and
+75.0% of the control draw (bars 85% and 70%), lines 95.9% and branches
+94.1% (bar 90%). Control mutant 109, which only the extra run
+``spacing_wait`` catches, is listed as a survivor there.
 
 CI
 --
 
-CI_LINE
+``HOME= ./.ci/run`` passed on a clean clone of 759a0f2 in 898 s, beside
+the release runs, and on a clean clone of 2162265 (before the bench run
+change) in 861 s, beside the record run.
 
 Not run
 -------
